@@ -1,0 +1,50 @@
+{
+  "top": "tool_port",
+  "files": [
+    "rtl/aspidiske_pkg.sv",
+    "rtl/lib/fifo_ram.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/sync_bits.sv",
+    "rtl/port/tp_control.sv",
+    "rtl/port/tool_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "tool_clk", "period_ns": 2.56, "target_ns": 2.56}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "tool_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "aspidiske_tb",
+    "instance": "dut.u_port0",
+    "files": [
+      "rtl/lib/bank_ram.sv",
+      "rtl/lib/link_ram.sv",
+      "rtl/lib/free_ram.sv",
+      "rtl/top/asp_ingress.sv",
+      "rtl/top/asp_llm.sv",
+      "rtl/top/asp_cell_buffer.sv",
+      "rtl/top/asp_dequeue.sv",
+      "rtl/top/asp_apb_bridge.sv",
+      "rtl/top/asp_regs.sv",
+      "rtl/top/aspidiske.sv",
+      "models/ICGx1_ASAP7_75t_R.sv",
+      "tb/aspidiske_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/asp_ref_model.sv",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tool_port/config.mk", "sdc": ["constraints/tool_port.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,281 @@
+===============================
+Aspidiske-TM Block Specification
+===============================
+
+.. contents::
+   :local:
+   :depth: 1
+
+1 Design
+========
+
+Aspidiske-TM is the egress shaping buffer of one slice of a network packet
+broker. It absorbs microbursts from aggregated taps into one shared buffer
+of 2,048 cells of 32 bytes and paces the traffic out to four 25 Gb/s tool
+ports. Cells are assigned to queues as packets arrive, which is the case
+for a shared buffer made in the burst-assembly paper (OBS edge node, on
+sharing buffer memory). The block is built in ASAP7 at 1.125 GHz as a top
+level with four copies of one hardened partition. The ports and registers
+are specified in the interface document.
+
+The two levels are listed below.
+
+=========== ============ ========================= ====================================================
+Level       Module       Copies                    Contents
+=========== ============ ========================= ====================================================
+aspidiske   aspidiske    1                         ingress admission, flow drop table, cell buffer,
+                                                   linked-list manager, dequeue arbiter, APB bridge,
+                                                   top registers, reset synchronizers
+tool_port   tool_port    4 (u_port0 to u_port3)    input cell buffer, DRR, shapers, counters, gearbox,
+                                                   crossing FIFO, AXI4-Stream master, port registers
+=========== ============ ========================= ====================================================
+
+The number of queues per port is ``QUEUES_PER_PORT`` in ``aspidiske_pkg``.
+The partition is instantiated without parameter overrides. The choice of
+its value is recorded in section 10.
+
+2 Units
+=======
+
+The RTL units are listed below, one module per file.
+
+===================== ================ =================================================================
+Module                Level            Function
+===================== ================ =================================================================
+``asp_ingress``       aspidiske        ingress registers, admission, truncation, flow drop table
+``asp_flow_table``    aspidiske        1,024 flow flags with a same-hash bypass
+``asp_llm``           aspidiske        queue state, link and free-list macros, pointer chase, bank choice
+``asp_cell_buffer``   aspidiske        eight banks, write steering, AND-OR read tree
+``asp_dequeue``       aspidiske        packet requests, credits, round-robin grant
+``asp_apb_bridge``    aspidiske        APB4 slave and the crossing to the core register bus
+``asp_regs``          aspidiske        top registers and the port register buses
+``tp_control``        tool_port        enqueue tracking, DRR, shapers, counters, port registers
+``tp_inbuf``          tool_port        cell input register and 4-cell input buffer, credit return
+``tp_gearbox``        tool_port        256-to-64 gearbox into the crossing FIFO
+``tp_fifo``           tool_port        crossing FIFO on ``fifo_ram``, Gray pointers, sideband
+``tp_axis``           tool_port        AXI4-Stream master and frame closing
+``bank_ram`` and kin  both             wrappers of the macros, clock gate and synchronizers
+===================== ================ =================================================================
+
+3 Data Flow
+===========
+
+3.1 Cells and links
+-------------------
+
+A cell pointer is 11 bits, the bank (3) and the index in the bank (8). The
+link entry of cell X holds the pointer of the cell after X and that cell's
+metadata (byte count, start, end and truncation). A queue's head register
+holds its head cell's pointer and metadata, so an enqueue costs one link
+write and a dequeue one link read.
+
+3.2 Ingress pipeline
+--------------------
+
+Each stage ends at the clock edge that registers its results. A cell
+accepted at the end of I0 is eligible for dequeue, its notification
+registered in the partition, at the end of I6.
+
+===== ==================================================================================
+Stage Work
+===== ==================================================================================
+I0    ``ing_*`` registered next to the south pins
+I1    flow flag read by hash (bypassed from I2 and I3 on the same hash), queue length and
+      exponent read, threshold formed from the free count, all registered
+I2    keep decision on the first cell, queue length updated in the same cycle (admission
+      loop), ``adm_*`` registered
+I3    flow flag written, bank chosen, index popped from that bank's free prefetch, write
+      pointer and data registered at the bank row, drop notification registered
+I4    bank write and link write of the old tail's entry (or the head register) at the end
+      of I4, tail updated, ``lnk_*`` registered
+I5    enqueue notification registered towards the owning partition
+I6    notification registered in the partition
+===== ==================================================================================
+
+3.3 Dequeue pipeline
+--------------------
+
+The budget from a grant to the cell at the partition input is 8 core
+cycles, and the pipeline uses 6.
+
+===== ==================================================================================
+Stage Work
+===== ==================================================================================
+G     round-robin grant to a port that has a packet request open, a cell in that queue,
+      a credit, and no grant in the previous cycle
+R1    head pointer, or the pointer forwarded from the link read data, driven to the link
+      read address; link read at the end of R1; ``deq_*`` registered
+R2    link data becomes the queue's next head (pointer chase loop); bank address
+      registered at the bank row
+R3    bank read at the end of R3
+R4    read data reduced by an AND-OR tree along the bank row and registered at the centre;
+      the cell's index pushed to its bank's free list after its read
+R5    cell registered near the partitions (``cell_*``)
+R6    cell registered at the partition input
+===== ==================================================================================
+
+A port is never granted in two consecutive cycles, so the end-of-packet flag
+of its last cell is registered at R1 before its next grant is decided, and
+the grant never waits on the pointer chase. A port drains one cell in four
+cycles, so this costs no throughput.
+
+3.4 Loops and collisions
+------------------------
+
+Two loops close in one cycle so that any queue can be admitted and dequeued
+every cycle: the pointer chase (link read data to the next link read
+address, R2 back to R1) and the admission update (queue length against its
+threshold and the count written back, within I2).
+
+The bank read at the end of R3 and the bank write at the end of I4 share an
+edge. The write's bank is chosen in I3 against the pointer in the R1
+registers at that time, which is the read that shares its edge, so the
+choice never waits on the pointer chase. A freed index is pushed only after
+its bank read.
+
+When an enqueue links a cell behind the very cell being dequeued (a queue
+down to one cell), the link read returns the entry before the write. The
+enqueue's pointer and metadata are forwarded into the next head, and
+emptiness is judged after that cycle's enqueue.
+
+The link and free-list macros are two-port register files whose read of a
+word written on the same edge is undefined. Two entries share a link word
+(cells 2k and 2k+1 of a bank) and eight share a free-list word, so requests
+of different queues can meet on one word. Each link and free-list macro
+therefore has a one-word write buffer: a write whose word is being read in
+the same cycle is held, and is written on the next cycle whose read does
+not hit its word. Writes to the held word are merged into it, and reads of
+held entries take the buffered value. The simulation models flag any
+same-word read and write as an error.
+
+3.5 Admission
+-------------
+
+Admission happens on a packet's first cell, as the interface document
+states. ``MAX_CELLS`` is sampled with that decision and used for the
+packet's reserve check and its truncation, so a register write during a
+packet cannot defeat the reserve. Only one packet is in progress at the
+ingress, so the reserve of the maximum length plus 256 cells lets every
+kept packet complete, and at least 257 free cells always leave a free cell
+outside the bank being read. The free count that admission uses is the
+free-list count less the cells admitted and not yet popped.
+
+A dropped packet sets its flow flag. A packet longer than its maximum is
+cut: that cell is written with end of packet and truncation set, the rest
+is counted as dropped, and the flow flag is set.
+
+3.6 Packet requests and credits
+-------------------------------
+
+A port requests whole packets. A request names a local queue, and the top
+serves that queue's head packet cell by cell, to the end-of-packet flag that
+the head metadata holds at R1. A port may have two requests open, so service
+goes on without a gap between packets. If the queue runs dry inside a
+packet (cut-through), the request waits.
+
+The enqueue notification carries the packet's start. The port keeps, per
+queue, a count of packets started and not yet requested, and requests a
+queue only while that count is not zero. A request can therefore never wait
+for a packet that does not exist, and requests of other queues are never
+held behind it.
+
+The top holds a credit counter per port, set to the port's 4-cell input
+buffer and returned one cell at a time by ``deq_credit``. The gearbox moves
+one cell every four core cycles from that buffer into the crossing FIFO, so
+the four ports together take one cell every cycle. The tool side reads one
+64-bit word per tool cycle, which is 25 Gb/s.
+
+4 Memories
+==========
+
+Every macro sits behind a wrapper. The two-port register files use models
+written for this project, because the kit's models have other ports.
+
+================ ============= ====================== ===== ========== ====================================
+Function         Wrapper       Macro                  Count Level      Organisation
+================ ============= ====================== ===== ========== ====================================
+Cell buffer bank ``bank_ram``  ``fakeram7_256x256``   8     aspidiske  1RW, 256 cells of 256 bits
+Next link        ``link_ram``  ``fakeregfile_128x64`` 8     aspidiske  1R1W, two 32-bit entries a word
+Free list        ``free_ram``  ``fakeregfile_64x64``  4     aspidiske  1R1W, two banks, eight indexes a word
+Crossing FIFO    ``fifo_ram``  ``fakeregfile_64x64``  1/port tool_port 1R1W, write core_clk, read tool_clk
+================ ============= ====================== ===== ========== ====================================
+
+Every macro reads synchronously: the data is defined for one cycle after a
+read and undefined otherwise.
+
+5 Internal Interfaces
+=====================
+
+5.1 Top level
+-------------
+
+The signals between the top-level units are listed below. "Registers"
+means the signal is a flop output updated at the end of the named stage.
+
+=================================== ================ ================ ==================================
+Signals                             From             To               Timing
+=================================== ================ ================ ==================================
+``adm_valid/queue/meta/data``       asp_ingress      asp_llm, buffer  I2 registers
+``wr_valid``, ``wr_ptr``            asp_llm          asp_cell_buffer  in I3, registered at the bank row
+``grant_valid``, ``grant_queue``    asp_dequeue      asp_llm          G registers
+``deq_valid/queue/ptr/meta``        asp_llm          buffer, dequeue, R1 registers
+                                                     ingress
+``q_nonempty``                      asp_llm          asp_dequeue      registered, includes I4 links
+``free_ready``, ``free_count``      asp_llm          ingress, regs    registered
+``lnk_valid/queue/sop``             asp_llm          top, to ports    I4 registers
+``drop_valid/queue/bytes/packet``   asp_ingress      top, to ports    I3 registers
+``cell_valid/data/queue/meta``      asp_cell_buffer  ports            R5 registers
+=================================== ================ ================ ==================================
+
+5.2 Partition boundary
+----------------------
+
+Every partition input and output is registered at the partition pins, on
+both sides where the top drives it, so that the top-level wires between
+them have a whole cycle. The notifications (``enq_*``, ``drop_*``), packet
+requests (``deq_req_*``), credits (``deq_credit``), cells (``cell_*``) and
+the register bus (``reg_*``) are on ``core_clk``. The register bus carries
+one access at a time: ``reg_req`` is a one-cycle pulse, and the partition
+answers with a one-cycle ``reg_ack`` two cycles later, with ``reg_rdata``
+and ``reg_err``.
+
+Inside the partition, ``tp_inbuf`` reports each cell arriving at R6 to
+``tp_control`` (``arr_*``) for DRR and shaper charging and request closing.
+The tool side reports each cell whose last beat was accepted (``txc_*``)
+and each cell lost to a reset (``lost_*``), both in the core domain, and
+``tool_ready`` gates new requests.
+
+6 Clocks, Resets and Modes
+==========================
+
+The clocks are listed below. Setup uncertainty is per clock in both modes,
+hold uncertainty is 10 ps.
+
+================= ================= =========== =========== =========== ===================================
+Clock             Source            Functional  Shift       Setup unc.  Sinks
+================= ================= =========== =========== =========== ===================================
+``core_clk``      chip PLL, north   888.8 ps    10 ns       25 ps       top, partitions, macros but the
+                                                                        FIFO read side
+``tool_clk0..3``  tool MAC, south   2.56 ns     10 ns       60 ps       partition tool side, FIFO read
+``apb_clk``       control fabric    10 ns       10 ns       300 ps      APB bridge
+================= ================= =========== =========== =========== ===================================
+
+All clocks are asynchronous to each other. The crossings are the APB bridge
+(request and acknowledge through two-stage synchronizers, data held stable),
+the crossing FIFO (Gray pointers both ways, sideband flops indexed by the
+same pointers) and the resets. Gray pointer buses are bounded by a
+``set_max_delay -ignore_clock_latency`` of one period of the faster clock
+(888.8 ps), since the write pointer can step every core cycle.
+
+Resets are asserted asynchronously and released through a synchronizer in
+each domain at each level. Other flops use the synchronized reset
+synchronously, because ASAP7 scan flops have no asynchronous reset. The
+handshake outputs (``ing_ready``, ``txp_tvalid``, ``apb_pready``) are gated
+by their domain's reset pin, so they fall as soon as the reset asserts. The
+effect of each reset alone is given in the interface document.
+
+In ``shift`` mode each clock port is driven at 100 MHz, ``scan_mode`` and
+``scan_en`` are 1, the synchronized resets are held inactive by
+``scan_mode``, and clock gates are open through their test enable. Scan
+chains never mix clock domains and never end on a synchronizer's first
+stage.

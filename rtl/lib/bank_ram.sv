@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// bank_ram.sv  Cell buffer bank, 256 cells of 256 bits
+// ----------------------------------------------------------------------
+
+module bank_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
