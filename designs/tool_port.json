@@ -6,17 +6,41 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_bits.sv",
+    "rtl/port/tp_shaper.sv",
+    "rtl/port/tp_sched.sv",
+    "rtl/port/tp_counters.sv",
+    "rtl/port/tp_regs.sv",
     "rtl/port/tp_control.sv",
+    "rtl/port/tp_inbuf.sv",
+    "rtl/port/tp_gearbox.sv",
+    "rtl/port/tp_fifo.sv",
+    "rtl/port/tp_axis.sv",
     "rtl/port/tool_port.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "tool_clk", "period_ns": 2.56, "target_ns": 2.56}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "tool_clk",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "tool_rst_n", "active": "low", "sync": false}
+    {
+      "port": "tool_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "aspidiske_tb",
@@ -25,7 +49,10 @@
       "rtl/lib/bank_ram.sv",
       "rtl/lib/link_ram.sv",
       "rtl/lib/free_ram.sv",
+      "rtl/top/asp_flow_table.sv",
       "rtl/top/asp_ingress.sv",
+      "rtl/top/asp_link_store.sv",
+      "rtl/top/asp_free_lists.sv",
       "rtl/top/asp_llm.sv",
       "rtl/top/asp_cell_buffer.sv",
       "rtl/top/asp_dequeue.sv",
@@ -38,13 +65,28 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/asp_ref_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tool_port/config.mk", "sdc": ["constraints/tool_port.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tool_port/config.mk",
+    "sdc": [
+      "constraints/tool_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
