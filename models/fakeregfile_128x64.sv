@@ -18,7 +18,8 @@ module fakeregfile_128x64 (
 
   // A read of the word that is written on the same edge returns an
   // undefined word, so the design must never do it. Each port checks the
-  // other's last access, since either process can run first.
+  // other's last access, since either process can run first, and the read
+  // port also returns X when it runs second.
   time              read_time  = -1;
   time              write_time = -1;
   logic [6:0] read_word;
@@ -31,7 +32,6 @@ module fakeregfile_128x64 (
       write_time = $time;
       write_word = waddr_in;
       if (read_time == $time && read_word == waddr_in) begin
-        rdata_out <= 'x;
         $error("fakeregfile_128x64: read and write of word %0d on one edge", waddr_in);
       end
     end

@@ -1,0 +1,701 @@
+// ----------------------------------------------------------------------
+// tool_port_tb.sv  Unit testbench of the tool port partition
+// ----------------------------------------------------------------------
+
+module tool_port_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import aspidiske_pkg::*;
+
+  localparam int CORE_HALF     = 444;
+  localparam int TOOL_HALF     = 1280;
+  localparam int CREDIT_DELAY  = 6;
+  localparam int WATCHDOG_PS   = 60_000_000;
+
+  // ------------------------------------------------------------------
+  // Clocks and device
+  // ------------------------------------------------------------------
+
+  logic core_clk = 1'b0;
+  logic tool_clk = 1'b0;
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+  always #(TOOL_HALF) tool_clk = ~tool_clk;
+
+  logic                  core_rst_n = 1'b0;
+  logic                  tool_rst_n = 1'b0;
+  logic [SCAN_PORT_CHAINS-1:0] scan_out;
+  logic                  deq_req_valid;
+  logic [LQ_W-1:0]       deq_req_queue;
+  logic                  deq_credit;
+  logic                  cell_valid = 1'b0;
+  logic [CELL_BITS-1:0]  cell_data  = '0;
+  logic [LQ_W-1:0]       cell_queue = '0;
+  logic [BYTES_W-1:0]    cell_bytes = '0;
+  logic                  cell_sop   = 1'b0;
+  logic                  cell_eop   = 1'b0;
+  logic                  cell_trunc = 1'b0;
+  logic                  reg_req    = 1'b0;
+  logic [REG_ADDR_W-1:0] reg_addr   = '0;
+  logic                  reg_ack;
+  logic [31:0]           reg_rdata;
+  logic                  reg_err;
+  logic [WORD_BITS-1:0]  tx_tdata;
+  logic [KEEP_W-1:0]     tx_tkeep;
+  logic                  tx_tlast;
+  logic                  tx_tuser;
+  logic                  tx_tvalid;
+  logic                  tx_tready = 1'b0;
+
+  tool_port dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .tool_clk      (tool_clk),
+    .tool_rst_n    (tool_rst_n),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out),
+    .enq_valid     (1'b0),
+    .enq_queue     ('0),
+    .enq_sop       (1'b0),
+    .drop_valid    (1'b0),
+    .drop_queue    ('0),
+    .drop_bytes    ('0),
+    .drop_packet   (1'b0),
+    .deq_req_valid (deq_req_valid),
+    .deq_req_queue (deq_req_queue),
+    .deq_credit    (deq_credit),
+    .cell_valid    (cell_valid),
+    .cell_data     (cell_data),
+    .cell_queue    (cell_queue),
+    .cell_bytes    (cell_bytes),
+    .cell_sop      (cell_sop),
+    .cell_eop      (cell_eop),
+    .cell_trunc    (cell_trunc),
+    .reg_req       (reg_req),
+    .reg_write     (1'b0),
+    .reg_addr      (reg_addr),
+    .reg_wdata     ('0),
+    .reg_strb      ('0),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_err       (reg_err),
+    .tx_tdata      (tx_tdata),
+    .tx_tkeep      (tx_tkeep),
+    .tx_tlast      (tx_tlast),
+    .tx_tuser      (tx_tuser),
+    .tx_tvalid     (tx_tvalid),
+    .tx_tready     (tx_tready)
+  );
+
+  // ------------------------------------------------------------------
+  // Checks and bookkeeping
+  // ------------------------------------------------------------------
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("ERROR %0t ps: %s", $time, message);
+    end
+  endfunction
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+    logic        user;
+    int          id;
+    logic        cell_end;
+    int          cell_bytes;
+  } beat_t;
+
+  beat_t expected [$];
+
+  int  packet_queue     [int];
+  bit  packet_droppable [int];
+  int  packet_segment   [int];
+
+  int  segment = 0;
+  int  frames_delivered = 0;
+  int  frames_lost = 0;
+  int  next_id = 1;
+  bit  abort_feed = 1'b0;
+
+  // Per-queue totals of the current core reset segment
+  longint fed_bytes        [QUEUES_PER_PORT];
+  longint fed_packets      [QUEUES_PER_PORT];
+  longint accepted_bytes   [QUEUES_PER_PORT];
+  longint accepted_packets [QUEUES_PER_PORT];
+  longint tx_bytes         [QUEUES_PER_PORT];
+  longint tx_packets       [QUEUES_PER_PORT];
+  longint lost_bytes       [QUEUES_PER_PORT];
+  longint lost_packets     [QUEUES_PER_PORT];
+
+  function automatic void clear_totals();
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      fed_bytes[q]        = 0;
+      fed_packets[q]      = 0;
+      accepted_bytes[q]   = 0;
+      accepted_packets[q] = 0;
+      tx_bytes[q]         = 0;
+      tx_packets[q]       = 0;
+      lost_bytes[q]       = 0;
+      lost_packets[q]     = 0;
+    end
+  endfunction
+
+  function automatic int full_bytes(int raw);
+    return raw == 0 ? 32 : raw;
+  endfunction
+
+  function automatic logic [63:0] word_of(int id, int position, int word);
+    logic [31:0] mix;
+    mix = 32'(id) * 32'h9E37_79B1 ^ 32'(position << 8) ^ 32'(word);
+    return {16'(id), 8'(position), 8'(word), mix};
+  endfunction
+
+  // Every packet still owed to the port may now be lost
+  function automatic void mark_droppable();
+    foreach (packet_droppable[id]) begin
+      packet_droppable[id] = 1'b1;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Cell source with credits, as the top serves the port
+  // ------------------------------------------------------------------
+
+  int                      credits = PORT_CREDITS;
+  logic [CREDIT_DELAY-1:0] credit_pipe = '0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credits     <= PORT_CREDITS;
+      credit_pipe <= '0;
+    end else begin
+      credits     <= credits - int'(cell_valid) + int'(credit_pipe[CREDIT_DELAY-1]);
+      credit_pipe <= {credit_pipe[CREDIT_DELAY-2:0], deq_credit};
+    end
+  end
+
+  task automatic send_packet(input int cells, input int last_raw, input bit trunc, input int gap,
+                            input bit wait_ready = 1'b1);
+    int                   id;
+    int                   queue;
+    int                   bytes;
+    int                   words;
+    int                   start_segment;
+    logic [CELL_BITS-1:0] data;
+
+    // No new request while the tool side is not ready
+    start_segment = segment;
+    while (wait_ready && (dut.tool_ready !== 1'b1 || abort_feed)) begin
+      @(negedge core_clk);
+      if (segment != start_segment) begin
+        return;
+      end
+    end
+
+    id    = next_id++;
+    queue = $urandom_range(0, QUEUES_PER_PORT - 1);
+    packet_queue[id]     = queue;
+    packet_droppable[id] = 1'b0;
+    packet_segment[id]   = segment;
+    fed_packets[queue]++;
+
+    for (int c = 0; c < cells; c++) begin
+      bytes = c == cells - 1 ? full_bytes(last_raw) : 32;
+      words = (bytes + 7) / 8;
+      fed_bytes[queue] += longint'(bytes);
+      for (int w = 0; w < 4; w++) begin
+        data[w*64 +: 64] = word_of(id, c, w);
+      end
+      for (int w = 0; w < words; w++) begin
+        beat_t beat;
+        beat.data       = data[w*64 +: 64];
+        beat.keep       = (w == words - 1 && c == cells - 1 && bytes % 8 != 0) ? 8'(8'hFF >> (8 - bytes % 8)) : 8'hFF;
+        beat.last       = c == cells - 1 && w == words - 1;
+        beat.user       = beat.last && trunc;
+        beat.id         = id;
+        beat.cell_end   = w == words - 1;
+        beat.cell_bytes = bytes;
+        expected.push_back(beat);
+      end
+    end
+
+    // Inputs change in the low phase only, as the pin registers of the
+    // top would launch them
+    if (core_clk !== 1'b0) begin
+      @(negedge core_clk);
+    end
+
+    for (int c = 0; c < cells; c++) begin
+      while (credits == 0 && !abort_feed) begin
+        @(negedge core_clk);
+      end
+      if (abort_feed || segment != start_segment) begin
+        return;
+      end
+      for (int w = 0; w < 4; w++) begin
+        data[w*64 +: 64] = word_of(id, c, w);
+      end
+      cell_valid = 1'b1;
+      cell_data  = data;
+      cell_queue = LQ_W'(queue);
+      cell_bytes = c == cells - 1 ? BYTES_W'(last_raw) : BYTES_W'(32);
+      cell_sop   = c == 0;
+      cell_eop   = c == cells - 1;
+      cell_trunc = c == cells - 1 && trunc;
+      @(negedge core_clk);
+      cell_valid = 1'b0;
+      repeat (gap) @(negedge core_clk);
+    end
+  endtask
+
+  task automatic send_random(input int count, input int gap_max);
+    int cells;
+    int last_raw;
+    bit trunc;
+    int start_segment;
+    start_segment = segment;
+    for (int p = 0; p < count; p++) begin
+      cells    = $urandom_range(1, 6);
+      trunc    = $urandom_range(0, 7) == 0;
+      last_raw = trunc ? 32 : $urandom_range(0, 32);
+      send_packet(cells, last_raw, trunc, $urandom_range(1, gap_max));
+      if (segment != start_segment) begin
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Frame events inside the partition
+  // ------------------------------------------------------------------
+
+  // An event on the edge where the core reset asserts is not counted,
+  // because the counters are already in reset
+  always @(posedge core_clk) begin
+    if (core_rst_n && dut.txc_valid) begin
+      tx_bytes[dut.event_queue] += longint'(dut.event_bytes);
+      tx_packets[dut.event_queue] += longint'(dut.event_last);
+    end
+    if (core_rst_n && dut.lost_valid) begin
+      lost_bytes[dut.lost_queue] += longint'(full_bytes(int'(dut.lost_bytes)));
+      lost_packets[dut.lost_queue] += longint'(dut.lost_packet);
+      frames_lost += int'(dut.lost_packet);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stream monitor
+  // ------------------------------------------------------------------
+
+  bit          measure = 1'b0;
+  bit          measure_started = 1'b0;
+  int          measure_beats = 0;
+  int          measure_cycles = 0;
+  bit          in_frame = 1'b0;
+  bit          close_allowed = 1'b0;
+  int          closing_beats = 0;
+  int          tool_cycles = 0;
+  int          idle_cycles = 0;
+  bit          held = 1'b0;
+  logic [63:0] held_data;
+  logic [7:0]  held_keep;
+  logic        held_last;
+  logic        held_user;
+
+  function automatic logic [63:0] masked(logic [63:0] data, logic [7:0] keep);
+    logic [63:0] result;
+    for (int b = 0; b < 8; b++) begin
+      result[b*8 +: 8] = keep[b] ? data[b*8 +: 8] : 8'h00;
+    end
+    return result;
+  endfunction
+
+  // Drop owed packets ahead of a frame start; each must be droppable
+  function automatic void skip_to(int id);
+    bit found;
+    found = 1'b0;
+    foreach (expected[i]) begin
+      if (expected[i].id == id) begin
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("frame start of packet %0d that is not owed", id));
+      return;
+    end
+    while (expected.size() > 0 && expected[0].id != id) begin
+      int gone;
+      gone = expected[0].id;
+      if (!packet_droppable[gone]) begin
+        fail($sformatf("packet %0d skipped without a reset", gone));
+      end
+      while (expected.size() > 0 && expected[0].id == gone) begin
+        void'(expected.pop_front());
+      end
+      packet_droppable.delete(gone);
+    end
+  endfunction
+
+  always @(posedge tool_clk) begin
+    tool_cycles++;
+
+    if (!tool_rst_n && tx_tvalid) begin
+      fail("tvalid high during a tool reset");
+    end
+
+    if (held && tool_rst_n) begin
+      if (!tx_tvalid || tx_tdata !== held_data || tx_tkeep !== held_keep
+          || tx_tlast !== held_last || tx_tuser !== held_user) begin
+        fail("beat changed while tready was low");
+      end
+    end
+    held      = tx_tvalid && !tx_tready;
+    held_data = tx_tdata;
+    held_keep = tx_tkeep;
+    held_last = tx_tlast;
+    held_user = tx_tuser;
+
+    // While backlogged, every tool cycle carries a beat
+    if (measure && tx_tvalid) begin
+      measure_started = 1'b1;
+    end
+    if (measure_started && expected.size() > 0) begin
+      measure_cycles++;
+      if (tx_tvalid && tx_tready) begin
+        measure_beats++;
+      end else begin
+        fail("bubble in a backlogged stream");
+      end
+    end
+
+    if (tx_tvalid && tx_tready) begin
+      idle_cycles = 0;
+      if (tx_tkeep == 8'h00) begin
+        if (!close_allowed || !in_frame || !tx_tlast || !tx_tuser) begin
+          fail("closing beat out of place");
+        end
+        closing_beats++;
+        in_frame = 1'b0;
+      end else begin
+        if (!in_frame) begin
+          if (tx_tdata[47:32] != 16'h0000) begin
+            fail($sformatf("frame starts inside packet %0d", tx_tdata[63:48]));
+          end
+          skip_to(int'(tx_tdata[63:48]));
+        end
+        if (expected.size() == 0) begin
+          fail("beat with nothing owed");
+        end else begin
+          beat_t beat;
+          beat = expected.pop_front();
+          if (masked(tx_tdata, tx_tkeep) !== masked(beat.data, beat.keep) || tx_tkeep !== beat.keep
+              || tx_tlast !== beat.last || tx_tuser !== beat.user) begin
+            fail($sformatf("beat of packet %0d: got %h/%h/%b%b, expected %h/%h/%b%b", beat.id,
+                           tx_tdata, tx_tkeep, tx_tlast, tx_tuser, beat.data, beat.keep, beat.last, beat.user));
+          end
+          if (packet_segment[beat.id] == segment) begin
+            if (beat.cell_end) begin
+              accepted_bytes[packet_queue[beat.id]] += longint'(beat.cell_bytes);
+            end
+            if (beat.last) begin
+              accepted_packets[packet_queue[beat.id]]++;
+            end
+          end
+          if (beat.last) begin
+            frames_delivered++;
+            packet_droppable.delete(beat.id);
+          end
+        end
+        in_frame = !tx_tlast;
+      end
+    end else begin
+      idle_cycles++;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Sink and checkpoints
+  // ------------------------------------------------------------------
+
+  int ready_percent = 100;
+
+  always @(negedge tool_clk) begin
+    tx_tready <= $urandom_range(1, 100) <= ready_percent;
+  end
+
+  // Wait for a quiet port, drop what a reset removed, then balance the
+  // frame events against the cells fed and the beats accepted
+  task automatic checkpoint(string label);
+    idle_cycles = 0;
+    while (idle_cycles < 200) begin
+      @(posedge tool_clk);
+    end
+    repeat (20) @(posedge core_clk);
+
+    while (expected.size() > 0) begin
+      int gone;
+      gone = expected[0].id;
+      if (!packet_droppable[gone]) begin
+        fail($sformatf("%s: packet %0d never delivered", label, gone));
+      end
+      while (expected.size() > 0 && expected[0].id == gone) begin
+        void'(expected.pop_front());
+      end
+      packet_droppable.delete(gone);
+    end
+
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      if (tx_bytes[q] != accepted_bytes[q] || tx_packets[q] != accepted_packets[q]) begin
+        fail($sformatf("%s: queue %0d sent %0d bytes %0d packets, accepted %0d bytes %0d packets",
+                       label, q, tx_bytes[q], tx_packets[q], accepted_bytes[q], accepted_packets[q]));
+      end
+      if (tx_bytes[q] + lost_bytes[q] != fed_bytes[q] || tx_packets[q] + lost_packets[q] != fed_packets[q]) begin
+        fail($sformatf("%s: queue %0d fed %0d bytes %0d packets, sent and lost %0d bytes %0d packets",
+                       label, q, fed_bytes[q], fed_packets[q], tx_bytes[q] + lost_bytes[q],
+                       tx_packets[q] + lost_packets[q]));
+      end
+    end
+    $display("%s: checked at %0t ps", label, $time);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register reads
+  // ------------------------------------------------------------------
+
+  task automatic read_register(input logic [REG_ADDR_W-1:0] address, output logic [31:0] value);
+    @(negedge core_clk);
+    reg_req  = 1'b1;
+    reg_addr = address;
+    @(negedge core_clk);
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge core_clk);
+    end
+    value = reg_rdata;
+    if (reg_err !== 1'b0) begin
+      fail($sformatf("register 0x%03h answered with an error", address));
+    end
+  endtask
+
+  // The port counters must agree with the frame events since the last
+  // core reset. No drop notifications are sent, so drops are losses.
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      logic [REG_ADDR_W-1:0] base;
+      base = PREG_COUNTERS + REG_ADDR_W'(32 * q);
+      read_register(base + 12'h000, value);
+      if (value != 32'(tx_packets[q])) begin
+        fail($sformatf("TX_PACKETS of queue %0d is %0d, expected %0d", q, value, tx_packets[q]));
+      end
+      read_register(base + 12'h004, value);
+      if (value != 32'(tx_bytes[q])) begin
+        fail($sformatf("TX_BYTES_LO of queue %0d is %0d, expected %0d", q, value, tx_bytes[q]));
+      end
+      read_register(base + 12'h00C, value);
+      if (value != 32'(lost_packets[q])) begin
+        fail($sformatf("DROP_PACKETS of queue %0d is %0d, expected %0d", q, value, lost_packets[q]));
+      end
+      read_register(base + 12'h010, value);
+      if (value != 32'(lost_bytes[q])) begin
+        fail($sformatf("DROP_BYTES_LO of queue %0d is %0d, expected %0d", q, value, lost_bytes[q]));
+      end
+    end
+    read_register(PREG_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail("TOOL_READY is low on an idle port");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  task automatic wait_frame_held();
+    ready_percent = 70;
+    while (!(in_frame && tx_tvalid && !tx_tready && !tx_tlast)) begin
+      @(posedge tool_clk);
+    end
+    ready_percent = 0;
+  endtask
+
+  task automatic core_reset();
+    abort_feed = 1'b1;
+    #(137);
+    core_rst_n = 1'b0;
+    mark_droppable();
+    close_allowed = 1'b1;
+    segment++;
+    clear_totals();
+    @(negedge core_clk);
+    cell_valid = 1'b0;
+    repeat (5) @(negedge core_clk);
+    #(211);
+    core_rst_n = 1'b1;
+    abort_feed = 1'b0;
+  endtask
+
+  task automatic tool_reset();
+    #(409);
+    tool_rst_n = 1'b0;
+    #1;
+    if (tx_tvalid) begin
+      fail("tvalid did not fall with the tool reset");
+    end
+    mark_droppable();
+    in_frame = 1'b0;
+    repeat (10) @(posedge tool_clk);
+    #(733);
+    tool_rst_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------------
+
+  initial begin
+    #(WATCHDOG_PS);
+    $display("ERROR: watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  int lost_before;
+
+  initial begin
+    clear_totals();
+
+    // Power-on: both resets together
+    repeat (8) @(negedge tool_clk);
+    if (tx_tvalid !== 1'b0 || tx_tkeep !== 8'h00 || tx_tlast !== 1'b0 || tx_tuser !== 1'b0) begin
+      fail("stream outputs not idle in reset");
+    end
+    core_rst_n = 1'b1;
+    tool_rst_n = 1'b1;
+
+    // Frames under random back-pressure
+    ready_percent = 60;
+    send_random(60, 3);
+    checkpoint("frames");
+
+    // Backlog: a beat every tool cycle from the first to the last
+    ready_percent = 100;
+    measure = 1'b1;
+    for (int p = 0; p < 40; p++) begin
+      send_packet(8, 32, 1'b0, 1);
+    end
+    while (expected.size() > 0) begin
+      @(posedge tool_clk);
+    end
+    measure = 1'b0;
+    measure_started = 1'b0;
+    $display("backlog: %0d beats in %0d tool cycles", measure_beats, measure_cycles);
+    if (measure_beats != 40 * 32) begin
+      fail("backlog beats missing");
+    end
+    checkpoint("backlog");
+
+    // Core reset with a beat held mid-frame. The beat stays held until
+    // the tool side has seen the reset, so the frame cannot end on its own.
+    fork
+      send_random(200, 2);
+      begin
+        wait_frame_held();
+        repeat (3) @(posedge tool_clk);
+        core_reset();
+        fork
+          begin
+            repeat (12) @(posedge tool_clk);
+            ready_percent = 70;
+          end
+          begin
+            // First cell on the first cycle after the synchronized core
+            // reset releases
+            @(posedge core_clk);
+            @(posedge core_clk);
+            @(negedge core_clk);
+            send_packet(3, 17, 1'b0, 1, 1'b0);
+          end
+        join
+      end
+    join
+    send_random(20, 3);
+    checkpoint("core reset");
+    if (closing_beats != 1) begin
+      fail($sformatf("%0d closing beats after a core reset mid-frame", closing_beats));
+    end
+    close_allowed = 1'b0;
+
+    // Tool reset mid-frame, with a beat held long enough that every
+    // accepted beat has reached the core side
+    fork
+      send_random(60, 2);
+      begin
+        wait_frame_held();
+        repeat (12) @(posedge tool_clk);
+        tool_reset();
+        ready_percent = 100;
+      end
+    join
+    send_random(10, 2);
+    checkpoint("tool reset mid-frame");
+
+    // Tool reset with the FIFO and input buffer full of frames
+    lost_before = frames_lost;
+    ready_percent = 0;
+    fork
+      send_random(30, 1);
+      begin
+        repeat (120) @(posedge tool_clk);
+        tool_reset();
+        ready_percent = 100;
+      end
+    join
+    send_random(10, 2);
+    checkpoint("tool reset with a full FIFO");
+    if (frames_lost - lost_before < 3) begin
+      fail($sformatf("only %0d frames lost from a full FIFO", frames_lost - lost_before));
+    end
+
+    // Both resets overlapping in mid-traffic, the tool reset first
+    fork
+      send_random(40, 2);
+      begin
+        wait_frame_held();
+        fork
+          tool_reset();
+          begin
+            repeat (3) @(posedge tool_clk);
+            core_reset();
+          end
+        join
+        ready_percent = 80;
+      end
+    join
+    send_random(15, 2);
+    checkpoint("both resets");
+
+    check_counters();
+    if (scan_out !== '0) begin
+      fail("scan_out not driven low");
+    end
+
+    $display("frames delivered %0d, lost %0d, closing beats %0d", frames_delivered, frames_lost, closing_beats);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
