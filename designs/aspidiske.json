@@ -99,13 +99,24 @@
     "top": "aspidiske_tb",
     "files": [
       "models/ICGx1_ASAP7_75t_R.sv",
+      "tb/asp_ref_model.sv",
+      "tb/asp_tb_axis_check.sv",
       "tb/aspidiske_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=admission",
+      "+test=drr_shaping",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tool_reset",
+      "+test=collisions",
+      "+test=registers",
+      "+test=latency",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
@@ -117,7 +128,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/aspidiske/config.mk",
+    "config": "flow/aspidiske/setup.tcl",
     "sdc": [
       "constraints/aspidiske.func.sdc"
     ]

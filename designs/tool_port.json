@@ -60,13 +60,26 @@
       "rtl/top/asp_regs.sv",
       "rtl/top/aspidiske.sv",
       "models/ICGx1_ASAP7_75t_R.sv",
+      "models/fakeram7_256x256.sv",
+      "models/fakeregfile_128x64.sv",
+      "tb/asp_ref_model.sv",
+      "tb/asp_tb_axis_check.sv",
       "tb/aspidiske_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=admission",
+      "+test=drr_shaping",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tool_reset",
+      "+test=collisions",
+      "+test=registers",
+      "+test=latency",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
@@ -76,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/tool_port/config.mk",
+    "config": "flow/tool_port/setup.tcl",
     "sdc": [
       "constraints/tool_port.func.sdc"
     ]

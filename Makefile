@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------
+# Makefile  Build, layout and checks of Aspidiske-TM
+# ----------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS       ?= 4
+BUILD         ?= build
+FLOW_HOME     ?= /opt/orfs/flow
+SIGNOFF_HOME  ?= /opt/signoff
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+
+export THREADS FLOW_HOME PLATFORM_DIR
+
+include tools/tools.mk
+-include model/model.mk
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+FLAVORS       := LVT RVT SLVT
+SLOW_LIBS     := $(foreach flavor,$(FLAVORS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)))
+
+MACRO_LIBS_tool_port := $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS_aspidiske := $(LIB_DIR)/fakeram7_256x256.lib \
+                        $(LIB_DIR)/fakeregfile_128x64.lib \
+                        $(LIB_DIR)/fakeregfile_64x64.lib
+
+# The partitions are hardened, so the top is synthesized around them.
+BLACKBOXES_tool_port :=
+BLACKBOXES_aspidiske := tool_port
+
+LEVELS        := tool_port aspidiske
+DESIGNS       ?= designs
+
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGNS)/$(1).json"))["files"]))')
+
+# ----------------------------------------------------------------------
+# Content digests
+# ----------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their
+# dates. Each stage keeps a digest of its inputs and settings, which is
+# rewritten only when it differs, so that make sees a new date only then.
+
+# $(1) files, $(2) settings text
+define digest
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+FLOW_COMMON   := $(sort $(wildcard flow/common/*.tcl))
+
+# ----------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------
+
+# One layout session a stage. FLOW_PREVIOUS names the stage it starts
+# from, and the session writes its database, DEF and netlist.
+# $(1) level, $(2) stage, $(3) previous stage
+define stage_recipe
+@echo "$(2): $(1)"
+@FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_PREVIOUS=$(3) FLOW_BUILD=$(BUILD) \
+$(call pnr_command,flow/common/run.tcl,$(BUILD)/$(1)/$(2)/$(2).log)
+@$(call log_check,$(BUILD)/$(1)/$(2)/$(2).log)
+endef
+
+# ----------------------------------------------------------------------
+# Level rules
+# ----------------------------------------------------------------------
+
+define level_rules
+
+# Synthesis
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call digest,$(call rtl_files,$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_$(1)) $(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "synthesis: $(1)"
+	@printf '%s\n' $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth/files.txt
+	@$$(call synth_command,$(1),$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth/files.txt,constraints/$(1).func.sdc,$(MACRO_LIBS_$(1)),$(BLACKBOXES_$(1)),$(BUILD)/$(1)/synth/synth.log)
+	@cat $(BUILD)/$(1)/synth/cells.txt
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+# Layout stages, each from the DEF and netlist of the one before
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc tools/tools.mk,$(MACRO_LIBS_$(1)))
+
+$(BUILD)/$(1)/global/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc,)
+
+$(BUILD)/$(1)/detail/inputs.sha: $(BUILD)/$(1)/global/$(1).def FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc,)
+
+$(BUILD)/$(1)/timing/inputs.sha: $(BUILD)/$(1)/detail/$(1).def FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc,)
+
+$(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
+	$$(call stage_recipe,$(1),floorplan,synth)
+
+$(BUILD)/$(1)/global/$(1).def: $(BUILD)/$(1)/global/inputs.sha
+	$$(call stage_recipe,$(1),global,floorplan)
+
+$(BUILD)/$(1)/detail/$(1).def: $(BUILD)/$(1)/detail/inputs.sha
+	$$(call stage_recipe,$(1),detail,global)
+
+$(BUILD)/$(1)/timing/summary.txt: $(BUILD)/$(1)/timing/inputs.sha
+	$$(call stage_recipe,$(1),timing,detail)
+
+check-floorplan-$(1): $(BUILD)/$(1)/detail/$(1).def
+	python3 scripts/check_floorplan.py --level $(1) --def $$< --settings flow/$(1)/setup.tcl
+
+floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
+global-$(1): $(BUILD)/$(1)/global/$(1).def
+place-$(1): $(BUILD)/$(1)/detail/$(1).def
+timing-$(1): $(BUILD)/$(1)/timing/summary.txt
+
+.PHONY: synth-$(1) floorplan-$(1) global-$(1) place-$(1) timing-$(1) check-floorplan-$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------
+
+# Each case under tests/cases names the check that must reject it.
+check-floorplan-cases:
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/floorplan_*.def; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    log=$(BUILD)/cases/$$(basename $$case .def).log; \
+	    if python3 scripts/check_floorplan.py --level tool_port --def $$case \
+	        --settings flow/tool_port/setup.tcl > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    if ! grep -q "^FAIL $$expect " $$log; then \
+	        echo "$$case: did not fail on $$expect"; exit 1; \
+	    fi; \
+	    echo "$$case: rejected by $$expect as expected"; grep "^FAIL $$expect " $$log; \
+	done
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Each run empties its --out folder, so every level has its own.
+early-tool_port: $(BUILD)/tool_port/detail/tool_port.def
+	signoff run signoff/tool_port.toml -j $(THREADS) --out $(BUILD)/tool_port/early --early $<
+
+early-aspidiske: $(BUILD)/aspidiske/synth/aspidiske.v
+	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/early --early $<
+
+signoff-early: early-tool_port early-aspidiske
+
+.PHONY: early-tool_port early-aspidiske signoff-early check-floorplan-cases
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+# The placed partition against its RTL. The netlist copy drops the scan
+# outputs, which the layout rewires, and scan_en is held at 0.
+
+LEC_DIR       := $(BUILD)/tool_port/lec
+
+$(LEC_DIR)/inputs/reference.v: $(BUILD)/tool_port/synth/tool_port.v
+	@mkdir -p $(dir $@)
+	@$(call reference_command,tool_port,$@,$(BUILD)/tool_port/synth/files.txt,)
+
+$(LEC_DIR)/inputs/tool_port.v: $(BUILD)/tool_port/detail/tool_port.def
+	@mkdir -p $(dir $@)
+	@FLOW_LEVEL=tool_port FLOW_STAGE=lec FLOW_PREVIOUS=detail FLOW_BUILD=$(BUILD) \
+	$(call pnr_command,flow/common/run.tcl,$(LEC_DIR)/netlist.log)
+
+$(LEC_DIR)/job.yaml: $(LEC_DIR)/inputs/reference.v $(LEC_DIR)/inputs/tool_port.v
+	@python3 tools/lec_job.py --level tool_port --folder $(LEC_DIR) \
+	    --stages $(BUILD)/tool_port/synth/stages --budget $(LEC_BUDGET_S) \
+	    --clock core_clk --clock tool_clk \
+	    $(foreach library,$(SLOW_LIBS) $(MACRO_LIBS_tool_port),--lib $(library)) > $@
+
+ci-eqcheck: $(LEC_DIR)/job.yaml
+	@echo "equivalence: tool_port, placed netlist against RTL"
+	@$(call lec_command,$(LEC_DIR)/job.yaml,$(LEC_DIR)/lec.log) \
+	    || { tail -n 20 $(LEC_DIR)/lec.log; exit 1; }
+	@tail -n 3 $(LEC_DIR)/lec.log
+
+.PHONY: ci-eqcheck
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+ci-flow: check-floorplan-tool_port check-floorplan-cases
+
+ci: ci-flow ci-eqcheck signoff-early
+	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/bench --only lock,design,bench
+
+.PHONY: ci ci-flow
+
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# run.tcl  One layout stage of one level
+# ----------------------------------------------------------------------
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set level    $::env(FLOW_LEVEL)
+set stage    $::env(FLOW_STAGE)
+set build    $::env(FLOW_BUILD)
+set previous $build/$level/$::env(FLOW_PREVIOUS)/$level
+set folder   $build/$level/$stage
+
+foreach part {settings design pins power scan checks timing} {
+    source $flow_dir/common/$part.tcl
+}
+source $flow_dir/$level/setup.tcl
+
+# ----------------------------------------------------------------------
+# Load
+# ----------------------------------------------------------------------
+
+read_views $macros
+if {$stage eq "floorplan"} {
+    read_verilog $previous.v
+    link_design $level
+} else {
+    read_db $previous.odb
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+read_constraints $sdc
+
+# ----------------------------------------------------------------------
+# Stage
+# ----------------------------------------------------------------------
+
+switch $stage {
+    floorplan {
+        source $flow_dir/$level/floorplan.tcl
+        save_stage $folder $level
+    }
+    global - detail {
+        source $flow_dir/$level/place.tcl
+        save_stage $folder $level
+        report_placed_timing $folder
+    }
+    timing {
+        report_placed_timing $folder
+    }
+    lec {
+        # The equivalence copy leaves out the scan outputs, which the
+        # RTL drives with constants.
+        foreach name [lsort [lmap bterm [[block] getBTerms] { $bterm getName }]] {
+            if {[string match scan_out* $name]} {
+                set bterm [[block] findBTerm $name]
+                $bterm disconnect
+                odb::dbBTerm_destroy $bterm
+            }
+        }
+        file mkdir $build/$level/lec/inputs
+        write_verilog $build/$level/lec/inputs/$level.v
+    }
+    default {
+        error "no stage $stage"
+    }
+}

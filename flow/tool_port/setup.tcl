@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# setup.tcl  Tool port partition settings
+# ----------------------------------------------------------------------
+
+set macros         {fakeregfile_64x64}
+set sdc            constraints/tool_port.func.sdc
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set utilization    55
+set aspect         1.667
+set core_margin    1.08
+set macro_halo     2.0
+
+# Allowed orientation of each macro
+set macro_orientations {
+    fakeregfile_64x64 R0
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+# North: the core_clk interfaces that face the top, with core_clk and
+# the test pins in the middle. South: the AXI4-Stream master with its
+# clock and reset in the middle, above the die pins of the tool port.
+
+set pin_layer      M5
+set pin_margin     2.0
+
+set pin_table {
+    north {
+        reg_*
+        enq_* drop_*
+        cell_data[0:127]
+        core_clk core_rst_n scan_mode scan_en scan_in scan_out
+        cell_data[128:255]
+        cell_valid cell_queue cell_bytes cell_sop cell_eop cell_trunc
+        deq_*
+    }
+    south {
+        tx_tdata[0:31]
+        tool_clk tool_rst_n
+        tx_tdata[32:63]
+        tx_tkeep tx_tlast tx_tuser tx_tvalid tx_tready
+    }
+}
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+set supply_layer   M6
+set strap_pitch    5.4
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+
+# ----------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------
+
+set place_density  0.65
+set scan_chains {
+    core_clk {scan_in[0] scan_out[0]}
+    tool_clk {scan_in[1] scan_out[1]}
+}
+set scan_band      10.0
