@@ -86,7 +86,8 @@ A packet is the run of cells from its first cell to the cell with
 ``ing_eop``. Packets are not interleaved. The first cell after reset or
 after a cell with ``ing_eop`` is the first cell of the next packet, and
 ``ing_queue`` and ``ing_hash`` are taken from it alone. ``ing_sop`` must be
-high on exactly that cell; the block does not use it otherwise.
+high on exactly that cell; the block does not use it otherwise, and a
+simulation assertion fails when it disagrees with the framing.
 ``ing_bytes`` must be 32 on every cell except a packet's last. A value of 0
 is taken as 32.
 
@@ -186,9 +187,10 @@ Offset        Name             Type Reset        Fields
 ============= ================ ==== ============ ===================================================
 
 ``MAX_CELLS`` values of 0 are taken as 1, and values above 1,792 admit no
-packet, because the reserve can then never be met. ``FLOW_CLEAR`` takes
-effect on the cycle after the write. A packet whose flag lookup falls in
-that cycle sees the cleared flag.
+packet, because the reserve can then never be met. ``FLOW_CLEAR`` clears
+every flag on the edge after the write reaches the core side. A lookup in
+the cycle before that edge sees the flags as they were, and a flag write on
+that edge is lost, because the clear wins.
 
 3.3 Tool port registers
 -----------------------

@@ -158,7 +158,15 @@ packet cannot defeat the reserve. Only one packet is in progress at the
 ingress, so the reserve of the maximum length plus 256 cells lets every
 kept packet complete, and at least 257 free cells always leave a free cell
 outside the bank being read. The free count that admission uses is the
-free-list count less the cells admitted and not yet popped.
+free-list count seen in I1, less the cell in the ``adm`` registers and the
+cell one ahead when that is kept. Pushes of the last cycle are not counted,
+so the count can be one cell low, which errs on the safe side.
+
+``MAX_CELLS``, the queue's exponent and ``FLOW_ENABLE`` for the lookup are
+read in I1 of the first cell, and ``RESUME_MARK`` and ``FLOW_ENABLE`` for
+the flag write in I2. While ``FLOW_ENABLE`` is set, the flag is written on
+every first cell (1 when the packet is dropped, else 0) and set by a
+truncation.
 
 A dropped packet sets its flow flag. A packet longer than its maximum is
 cut: that cell is written with end of packet and truncation set, the rest
