@@ -1,0 +1,184 @@
+=============================
+Aspidiske-TM Design Review
+=============================
+
+1 Method
+========
+
+The plan was read against the requirements alone by readers who had no
+part in it. They worked concrete cases through it (area and pin counts
+against the floorplan, timing budgets across boundaries and corners, clock
+and power plans, and the design's own hazards), recomputed its budgets, and
+reported only faults they could show with a failing case. The plan was
+fixed before design work started. A second reading of the fixed plan added
+cases S1 to S4.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix
+that was made, and the test or run that covers it. Test names are runs of
+the top-level testbench (``+test=NAME``), unit benches under ``tb/unit``,
+models under ``model/``, or flow and sign-off runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A one-cell queue is dequeued (link read of X at R1) while an
+       enqueue links Y behind X (link write of X at I4). The read returns
+       the old entry, Y is lost and a foreign cell is freed twice.
+     - High
+     - The enqueue's pointer and metadata are forwarded into the next head
+       when the dequeued cell is the old tail, emptiness is judged after
+       the same-cycle enqueue, and no same-word read and write is relied
+       on.
+     - Pipeline model (``model/llm_pipeline.m``); ``+test=collisions``;
+       ``tb/unit/asp_llm_tb.sv`` sweeps the I4 to R1 offset
+   * - 2
+     - The write at the end of I3 was checked against the read at R1 of
+       the first stage table, not the read on its own edge, so about one
+       cycle in seven a write and a read met on one single-port bank.
+     - High
+     - Every stage ends at a stated edge. The bank read is at the end of
+       R3 from a bank-row register, and the write's bank is chosen in I3
+       against the R1 registers, which hold the read that shares its edge.
+     - ``+test=collisions`` (back-to-back dequeues under full ingress load)
+       with a bank-conflict assertion in ``asp_cell_buffer``
+   * - 3
+     - Per-queue cell counts cannot show where a packet ends, so
+       cell-by-cell requests wait about seven cycles per end of packet and
+       cap reads near 165 Gb/s.
+     - High
+     - Whole-packet requests: the port names a queue, the top serves its
+       head packet to the end-of-packet flag held at R1, two requests may
+       be open, and the top holds the input-buffer credits.
+     - ``+test=workload`` (``read_gbps``); ``+test=drr_shaping`` with
+       mixed packet lengths
+   * - 4
+     - At threshold equilibrium about 120 cells are free, and a kept
+       9,000-byte packet (282 cells) runs out near cell 185. A cell
+       already sent cannot be marked as the end afterwards.
+     - High
+     - Admission requires free cells of at least the maximum packet length
+       plus 256. Only over-length packets are cut, at their own write.
+     - Pipeline model (reserve); ``+test=admission``
+   * - 5
+     - A core reset cuts a frame on the tool port mid-beat, drops
+       ``tvalid`` without ``tlast``, and the next frame merges with the
+       fragment.
+     - High
+     - The tool side is outside the core reset, completes the presented
+       beat, closes the frame with ``tlast`` and ``tuser``, and waits for
+       a pointer realignment handshake.
+     - ``+test=core_reset`` with the AXI4-Stream assertions
+   * - 6
+     - A synchronously reset ready flop still shows 1 on the reset's first
+       edge while the stage behind it is cleared, so a transfer completes
+       into logic in reset.
+     - Medium
+     - ``ing_ready``, ``txp_tvalid`` and ``apb_pready`` are gated by their
+       raw reset pin.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=tool_reset``,
+       each with the no-transfer-in-reset assertion
+   * - 7
+     - A tool reset clears frames already counted as sent, and a cell in
+       the input buffer enters the new FIFO without its packet start.
+     - Medium
+     - Transmit is counted at the tool port's last beat, frames lost to a
+       reset are counted as dropped, and the input buffer and gearbox are
+       flushed to the next packet start.
+     - ``+test=tool_reset`` on every port, with counter and framing checks
+   * - 8
+     - An early bank clock was assumed, although the read path has slack
+       and the I3 write address path to the far pair is the tight one.
+     - High
+     - The skew schedule is derived from placed timing. No early bank
+       offset is assumed, and the bank pairs face their pins to the middle
+       band.
+     - Placed timing at SS and the skew schedule of the trial netlist
+       (``runs/``)
+   * - 9
+     - One decision stage with lookups, shift, compare and write-back to
+       32 lengths and 1,024 flags needs about 990 ps. Moving the flag write
+       later without a bypass keeps the second packet of a just-dropped
+       flow.
+     - High
+     - Lookups in I1, the decision and length loop in I2, the flag write
+       in I3 with a same-hash bypass into I1 and I2.
+     - Placed timing of the admission loop (``runs/``); ``+test=admission``
+       (two back-to-back packets of one flow, the first dropped)
+   * - 10
+     - ``tool_rst_n0`` on the north edge cannot reach partition 0's south
+       pin, because the top crosses partitions only on M7.
+     - Medium
+     - ``tool_clkp`` and ``tool_rst_np`` are on the south edge with tool
+       port p.
+     - Floorplan check in CI (pin sides); routed top without opens (open)
+   * - 11
+     - Scalar scan ports cannot carry one chain per clock domain.
+     - Medium
+     - ``scan_in`` and ``scan_out`` are vectors with one chain per domain
+       at each level.
+     - Scan shift simulation through every chain (open, after stitching)
+   * - 12
+     - A Gray pointer bound of one tool period lets the write pointer step
+       twice in the skew window, so a tool edge can sample a code two
+       words ahead.
+     - Medium
+     - Both pointer buses are bounded by one core period (888.8 ps).
+     - ``set_max_delay`` checked by sign-off; ``+test=workload`` drives
+       bursts that stop at packet ends
+   * - 13
+     - With 16 requests open, round robin serves the last one about 17
+       cycles later, beyond the 8-cycle budget counted from the request.
+     - Low
+     - The budget is counted from the grant (6 of 8 cycles used), and the
+       wait for a grant is bounded separately.
+     - ``+test=latency`` (grant to port input)
+   * - S1
+     - Cells 2k and 2k+1 of one bank share a link word. One queue's link
+       read and another's link write can fall on one edge, and a model
+       that returns old data hides it.
+     - High
+     - One-word write buffer per link and free-list macro, with merging
+       and read forwarding. The macro models flag every same-word read and
+       write as an error.
+     - ``tb/unit/asp_llm_tb.sv`` (forced word sharing);
+       ``+test=collisions``; model assertion in every run
+   * - S2
+     - A port requests a second packet of a queue that holds one packet,
+       the request waits for a cell that never comes, and other queues of
+       that port stall behind it.
+     - High
+     - The enqueue notification carries the packet start, and a queue is
+       requested only while it has a packet started and not yet
+       requested.
+     - ``+test=drr_shaping`` (queue A one 3-cell packet, queue B ten
+       packets); ``tb/unit/tp_control_tb.sv``
+   * - S3
+     - ``MAX_CELLS`` is raised during a packet that passed the reserve at
+       the old value, truncation follows the new value, and the free
+       lists run dry with the tool ports held.
+     - High
+     - ``MAX_CELLS`` is sampled with the first cell's decision and used
+       for that packet's reserve check and truncation.
+     - ``+test=admission``; ``tb/unit/asp_ingress_tb.sv``
+   * - S4
+     - The ingress delays state no clock-latency reference. Counted from
+       the clock port, a 445 ps tree leaves ``ing_ready`` no time, and
+       from a neighbour at the alignment limit a short path fails hold.
+     - Medium
+     - The ingress and egress budgets count from the mean clock arrival
+       at the port registers (``at_mean_arrival``), which assumes a
+       neighbour whose registers sit at the same insertion delay within
+       the 595 ps limit. Sign-off holds the port registers within 30 ps of
+       that mean.
+     - Sign-off timing (port budgets and ``clocks`` port skew) at every
+       corner
