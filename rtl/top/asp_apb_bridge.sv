@@ -33,4 +33,161 @@ module asp_apb_bridge
   input  logic                  reg_err
 );
 
+  // --------------------------------------------------------------------
+  // Resets on apb_clk
+  // --------------------------------------------------------------------
+
+  logic apb_rst_sync_n;
+  logic core_alive;
+
+  reset_sync u_apb_reset (
+    .clk       (apb_clk),
+    .rst_n_in  (apb_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_rst_sync_n)
+  );
+
+  // Low at once when the core reset asserts, high two apb_clk edges after it ends
+  reset_sync u_core_alive (
+    .clk       (apb_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_alive)
+  );
+
+  // --------------------------------------------------------------------
+  // APB side
+  // --------------------------------------------------------------------
+
+  logic                  request_toggle;
+  logic                  ack_toggle;
+  logic                  ack_sync;
+  logic                  core_idle;
+  logic                  start;
+  logic                  busy;
+  logic                  aged;
+  logic                  failed;
+  logic                  done;
+  logic                  error;
+  logic                  pready_q;
+  logic                  hold_write;
+  logic [APB_ADDR_W-3:0] hold_addr;
+  logic [31:0]           hold_wdata;
+  logic [3:0]            hold_strb;
+
+  sync_bits u_ack_sync (
+    .clk (apb_clk),
+    .d   (ack_toggle),
+    .q   (ack_sync)
+  );
+
+  // An access starts on psel alone, so that one whose setup cycle fell in
+  // the APB reset is still taken in its access phase.
+  logic unused_bus;
+
+  assign unused_bus = ^{apb_penable, apb_paddr[1:0]};
+
+  // A new access waits until the core has answered the last one, which
+  // after an APB reset may still be in flight.
+  assign core_idle = (request_toggle == ack_sync);
+  assign start     = apb_rst_sync_n && apb_psel && !busy && !pready_q && core_idle;
+
+  // An access ends no earlier than its third access-phase cycle
+  assign done  = busy && aged && (core_idle || !core_alive);
+  assign error = failed || !core_alive || reg_err;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_sync_n) begin
+      busy        <= 1'b0;
+      aged        <= 1'b0;
+      failed      <= 1'b0;
+      pready_q    <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      pready_q    <= done;
+      apb_pslverr <= done && error;
+      if (start) begin
+        busy   <= 1'b1;
+        aged   <= 1'b0;
+        failed <= !core_alive;
+      end else if (done) begin
+        busy <= 1'b0;
+      end else begin
+        aged <= busy;
+      end
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    apb_prdata <= (done && !error) ? reg_rdata : '0;
+  end
+
+  // The toggle belongs to the core handshake, so only a core reset clears
+  // it. An APB reset leaves it alone and a core access in flight finishes.
+  always_ff @(posedge apb_clk) begin
+    if (!core_alive) begin
+      request_toggle <= 1'b0;
+    end else if (start) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
+  // Request held for the core side
+  always_ff @(posedge apb_clk) begin
+    if (start) begin
+      hold_write <= apb_pwrite;
+      hold_addr  <= apb_paddr[APB_ADDR_W-1:2];
+      hold_wdata <= apb_pwdata;
+      hold_strb  <= apb_pstrb;
+    end
+  end
+
+  // Forced low as soon as the APB reset asserts
+  assign apb_pready = pready_q && apb_rst_n;
+
+  // --------------------------------------------------------------------
+  // Core side
+  // --------------------------------------------------------------------
+
+  logic request_sync;
+  logic request_seen;
+  logic alive_seen;
+  logic core_side_rst_n;
+
+  sync_bits u_request_sync (
+    .clk (core_clk),
+    .d   (request_toggle),
+    .q   (request_sync)
+  );
+
+  sync_bits u_alive_sync (
+    .clk (core_clk),
+    .d   (core_alive),
+    .q   (alive_seen)
+  );
+
+  // The core side stays in reset until the APB side has seen the core
+  // reset and cleared its toggle, so a toggle from before a short core
+  // reset is never taken as a new request.
+  assign core_side_rst_n = core_rst_sync_n && alive_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_side_rst_n) begin
+      request_seen <= 1'b0;
+      reg_req      <= 1'b0;
+      ack_toggle   <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+      reg_req      <= request_sync ^ request_seen;
+      if (reg_ack) begin
+        ack_toggle <= !ack_toggle;
+      end
+    end
+  end
+
+  assign reg_write = hold_write;
+  assign reg_addr  = {hold_addr, 2'b00};
+  assign reg_wdata = hold_wdata;
+  assign reg_strb  = hold_strb;
+
 endmodule
