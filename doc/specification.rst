@@ -140,13 +140,29 @@ emptiness is judged after that cycle's enqueue.
 
 The link and free-list macros are two-port register files whose read of a
 word written on the same edge is undefined. Two entries share a link word
-(cells 2k and 2k+1 of a bank) and eight share a free-list word, so requests
-of different queues can meet on one word. Each link and free-list macro
-therefore has a one-word write buffer: a write whose word is being read in
-the same cycle is held, and is written on the next cycle whose read does
-not hit its word. Writes to the held word are merged into it, and reads of
-held entries take the buffered value. The simulation models flag any
+(cells 2k and 2k+1 of a bank), so a link read of one queue and a link write
+of another can meet on one word. Each link macro therefore has a one-word
+write buffer: a write whose word is being read in the same cycle is held,
+and is written on a later cycle whose read does not hit its word and that
+brings no new write to the macro. Writes to the held word are merged into
+it, and reads of held entries, or of an entry written on the read's own
+edge, take the buffered value. A free-list macro needs no buffer, because
+a bank's refill read and its spill never fall on one edge, and the two
+banks of a macro use separate words. The simulation models flag any
 same-word read and write as an error.
+
+Each bank's free list is a stack whose top three entries sit in a prefetch
+register, with the rest in its ``free_ram``. A bank refills when its
+prefetch and the refill in flight hold fewer than three entries, and a
+freed index is kept in the prefetch when there is room, else written to
+the macro. With three entries no free cell is ever hidden from the
+prefetch, which an exhaustive check of two banks sharing one read port
+confirms (two entries are not enough). Stack slots below a low-water mark
+were never written and stand for their own index, so the lists need no
+initialization pass: ``free_ready``, and with it ``ing_ready``, rises in the
+fifth core cycle after the core reset is released. The bank for a write is
+the one with the most free cells, or the next allowed bank in rotation when
+that one is being read or its prefetch is empty.
 
 3.5 Admission
 -------------
