@@ -20,8 +20,8 @@ module fakeregfile_64x64 (
   // undefined word, so the design must never do it. Each port checks the
   // other's last access, since either process can run first, and the read
   // port also returns X when it runs second.
-  time              read_time  = -1;
-  time              write_time = -1;
+  realtime          read_time  = -1.0;
+  realtime          write_time = -1.0;
   logic [5:0] read_word;
   logic [5:0] write_word;
 
@@ -29,9 +29,9 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      write_time = $time;
+      write_time = $realtime;
       write_word = waddr_in;
-      if (read_time == $time && read_word == waddr_in) begin
+      if (read_time == $realtime && read_word == waddr_in) begin
         $error("fakeregfile_64x64: read and write of word %0d on one edge", waddr_in);
       end
     end
@@ -41,9 +41,9 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
-      read_time = $time;
+      read_time = $realtime;
       read_word = raddr_in;
-      if (write_time == $time && write_word == raddr_in) begin
+      if (write_time == $realtime && write_word == raddr_in) begin
         rdata_out <= 'x;
         $error("fakeregfile_64x64: read and write of word %0d on one edge", raddr_in);
       end
