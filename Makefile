@@ -130,6 +130,78 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------
+
+GDS_CELLS     := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LAYER_MAP     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The kit's fakeregfile and fakeram macros have no layout. Their cells
+# stay empty in the GDS, and sign-off treats them as black boxes.
+GDS_EMPTY     := fake.*
+
+# $(1) level
+define tree_rules
+
+$(BUILD)/$(1)/clock/inputs.sha: $(BUILD)/$(1)/detail/$(1).def FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $(PNR_HOOKS),$(MACRO_LIBS_$(1)))
+
+$(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/clock/$(1).def FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $(PNR_HOOKS),)
+
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/groute/$(1).def FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $(PNR_HOOKS),)
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).def FORCE
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/finish.tcl constraints/$(1).func.sdc $(PNR_HOOKS),)
+
+$(BUILD)/$(1)/clock/$(1).def: $(BUILD)/$(1)/clock/inputs.sha
+	$$(call stage_recipe,$(1),clock,detail)
+
+$(BUILD)/$(1)/groute/$(1).def: $(BUILD)/$(1)/groute/inputs.sha
+	$$(call stage_recipe,$(1),groute,clock)
+
+$(BUILD)/$(1)/route/$(1).def: $(BUILD)/$(1)/route/inputs.sha
+	$$(call stage_recipe,$(1),route,groute)
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
+	$$(call stage_recipe,$(1),final,route)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py
+	@echo "gds: $(1)"
+	@klayout -zz -r scripts/merge_gds.py \
+	    -rd design=$$< -rd gds=$$@ -rd layer_map=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	    -rd cells="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+	@tail -n 3 $(BUILD)/$(1)/final/gds.log
+
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def scripts/layout_image.tcl
+	@echo "picture: $(1)"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_RESOLUTION=0.12 \
+	    IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	    openroad -no_splash -threads 1 -exit scripts/layout_image.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+
+clock-$(1): $(BUILD)/$(1)/clock/$(1).def
+groute-$(1): $(BUILD)/$(1)/groute/$(1).def
+route-$(1): $(BUILD)/$(1)/route/$(1).def
+final-$(1): $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds
+picture-$(1): $(BUILD)/$(1)/final/$(1).png
+
+.PHONY: clock-$(1) groute-$(1) route-$(1) final-$(1) picture-$(1)
+
+endef
+
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+MACROS_tool_port := fakeregfile_64x64
+
+$(eval $(call tree_rules,tool_port))
+
 # ----------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------

@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------
+# checks.mk  Project checks beside sign-off, and their bad cases
+# ----------------------------------------------------------------------
+
+CHECK_THREADS ?= 2
+CHECK_DIR     := $(BUILD)/checks
+CHECK_STAGES  := final route clock cts detail
+
+# Latest netlist or database of a level, empty when none exists yet
+# $(1) level, $(2) suffix
+latest_stage_file = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage)/$(1).$(2))))
+
+CELL_MODEL_LIBS = $(foreach library,$(SLOW_LIBS),--lib $(library))
+PARTITION_NETLISTS_tool_port :=
+PARTITION_NETLISTS_aspidiske = --block tool_port=$(call latest_stage_file,tool_port,v)
+
+# Prints the result lines of a layout session and keeps its status.
+# $(1) script, $(2) log, $(3) settings
+define check_session
+status=0; \
+( $(3) $(call pnr_command,$(1),$(2)) ) > $(2).tail || status=1; \
+grep -E '^(PASS|FAIL) ' $(2) || cat $(2).tail; \
+exit $$status
+endef
+
+# ----------------------------------------------------------------------
+# Checks of one level
+# ----------------------------------------------------------------------
+
+define check_rules
+
+check-scan-$(1):
+	@mkdir -p $(CHECK_DIR)
+	@echo "scan shift: $(1)"
+	@python3 scripts/scan_shift.py --level $(1) --build $(BUILD) --work $(CHECK_DIR)/scan-$(1) \
+	    --threads $(CHECK_THREADS) $$(CELL_MODEL_LIBS) $$(PARTITION_NETLISTS_$(1))
+
+check-xprop-$(1):
+	@mkdir -p $(CHECK_DIR)
+	@echo "reset X check: $(1) RTL"
+	@python3 scripts/xprop.py --level $(1) --source rtl --work $(CHECK_DIR)/xprop-$(1)-rtl
+
+check-xprop-netlist-$(1):
+	@mkdir -p $(CHECK_DIR)
+	@echo "reset X check: $(1) netlist"
+	@python3 scripts/xprop.py --level $(1) --source netlist --build $(BUILD) --work $(CHECK_DIR)/xprop-$(1)-netlist \
+	    $$(CELL_MODEL_LIBS) $$(PARTITION_NETLISTS_$(1))
+
+check-targets-$(1):
+	@mkdir -p $(CHECK_DIR)
+	@echo "targets: $(1)"
+	@$$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1).log,CHECK_LEVEL=$(1) CHECK_BUILD=$(BUILD))
+
+.PHONY: check-scan-$(1) check-xprop-$(1) check-xprop-netlist-$(1) check-targets-$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+# check-flat reads the routed top with every partition copy. The
+# partition alone runs the same script, with FLAT_NETLIST_tool_port and
+# FLAT_SPEF_tool_port in the environment to point it elsewhere.
+
+# $(1) level
+define flat_recipe
+@mkdir -p $(CHECK_DIR)
+@status=0; for mode in func shift; do \
+    echo "flat timing: $(1), $$mode"; \
+    ( $(call check_session,scripts/flat_timing.tcl,$(CHECK_DIR)/flat-$(1)-$$mode.log,FLAT_LEVEL=$(1) FLAT_MODE=$$mode FLAT_BUILD=$(BUILD)) ) || status=1; \
+done; exit $$status
+endef
+
+check-flat:
+	$(call flat_recipe,aspidiske)
+
+check-flat-tool_port:
+	$(call flat_recipe,tool_port)
+
+.PHONY: check-flat check-flat-tool_port
+
+# ----------------------------------------------------------------------
+# Every check whose inputs exist
+# ----------------------------------------------------------------------
+
+OWN_CHECKS := $(foreach level,$(LEVELS),check-xprop-$(level))
+OWN_CHECKS += $(foreach level,$(LEVELS),$(if $(call latest_stage_file,$(level),v),check-scan-$(level) check-xprop-netlist-$(level)))
+OWN_CHECKS += $(foreach level,$(LEVELS),$(if $(call latest_stage_file,$(level),odb),check-targets-$(level)))
+OWN_CHECKS += $(if $(wildcard $(BUILD)/aspidiske/final/aspidiske.spef),check-flat)
+OWN_CHECKS += $(if $(wildcard $(BUILD)/tool_port/final/tool_port.spef),check-flat-tool_port)
+
+# Runs them all and fails at the end if any failed.
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks run: $(OWN_CHECKS)"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+.PHONY: own-checks
+
+# ----------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------
+# Each case under tests/cases names the item that must fail on it.
+
+# $(1) case file, $(2) log
+define expect_failure
+expect=$$(sed -n 's/^.*expect: //p' $(1)); \
+if ! grep -Eq "^FAIL +([^ ]*/)?$$expect " $(2); then \
+    echo "$(1): did not fail on $$expect"; tail -n 20 $(2); exit 1; \
+fi; \
+echo "$(1): rejected on $$expect as expected"; grep -E "^FAIL +([^ ]*/)?$$expect " $(2) | head -n 1
+endef
+
+check-scan-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@for case in tests/cases/scan_*.v; do \
+	    name=$$(basename $$case .v); log=$(CHECK_DIR)/cases/$$name.log; \
+	    if python3 scripts/scan_shift.py --level tool_port --netlist $$case \
+	        --work $(CHECK_DIR)/cases/$$name --threads $(CHECK_THREADS) $(CELL_MODEL_LIBS) > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
+check-xprop-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@for case in tests/cases/xprop_*.sv; do \
+	    name=$$(basename $$case .sv); log=$(CHECK_DIR)/cases/$$name.log; \
+	    if python3 scripts/xprop.py --level tool_port --source rtl --rtl rtl/aspidiske_pkg.sv --rtl $$case \
+	        --work $(CHECK_DIR)/cases/$$name > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
+# The corruption script writes a spoiled copy of the placed partition,
+# which the check then reads in place of a stage.
+check-targets-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@for case in tests/cases/targets_*.tcl; do \
+	    name=$$(basename $$case .tcl); folder=$(CHECK_DIR)/cases/$$name; log=$$folder.log; \
+	    CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder \
+	    $(call pnr_command,$$case,$$folder.make.log); \
+	    if ( CHECK_LEVEL=tool_port CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder \
+	        $(call pnr_command,scripts/check_targets.tcl,$$log) ) > /dev/null; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
+check-flat-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@for case in tests/cases/flat_*.spef; do \
+	    name=$$(basename $$case .spef); log=$(CHECK_DIR)/cases/$$name.log; \
+	    if ( FLAT_LEVEL=tool_port FLAT_MODE=func FLAT_BUILD=$(BUILD) \
+	        FLAT_NETLIST_tool_port=$(call latest_stage_file,tool_port,v) FLAT_SPEF_tool_port=$$case \
+	        $(call pnr_command,scripts/flat_timing.tcl,$$log) ) > /dev/null; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
+check-own-cases: check-scan-cases check-xprop-cases check-targets-cases check-flat-cases
+
+.PHONY: check-scan-cases check-xprop-cases check-targets-cases check-flat-cases check-own-cases
+
+# The layout sessions of these checks share the machine, so they take
+# fewer threads than a stage run.
+$(foreach level,$(LEVELS),check-targets-$(level)) check-flat check-flat-tool_port \
+check-targets-cases check-flat-cases: THREADS := $(CHECK_THREADS)
