@@ -124,7 +124,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "tool_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -141,7 +141,9 @@ models under ``model/``, or flow and sign-off runs recorded in ``runs/``.
      - Low
      - The budget is counted from the grant (6 of 8 cycles used), and the
        wait for a grant is bounded separately.
-     - ``+test=latency`` (grant to port input)
+     - ``+test=latency`` (ingress to the first beat of a lone cell, 12
+       core cycles to 40 ns); grant to port input is fixed by the RTL
+       pipeline and not visible at the ports
    * - S1
      - Cells 2k and 2k+1 of one bank share a link word. One queue's link
        read and another's link write can fall on one edge, and a model

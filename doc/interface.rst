@@ -223,7 +223,7 @@ Offset        Name               Type Reset      Fields
 0x414 + 32i   ``DROP_BYTES_HI``  RO   0          [15:0] bits [47:32] captured by the last ``DROP_BYTES_LO`` read
 ============= ================== ==== ========== ====================================================
 
-Offsets from 0x10C + 16Q up to 0x3FF and from 0x400 + 32Q up are unmapped.
+Offsets from 0x100 + 16Q up to 0x3FF and from 0x400 + 32Q up are unmapped.
 
 4 Operation
 ===========

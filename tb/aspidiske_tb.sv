@@ -1,6 +1,1471 @@
+// ----------------------------------------------------------------------
+// aspidiske_tb.sv  Self-checking top-level testbench
+// ----------------------------------------------------------------------
+
 module aspidiske_tb;
-  initial begin
-    $display("BENCH PASS");
-    $finish;
+
+  import aspidiske_pkg::*;
+  import asp_ref_model::*;
+
+  // ------------------------------------------------------------------
+  // Run settings
+  // ------------------------------------------------------------------
+
+  string   test_name   = "workload";
+  real     core_period = 0.8888;
+  real     apb_period  = 10.0;
+  real     tool_period [PORTS] = '{default: 2.56};
+  real     tool_phase  [PORTS] = '{default: 0.0};
+  int      seed        = 0;
+  real     limit_ns    = 60000.0;
+
+  // ------------------------------------------------------------------
+  // Design ports
+  // ------------------------------------------------------------------
+
+  logic                   core_clk   = 0;
+  logic                   apb_clk    = 0;
+  logic                   tool_clk   [PORTS] = '{default: 1'b0};
+  logic                   core_rst_n = 0;
+  logic                   apb_rst_n  = 0;
+  logic                   tool_rst_n [PORTS] = '{default: 1'b0};
+
+  logic                   scan_mode  = 0;
+  logic                   scan_en    = 0;
+  logic [SCAN_TOP_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_TOP_CHAINS-1:0] scan_out;
+
+  logic                   ing_valid  = 0;
+  logic                   ing_ready;
+  logic [CELL_BITS-1:0]   ing_data   = '0;
+  logic                   ing_sop    = 0;
+  logic                   ing_eop    = 0;
+  logic [BYTES_W-1:0]     ing_bytes  = '0;
+  logic [Q_W-1:0]         ing_queue  = '0;
+  logic [HASH_W-1:0]      ing_hash   = '0;
+
+  logic [WORD_BITS-1:0]   tx_tdata   [PORTS];
+  logic [KEEP_W-1:0]      tx_tkeep   [PORTS];
+  logic                   tx_tlast   [PORTS];
+  logic                   tx_tuser   [PORTS];
+  logic                   tx_tvalid  [PORTS];
+  logic                   tx_tready  [PORTS] = '{default: 1'b0};
+
+  logic                   apb_psel    = 0;
+  logic                   apb_penable = 0;
+  logic                   apb_pwrite  = 0;
+  logic [APB_ADDR_W-1:0]  apb_paddr   = '0;
+  logic [31:0]            apb_pwdata  = '0;
+  logic [3:0]             apb_pstrb   = '0;
+  logic [2:0]             apb_pprot   = '0;
+  logic [31:0]            apb_prdata;
+  logic                   apb_pready;
+  logic                   apb_pslverr;
+
+  aspidiske dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .tool_clk0   (tool_clk[0]),
+    .tool_clk1   (tool_clk[1]),
+    .tool_clk2   (tool_clk[2]),
+    .tool_clk3   (tool_clk[3]),
+    .tool_rst_n0 (tool_rst_n[0]),
+    .tool_rst_n1 (tool_rst_n[1]),
+    .tool_rst_n2 (tool_rst_n[2]),
+    .tool_rst_n3 (tool_rst_n[3]),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .ing_valid   (ing_valid),
+    .ing_ready   (ing_ready),
+    .ing_data    (ing_data),
+    .ing_sop     (ing_sop),
+    .ing_eop     (ing_eop),
+    .ing_bytes   (ing_bytes),
+    .ing_queue   (ing_queue),
+    .ing_hash    (ing_hash),
+    .tx0_tdata   (tx_tdata[0]),
+    .tx0_tkeep   (tx_tkeep[0]),
+    .tx0_tlast   (tx_tlast[0]),
+    .tx0_tuser   (tx_tuser[0]),
+    .tx0_tvalid  (tx_tvalid[0]),
+    .tx0_tready  (tx_tready[0]),
+    .tx1_tdata   (tx_tdata[1]),
+    .tx1_tkeep   (tx_tkeep[1]),
+    .tx1_tlast   (tx_tlast[1]),
+    .tx1_tuser   (tx_tuser[1]),
+    .tx1_tvalid  (tx_tvalid[1]),
+    .tx1_tready  (tx_tready[1]),
+    .tx2_tdata   (tx_tdata[2]),
+    .tx2_tkeep   (tx_tkeep[2]),
+    .tx2_tlast   (tx_tlast[2]),
+    .tx2_tuser   (tx_tuser[2]),
+    .tx2_tvalid  (tx_tvalid[2]),
+    .tx2_tready  (tx_tready[2]),
+    .tx3_tdata   (tx_tdata[3]),
+    .tx3_tkeep   (tx_tkeep[3]),
+    .tx3_tlast   (tx_tlast[3]),
+    .tx3_tuser   (tx_tuser[3]),
+    .tx3_tvalid  (tx_tvalid[3]),
+    .tx3_tready  (tx_tready[3]),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // ------------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------------
+
+  asp_model    model;
+  logic        checks_on     = 0;
+  int          bench_errors  = 0;
+  longint      cycle         = 0;
+  bit          ready_seen    = 0;
+  longint      ready_cycle   = 0;
+  int          next_hash     = 0;
+  bit          used_queue    [QUEUES] = '{default: 1'b0};
+
+  function automatic void fail(string text);
+    bench_errors++;
+    $display("BENCH FAIL: %s (at %0.1f ns)", text, $realtime);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_apb_clock();
+    forever begin
+      #(apb_period / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  endtask
+
+  task automatic run_tool_clock(int p);
+    #(tool_phase[p]);
+    forever begin
+      #(tool_period[p] / 2.0);
+      tool_clk[p] = ~tool_clk[p];
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ingress driver
+  // ------------------------------------------------------------------
+
+  asp_packet   send_list[$];
+  asp_packet   ing_packet    = null;
+  int          ing_cell      = 0;
+  int          ing_wait      = 0;
+  longint      cells_sent    = 0;
+
+  function automatic asp_packet send(int queue, int cells, int last_bytes = 32, int hash = -1,
+                                     int gap_before = 0, int cell_gap = 0, bit optional = 0);
+    asp_packet packet;
+    if (hash < 0) begin
+      hash      = next_hash;
+      next_hash = (next_hash + 1) % FLOWS;
+    end
+    packet            = model.make_packet(queue, cells, last_bytes, hash);
+    packet.gap_before = gap_before;
+    packet.cell_gap   = cell_gap;
+    packet.optional   = optional;
+
+    // Zero stands for 32 and is used on some cells
+    for (int c = 0; c < cells; c++) begin
+      if (packet.cell_bytes(c) == 32 && $urandom_range(3) == 0) begin
+        packet.bytes_field[c] = 6'd0;
+      end
+    end
+    used_queue[queue] = 1;
+    send_list.push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic void take_cell();
+    if (ing_cell == 0) begin
+      ing_packet.first_cycle = cycle;
+      ing_packet.first_time  = $realtime;
+      model.admit(ing_packet);
+    end
+    cells_sent++;
+    ing_cell++;
+    if (ing_cell == ing_packet.cells) begin
+      ing_packet = null;
+      ing_cell   = 0;
+    end else begin
+      ing_wait = ing_packet.cell_gap;
+    end
+  endfunction
+
+  function automatic void drive_cell();
+    if (ing_valid && !ing_ready) begin
+      return;
+    end
+    if (ing_packet == null && send_list.size() > 0) begin
+      ing_packet = send_list.pop_front();
+      ing_cell   = 0;
+      ing_wait   = ing_packet.gap_before;
+    end
+    if (ing_packet != null && ing_wait == 0) begin
+      ing_valid <= 1;
+      ing_data  <= ing_packet.cell_of(ing_cell);
+      ing_sop   <= (ing_cell == 0);
+      ing_eop   <= (ing_cell == ing_packet.cells - 1);
+      ing_bytes <= ing_packet.bytes_field[ing_cell];
+      ing_queue <= Q_W'(ing_packet.queue);
+      ing_hash  <= HASH_W'(ing_packet.hash);
+    end else begin
+      ing_valid <= 0;
+      ing_data  <= {8{32'($urandom)}};
+      ing_sop   <= 1'($urandom);
+      ing_eop   <= 1'($urandom);
+      if (ing_wait > 0) begin
+        ing_wait--;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (checks_on) begin
+      if (!core_rst_n) begin
+        assert (!ing_ready)
+          else $error("ing_ready high while core_rst_n is low");
+      end else if (ready_seen) begin
+        if (!ing_ready) begin
+          fail("ing_ready fell outside a core reset");
+        end
+      end else if (ing_ready) begin
+        ready_seen  = 1;
+        ready_cycle = cycle;
+      end
+      if (ing_valid && ing_ready) begin
+        take_cell();
+      end
+      drive_cell();
+    end
   end
+
+  // ing_ready must fall in the same instant as the reset
+  always @(negedge core_rst_n) begin
+    ready_seen = 0;
+    if (checks_on) begin
+      #0.001;
+      assert (!ing_ready)
+        else $error("ing_ready still high after core_rst_n fell");
+    end
+  end
+
+  task automatic wait_sent();
+    wait (send_list.size() == 0 && ing_packet == null);
+    @(posedge core_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tool ports: tready and beat monitors
+  // ------------------------------------------------------------------
+
+  localparam int READY_LOW    = 0;
+  localparam int READY_HIGH   = 1;
+  localparam int READY_RANDOM = 2;
+
+  int          ready_mode    [PORTS] = '{default: READY_HIGH};
+  int          ready_percent [PORTS] = '{default: 100};
+  longint      beats         [PORTS] = '{default: 0};
+  realtime     last_beat     = 0;
+  bit          record_beats  = 0;
+  realtime     beat_times    [PORTS][$];
+
+  function automatic void accept_beat(int p);
+    beats[p]++;
+    last_beat = $realtime;
+    if (record_beats) begin
+      beat_times[p].push_back($realtime);
+    end
+    if (model.verbose) begin
+      $display("BENCH beat port %0d %h %h %0d %0d at %0.2f", p, tx_tdata[p], tx_tkeep[p], tx_tlast[p], tx_tuser[p], $realtime);
+    end
+    void'(model.beat(p, tx_tdata[p], tx_tkeep[p], tx_tlast[p], tx_tuser[p], $realtime));
+  endfunction
+
+  for (genvar gp = 0; gp < PORTS; gp++) begin : g_port
+
+    always @(posedge tool_clk[gp]) begin
+      if (checks_on && tool_rst_n[gp] && tx_tvalid[gp] && tx_tready[gp]) begin
+        accept_beat(gp);
+      end
+      case (ready_mode[gp])
+        READY_LOW:  tx_tready[gp] <= 0;
+        READY_HIGH: tx_tready[gp] <= 1;
+        default:    tx_tready[gp] <= ($urandom_range(99) < ready_percent[gp]);
+      endcase
+    end
+
+    asp_tb_axis_check #(
+      .PORT (gp)
+    ) u_axis_check (
+      .enable (checks_on),
+      .clk    (tool_clk[gp]),
+      .rst_n  (tool_rst_n[gp]),
+      .tdata  (tx_tdata[gp]),
+      .tkeep  (tx_tkeep[gp]),
+      .tlast  (tx_tlast[gp]),
+      .tuser  (tx_tuser[gp]),
+      .tvalid (tx_tvalid[gp]),
+      .tready (tx_tready[gp])
+    );
+
+  end
+
+  // Every port idle for a while, and nothing left to send
+  task automatic wait_quiet(int idle_cycles = 400);
+    wait_sent();
+    forever begin
+      repeat (50) @(posedge core_clk);
+      if ($realtime - last_beat > idle_cycles * core_period) begin
+        break;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // APB master
+  // ------------------------------------------------------------------
+
+  bit          apb_aborted = 0;
+
+  always @(posedge apb_clk) begin
+    if (checks_on && !apb_rst_n) begin
+      assert (!apb_pready)
+        else $error("apb_pready high while apb_rst_n is low");
+    end
+  end
+
+  always @(negedge apb_rst_n) begin
+    if (checks_on) begin
+      #0.001;
+      assert (!apb_pready)
+        else $error("apb_pready still high after apb_rst_n fell");
+    end
+  end
+
+  task automatic apb_access(bit write, int address, logic [31:0] wdata, logic [3:0] strobes,
+                            output logic [31:0] rdata, output logic error);
+    int waits = 0;
+    @(posedge apb_clk);
+    apb_psel    <= 1;
+    apb_penable <= 0;
+    apb_pwrite  <= write;
+    apb_paddr   <= APB_ADDR_W'(address);
+    apb_pwdata  <= write ? wdata : 32'($urandom);
+    apb_pstrb   <= write ? strobes : 4'h0;
+    apb_pprot   <= 3'($urandom);
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    do begin
+      @(posedge apb_clk);
+      waits++;
+    end while (!apb_pready && waits < 200);
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_psel    <= 0;
+    apb_penable <= 0;
+    apb_pwrite  <= 1'($urandom);
+    apb_paddr   <= APB_ADDR_W'($urandom);
+    if (!apb_pready) begin
+      fail($sformatf("APB access to %h never ended", address));
+    end else if (apb_period > 9.9 && (waits < 3 || waits > 12)) begin
+      fail($sformatf("APB access to %h took %0d cycles in the access phase", address, waits));
+    end
+  endtask
+
+  task automatic apb_write(int address, logic [31:0] data, logic [3:0] strobes = 4'hF, bit expect_error = 0);
+    logic [31:0] rdata;
+    logic        error;
+    apb_access(1, address, data, strobes, rdata, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(int address, output logic [31:0] data, input bit expect_error = 0);
+    logic error;
+    apb_access(0, address, 32'h0, 4'h0, data, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+    end
+    if (expect_error && data !== 32'h0) begin
+      fail($sformatf("APB read of %h failed with data %h, expected 0", address, data));
+    end
+  endtask
+
+  task automatic check_read(int address, logic [31:0] expected, string name, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, data & mask, expected & mask));
+    end
+  endtask
+
+  function automatic int port_address(int p, int offset);
+    return ((p + 1) << 12) | offset;
+  endfunction
+
+  function automatic int queue_counter(int q, int word);
+    return port_address(q / QUEUES_PER_PORT, int'(PREG_COUNTERS) + 32 * (q % QUEUES_PER_PORT) + 4 * word);
+  endfunction
+
+  function automatic int queue_register(int q, int word);
+    return port_address(q / QUEUES_PER_PORT, int'(PREG_QUEUE) + 16 * (q % QUEUES_PER_PORT) + 4 * word);
+  endfunction
+
+  // Configuration writes that the model follows
+  task automatic set_control(bit flow_enable, bit flow_clear = 0);
+    apb_write(int'(REG_CONTROL), {30'h0, flow_clear, flow_enable});
+    model.flow_enable = flow_enable;
+    if (flow_clear) begin
+      foreach (model.flag[h]) begin
+        model.flag[h] = FLAG_CLEAR;
+      end
+    end
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic set_max_cells(int value);
+    apb_write(int'(REG_MAX_CELLS), value);
+    model.max_cells = value;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic set_resume_mark(int value);
+    apb_write(int'(REG_RESUME_MARK), value);
+    model.resume_mark = value;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic set_exponent(int q, int e);
+    apb_write(int'(REG_QUEUE_CFG) + 4 * q, 32'(e) & 32'hF);
+    model.exponent[q] = e;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Checks against the model
+  // ------------------------------------------------------------------
+
+  task automatic check_queue_counters(int q);
+    string name = $sformatf("queue %0d", q);
+    check_read(queue_counter(q, 0), 32'(model.tx_packets[q]),         {name, " TX_PACKETS"});
+    check_read(queue_counter(q, 1), 32'(model.tx_bytes[q]),           {name, " TX_BYTES_LO"});
+    check_read(queue_counter(q, 2), 32'(model.tx_bytes[q] >> 32),     {name, " TX_BYTES_HI"});
+    check_read(queue_counter(q, 3), 32'(model.drop_packets[q]),       {name, " DROP_PACKETS"});
+    check_read(queue_counter(q, 4), 32'(model.drop_bytes[q]),         {name, " DROP_BYTES_LO"});
+    check_read(queue_counter(q, 5), 32'(model.drop_bytes[q] >> 32),   {name, " DROP_BYTES_HI"});
+  endtask
+
+  // Everything has left: queue lengths, free cells, pending counts
+  task automatic check_idle_state();
+    longint free = CELLS;
+    check_read(int'(REG_ADMIT_DROPS), 32'(model.admit_drops), "ADMIT_DROPS");
+    check_read(int'(REG_STATUS), 32'h0001_0000 | 32'(free), "STATUS", 32'h0001_0FFF);
+    foreach (used_queue[q]) begin
+      if (used_queue[q]) begin
+        check_read(int'(REG_QUEUE_LEN) + 4 * q, 0, $sformatf("QUEUE_LEN %0d", q));
+        check_read(queue_register(q, 3), 0, $sformatf("Q_PENDING %0d", q));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_read(port_address(p, int'(PREG_STATUS)), 32'h1, $sformatf("PORT_STATUS %0d", p), 32'h7);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  // All domains from time zero; frozen ports keep their tool reset
+  task automatic start_run(bit [PORTS-1:0] frozen = '0);
+    foreach (frozen[p]) begin
+      model.frozen[p] = frozen[p];
+    end
+    #30.0;
+    apb_rst_n = 1;
+    #0.37;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!frozen[p]) begin
+        tool_rst_n[p] = 1;
+      end
+    end
+    #0.21;
+    core_rst_n = 1;
+    wait_core_ready();
+  endtask
+
+  task automatic wait_core_ready();
+    longint start = cycle;
+    while (!ready_seen) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) begin
+        fail("ing_ready did not rise after the core reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // End of run
+  // ------------------------------------------------------------------
+
+  task automatic finish_run();
+    int errors = bench_errors + model.errors;
+    $display("BENCH summary: %0d packets kept, %0d dropped, %0d lost, %0d frames checked, %0d cycles",
+             model.kept_packets, model.dropped_packets, model.lost_packets, model.frames_checked, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Drain, account for what never came out, and compare the counters
+  task automatic drain_and_check();
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = READY_HIGH;
+    end
+    wait_quiet();
+    model.settle();
+    check_idle_state();
+    foreach (used_queue[q]) begin
+      if (used_queue[q]) begin
+        check_queue_counters(q);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  // Clock phases and periods by run; core_clk comes from +period_ns
+  function automatic void configure_clocks();
+    case (test_name)
+      "workload": begin
+        // Tool clocks in phase, so that the four ports leave their reset
+        // in the same core cycle and the read figure sees all of them.
+        limit_ns = 20000.0;
+      end
+      "tool_reset", "random": begin
+        tool_period = '{2.56, 2.5652, 2.5549, 2.5611};
+        tool_phase  = '{0.0, 0.913, 1.721, 0.402};
+      end
+      default: begin
+        tool_phase = '{0.0, 0.641, 1.283, 1.927};
+      end
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload":    test_workload();
+      "admission":   test_admission();
+      "drr_shaping": test_drr_shaping();
+      "core_reset":  test_core_reset();
+      "apb_reset":   test_apb_reset();
+      "tool_reset":  test_tool_reset();
+      "collisions":  test_collisions();
+      "registers":   test_registers();
+      "latency":     test_latency();
+      "random":      test_random();
+      default:       fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  // ==================================================================
+  // workload
+  // ==================================================================
+
+  task automatic test_workload();
+    asp_packet  preload[$];
+    asp_packet  probes[$];
+    asp_packet  packet;
+    longint     burst_first;
+    longint     burst_last;
+    longint     release_cycle;
+    realtime    feed_start;
+    longint     kept_cells = 0;
+    longint     kept_probe_cycles[$];
+    real        write_gbps;
+    real        read_gbps;
+    real        tool_min_gbps = 1.0e9;
+    int         window = 1024;
+
+    // Ports stay in their tool reset, so nothing leaves during the burst
+    start_run('1);
+    set_control(0);
+    set_max_cells(CELLS - 2 * RESERVE_CELLS);
+
+    // Burst of 256 cells, eight-cell packets over two queues per port
+    for (int i = 0; i < 32; i++) begin
+      preload.push_back(send((i % PORTS) * QUEUES_PER_PORT + (i / PORTS) % 2, 8));
+    end
+
+    // One-cell probes, one a cycle. The burst has left exactly the reserve
+    // free, so each probe is kept only when a dequeue has freed a cell, and
+    // the kept probes trace the dequeue rate.
+    for (int i = 0; i < 260; i++) begin
+      probes.push_back(send((i % PORTS) * QUEUES_PER_PORT + 2, 1, $urandom_range(1, 32), -1, 0, 0, 1));
+    end
+
+    wait (cells_sent == 256 + 24);
+    for (int p = 0; p < PORTS; p++) begin
+      model.frozen[p] = 0;
+    end
+    @(posedge tool_clk[0]);
+    #0.5;
+    release_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      tool_rst_n[p] = 1;
+    end
+    wait_sent();
+
+    // Sustained load just above the four ports' drain rate
+    set_max_cells(64);
+    feed_start   = $realtime;
+    record_beats = 1;
+    for (int i = 0; i < 300; i++) begin
+      void'(send((i % PORTS) * QUEUES_PER_PORT + 3 + (i / PORTS) % 4, 4, $urandom_range(1, 32), -1, 7));
+    end
+
+    wait_quiet();
+    model.settle();
+
+    // Write figure: the burst, if every packet of it was kept and sent
+    burst_first = preload[0].first_cycle;
+    burst_last  = preload[31].first_cycle + 7;
+    foreach (preload[i]) begin
+      if (preload[i].verdict == VERDICT_KEEP && preload[i].cells_out == preload[i].stored) begin
+        kept_cells += preload[i].stored;
+      end else begin
+        fail($sformatf("burst %s was not kept whole", preload[i].describe()));
+      end
+    end
+    write_gbps = 288.0 * kept_cells / (burst_last - burst_first + 1);
+
+    // Read figure: kept probes after the tool resets end
+    foreach (probes[i]) begin
+      if (probes[i].verdict == VERDICT_KEEP && probes[i].first_cycle > release_cycle) begin
+        kept_probe_cycles.push_back(probes[i].first_cycle);
+      end
+    end
+    if (kept_probe_cycles.size() < 65) begin
+      fail($sformatf("only %0d probes kept after the ports started", kept_probe_cycles.size()));
+      read_gbps = 0.0;
+    end else begin
+      read_gbps = 288.0 * 64 / (kept_probe_cycles[63] - kept_probe_cycles[0] + 1);
+    end
+
+    // Tool figure: 1,024 beats per port from 200 ns into the sustained load
+    for (int p = 0; p < PORTS; p++) begin
+      int first = 0;
+      real rate;
+      while (first < beat_times[p].size() && beat_times[p][first] < feed_start + 200.0) begin
+        first++;
+      end
+      if (first + window >= beat_times[p].size()) begin
+        fail($sformatf("port %0d: only %0d beats after the load started", p, beat_times[p].size() - first));
+        tool_min_gbps = 0.0;
+      end else begin
+        rate = 64.0 * window / (beat_times[p][first + window] - beat_times[p][first]);
+        $display("BENCH port %0d delivered %0.2f Gb/s over %0d beats", p, rate, window);
+        if (rate < tool_min_gbps) begin
+          tool_min_gbps = rate;
+        end
+      end
+    end
+
+    check_read(int'(REG_ADMIT_DROPS), 32'(model.admit_drops), "ADMIT_DROPS");
+    check_read(int'(REG_STATUS), 32'h0001_0800, "STATUS", 32'h0001_0FFF);
+    for (int p = 0; p < PORTS; p++) begin
+      int q = p * QUEUES_PER_PORT + 2;
+      check_read(queue_counter(q, 0), 32'(model.tx_packets[q]),   $sformatf("queue %0d TX_PACKETS", q));
+      check_read(queue_counter(q, 3), 32'(model.drop_packets[q]), $sformatf("queue %0d DROP_PACKETS", q));
+    end
+
+    $display("FIGURE write_gbps %0.1f", write_gbps);
+    $display("FIGURE read_gbps %0.1f", read_gbps);
+    $display("FIGURE tool_min_gbps %0.2f", tool_min_gbps);
+  endtask
+
+  // ==================================================================
+  // admission
+  // ==================================================================
+
+  // The model decides each packet; these confirm that a step built the case it names
+  asp_packet   planned[$];
+  int          planned_verdict[$];
+  string       planned_case[$];
+
+  function automatic void expect_verdict(asp_packet packet, int verdict, string what);
+    planned.push_back(packet);
+    planned_verdict.push_back(verdict);
+    planned_case.push_back(what);
+  endfunction
+
+  task automatic check_planned();
+    wait_sent();
+    foreach (planned[i]) begin
+      if (planned[i].verdict != planned_verdict[i]) begin
+        fail($sformatf("%s: %s has verdict %0d, the case needs %0d", planned_case[i], planned[i].describe(),
+                       planned[i].verdict, planned_verdict[i]));
+      end
+    end
+    planned.delete();
+    planned_verdict.delete();
+    planned_case.delete();
+  endtask
+
+  task automatic test_admission();
+    localparam int QT = 3 * QUEUES_PER_PORT;
+    asp_packet  packets[$];
+    asp_packet  packet;
+    asp_packet  cut;
+    int         flagged[$];
+    int         hash;
+    int         other;
+    logic [31:0] data;
+    longint     length;
+    longint     free;
+
+    // Port 3 stays in its tool reset, so its queues only grow
+    start_run(4'b1000);
+
+    // Threshold: free cells shifted right by 6
+    set_exponent(QT, -6);
+    for (int i = 0; i < 12; i++) begin
+      packets.push_back(send(QT, 4));
+    end
+    wait_sent();
+    foreach (packets[i]) begin
+      if (packets[i].verdict == VERDICT_DROP) begin
+        flagged.push_back(packets[i].hash);
+      end
+    end
+    if (flagged.size() < 4) begin
+      fail("threshold step dropped too few packets");
+      finish_run();
+    end
+    check_read(int'(REG_QUEUE_LEN) + 4 * QT, 32'(model.queue_length(QT)), "QUEUE_LEN after threshold");
+    check_read(int'(REG_ADMIT_DROPS), 32'(model.admit_drops), "ADMIT_DROPS after threshold");
+
+    // Resume mark: a flagged flow is kept while its queue is short
+    set_resume_mark(130);
+    expect_verdict(send(QT + 1, 2, 32, flagged[0]), VERDICT_KEEP, "flagged flow below the resume mark");
+    expect_verdict(send(QT + 1, 2, 32, flagged[0]), VERDICT_KEEP, "cleared flow");
+    check_planned();
+    set_resume_mark(3);
+    expect_verdict(send(QT + 1, 1, 17, flagged[1]), VERDICT_DROP, "flagged flow above the resume mark");
+    expect_verdict(send(QT + 2, 1, 9, flagged[1]), VERDICT_KEEP, "flagged flow into a short queue");
+    expect_verdict(send(QT + 1, 1, 30, flagged[1]), VERDICT_KEEP, "flow cleared by the short queue");
+    check_planned();
+
+    // Back-to-back packets of one flow: the second must see the flag that
+    // the first sets, at no gap and at gaps of one to three cycles
+    set_exponent(QT + 3, -8);
+    expect_verdict(send(QT + 3, 8), VERDICT_KEEP, "queue with a low threshold");
+    for (int gap = 0; gap < 4; gap++) begin
+      hash = next_hash;
+      next_hash++;
+      expect_verdict(send(QT + 3, 1, 32, hash, 6), VERDICT_DROP, "first packet over the threshold");
+      expect_verdict(send(QT + 1, 1, 32, hash, gap), VERDICT_DROP, "second packet of a flow just flagged");
+    end
+    for (int gap = 0; gap < 2; gap++) begin
+      expect_verdict(send(QT + 2, 1, 5, flagged[2 + gap], 6), VERDICT_KEEP, "flagged flow into a short queue");
+      expect_verdict(send(QT + 1, 1, 6, flagged[2 + gap], gap), VERDICT_KEEP, "second packet of a flow just cleared");
+    end
+    check_planned();
+
+    // FLOW_CLEAR, then FLOW_ENABLE low: flags neither read nor written
+    set_control(1, 1);
+    check_read(int'(REG_CONTROL), 32'h1, "CONTROL after FLOW_CLEAR");
+    expect_verdict(send(QT + 1, 1, 32, hash), VERDICT_KEEP, "flow after FLOW_CLEAR");
+    hash = next_hash;
+    next_hash++;
+    expect_verdict(send(QT + 3, 1, 32, hash), VERDICT_DROP, "flow flagged before FLOW_ENABLE falls");
+    check_planned();
+    set_control(0);
+    expect_verdict(send(QT + 1, 1, 32, hash), VERDICT_KEEP, "flagged flow with FLOW_ENABLE low");
+    other = next_hash;
+    next_hash++;
+    expect_verdict(send(QT + 3, 1, 32, other), VERDICT_DROP, "drop with FLOW_ENABLE low");
+    check_planned();
+    set_control(1);
+    expect_verdict(send(QT + 1, 1, 32, other), VERDICT_KEEP, "flow dropped while FLOW_ENABLE was low");
+    expect_verdict(send(QT + 1, 1, 32, hash), VERDICT_DROP, "flag kept while FLOW_ENABLE was low");
+    check_planned();
+
+    // Reserve: the free count against MAX_CELLS + 256
+    free = model.free_low();
+    set_max_cells(int'(free) - RESERVE_CELLS - 3);
+    for (int i = 0; i < 6; i++) begin
+      expect_verdict(send(QT + 4, 1, 32, -1, i % 2), (i < 4) ? VERDICT_KEEP : VERDICT_DROP, "reserve");
+    end
+    check_planned();
+    set_max_cells(1793);
+    expect_verdict(send(QT + 4, 1), VERDICT_DROP, "MAX_CELLS above 1,792");
+    check_planned();
+    set_max_cells(0);
+    packet = send(QT + 5, 3, 11);
+    expect_verdict(packet, VERDICT_KEEP, "MAX_CELLS of 0");
+    check_planned();
+    if (!packet.trunc || packet.stored != 1) begin
+      fail("MAX_CELLS of 0 is not taken as 1");
+    end
+
+    // Truncation at MAX_CELLS, and a packet exactly that long
+    set_max_cells(4);
+    cut = send(QT + 5, 7, 13);
+    expect_verdict(cut, VERDICT_KEEP, "long packet");
+    expect_verdict(send(QT + 5, 4, 5), VERDICT_KEEP, "packet of MAX_CELLS");
+    expect_verdict(send(QT + 5, 1, 32, cut.hash), VERDICT_DROP, "flow flagged by its truncation");
+    expect_verdict(send(QT + 6, 1, 32, cut.hash), VERDICT_KEEP, "truncated flow into a short queue");
+    check_planned();
+
+    // MAX_CELLS raised from 48 to 320 during a 320-cell packet, with the
+    // port held: the packet is cut at 48 and the next one is not cut
+    ready_mode[2] = READY_LOW;
+    set_max_cells(48);
+    cut = send(2 * QUEUES_PER_PORT + 1, 320, 32, -1, 0, 0);
+    packet = send(2 * QUEUES_PER_PORT + 1, 20, 19);
+    wait (cells_sent > 0 && ing_packet == cut && ing_cell > 40);
+    apb_write(int'(REG_MAX_CELLS), 320);
+    if (ing_packet != cut) begin
+      fail("the MAX_CELLS write ended after the long packet");
+    end
+    model.max_cells = 320;
+    wait_sent();
+    if (cut.stored != 48 || !cut.trunc || packet.trunc) begin
+      fail("MAX_CELLS was not sampled at the first cell");
+    end
+    repeat (300) @(posedge core_clk);
+
+    // Buffer consistent: free cells and queue lengths add up
+    apb_read(int'(REG_QUEUE_LEN) + 4 * (2 * QUEUES_PER_PORT + 1), data);
+    length = data;
+    if (length > 68 || length < 68 - PORT_HOLD_CELLS) begin
+      fail($sformatf("queue %0d holds %0d cells with its port held", 2 * QUEUES_PER_PORT + 1, length));
+    end
+    free = CELLS - length;
+    for (int l = 0; l < QUEUES_PER_PORT; l++) begin
+      free -= model.queue_length(QT + l);
+      check_read(int'(REG_QUEUE_LEN) + 4 * (QT + l), 32'(model.queue_length(QT + l)), $sformatf("QUEUE_LEN %0d", QT + l));
+    end
+    check_read(int'(REG_STATUS), 32'h0001_0000 | 32'(free), "STATUS with port 2 held", 32'h0001_0FFF);
+    check_read(int'(REG_ADMIT_DROPS), 32'(model.admit_drops), "ADMIT_DROPS");
+    check_read(queue_register(QT, 3), {4'h0, 12'(model.queued[QT].size()), 4'h0, 12'(model.queue_length(QT))},
+               "Q_PENDING with port 3 in reset");
+
+    // Release port 3 and drain
+    ready_mode[2] = READY_HIGH;
+    model.frozen[3] = 0;
+    tool_rst_n[3] = 1;
+    set_max_cells(MAX_CELLS_RESET);
+    drain_and_check();
+  endtask
+
+  // ==================================================================
+  // drr_shaping
+  // ==================================================================
+
+  task automatic test_drr_shaping();
+    asp_packet  queue_a[$];
+    asp_packet  queue_b[$];
+    asp_packet  shaped[$];
+    asp_packet  port_shaped[$];
+    asp_packet  single;
+    asp_packet  burst[$];
+    int         served_a = 0;
+    realtime    starts[$];
+    real        rate;
+    realtime    span;
+
+    // Port 0 stays in reset while its two queues fill
+    start_run(4'b0001);
+
+    // Port 0: quanta of 64 and 192 bytes
+    apb_write(queue_register(0, 0), 64);
+    apb_write(queue_register(1, 0), 192);
+
+    // Port 1: queue shapers, local queue 0 at 0.75 bytes a cycle
+    apb_write(queue_register(QUEUES_PER_PORT, 1), 32'h00C0);
+    apb_write(queue_register(QUEUES_PER_PORT, 2), 64);
+    apb_write(port_address(1, int'(PREG_CONTROL)), 32'h2);
+
+    // Port 2: port shaper at one byte a cycle
+    apb_write(port_address(2, int'(PREG_RATE)), 32'h0100);
+    apb_write(port_address(2, int'(PREG_BURST)), 64);
+    apb_write(port_address(2, int'(PREG_CONTROL)), 32'h1);
+    repeat (20) @(posedge core_clk);
+
+    for (int i = 0; i < 16; i++) begin
+      queue_a.push_back(send(0, 2));
+      queue_b.push_back(send(1, 2));
+    end
+    wait_sent();
+    model.frozen[0] = 0;
+    tool_rst_n[0] = 1;
+
+    for (int i = 0; i < 16; i++) begin
+      shaped.push_back(send(QUEUES_PER_PORT, 2));
+      if (i < 12) begin
+        void'(send(QUEUES_PER_PORT + 1, 2));
+      end
+      port_shaped.push_back(send(2 * QUEUES_PER_PORT + i % 2, 2));
+    end
+
+    // Port 3: one 3-cell packet in queue A, then ten in queue B
+    single = send(3 * QUEUES_PER_PORT, 3);
+    for (int i = 0; i < 10; i++) begin
+      burst.push_back(send(3 * QUEUES_PER_PORT + 1, 2));
+    end
+    wait_quiet();
+    model.settle();
+
+    // DRR: queue A gets about one packet for three of queue B
+    foreach (queue_a[i]) begin
+      if (queue_a[i].last_beat_time < queue_b[11].last_beat_time) begin
+        served_a++;
+      end
+    end
+    if (served_a < 2 || served_a > 6) begin
+      fail($sformatf("DRR served %0d packets of the 64-byte quantum against 12 of the 192-byte one", served_a));
+    end
+
+    // Queue shaper: bytes over time from the second frame on
+    span = shaped[15].first_beat_time - shaped[2].first_beat_time;
+    rate = 832.0 * core_period / span;
+    $display("BENCH queue shaper rate %0.3f bytes a cycle, set 0.75", rate);
+    if (rate < 0.6 || rate > 0.9) begin
+      fail($sformatf("queue shaper gave %0.3f bytes a cycle against 0.75", rate));
+    end
+
+    // Port shaper: the port serves its two queues in any order, so the
+    // frames are taken in time order
+    foreach (port_shaped[i]) begin
+      starts.push_back(port_shaped[i].first_beat_time);
+    end
+    starts.sort();
+    span = starts[15] - starts[2];
+    rate = 832.0 * core_period / span;
+    $display("BENCH port shaper rate %0.3f bytes a cycle, set 1.0", rate);
+    if (rate < 0.85 || rate > 1.2) begin
+      fail($sformatf("port shaper gave %0.3f bytes a cycle against 1.0", rate));
+    end
+
+    // Queue B follows queue A's packet without a gap
+    span = burst[9].last_beat_time - single.last_beat_time;
+    if (span > (80 + 16) * tool_period[3]) begin
+      fail($sformatf("port 3 took %0.1f ns for 80 beats after the lone packet", span));
+    end
+
+    check_idle_state();
+    foreach (used_queue[q]) begin
+      if (used_queue[q]) begin
+        check_queue_counters(q);
+      end
+    end
+  endtask
+
+  // ==================================================================
+  // Traffic helpers
+  // ==================================================================
+
+  // Random packets to the given local queues of every port
+  task automatic random_traffic(int packets, int max_cells, int locals[$], int max_gap = 0);
+    for (int i = 0; i < packets; i++) begin
+      int p = $urandom_range(PORTS - 1);
+      int l = locals[$urandom_range(locals.size() - 1)];
+      void'(send(p * QUEUES_PER_PORT + l, $urandom_range(1, max_cells), $urandom_range(1, 32), -1,
+                 $urandom_range(max_gap)));
+    end
+  endtask
+
+  // ==================================================================
+  // core_reset
+  // ==================================================================
+
+  task automatic core_reset_pulse(real hold_ns);
+    bit         presented      [PORTS];
+    bit         presented_last [PORTS];
+    asp_packet  first;
+
+    @(posedge core_clk);
+    #0.3;
+    foreach (presented[p]) begin
+      presented[p]      = tx_tvalid[p];
+      presented_last[p] = tx_tlast[p];
+    end
+    core_rst_n = 0;
+    if (model.verbose) begin
+      $display("BENCH core reset at %0.2f", $realtime);
+    end
+    model.core_reset(presented, presented_last);
+
+    // The cell offered through the reset is the first one taken after it
+    send_list.delete();
+    ing_packet = null;
+    first = send(4, 2, 21);
+    ing_packet = send_list.pop_front();
+    ing_cell   = 0;
+    ing_wait   = 0;
+    ing_valid  = 1;
+    ing_data   = first.cell_of(0);
+    ing_sop    = 1;
+    ing_eop    = 0;
+    ing_bytes  = first.bytes_field[0];
+    ing_queue  = Q_W'(first.queue);
+    ing_hash   = HASH_W'(first.hash);
+
+    #(hold_ns);
+    core_rst_n = 1;
+    wait_core_ready();
+    if (first.first_cycle != ready_cycle) begin
+      fail("the cell held through the core reset was not taken in the first ready cycle");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int          locals[$] = '{0, 1, 2};
+    logic [31:0] data;
+
+    start_run();
+
+    // Registers away from their reset values
+    apb_write(int'(REG_CONTROL), 0);
+    apb_write(int'(REG_MAX_CELLS), 100);
+    apb_write(int'(REG_RESUME_MARK), 10);
+    apb_write(int'(REG_QUEUE_CFG) + 4 * 5, 3);
+    apb_write(port_address(1, int'(PREG_CONTROL)), 3);
+    apb_write(port_address(0, int'(PREG_RATE)), 32'h1234);
+    apb_write(queue_register(2 * QUEUES_PER_PORT + 3, 0), 777);
+    model.flow_enable = 0;
+    model.max_cells   = 100;
+    model.resume_mark = 10;
+    model.exponent[5] = 3;
+    apb_write(port_address(1, int'(PREG_CONTROL)), 0);
+
+    // Traffic, with port 1 held so that its tvalid waits through the reset
+    ready_mode[2]    = READY_RANDOM;
+    ready_percent[2] = 60;
+    random_traffic(120, 8, locals, 2);
+    repeat (250) @(posedge core_clk);
+    ready_mode[1] = READY_LOW;
+    repeat (60) @(posedge core_clk);
+    wait (ing_packet != null && ing_cell > 0);
+
+    fork
+      core_reset_pulse(150.0);
+      begin
+        // Accesses while the core domain is in reset fail and do nothing
+        repeat (3) @(posedge apb_clk);
+        apb_read(int'(REG_ID), data, 1);
+        apb_write(int'(REG_MAX_CELLS), 7, 4'hF, 1);
+      end
+      begin
+        repeat (6) @(posedge tool_clk[1]);
+        ready_mode[1] = READY_HIGH;
+      end
+    join
+    repeat (40) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      model.check_closed(p);
+    end
+
+    // Every register is back at its reset value
+    check_read(int'(REG_CONTROL), 32'h1, "CONTROL after core reset");
+    check_read(int'(REG_MAX_CELLS), 32'(MAX_CELLS_RESET), "MAX_CELLS after core reset");
+    check_read(int'(REG_RESUME_MARK), 32'(RESUME_MARK_RESET), "RESUME_MARK after core reset");
+    check_read(int'(REG_QUEUE_CFG) + 4 * 5, 0, "QUEUE_CFG 5 after core reset");
+    check_read(port_address(0, int'(PREG_RATE)), 32'h0300, "PORT_RATE 0 after core reset");
+    check_read(queue_register(2 * QUEUES_PER_PORT + 3, 0), 32'(QUANTUM_RESET), "Q_QUANTUM after core reset");
+    check_read(int'(REG_ADMIT_DROPS), 0, "ADMIT_DROPS after core reset");
+
+    // Traffic again, then a second reset with port 2's FIFO full
+    ready_mode[2] = READY_LOW;
+    random_traffic(60, 6, locals, 2);
+    repeat (350) @(posedge core_clk);
+    fork
+      core_reset_pulse(20.0);
+      begin
+        repeat (3) @(posedge tool_clk[2]);
+        ready_mode[2] = READY_HIGH;
+      end
+    join
+    repeat (60) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      model.check_closed(p);
+    end
+    random_traffic(30, 5, locals);
+    drain_and_check();
+  endtask
+
+  // ==================================================================
+  // apb_reset
+  // ==================================================================
+
+  // An access cut by apb_rst_n after the given number of apb_clk edges
+  task automatic cut_access(bit write, int address, logic [31:0] wdata, int edges);
+    @(posedge apb_clk);
+    apb_psel    <= 1;
+    apb_penable <= 0;
+    apb_pwrite  <= write;
+    apb_paddr   <= APB_ADDR_W'(address);
+    apb_pwdata  <= wdata;
+    apb_pstrb   <= 4'hF;
+    for (int i = 0; i < edges; i++) begin
+      @(posedge apb_clk);
+      apb_penable <= 1;
+      if (apb_pready) begin
+        break;
+      end
+    end
+    #2.3;
+    apb_rst_n   = 0;
+    apb_psel    <= 0;
+    apb_penable <= 0;
+    repeat (3) @(posedge apb_clk);
+    #1.1;
+    apb_rst_n = 1;
+  endtask
+
+  task automatic test_apb_reset();
+    int          locals[$] = '{0, 1};
+    logic [31:0] data;
+    int          value;
+
+    start_run();
+    random_traffic(200, 6, locals, 8);
+
+    for (int edges = 0; edges < 6; edges++) begin
+      // Cut write, then a read in the first cycle after the reset
+      value = 200 + edges;
+      cut_access(1, int'(REG_MAX_CELLS), value, edges);
+      apb_read(int'(REG_RESUME_MARK), data);
+      if (data !== 32'(model.resume_mark)) begin
+        fail($sformatf("first read after an APB reset returned %h", data));
+      end
+      apb_read(int'(REG_MAX_CELLS), data);
+      if (data !== 32'(value) && data !== 32'(model.max_cells)) begin
+        fail($sformatf("MAX_CELLS reads %0d after a cut write of %0d over %0d", data, value, model.max_cells));
+      end
+      model.max_cells = data;
+
+      // Cut read: its response must not reach the next access
+      cut_access(0, int'(REG_ID), 0, edges);
+      check_read(int'(REG_RESUME_MARK), 32'(model.resume_mark), "RESUME_MARK after a cut read");
+      check_read(port_address(edges % PORTS, int'(PREG_RATE)), 32'h0300, "PORT_RATE after a cut read");
+    end
+
+    check_read(int'(REG_ID), ID_VALUE, "ID");
+    drain_and_check();
+  endtask
+
+  // ==================================================================
+  // tool_reset
+  // ==================================================================
+
+  task automatic test_tool_reset();
+    int locals[$] = '{1, 6};
+
+    start_run();
+    ready_mode[3]    = READY_RANDOM;
+    ready_percent[3] = 80;
+    random_traffic(300, 6, locals, 8);
+
+    for (int p = 0; p < PORTS; p++) begin
+      repeat (300) @(posedge core_clk);
+
+      // Port 2 waits with its FIFO full of frames
+      if (p == 2) begin
+        ready_mode[2] = READY_LOW;
+        repeat (150) @(posedge core_clk);
+      end
+      wait (tx_tvalid[p] || p == 2);
+      @(posedge tool_clk[p]);
+      #0.7;
+      tool_rst_n[p] = 0;
+      if (model.verbose) begin
+        $display("BENCH tool reset %0d at %0.2f", p, $realtime);
+      end
+      model.tool_reset(p);
+      repeat (6) @(posedge tool_clk[p]);
+      ready_mode[p] = READY_HIGH;
+      #0.9;
+      tool_rst_n[p] = 1;
+    end
+    drain_and_check();
+  endtask
+
+  // ==================================================================
+  // collisions
+  // ==================================================================
+
+  task automatic test_collisions();
+    int locals[$] = '{5, 6};
+
+    start_run();
+
+    // One-cell queue: the next cell arrives at every offset from the
+    // dequeue of the only cell, on each port in turn
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int cells = 1; cells <= 2; cells++) begin
+        int q = (offset % PORTS) * QUEUES_PER_PORT + 4;
+        void'(send(q, cells, 32, -1, 12));
+        void'(send(q, 1 + offset % 3, 32, -1, offset));
+      end
+    end
+    wait_sent();
+
+    // A deep queue on port 0, drained back to back under full ingress
+    // load, while random one- and two-cell packets of two queues per port
+    // keep link words and banks shared between queues
+    ready_mode[0] = READY_LOW;
+    for (int i = 0; i < 12; i++) begin
+      void'(send(7, 8));
+    end
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    ready_mode[0] = READY_HIGH;
+    for (int p = 1; p < PORTS; p++) begin
+      ready_mode[p]    = READY_RANDOM;
+      ready_percent[p] = 90;
+    end
+    random_traffic(300, 2, locals);
+    drain_and_check();
+  endtask
+
+  // ==================================================================
+  // registers
+  // ==================================================================
+
+  // Ingress to first beat of a lone cell: 24 core cycles of pipeline and
+  // request path plus six tool cycles of crossing, rounded up
+  localparam real LATENCY_LIMIT_NS = 40.0;
+
+  task automatic test_registers();
+    logic [31:0] data;
+
+    start_run();
+
+    // Reset values
+    check_read(int'(REG_ID), ID_VALUE, "ID");
+    check_read(int'(REG_CONTROL), 32'h1, "CONTROL");
+    check_read(int'(REG_STATUS), 32'h0001_0800, "STATUS");
+    check_read(int'(REG_MAX_CELLS), 32'(MAX_CELLS_RESET), "MAX_CELLS");
+    check_read(int'(REG_RESUME_MARK), 32'(RESUME_MARK_RESET), "RESUME_MARK");
+    check_read(int'(REG_ADMIT_DROPS), 0, "ADMIT_DROPS");
+    for (int q = 0; q < QUEUES; q += 3) begin
+      check_read(int'(REG_QUEUE_CFG) + 4 * q, 0, $sformatf("QUEUE_CFG %0d", q));
+      check_read(int'(REG_QUEUE_LEN) + 4 * q, 0, $sformatf("QUEUE_LEN %0d", q));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int q = p * QUEUES_PER_PORT + (p * 3) % QUEUES_PER_PORT;
+      check_read(port_address(p, int'(PREG_CONTROL)), 0, "PORT_CONTROL");
+      check_read(port_address(p, int'(PREG_STATUS)), 32'h1, "PORT_STATUS");
+      check_read(port_address(p, int'(PREG_RATE)), 32'h0300, "PORT_RATE");
+      check_read(port_address(p, int'(PREG_BURST)), 32'h4000, "PORT_BURST");
+      check_read(queue_register(q, 0), 32'(QUANTUM_RESET), "Q_QUANTUM");
+      check_read(queue_register(q, 1), 32'h0300, "Q_RATE");
+      check_read(queue_register(q, 2), 32'h4000, "Q_BURST");
+      check_read(queue_register(q, 3), 0, "Q_PENDING");
+      for (int word = 0; word < 6; word++) begin
+        check_read(queue_counter(q, word), 0, $sformatf("queue %0d counter word %0d", q, word));
+      end
+    end
+
+    // Writes, byte strobes and read-only fields
+    apb_write(int'(REG_MAX_CELLS), 32'hFFFF_F5A5, 4'h1);
+    check_read(int'(REG_MAX_CELLS), 32'h0000_01A5, "MAX_CELLS after a strobed write");
+    apb_write(int'(REG_MAX_CELLS), 32'h0000_0E3C, 4'h2);
+    check_read(int'(REG_MAX_CELLS), 32'h0000_0EA5, "MAX_CELLS after an upper-byte write");
+    apb_write(int'(REG_MAX_CELLS), 32'hFFFF_FFFF);
+    check_read(int'(REG_MAX_CELLS), 32'h0000_0FFF, "MAX_CELLS reserved bits");
+    apb_write(int'(REG_MAX_CELLS), 32'(MAX_CELLS_RESET));
+    apb_write(int'(REG_RESUME_MARK), 32'h0000_0ABC);
+    check_read(int'(REG_RESUME_MARK), 32'h0000_0ABC, "RESUME_MARK");
+    apb_write(int'(REG_RESUME_MARK), 32'(RESUME_MARK_RESET));
+    apb_write(int'(REG_CONTROL), 32'hFFFF_FFFE);
+    check_read(int'(REG_CONTROL), 32'h0, "CONTROL with FLOW_ENABLE cleared");
+    apb_write(int'(REG_CONTROL), 32'h1);
+    for (int q = 1; q < QUEUES; q += 5) begin
+      apb_write(int'(REG_QUEUE_CFG) + 4 * q, 32'hFFFF_FFF0 | 32'(q % 16));
+      check_read(int'(REG_QUEUE_CFG) + 4 * q, 32'(q % 16), $sformatf("QUEUE_CFG %0d", q));
+      apb_write(int'(REG_QUEUE_CFG) + 4 * q, 0);
+    end
+    apb_write(int'(REG_ID), 0);
+    apb_write(int'(REG_STATUS), 32'hFFFF_FFFF);
+    apb_write(int'(REG_QUEUE_LEN) + 8, 32'hFFFF_FFFF);
+    check_read(int'(REG_ID), ID_VALUE, "ID after a write");
+    check_read(int'(REG_STATUS), 32'h0001_0800, "STATUS after a write");
+    check_read(int'(REG_QUEUE_LEN) + 8, 0, "QUEUE_LEN after a write");
+
+    for (int p = 0; p < PORTS; p++) begin
+      int q = p * QUEUES_PER_PORT + (p + 5) % QUEUES_PER_PORT;
+      apb_write(port_address(p, int'(PREG_CONTROL)), 32'hFFFF_FFFC | 32'(p));
+      check_read(port_address(p, int'(PREG_CONTROL)), 32'(p), "PORT_CONTROL");
+      apb_write(port_address(p, int'(PREG_CONTROL)), 0);
+      apb_write(port_address(p, int'(PREG_RATE)), 32'hABCD_1357 + p, 4'h3);
+      check_read(port_address(p, int'(PREG_RATE)), 32'h1357 + p, "PORT_RATE");
+      apb_write(port_address(p, int'(PREG_RATE)), 32'h0300);
+      apb_write(port_address(p, int'(PREG_BURST)), 32'h0000_2468 + p, 4'h2);
+      check_read(port_address(p, int'(PREG_BURST)), 32'h0000_2400, "PORT_BURST after an upper-byte write");
+      apb_write(port_address(p, int'(PREG_BURST)), 32'h4000);
+      apb_write(queue_register(q, 0), 32'h1111_0000 | 32'(1000 + p));
+      apb_write(queue_register(q, 1), 32'h2222_0000 | 32'(2000 + p));
+      apb_write(queue_register(q, 2), 32'h3333_0000 | 32'(3000 + p));
+      apb_write(queue_register(q, 3), 32'hFFFF_FFFF);
+      check_read(queue_register(q, 0), 32'(1000 + p), "Q_QUANTUM");
+      check_read(queue_register(q, 1), 32'(2000 + p), "Q_RATE");
+      check_read(queue_register(q, 2), 32'(3000 + p), "Q_BURST");
+      check_read(queue_register(q, 3), 0, "Q_PENDING after a write");
+      apb_write(queue_register(q, 0), 32'(QUANTUM_RESET));
+      apb_write(queue_register(q, 1), 32'h0300);
+      apb_write(queue_register(q, 2), 32'h4000);
+    end
+
+    // Unmapped addresses fail with read data 0
+    apb_read(16'h0018, data, 1);
+    apb_read(16'h0180, data, 1);
+    apb_read(16'h0280, data, 1);
+    apb_read(16'h1010, data, 1);
+    apb_read(16'h2200, data, 1);
+    apb_read(port_address(3, 12'h500), data, 1);
+    apb_read(16'h5000, data, 1);
+    apb_read(16'hF004, data, 1);
+    apb_write(16'h6000, 32'hFFFF_FFFF, 4'hF, 1);
+    apb_write(16'h001C, 32'hFFFF_FFFF, 4'hF, 1);
+
+    wait_quiet();
+    model.settle();
+    foreach (used_queue[q]) begin
+      if (used_queue[q]) begin
+        check_queue_counters(q);
+      end
+    end
+    check_idle_state();
+  endtask
+
+  // ==================================================================
+  // latency
+  // ==================================================================
+
+  task automatic test_latency();
+    realtime     latency_min = 1.0e9;
+    realtime     latency_max = 0.0;
+    asp_packet   packet;
+
+    start_run();
+    // Latency: lone cells into idle ports, at varied phases
+    for (int i = 0; i < 16; i++) begin
+      packet = send((i % PORTS) * QUEUES_PER_PORT + i % QUEUES_PER_PORT, 1, 8 + i, -1, i);
+      wait_sent();
+      repeat (70) @(posedge core_clk);
+      if (packet.cells_out != 1) begin
+        fail($sformatf("%s not out 60 ns after it was taken", packet.describe()));
+      end else begin
+        realtime latency = packet.first_beat_time - packet.first_time;
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+      end
+    end
+    $display("BENCH latency from ingress to first beat: %0.2f to %0.2f ns", latency_min, latency_max);
+    if (latency_min < 12 * core_period || latency_max > LATENCY_LIMIT_NS) begin
+      fail($sformatf("latency %0.2f to %0.2f ns, outside %0.2f to %0.1f ns",
+                     latency_min, latency_max, 12 * core_period, LATENCY_LIMIT_NS));
+    end
+    drain_and_check();
+  endtask
+
+  // ==================================================================
+  // random
+  // ==================================================================
+
+  task automatic test_random();
+    int locals[$];
+    for (int l = 0; l < QUEUES_PER_PORT; l++) begin
+      locals.push_back(l);
+    end
+
+    start_run();
+    set_exponent(3, 1);
+    set_exponent(12, -1);
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p]    = READY_RANDOM;
+      ready_percent[p] = 70 + 10 * p;
+    end
+    random_traffic(120, 10, locals, 10);
+    drain_and_check();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    configure_clocks();
+
+    fork
+      run_core_clock();
+      run_apb_clock();
+    join_none
+    for (int i = 0; i < PORTS; i++) begin
+      fork
+        automatic int p = i;
+        run_tool_clock(p);
+      join_none
+    end
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    #0.001;
+    checks_on = 1;
+    run_test();
+    finish_run();
+  end
+
 endmodule
