@@ -276,8 +276,14 @@ cell's bytes.
 ``TX_PACKETS`` counts a frame when its last beat is accepted. ``TX_BYTES``
 counts a cell's bytes when the cell's last beat is accepted. A frame that a
 tool reset removes from the port, or cuts, counts one ``DROP_PACKETS``, and
-the bytes of its cells not wholly accepted count in ``DROP_BYTES``. A counter read in the
-cycle of an update returns the value from before that update.
+the bytes of its cells not wholly accepted count in ``DROP_BYTES``.
+Acceptance reaches the counters through the crossing FIFO's read pointer,
+so a cell whose last beat is accepted within three core cycles before a
+tool reset asserts can be counted as dropped instead of transmitted, with
+its frame when it is the frame's last cell. A counter read in the cycle of
+an update returns the value from before that update.
+
+``txp_tuser`` is 0 on every beat without ``txp_tlast``.
 
 5 Collisions and ordering
 =========================

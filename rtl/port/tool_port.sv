@@ -91,6 +91,18 @@ module tool_port
     .rst_n_out (tool_rst_core_n)
   );
 
+  // The tool side must stop taking words from the FIFO the moment a core
+  // reset asserts, so core_rst_n also gets a synchronizer on tool_clk,
+  // whose output falls asynchronously with the pin.
+  logic core_rst_tool_n;
+
+  reset_sync u_core_reset_tool (
+    .clk       (tool_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_tool_n)
+  );
+
   // Chains are stitched in the layout
   logic unused_scan_in;
 
@@ -225,6 +237,7 @@ module tool_port
     .event_last      (event_last),
     .tool_clk        (tool_clk),
     .tool_rst_n      (tool_rst_sync_n),
+    .core_rst_tool_n (core_rst_tool_n),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_keep       (word_keep),

@@ -31,6 +31,7 @@ module tp_fifo
   // Tool side
   input  logic                 tool_clk,
   input  logic                 tool_rst_n,
+  input  logic                 core_rst_tool_n,
 
   output logic                 word_valid,
   output logic [WORD_BITS-1:0] word_data,
@@ -276,13 +277,15 @@ module tp_fifo
 
   // A tool reset parks the tool side at once. Leaving the park needs the
   // request withdrawn and the write pointer seen at zero, because the
-  // core side zeroes it and drops the request on the same edge.
+  // core side zeroes it and drops the request on the same edge. A core
+  // reset stops fetching at once and starts the close, ahead of the
+  // realignment request that follows it through the synchronizers.
 
   logic running;
   ptr_t write_ptr_tool;
   ptr_t read_ptr;
 
-  assign running        = !align_ack && !close;
+  assign running        = !align_ack && !close && core_rst_tool_n;
   assign write_ptr_tool = from_gray(write_gray_tool);
 
   always_ff @(posedge tool_clk) begin
@@ -295,7 +298,7 @@ module tp_fifo
       align_ack <= closed;
       close     <= !closed;
     end else begin
-      close     <= align_req_tool;
+      close     <= align_req_tool || !core_rst_tool_n;
     end
   end
 
