@@ -328,7 +328,8 @@ Reset                        Effect
                              ``ing_ready`` falls at once and rises when the free lists are
                              ready. Each tool side completes a beat already presented,
                              closes a frame in progress with a beat of ``tkeep`` = 0,
-                             ``tlast`` and ``tuser``, discards the rest of its FIFO and waits
+                             ``tlast`` and ``tuser``, answers the realignment only
+                             after that beat is accepted, discards the rest of its FIFO and waits
                              for the core side before sending again.
 ``apb_rst_n``                Clears the APB bridge alone. ``apb_pready`` falls at once. A
                              core-side access in flight completes and its response is
