@@ -1,6 +1,6 @@
-===============================
+================================
 Aspidiske-TM Block Specification
-===============================
+================================
 
 .. contents::
    :local:
@@ -215,14 +215,14 @@ the four ports together take one cell every cycle. The tool side reads one
 Every macro sits behind a wrapper. The two-port register files use models
 written for this project, because the kit's models have other ports.
 
-================ ============= ====================== ===== ========== ====================================
-Function         Wrapper       Macro                  Count Level      Organisation
-================ ============= ====================== ===== ========== ====================================
-Cell buffer bank ``bank_ram``  ``fakeram7_256x256``   8     aspidiske  1RW, 256 cells of 256 bits
-Next link        ``link_ram``  ``fakeregfile_128x64`` 8     aspidiske  1R1W, two 32-bit entries a word
-Free list        ``free_ram``  ``fakeregfile_64x64``  4     aspidiske  1R1W, two banks, eight indexes a word
-Crossing FIFO    ``fifo_ram``  ``fakeregfile_64x64``  1/port tool_port 1R1W, write core_clk, read tool_clk
-================ ============= ====================== ===== ========== ====================================
+================ ============= ====================== ====== ========== ====================================
+Function         Wrapper       Macro                  Count  Level      Organisation
+================ ============= ====================== ====== ========== ====================================
+Cell buffer bank ``bank_ram``  ``fakeram7_256x256``   8      aspidiske  1RW, 256 cells of 256 bits
+Next link        ``link_ram``  ``fakeregfile_128x64`` 8      aspidiske  1R1W, two 32-bit entries a word
+Free list        ``free_ram``  ``fakeregfile_64x64``  4      aspidiske  1R1W, two banks, eight indexes a word
+Crossing FIFO    ``fifo_ram``  ``fakeregfile_64x64``  1/port tool_port  1R1W, write core_clk, read tool_clk
+================ ============= ====================== ====== ========== ====================================
 
 Every macro reads synchronously: the data is defined for one cycle after a
 read and undefined otherwise.
