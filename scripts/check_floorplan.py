@@ -16,6 +16,7 @@ import sys
 UTILIZATION = {"tool_port": 55.0, "aspidiske": 52.0}
 UTILIZATION_BAND = 2.5
 TOP_LAYER = {"tool_port": "M6", "aspidiske": "M7"}
+TOP_SUPPLY_LAYER = {"tool_port": "M6", "aspidiske": "M9"}
 ROWS_BESIDE_MACRO = 14.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ORIENTATIONS = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY",
@@ -53,10 +54,12 @@ def read_settings(path):
     return settings
 
 
-def read_sizes(platform, macros):
+def read_sizes(platform, macros, extra_lefs):
     sizes = {}
     files = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
-    files += [os.path.join(platform, "lef", name + ".lef") for name in macros]
+    blocks = {os.path.splitext(os.path.basename(path))[0] for path in extra_lefs}
+    files += [os.path.join(platform, "lef", name + ".lef") for name in macros if name not in blocks]
+    files += extra_lefs
     for path in files:
         name = None
         for line in open(path):
@@ -168,13 +171,14 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     design = read_def(args.def_file)
     macros = settings.get("macros", "").strip("{}").split()
-    sizes = read_sizes(args.platform, macros)
+    sizes = read_sizes(args.platform, macros, args.lef)
     report = Report()
     x0, y0, x1, y1 = design["die"]
     margin = float(settings["core_margin"])
@@ -237,8 +241,9 @@ def main():
         report.check("keepout", not intruders, "%d cells within %.1f um of %s%s" %
                      (len(intruders), halo, block["name"], (": " + " ".join(intruders[:3])) if intruders else ""))
         gaps = {"west": bx0 - core[0], "east": core[2] - bx1, "south": by0 - core[1], "north": core[3] - by1}
+        flush = {"west": site, "east": site, "south": row, "north": row}
         bad = ["%s %.2f um" % (side, gap) for side, gap in gaps.items()
-               if site <= gap < ROWS_BESIDE_MACRO + halo]
+               if flush[side] <= gap < ROWS_BESIDE_MACRO + halo]
         report.check("macro_rows", not bad, "%s flush or with %.0f um of rows beside it%s" %
                      (block["name"], ROWS_BESIDE_MACRO, (": " + ", ".join(bad)) if bad else ""))
 
@@ -264,7 +269,8 @@ def main():
     report.check("routing_layers", LAYERS.index(signal_top) <= limit and LAYERS.index(clock_top) <= limit,
                  "signal %s, clock %s, top layer %s" % (settings["signal_layers"], settings["clock_layers"], top))
     supply = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
-    high = [layer for layer in design["special_layers"] | supply if layer in LAYERS and LAYERS.index(layer) > limit]
+    supply_limit = LAYERS.index(TOP_SUPPLY_LAYER[args.level])
+    high = [layer for layer in design["special_layers"] | supply if layer in LAYERS and LAYERS.index(layer) > supply_limit]
     report.check("supply_layers", not high and supply == {settings["supply_layer"]},
                  "grid on %s, supply pins on %s" % (" ".join(sorted(design["special_layers"])), " ".join(sorted(supply))))
 
@@ -295,9 +301,14 @@ def main():
         step, length, visited = scan_in, 0, set()
         while step != scan_out and step not in visited:
             visited.add(step)
-            nexts = following.get(step, [])
-            scan_loads = [item for item in nexts if item in scan or item == scan_out]
-            step = (scan_loads or nexts or [None])[0]
+            # The next scan load may sit behind any branch of repeaters.
+            frontier, reached, seen_repeaters = [step], [], set()
+            while frontier and not reached:
+                loads = [item for node in frontier for item in following.get(node, [])]
+                reached = [item for item in loads if item in scan or item == scan_out]
+                frontier = [item for item in loads if item in repeaters and item not in seen_repeaters]
+                seen_repeaters.update(frontier)
+            step = (reached or [None])[0]
             if step is None:
                 break
             if step in scan:

@@ -30,8 +30,16 @@ model = ["models/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+[vars]
+views = "build/tool_port/abstract"
+
+# Partition views: the abstract's LEF and a timing view a corner, the
+# partition's own GDS
 [[macro]]
 name = "tool_port"
+lef  = "$views/tool_port.lef"
+gds  = "build/tool_port/final/tool_port.gds"
+lib  = { slow = "$views/tool_port_ss.lib", typical = "$views/tool_port_tt.lib", fast = "$views/tool_port_ff.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------
+# place.tcl  Top-level global and detailed placement
+# ----------------------------------------------------------------------
+
+if {$stage eq "global"} {
+
+    # ------------------------------------------------------------------
+    # Global placement
+    # ------------------------------------------------------------------
+
+    global_placement -timing_driven -density $place_density
+
+    # Chains follow the placed flops. The detailed stage legalizes them.
+    stitch_scan_chains $scan_chains $scan_band
+
+    check_constrained
+    check_macros $macro_halo
+    connect_supplies
+    check_supply_pins 0
+
+} else {
+
+    # ------------------------------------------------------------------
+    # Repair and detailed placement
+    # ------------------------------------------------------------------
+
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    connect_supplies
+    check_constrained
+    check_macros $macro_halo
+    check_supply_pins
+}
