@@ -212,7 +212,7 @@ Offset        Name               Type Reset      Fields
 0x100 + 16i   ``Q_QUANTUM``      RW   9216       [15:0] DRR quantum of local queue i
 0x104 + 16i   ``Q_RATE``         RW   0x0300     [15:0] shaper rate of local queue i
 0x108 + 16i   ``Q_BURST``        RW   0x4000     [15:0] shaper bucket size of local queue i
-0x10C + 16i   ``Q_PENDING``      RO   0          [11:0] cells notified and not yet requested or served
+0x10C + 16i   ``Q_PENDING``      RO   0          [11:0] cells notified and not yet arrived at the port
                                                  [27:16] packets started and not yet requested
 0x400 + 32i   ``TX_PACKETS``     RO   0          [31:0] frames whose last beat was accepted, wraps
 0x404 + 32i   ``TX_BYTES_LO``    RC   0          [31:0] bytes of accepted cells, bits [31:0];
@@ -224,6 +224,10 @@ Offset        Name               Type Reset      Fields
 ============= ================== ==== ========== ====================================================
 
 Offsets from 0x100 + 16Q up to 0x3FF and from 0x400 + 32Q up are unmapped.
+One holding register per port serves ``TX_BYTES_HI`` of every queue, and
+one serves ``DROP_BYTES_HI``. Each returns bits [47:32] captured by the
+last read of the matching LO word of any queue. The counter words at
+0x418 + 32i and 0x41C + 32i are reserved and read 0.
 
 4 Operation
 ===========
@@ -268,7 +272,8 @@ its bucket is not negative; with ``PORT_SHAPE`` set, the port requests
 nothing while its bucket is negative. Buckets gain their rate each core
 cycle up to their size and lose each served cell's bytes. The DRR deficit
 gains the quantum when the round reaches the queue and loses each served
-cell's bytes.
+cell's bytes. A quantum of 0 stops its queue, and a rate of 0 closes its
+shaper.
 
 4.4 Counters
 ------------
