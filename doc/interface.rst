@@ -227,7 +227,7 @@ Offsets from 0x100 + 16Q up to 0x3FF and from 0x400 + 32Q up are unmapped.
 One holding register per port serves ``TX_BYTES_HI`` of every queue, and
 one serves ``DROP_BYTES_HI``. Each returns bits [47:32] captured by the
 last read of the matching LO word of any queue. The counter words at
-0x418 + 32i and 0x41C + 32i are reserved and read 0.
+0x418 + 32i and 0x41C + 32i are unmapped.
 
 4 Operation
 ===========
