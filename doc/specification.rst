@@ -303,3 +303,189 @@ In ``shift`` mode each clock port is driven at 100 MHz, ``scan_mode`` and
 ``scan_mode``, and clock gates are open through their test enable. Scan
 chains never mix clock domains and never end on a synchronizer's first
 stage.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition's outline is sized from its synthesized area at 55%
+utilization, where utilization is the placed instance area (standard cells
+with taps, buffers and clock tree, without filler or decap, plus the macro)
+over the core area. The scan swap adds 0.0729 um2 to each flop, and the
+outline allows for it. The pins of the core side (cells, requests,
+notifications, register bus, ``core_clk``, ``core_rst_n`` and scan) are on
+the north edge, and the AXI4-Stream pins, ``tool_clk`` and ``tool_rst_n``
+on the south edge, all on M5. The crossing FIFO macro is placed flush with
+the south and east core edges, so its pins face the tool side, and carries
+a 2 um halo. The input buffer and gearbox place themselves near the north
+edge, where their pins are.
+
+The partition routes signals on M2 to M6. Its grid runs from M1 rails to
+M6 straps, which are its supply pins, with M5 straps over the macro, whose
+supply pins are on M4.
+
+7.2 Top level
+-------------
+
+The top level is arranged along the data flow, in three bands.
+
+============ ==================================================================================
+Band         Contents
+============ ==================================================================================
+North        the eight banks in four pairs, flush with the north edge, placed R180 and MX so
+             that each pair's address and control pins face a shared 40 um channel that holds
+             the pair's bank-row registers and first read stage
+Middle       the eight link and four free-list macros in one row of facing pairs (MY and R0)
+             at the centre, with the linked-list manager, dequeue arbiter, registers and the
+             east-west write and read buses
+South        partitions 0 and 1 flush with the south-west corner, partitions 2 and 3 flush with
+             the south-east corner, and the ingress region between partitions 1 and 2
+============ ==================================================================================
+
+The outline is the placed area at 52% utilization in a 2.5:1 core. Its
+terms, from the first full synthesis, are listed below.
+
+======================================== ==============
+Term                                     Area (um2)
+======================================== ==============
+Standard cells after synthesis           4,149.7
+Scan flops (7,437 at 0.0729 um2 more)    542.2
+24 macros (8 banks, 8 link, 4 free list) 25,527.5
+4 partition footprints                   26,957.0
+Tap cells (estimate)                     521.1
+Core at 52%                              110,920
+======================================== ==============
+
+The core is then grown by a few rows and sites so that a bank flush with
+the north edge and a partition flush with the east edge both keep their
+pins on the M4 and M5 tracks. The resulting core is 526.9 x 210.6 um and the
+die 531.3 x 214.9 um. The partitions of each pair stand 4 um apart, which
+is within the 12 um channel limit, and the channel holds only halo. The
+ingress region between partitions 1 and 2 is about 100 um wide, which holds
+the ingress pins and the admission logic.
+
+The south edge carries the tool port and ingress pins in the order of the
+integration notes, each tool port's pins under its partition. The north
+edge carries the APB, ``apb_clk``, ``apb_rst_n``, ``core_rst_n``, the scan
+ports and ``core_clk`` at the centre. Signals route up to M7, so only M7
+crosses a partition, and M8 and M9 carry the power mesh. The SRAMs' M4
+supply pins are strapped on M5.
+
+8 Timing
+========
+
+8.1 Budgets
+-----------
+
+The macros have a typical view alone, so they carry a 10% derate: clock to
+output 218 ps becomes 240 ps and setup 50 ps becomes 55 ps. With 25 ps of
+uncertainty and 5% OCV, a path from one macro to another in one core cycle
+has about 550 ps for logic and wire. Every other path carries 5% OCV on
+cells and nets, early and late.
+
+Every partition pin on ``core_clk`` is registered on both sides, so the
+888.8 ps cycle is shared between the levels. The top keeps 530 ps for its
+launching register and up to 250 um of M7, and the partition keeps
+358.8 ps for its 25 ps of uncertainty, the setup of its pin register and a
+short path from the pin. The partition's stream pins carry the top's
+budgets with 50 ps kept for the drop from the partition's south edge to
+the die pins (``tready`` 1,200 ps in, outputs 1,050 ps).
+
+Every crossing keeps a bound: a ``set_max_delay -ignore_clock_latency`` of
+888.8 ps with the hold check cut, for the Gray pointers, the sideband words
+behind them and the APB bridge's toggles and held data. The raw resets are
+bounded by 888.8 ps, and the paths from a reset pin through a handshake
+output's gate by one destination period less the output budget.
+
+8.2 Skew schedule
+-----------------
+
+Scheduled skew is used where a path cannot be shortened. The schedule is
+derived from placed timing at SS, not fixed in advance. The first
+candidates, from the placed top level, are listed below with the slack of
+the paths into and out of each group.
+
+=================== ========= ============================ ==========================================
+Group               Offset    Slack in and out (ps)        Path served
+=================== ========= ============================ ==========================================
+bank macros         -40 ps    440 and 86                   bank read at R3; hold at the write data
+free-list macros    +60 ps    43 and 180                   bank choice to the free-list read address
+``best_bank`` flops +15 ps    16 and 48                    free-list depths to the chosen bank
+``i1_flag`` flops   +40 ps    50 and 219                   flow flag lookup
+=================== ========= ============================ ==========================================
+
+The link macros and the queue state balance within 12 ps and get no
+offset. An early macro clock eases hold at the macro's inputs and tightens
+it at its outputs, and a late one does the opposite. Each offset is at most
+150 ps, and its routed value must lie within 15 ps of its target. The
+schedule with its routed values is kept in the skew schedule document.
+
+8.3 Clock trees
+---------------
+
+The insertion delay on ``core_clk`` is at most 595 ps to any sink, so that
+the port registers can be lined up with the fabric neighbour, and the
+unscheduled tree must stay under about 445 ps, partitions included. Skew
+outside scheduled sinks is at most 100 ps. On ``tool_clk`` insertion is at
+most 350 ps and skew at most 80 ps. Clock wires are estimated on M5 during
+the tree's construction. The SRAMs' clock pins are taken off the macro
+tree and hung on the register tree, so that they are not clocked ahead of
+their registers.
+
+Hold buffers stay under 10% of standard-cell area at the top and 8% in
+the partition, at every corner and in both modes. SLVT cells stay at or
+under 28%.
+
+9 Power
+=======
+
+The static IR-drop limit of 2% per rail is shared as 1.3% at the top and
+0.7% in the partition, because the drops of the two levels add. For IR
+analysis each bank macro draws 5 mW and each two-port macro 1.5 mW. The
+partition's grid ends in M6 straps, which are its supply pins. The top's
+mesh is on M8 and M9 and connects down to the partitions' M6 pins and to
+M5 straps over the SRAMs.
+
+10 Size
+=======
+
+``QUEUES_PER_PORT`` was chosen from the first synthesis at each size,
+listed below. The queue identifier is the port followed by the local
+queue, so the parameter takes powers of two within the accepted range.
+
+=========== ==================== ==================
+Queues      Partition cells      Difference to 24,000
+=========== ==================== ==================
+4           11,475               -12,525
+8           17,417               -6,583
+16          31,025               +7,025
+=========== ==================== ==================
+
+Eight queues per port bring the partition nearest 24,000 cells, so the
+design has 32 queues. A value of 12 would come nearer, but it needs a
+queue identifier that is not a bit field, which every unit would then
+decode. The latest synthesis at eight queues gives the figures below.
+
+=========== ============ ============ ============ ========
+Level       Cells        Area (um2)   Registers    SLVT
+=========== ============ ============ ============ ========
+tool_port   17,575       2,702.0      4,664        8.4%
+aspidiske   28,836       4,149.7      7,443        3.7%
+=========== ============ ============ ============ ========
+
+The top level is well above the 16,000-cell estimate. Most of it is the
+flow table (1,024 flags with their write logic and read mux), the 256-bit
+pipeline registers of the ingress and of the bank rows, and the per-queue
+state. The block holds about 99,000 cells after synthesis, before scan,
+clock trees and repair.
+
+11 Verification
+===============
+
+The reference model and the testbench are written from this document and
+the interface document. The test plan, with each run and the review
+findings it covers, is in the verification document, and the Murphi models
+of the messages and the linked-list pipeline, with what they found, are in
+the model-checking document.
