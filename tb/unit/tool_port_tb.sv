@@ -8,10 +8,17 @@ module tool_port_tb;
 
   import aspidiske_pkg::*;
 
-  localparam int CORE_HALF     = 444;
-  localparam int TOOL_HALF     = 1280;
-  localparam int CREDIT_DELAY  = 6;
-  localparam int WATCHDOG_PS   = 60_000_000;
+  localparam int CORE_HALF       = 444;
+  localparam int TOOL_HALF       = 1280;
+  localparam int CREDIT_DELAY    = 6;
+
+  // Core edges from a notification to its cell, at least, and from the
+  // top's pin register taking a request to the partition taking the
+  // first cell (G, R1 to R5, R6)
+  localparam int NOTIFY_LEAD     = 2;
+  localparam int REQUEST_LATENCY = 7;
+
+  localparam int WATCHDOG_PS     = 60_000_000;
 
   // ------------------------------------------------------------------
   // Clocks and device
@@ -26,6 +33,9 @@ module tool_port_tb;
   logic                  core_rst_n = 1'b0;
   logic                  tool_rst_n = 1'b0;
   logic [SCAN_PORT_CHAINS-1:0] scan_out;
+  logic                  enq_valid  = 1'b0;
+  logic [LQ_W-1:0]       enq_queue  = '0;
+  logic                  enq_sop    = 1'b0;
   logic                  deq_req_valid;
   logic [LQ_W-1:0]       deq_req_queue;
   logic                  deq_credit;
@@ -57,9 +67,9 @@ module tool_port_tb;
     .scan_en       (1'b0),
     .scan_in       ('0),
     .scan_out      (scan_out),
-    .enq_valid     (1'b0),
-    .enq_queue     ('0),
-    .enq_sop       (1'b0),
+    .enq_valid     (enq_valid),
+    .enq_queue     (enq_queue),
+    .enq_sop       (enq_sop),
     .drop_valid    (1'b0),
     .drop_queue    ('0),
     .drop_bytes    ('0),
@@ -123,7 +133,6 @@ module tool_port_tb;
   int  frames_delivered = 0;
   int  frames_lost = 0;
   int  next_id = 1;
-  bit  abort_feed = 1'b0;
 
   // Per-queue totals of the current core reset segment
   longint fed_bytes        [QUEUES_PER_PORT];
@@ -158,7 +167,7 @@ module tool_port_tb;
     return {16'(id), 8'(position), 8'(word), mix};
   endfunction
 
-  // Every packet still owed to the port may now be lost
+  // Every packet requested and not yet delivered may now be lost
   function automatic void mark_droppable();
     foreach (packet_droppable[id]) begin
       packet_droppable[id] = 1'b1;
@@ -166,107 +175,267 @@ module tool_port_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Cell source with credits, as the top serves the port
+  // Top model: notifications, requests, cells and credits
   // ------------------------------------------------------------------
 
-  int                      credits = PORT_CREDITS;
-  logic [CREDIT_DELAY-1:0] credit_pipe = '0;
+  // The model follows the partition's synchronized core reset, as the
+  // top's own synchronizer would, so that no notification is sent into a
+  // pin register still held in reset.
 
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      credits     <= PORT_CREDITS;
-      credit_pipe <= '0;
-    end else begin
-      credits     <= credits - int'(cell_valid) + int'(credit_pipe[CREDIT_DELAY-1]);
-      credit_pipe <= {credit_pipe[CREDIT_DELAY-2:0], deq_credit};
-    end
-  end
+  typedef struct {
+    int id;
+    int queue;
+    int cells;
+    int last_raw;
+    bit trunc;
+    int gap;
+    int pace;
+  } packet_t;
 
-  task automatic send_packet(input int cells, input int last_raw, input bit trunc, input int gap,
-                            input bit wait_ready = 1'b1);
+  typedef struct {
     int                   id;
-    int                   queue;
-    int                   bytes;
-    int                   words;
-    int                   start_segment;
     logic [CELL_BITS-1:0] data;
+    logic [BYTES_W-1:0]   bytes;
+    bit                   sop;
+    bit                   eop;
+    bit                   trunc;
+    longint               ready;
+  } cell_t;
 
-    // No new request while the tool side is not ready
-    start_segment = segment;
-    while (wait_ready && (dut.tool_ready !== 1'b1 || abort_feed)) begin
-      @(negedge core_clk);
-      if (segment != start_segment) begin
-        return;
-      end
+  typedef struct {
+    packet_t packet;
+    longint  ready;
+  } request_t;
+
+  packet_t  arriving [$];
+  packet_t  started  [QUEUES_PER_PORT][$];
+  cell_t    stored   [QUEUES_PER_PORT][$];
+  request_t requests [$];
+  bit       notified [int];
+
+  longint                  core_cycle      = 0;
+  int                      notify_position = 0;
+  int                      notify_wait     = 0;
+  int                      serve_wait      = 0;
+  int                      starved_cycles  = 0;
+  bit                      tool_window     = 1'b0;
+  int                      credits         = PORT_CREDITS;
+  logic [CREDIT_DELAY-1:0] credit_pipe     = '0;
+
+  function automatic int unrequested();
+    int total;
+    total = arriving.size();
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      total += started[q].size();
     end
+    return total;
+  endfunction
 
-    id    = next_id++;
-    queue = $urandom_range(0, QUEUES_PER_PORT - 1);
-    packet_queue[id]     = queue;
-    packet_droppable[id] = 1'b0;
-    packet_segment[id]   = segment;
-    fed_packets[queue]++;
+  function automatic void clear_model();
+    foreach (arriving[i]) begin
+      notified[arriving[i].id] = 1'b1;
+    end
+    arriving.delete();
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      started[q].delete();
+      stored[q].delete();
+    end
+    requests.delete();
+    notify_position = 0;
+    notify_wait     = 0;
+    serve_wait      = 0;
+  endfunction
 
-    for (int c = 0; c < cells; c++) begin
-      bytes = c == cells - 1 ? full_bytes(last_raw) : 32;
+  // Beats of a requested packet, in the order the port must send them
+  function automatic void owe_packet(packet_t packet);
+    int bytes;
+    int words;
+    for (int c = 0; c < packet.cells; c++) begin
+      bytes = c == packet.cells - 1 ? full_bytes(packet.last_raw) : 32;
       words = (bytes + 7) / 8;
-      fed_bytes[queue] += longint'(bytes);
-      for (int w = 0; w < 4; w++) begin
-        data[w*64 +: 64] = word_of(id, c, w);
-      end
       for (int w = 0; w < words; w++) begin
         beat_t beat;
-        beat.data       = data[w*64 +: 64];
-        beat.keep       = (w == words - 1 && c == cells - 1 && bytes % 8 != 0) ? 8'(8'hFF >> (8 - bytes % 8)) : 8'hFF;
-        beat.last       = c == cells - 1 && w == words - 1;
-        beat.user       = beat.last && trunc;
-        beat.id         = id;
+        beat.data       = word_of(packet.id, c, w);
+        beat.keep       = (w == words - 1 && c == packet.cells - 1 && bytes % 8 != 0) ? 8'(8'hFF >> (8 - bytes % 8)) : 8'hFF;
+        beat.last       = c == packet.cells - 1 && w == words - 1;
+        beat.user       = beat.last && packet.trunc;
+        beat.id         = packet.id;
         beat.cell_end   = w == words - 1;
         beat.cell_bytes = bytes;
         expected.push_back(beat);
       end
     end
+  endfunction
 
-    // Inputs change in the low phase only, as the pin registers of the
-    // top would launch them
-    if (core_clk !== 1'b0) begin
-      @(negedge core_clk);
+  // A request binds the oldest started packet of its queue. A packet
+  // requested from a tool reset until the tool side is ready again can be
+  // flushed by the input buffer, so it is owed as droppable.
+  function automatic void take_request(int queue);
+    packet_t packet;
+    if (requests.size() == 2) begin
+      fail("third packet request while two are open");
+    end
+    if (started[queue].size() == 0) begin
+      fail($sformatf("request for queue %0d with no packet started", queue));
+      return;
+    end
+    packet = started[queue].pop_front();
+    owe_packet(packet);
+    packet_droppable[packet.id] = tool_window;
+    requests.push_back('{packet: packet, ready: core_cycle + longint'(REQUEST_LATENCY)});
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!dut.core_rst_sync_n) begin
+      clear_model();
+      credits     = PORT_CREDITS;
+      credit_pipe = '0;
+    end else begin
+      credits     = credits - int'(cell_valid) + int'(credit_pipe[CREDIT_DELAY-1]);
+      credit_pipe = {credit_pipe[CREDIT_DELAY-2:0], deq_credit};
+      if (credits > PORT_CREDITS) begin
+        fail("credit returned that was never taken");
+      end
+      if (deq_req_valid) begin
+        take_request(int'(deq_req_queue));
+      end
+    end
+    if (tool_rst_n && dut.tool_ready) begin
+      tool_window = 1'b0;
+    end
+  end
+
+  // Notifications one a cycle at most, with the packet's pace between
+  // them. A slow pace lets a request catch up and wait for the next cell
+  // (cut-through).
+  task automatic notify_next();
+    packet_t              packet;
+    int                   bytes;
+    logic [CELL_BITS-1:0] data;
+    if (notify_wait > 0) begin
+      notify_wait--;
+      return;
+    end
+    if (arriving.size() == 0) begin
+      return;
     end
 
-    for (int c = 0; c < cells; c++) begin
-      while (credits == 0 && !abort_feed) begin
-        @(negedge core_clk);
-      end
-      if (abort_feed || segment != start_segment) begin
-        return;
-      end
-      for (int w = 0; w < 4; w++) begin
-        data[w*64 +: 64] = word_of(id, c, w);
-      end
-      cell_valid = 1'b1;
-      cell_data  = data;
-      cell_queue = LQ_W'(queue);
-      cell_bytes = c == cells - 1 ? BYTES_W'(last_raw) : BYTES_W'(32);
-      cell_sop   = c == 0;
-      cell_eop   = c == cells - 1;
-      cell_trunc = c == cells - 1 && trunc;
-      @(negedge core_clk);
-      cell_valid = 1'b0;
-      repeat (gap) @(negedge core_clk);
+    packet = arriving[0];
+    bytes  = notify_position == packet.cells - 1 ? full_bytes(packet.last_raw) : 32;
+    if (notify_position == 0) begin
+      packet_segment[packet.id] = segment;
+      fed_packets[packet.queue]++;
+      started[packet.queue].push_back(packet);
     end
+    fed_bytes[packet.queue] += longint'(bytes);
+    for (int w = 0; w < 4; w++) begin
+      data[w*64 +: 64] = word_of(packet.id, notify_position, w);
+    end
+    stored[packet.queue].push_back('{
+      id:    packet.id,
+      data:  data,
+      bytes: notify_position == packet.cells - 1 ? BYTES_W'(packet.last_raw) : BYTES_W'(32),
+      sop:   notify_position == 0,
+      eop:   notify_position == packet.cells - 1,
+      trunc: notify_position == packet.cells - 1 && packet.trunc,
+      ready: core_cycle + longint'(NOTIFY_LEAD) + 1
+    });
+
+    enq_valid = 1'b1;
+    enq_queue = LQ_W'(packet.queue);
+    enq_sop   = notify_position == 0;
+
+    notify_position++;
+    if (notify_position == packet.cells) begin
+      notified[packet.id] = 1'b1;
+      void'(arriving.pop_front());
+      notify_position = 0;
+    end
+    notify_wait = packet.pace;
+  endtask
+
+  // Cells of the oldest open request, never on consecutive cycles, only
+  // with a credit, and only once both the request and the cell's
+  // notification are old enough
+  task automatic serve_next();
+    int    queue;
+    cell_t head;
+    if (serve_wait > 0) begin
+      serve_wait--;
+      return;
+    end
+    if (requests.size() == 0 || credits == 0 || core_cycle + 1 < requests[0].ready) begin
+      return;
+    end
+    queue = requests[0].packet.queue;
+    if (stored[queue].size() == 0 || core_cycle + 1 < stored[queue][0].ready) begin
+      starved_cycles++;
+      return;
+    end
+
+    head = stored[queue].pop_front();
+    if (head.id != requests[0].packet.id) begin
+      fail($sformatf("cell of packet %0d found where packet %0d was requested", head.id,
+                     requests[0].packet.id));
+    end
+    cell_valid = 1'b1;
+    cell_data  = head.data;
+    cell_queue = LQ_W'(queue);
+    cell_bytes = head.bytes;
+    cell_sop   = head.sop;
+    cell_eop   = head.eop;
+    cell_trunc = head.trunc;
+    serve_wait = requests[0].packet.gap;
+    if (head.eop) begin
+      void'(requests.pop_front());
+    end
+  endtask
+
+  // Inputs change in the low phase only, as the pin registers of the top
+  // would launch them
+  always @(negedge core_clk) begin
+    enq_valid  = 1'b0;
+    cell_valid = 1'b0;
+    if (dut.core_rst_sync_n) begin
+      notify_next();
+      serve_next();
+    end
+  end
+
+  task automatic send_packet(input int cells, input int last_raw, input bit trunc, input int gap,
+                            input int pace = 0);
+    packet_t packet;
+    int      start_segment;
+    start_segment = segment;
+    packet.id       = next_id++;
+    packet.queue    = $urandom_range(0, QUEUES_PER_PORT - 1);
+    packet.cells    = cells;
+    packet.last_raw = last_raw;
+    packet.trunc    = trunc;
+    packet.gap      = gap;
+    packet.pace     = pace;
+    packet_queue[packet.id] = packet.queue;
+    arriving.push_back(packet);
+    while (!notified.exists(packet.id) && segment == start_segment) begin
+      @(negedge core_clk);
+    end
+    notified.delete(packet.id);
   endtask
 
   task automatic send_random(input int count, input int gap_max);
     int cells;
     int last_raw;
     bit trunc;
+    int pace;
     int start_segment;
     start_segment = segment;
     for (int p = 0; p < count; p++) begin
       cells    = $urandom_range(1, 6);
       trunc    = $urandom_range(0, 7) == 0;
       last_raw = trunc ? 32 : $urandom_range(0, 32);
-      send_packet(cells, last_raw, trunc, $urandom_range(1, gap_max));
+      pace     = $urandom_range(0, 3) == 0 ? $urandom_range(8, 24) : $urandom_range(0, 1);
+      send_packet(cells, last_raw, trunc, $urandom_range(1, gap_max), pace);
       if (segment != start_segment) begin
         return;
       end
@@ -368,7 +537,7 @@ module tool_port_tb;
     if (measure && tx_tvalid) begin
       measure_started = 1'b1;
     end
-    if (measure_started && expected.size() > 0) begin
+    if (measure_started && (expected.size() > 0 || unrequested() > 0)) begin
       measure_cycles++;
       if (tx_tvalid && tx_tready) begin
         measure_beats++;
@@ -440,6 +609,11 @@ module tool_port_tb;
       @(posedge tool_clk);
     end
     repeat (20) @(posedge core_clk);
+
+    if (unrequested() > 0 || requests.size() > 0) begin
+      fail($sformatf("%s: %0d packets never requested, %0d requests not served", label,
+                     unrequested(), requests.size()));
+    end
 
     while (expected.size() > 0) begin
       int gone;
@@ -528,25 +702,23 @@ module tool_port_tb;
     ready_percent = 0;
   endtask
 
+  // The top model clears itself on the synchronized reset
   task automatic core_reset();
-    abort_feed = 1'b1;
     #(137);
     core_rst_n = 1'b0;
     mark_droppable();
     close_allowed = 1'b1;
     segment++;
     clear_totals();
-    @(negedge core_clk);
-    cell_valid = 1'b0;
-    repeat (5) @(negedge core_clk);
+    repeat (6) @(negedge core_clk);
     #(211);
     core_rst_n = 1'b1;
-    abort_feed = 1'b0;
   endtask
 
   task automatic tool_reset();
     #(409);
     tool_rst_n = 1'b0;
+    tool_window = 1'b1;
     #1;
     if (tx_tvalid) begin
       fail("tvalid did not fall with the tool reset");
@@ -593,7 +765,7 @@ module tool_port_tb;
     for (int p = 0; p < 40; p++) begin
       send_packet(8, 32, 1'b0, 1);
     end
-    while (expected.size() > 0) begin
+    while (expected.size() > 0 || unrequested() > 0) begin
       @(posedge tool_clk);
     end
     measure = 1'b0;
@@ -618,12 +790,12 @@ module tool_port_tb;
             ready_percent = 70;
           end
           begin
-            // First cell on the first cycle after the synchronized core
-            // reset releases
+            // Notify a packet as soon as the synchronized core reset
+            // releases
             @(posedge core_clk);
             @(posedge core_clk);
             @(negedge core_clk);
-            send_packet(3, 17, 1'b0, 1, 1'b0);
+            send_packet(3, 17, 1'b0, 1);
           end
         join
       end
@@ -666,6 +838,10 @@ module tool_port_tb;
       fail($sformatf("only %0d frames lost from a full FIFO", frames_lost - lost_before));
     end
 
+    // Read the counters once while they still hold losses, because the
+    // next core reset clears them
+    check_counters();
+
     // Both resets overlapping in mid-traffic, the tool reset first
     fork
       send_random(40, 2);
@@ -689,7 +865,8 @@ module tool_port_tb;
       fail("scan_out not driven low");
     end
 
-    $display("frames delivered %0d, lost %0d, closing beats %0d", frames_delivered, frames_lost, closing_beats);
+    $display("frames delivered %0d, lost %0d, closing beats %0d, request cycles waiting for a cell %0d",
+             frames_delivered, frames_lost, closing_beats, starved_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
