@@ -48,8 +48,13 @@ endef
 # Place and route
 # ----------------------------------------------------------------------
 
+# Steps and options that only this tool has, called by name from the
+# layout scripts.
+PNR_HOOKS     := tools/layout_hooks.tcl
+
 # $(1) stage script, $(2) log; FLOW_* settings come from the caller.
 define pnr_command
+FLOW_HOOKS='$(PNR_HOOKS)' \
 $(PNR_TOOL) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 || { tail -n 30 $(2); exit 1; }
 endef
