@@ -117,7 +117,7 @@ $(BUILD)/$(1)/timing/summary.txt: $(BUILD)/$(1)/timing/inputs.sha
 	$$(call stage_recipe,$(1),timing,detail)
 
 check-floorplan-$(1): $(BUILD)/$(1)/detail/$(1).def
-	python3 scripts/check_floorplan.py --level $(1) --def $$< --settings flow/$(1)/setup.tcl
+	python3 scripts/check_floorplan.py --level $(1) --def $$< --settings flow/$(1)/setup.tcl $$(FLOORPLAN_LEFS_$(1))
 
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
 global-$(1): $(BUILD)/$(1)/global/$(1).def
@@ -131,6 +131,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include scripts/checks.mk
+include scripts/units.mk
+include flow/aspidiske/aspidiske.mk
+
+FLOORPLAN_LEFS_aspidiske := --lef $(BUILD)/tool_port/abstract/tool_port.lef
 
 # ----------------------------------------------------------------------
 # Clock tree, routing and finish
@@ -181,16 +185,21 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py
 
 $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def scripts/layout_image.tcl
 	@echo "picture: $(1)"
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_RESOLUTION=0.12 \
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_RESOLUTION=0.16 \
 	    IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	    openroad -no_splash -threads 1 -exit scripts/layout_image.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+	@convert $$@ -colors 64 PNG8:$$@
+
+doc/images/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).png
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
 
 clock-$(1): $(BUILD)/$(1)/clock/$(1).def
 groute-$(1): $(BUILD)/$(1)/groute/$(1).def
 route-$(1): $(BUILD)/$(1)/route/$(1).def
 final-$(1): $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds
-picture-$(1): $(BUILD)/$(1)/final/$(1).png
+picture-$(1): doc/images/$(1)_routed.png
 
 .PHONY: clock-$(1) groute-$(1) route-$(1) final-$(1) picture-$(1)
 
@@ -230,8 +239,13 @@ check-floorplan-cases:
 early-tool_port: $(BUILD)/tool_port/detail/tool_port.def
 	signoff run signoff/tool_port.toml -j $(THREADS) --out $(BUILD)/tool_port/early --early $<
 
+# CI places only the partition, so the top is judged on its netlist there,
+# and on its placed DEF by early-aspidiske-placed.
 early-aspidiske: $(BUILD)/aspidiske/synth/aspidiske.v
 	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/early --early $<
+
+early-aspidiske-placed: $(BUILD)/aspidiske/detail/aspidiske.def
+	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/early-placed --early $<
 
 signoff-early: early-tool_port early-aspidiske
 

@@ -18,6 +18,27 @@ proc read_views {macros} {
     }
 }
 
+# Both corners, for the stages from the clock tree on. The macro has one
+# view, which serves both.
+proc read_corner_views {macros} {
+    define_corners {*}$::timing_corners
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $macros {
+        read_lef [macro_lef $macro]
+    }
+    foreach corner $::timing_corners library_list [list $::slow_libs $::fast_libs] {
+        foreach library $library_list {
+            read_liberty -corner $corner $library
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner [macro_lib $macro]
+        }
+    }
+}
+
 # The functional constraints, with scan_en released so that the shift
 # paths are timed and repaired for hold in the same run.
 proc read_constraints {sdc} {
@@ -25,6 +46,37 @@ proc read_constraints {sdc} {
     unset_case_analysis [get_ports scan_en]
     source $::rc_script
     set_dont_use $::dont_use_cells
+}
+
+# The same once the clock tree stands. Port delays then count from the
+# register nearest the mean clock arrival, which is chosen as the file is
+# read, so the file is read again once the stage's parasitics are set.
+# It can be read so only once in a session.
+proc read_tree_constraints {sdc parasitics} {
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+
+    # scan_en only changes between shift and capture, with a whole shift
+    # period to settle, and sign-off holds it constant in both modes. Its
+    # port budgets would otherwise cost buffers on about 4,700 SE pins.
+    # The shift paths from QN to SI stay timed.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+
+    set_wire_rc -clock -layer $::clock_wire_layer
+    {*}$parasitics
+}
+
+# Steps and options that only one tool has stand in its hook file. A
+# stage calls them by name, and a tool without the hook skips the step.
+proc hook {name} {
+    if {[info procs ::hook_$name] ne ""} {
+        return [::hook_$name]
+    }
+    return ""
 }
 
 proc block {} {

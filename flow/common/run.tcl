@@ -13,12 +13,19 @@ foreach part {settings design pins power scan checks timing} {
     source $flow_dir/common/$part.tcl
 }
 source $flow_dir/$level/setup.tcl
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
 
 # ----------------------------------------------------------------------
 # Load
 # ----------------------------------------------------------------------
 
-read_views $macros
+if {$stage in {clock groute route final}} {
+    read_corner_views $macros
+} else {
+    read_views $macros
+}
 if {$stage eq "floorplan"} {
     read_verilog $previous.v
     link_design $level
@@ -44,6 +51,25 @@ switch $stage {
     }
     timing {
         report_placed_timing $folder
+    }
+    clock {
+        source $flow_dir/$level/clock.tcl
+        save_stage $folder $level
+        report_tree_timing $folder
+    }
+    groute {
+        source $flow_dir/$level/route.tcl
+        save_stage $folder $level
+        report_tree_timing $folder
+    }
+    route {
+        # The script saves the routed design before extraction, which
+        # drops the router's patches from the database.
+        source $flow_dir/$level/route.tcl
+        report_tree_timing $folder
+    }
+    final {
+        source $flow_dir/$level/finish.tcl
     }
     lec {
         # The equivalence copy leaves out the scan outputs, which the

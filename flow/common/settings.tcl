@@ -21,6 +21,16 @@ foreach flavor {LVT RVT SLVT} {
     lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavor}_SS_nldm_2*.lib*]]
 }
 
+# Hold and the fast corner read FF. Only the 211120 views of the SIMPLE
+# cells are taken, as in the platform's own lists, because RVT also ships
+# a later copy.
+set fast_libs {}
+foreach flavor {LVT RVT SLVT} {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}_FF_nldm_${date}.lib*]
+    }
+}
+
 proc macro_lef {name} { return $::platform_dir/lef/$name.lef }
 proc macro_lib {name} { return $::platform_dir/lib/NLDM/$name.lib }
 
@@ -65,3 +75,24 @@ set scan_swap {
     DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------
+
+set timing_corners {slow fast}
+
+# The platform prices clock wires at 51 ohm/um, but the trees are
+# routed on M4 to M6, where M5 has 19.
+set clock_wire_layer M5
+
+# Fill of every flavour, because a gap next to a cell takes a filler of
+# that cell's threshold implant.
+set filler_cells {}
+foreach flavor {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set rcx_rules      $platform_dir/rcx_patterns.rules
+
+# Hold repair names its buffers so.
+set hold_buffer_pattern {^hold}

@@ -63,6 +63,7 @@ foreach inst [[block] getInsts] {
     $inst setPlacementStatus "FIRM"
     puts [format "macro: %s at %.3f %.3f R0" [$inst getName] [microns $x] [microns [$core yMin]]]
 }
+check_macro_pins
 
 # ----------------------------------------------------------------------
 # Scan flops

@@ -24,6 +24,10 @@ if {$stage eq "global"} {
     # Repair and detailed placement
     # ------------------------------------------------------------------
 
+    # Sign-off wants a buffer or pad between every switching port and
+    # logic. Clock gate enables, valid inputs and tx_tvalid, which is
+    # gated by the raw tool reset, lacked one.
+    buffer_ports -inputs -outputs
     estimate_parasitics -placement
     repair_design
     detailed_placement

@@ -11,7 +11,11 @@ set sdc            constraints/tool_port.func.sdc
 
 set utilization    55
 set aspect         1.667
-set core_margin    1.08
+# The core starts on a multiple of both the 0.27 um row and the 0.048 um
+# M4 track pitch, so the macro, flush with the core's south edge, has
+# its M4 pins on tracks. With 1.08 um they fell half a pitch off, and the
+# router found no access to any of them.
+set core_margin    2.16
 set macro_halo     2.0
 
 # Allowed orientation of each macro
@@ -52,7 +56,9 @@ set pin_table {
 # ----------------------------------------------------------------------
 
 set supply_layer   M6
-set strap_pitch    5.4
+# At 5.4 um only two M5 pairs crossed the FIFO macro, and its supply
+# dropped 0.87% against the partition's 0.7% share.
+set strap_pitch    2.7
 
 # ----------------------------------------------------------------------
 # Routing
@@ -60,6 +66,7 @@ set strap_pitch    5.4
 
 set signal_layers  M2-M6
 set clock_layers   M4-M6
+set route_adjustment 0.25
 
 # ----------------------------------------------------------------------
 # Placement and scan
@@ -71,3 +78,19 @@ set scan_chains {
     tool_clk {scan_in[1] scan_out[1]}
 }
 set scan_band      10.0
+
+# ----------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------
+
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew         40
+set port_register_offset   -25
+
+set setup_margin           10
+set hold_margin            5
+set hold_buffer_percent    20
+
+# Hold buffers stay under 8% of standard-cell area in the partition.
+set hold_area_limit        8.0

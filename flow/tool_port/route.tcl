@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# route.tcl  Tool port global and detailed routing
+# ----------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+
+if {$stage eq "groute"} {
+
+    # ------------------------------------------------------------------
+    # Global route
+    # ------------------------------------------------------------------
+
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route -verbose -congestion_report_file $folder/congestion.rpt
+    read_tree_constraints $sdc {estimate_parasitics -global_routing}
+    file mkdir $folder/before_repair
+    report_tree_timing $folder/before_repair
+
+    # ------------------------------------------------------------------
+    # Repair on global routes
+    # ------------------------------------------------------------------
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $folder/congestion_after_repair.rpt
+    estimate_parasitics -global_routing
+
+    check_placement -verbose
+    connect_supplies
+    check_constrained
+    check_supply_pins
+    check_hold_share $hold_area_limit
+
+} else {
+
+    # ------------------------------------------------------------------
+    # Detailed route
+    # ------------------------------------------------------------------
+
+    read_tree_constraints $sdc {estimate_parasitics -global_routing}
+    detailed_route -output_drc $folder/drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+    # ASAP7's technology LEF has no antenna rules, so this finds nothing
+    # by construction. It runs to show that.
+    check_antennas -report_file $folder/antenna.rpt
+
+    connect_supplies
+    check_supply_pins
+    check_hold_share $hold_area_limit
+    save_stage $folder $level
+
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+}

@@ -1,0 +1,35 @@
+=================
+Aspidiske-TM Runs
+=================
+
+1 Run Table
+===========
+
+Each row below is one run of a level's flow, with the last stage it
+reached and that stage's figures. WNS, TNS and hold are the worst setup
+slack, total negative setup slack and worst hold slack in ps over the
+slow and fast corners, as the flow times them at that stage. Overflow is
+the global router's count of tracks over capacity, DRC the router's
+markers after detailed routing, and area the standard-cell area in um2
+without taps and fill. A record of each run that decided something is
+named in the last column.
+
+============ ========= ========== ======== ========= ============ ===== =========== ========================
+Level        Stage     WNS (ps)   TNS (ps) Hold (ps) Overflow     DRC   Area (um2)  Record
+============ ========= ========== ======== ========= ============ ===== =========== ========================
+tool_port    clock     26.2       0.0      -76.2     n/a          n/a   n/a         ``portback_clock.rst``
+tool_port    route     28.6       0.0      5.8       1 (adjusted) n/a   3,316.4     ``portback_route.rst``
+tool_port    final     22.4       0.0      0.9       1 (adjusted) 0     3,329.6     ``portback_route.rst``
+tool_port    final     22.4       0.0      1.8       1 (adjusted) 0     3,329.6     ``portback_signoff.rst``
+tool_port    final     26.9       0.0      1.9       0            0     3,312.5     ``portback_signoff.rst``
+tool_port    final     21.6       0.0      3.5       0            0     3,313.9     ``portback_signoff.rst``
+============ ========= ========== ======== ========= ============ ===== =========== ========================
+
+The first clock run stopped in hold repair at its buffer cap. The first
+route run stopped in detailed routing on the macro's pins, with the
+figures of its global route, and the first final run stopped in fill,
+with the figures of its detailed route. The last three rows are the
+layouts of the first whole sign-off, of the halved strap pitch with input
+buffers, and of buffers on every port. Overflow "1 (adjusted)" is one
+track on one gcell edge over the capacity left by the 0.25 layer
+adjustment, with no edge over its real track count.
