@@ -288,10 +288,29 @@ ci-eqcheck: $(LEC_DIR)/job.yaml
 
 ci-flow: check-floorplan-tool_port check-floorplan-cases
 
-ci: ci-flow ci-eqcheck signoff-early
-	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/bench --only lock,design,bench
+# Function checks of both levels: the partition is tested where it stands
+# in the top-level bench, and mutants run on each level's RTL.
+ci-function:
+	signoff run signoff/tool_port.toml -j $(THREADS) --out $(BUILD)/tool_port/function --only lock,design,bench,mutants
+	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/function --only lock,design,bench,mutants
 
-.PHONY: ci ci-flow
+ci: ci-flow ci-eqcheck signoff-early ci-function
+
+.PHONY: ci ci-flow ci-function
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Every level from the checkout to GDS, then one whole run a level, the
+# partition first because the top's levels check reads its verdict from
+# build/signoff/tool_port. The project's own checks follow.
+
+signoff: final-tool_port final-aspidiske
+	signoff run signoff/tool_port.toml -j $(THREADS)
+	signoff run signoff/aspidiske.toml -j $(THREADS)
+	$(MAKE) own-checks
+
+.PHONY: signoff
 
 clean-%:
 	rm -rf $(BUILD)/$*
