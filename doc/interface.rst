@@ -77,8 +77,9 @@ Port                Dir   Width     Description
 =================== ===== ========= ==================================================
 
 ``ing_ready`` is low while the core domain is in reset and until the free
-lists are ready after it, in the fifth core cycle after the release. It
-falls in the same instant as ``core_rst_n``, so
+lists are ready after it, in the seventh core cycle after ``core_rst_n``
+rises (the fifth after its reset synchronizer releases). It falls in the
+same instant as ``core_rst_n``, so
 no transfer completes on the reset's first edge. At every other time it is
 high: the ingress never applies back-pressure, and a cell that cannot be
 stored is dropped and counted.

@@ -160,7 +160,8 @@ prefetch, which an exhaustive check of two banks sharing one read port
 confirms (two entries are not enough). Stack slots below a low-water mark
 were never written and stand for their own index, so the lists need no
 initialization pass: ``free_ready``, and with it ``ing_ready``, rises in the
-fifth core cycle after the core reset is released. The bank for a write is
+fifth core cycle after the core reset synchronizer releases, which is the
+seventh after ``core_rst_n`` rises. The bank for a write is
 the one with the most free cells, or the next allowed bank in rotation when
 that one is being read or its prefetch is empty.
 

@@ -15,7 +15,8 @@ Aspidiske-TM Interface and Registers document and the Aspidiske-TM Block
 Specification, not from the RTL. Each run is selected by ``+test=NAME``,
 prints ``BENCH PASS`` as its last line when every check held, and ends
 with ``BENCH FAIL`` on the first watchdog expiry or at the end of a run
-with errors.
+with errors. The same bench tests the partition where it stands, as
+``dut.u_port0``, in the partition's sign-off configuration.
 
 The bench contains these parts:
 
@@ -68,13 +69,18 @@ a later packet of its queue comes out first or nothing comes by the end.
 Every directed admission case keeps its port's tool side in reset, so
 that all its decisions are exact.
 
-The model counts per queue as the interface document states in section
-4.4: ``TX_PACKETS`` at a frame's last beat, ``TX_BYTES`` at each cell's
+The model counts per queue as section 4.4 of the interface document
+states: ``TX_PACKETS`` at a frame's last beat, ``TX_BYTES`` at each cell's
 last beat, ``DROP_PACKETS`` and ``DROP_BYTES`` for packets dropped at
 admission, the cut remainder of truncated packets, and frames removed by a
-tool reset. At the end of each run the bench waits until every port has
-been idle for 400 core cycles, settles what is still expected, and reads
-the counters of every queue that the run used.
+tool reset. A cell whose last beat was accepted no more than three core
+cycles before its port's tool reset asserts may be counted either way,
+with its frame when it ends one. The model keeps such cells apart, and a
+queue's six counter words must match it with some of them moved from the
+transmit to the drop counters. Every other cell is counted exactly. At the
+end of each run the bench waits until every port has been idle for 400
+core cycles, settles what is still expected, and reads the counters of
+every queue that the run used.
 
 3 Checks in Every Run
 =====================
@@ -85,12 +91,14 @@ defined value.
 =================================================== ==========================================
 Check                                               Reference (interface document)
 =================================================== ==========================================
-``ing_ready`` low while ``core_rst_n`` is low,      section 2.2, section 6
-falling 1 ps after the reset, and high at every
-other cycle once it has risen
+``ing_ready`` low while ``core_rst_n`` is low,      sections 2.2, 6
+falling 1 ps after the reset, rising at the
+seventh ``core_clk`` edge after the release (see
+section 8), and high at every other cycle once it
+has risen
 No ingress, tool or APB transfer while the reset    section 6
 of its domain is asserted
-``txp_tvalid`` low 1 ps after ``tool_rst_np``       sections 2.3 and 6
+``txp_tvalid`` low 1 ps after ``tool_rst_np``       sections 2.3, 6
 falls; ``apb_pready`` low 1 ps after ``apb_rst_n``
 falls
 ``tvalid`` held, with the beat unchanged, until     section 2.3
@@ -98,6 +106,7 @@ falls
 ``tkeep`` 0xFF on every beat but the last; on the   section 2.3
 last, contiguous low lanes, or 0x00 only with
 ``tuser`` (core reset close)
+``tuser`` low on every beat without ``tlast``       section 4.4
 Frame data, ``tkeep``, ``tlast`` and ``tuser``      sections 2.3, 4.2
 against the model, whole packets in order per queue
 Every APB access ends after 3 to 12 cycles of its   section 2.4
@@ -113,8 +122,8 @@ free-list word on one edge (Aspidiske-TM Block Specification, section 3.4).
 4 Runs
 ======
 
-The runs are listed below. Each is an entry of ``plusargs`` in the design
-description, and together they take about 8 s of simulation.
+The runs are listed below. Each is an entry of ``plusargs`` in both design
+descriptions, and together they take about 12 s of simulation.
 
 ============== ==================================================================== ==============
 Run            Stimulus and checks                                                  Covers
@@ -126,42 +135,81 @@ workload       Burst of 256 cells in 8-cell packets (two queues per port) with a
                and gives the activity for power.
 admission      Port 3 held in tool reset. Threshold with exponent -6, resume mark,  4, 9, S3
                flow flag set and cleared, back-to-back packets of one flow at gaps
-               of 0 to 3 cycles (dropped and kept), ``FLOW_CLEAR``,
-               ``FLOW_ENABLE`` low, reserve at its limit, ``MAX_CELLS`` of 0, 4
-               and 1,793, truncation. ``MAX_CELLS`` raised from 48 to 320 during
-               a 320-cell packet with port 2 held (``tready`` low), then
-               ``QUEUE_LEN``, ``Q_PENDING`` and ``FREE_CELLS`` compared.
-drr_shaping    DRR with quanta of 64 and 192 bytes on port 0, a queue shaper at     3, S2
-               0.75 bytes a cycle on port 1, the port shaper at 1 byte a cycle on
-               port 2, and on port 3 one 3-cell packet in queue A followed by ten
-               packets in queue B.
-core_reset     Two core resets in traffic: one mid-packet at the ingress with port  5, 6
-               1 holding a beat (``tready`` low), one with port 2's FIFO full. An
-               APB read and write during the reset, registers read back at their
-               reset values, the cell held through the reset taken in the first
-               ready cycle.
-apb_reset      Six APB resets cutting a write, and six cutting a read, at each      6
-               edge of the access, with ingress traffic running. The first access
-               starts in the first ``apb_clk`` cycle after the reset.
-tool_reset     Each port reset in turn in traffic, port 2 with a full FIFO,         7, 12
-               port 3 with random ``tready``. Lost frames and counters checked.
+               of 0 to 3 cycles (dropped and kept), one-cell packets of one queue
+               back to back at its threshold (the one ahead kept, and dropped by
+               its flag), ``FLOW_CLEAR`` over flags in every part of the table,
+               with and without its byte strobe and with ``FLOW_ENABLE`` written
+               low in the same access, ``FLOW_CLEAR`` landing in a stream of
+               dropped flows, ``FLOW_ENABLE`` low, reserve at its limit,
+               ``MAX_CELLS`` of 0, 4 and 1,793, truncation. ``MAX_CELLS`` raised
+               from 48 to 320 during a 320-cell packet with port 2 held (``tready``
+               low), then ``QUEUE_LEN``, ``Q_PENDING`` and ``FREE_CELLS`` compared.
+drr_shaping    DRR with quanta of 64 and 448 bytes on port 0, whose ``Q_PENDING``   3, S2
+               words (up to 255 cells and 16 packets) and ``PORT_STATUS`` are read
+               while it waits in tool reset, a queue shaper at 0.75 bytes a cycle
+               on port 1, the port shaper at 1 byte a cycle on port 2, and on port
+               3 one 3-cell packet in queue A followed by ten packets in queue B.
+core_reset     One flow in each row of the flow table kept after reset, flagged,    5, 6
+               and kept again after the first of two core resets in traffic
+               (``RESUME_MARK`` of 0, so that a flag alone decides). Every rate,
+               burst and quantum word written before that reset and read at its
+               reset value after it. The first reset is mid-packet at the ingress
+               with port 1 holding a beat (``tready`` low), the second with port
+               2's FIFO full. An APB read and write during the reset, registers
+               read back at their reset values, the cell held through the reset
+               taken in the first ready cycle.
+apb_reset      Six APB resets cutting a write, and six cutting a read, at each edge 6
+               of the access, with ingress traffic running. The first access starts
+               in the first ``apb_clk`` cycle after the reset.
+tool_reset     Each port reset in turn in traffic, 0.7 ns after a tool edge, port 2 7, 12
+               with a full FIFO, port 3 with random ``tready``. Then a reset two
+               cells into a 40-cell frame on every port, twice on port 0 (both of
+               its queues), so that the input buffer discards the rest of the
+               packet. Lost frames, framing after the reset, counters of the used
+               queues, and zero counters of every other queue checked.
 collisions     A second cell sent to a one-cell queue at offsets of 0 to 15 cycles  1, 2, S1
-               after the first, on every port; a deep queue on port 0 drained
-               back to back under full ingress load; random one- and two-cell
-               packets of eight queues for link-word and bank sharing.
-registers      Reset value of every register, byte strobes, reserved bits,          --
-               read-only registers, unmapped addresses.
+               after the first, on every port; a deep queue on port 0 drained back
+               to back under full ingress load; random one- and two-cell packets of
+               eight queues for link-word and bank sharing.
+registers      Reset value of every register, byte strobes (also on ``CONTROL`` and --
+               ``QUEUE_CFG``), reserved bits, read-only registers, unmapped offsets
+               in every block. Every rate, burst and quantum word of every port is
+               read at reset, written with a value of its own, hit by writes to
+               unmapped offsets that an alias in the decode would reach, and read
+               back.
 latency        Sixteen lone cells into idle ports at varied phases.                 13
-random         Random packets of 1 to 10 cells to all 32 queues, random ``tready``  --
-               on every port, a positive and a negative exponent.
+random         Every queue shaper at 0.199 bytes a cycle, then every port shaper at --
+               1 byte a cycle, each with a 64-byte bucket left to fill for 3,000
+               cycles first. Then random packets of 1 to 10 cells to all 32 queues
+               with both shapers on at their reset rates, random ``tready`` on
+               every port, a positive and a negative exponent.
 ============== ==================================================================== ==============
 
-5 Design Review Findings and Further Cases
-==========================================
+The shaper rates are measured from the start of a flow's third frame to
+the start of its last, over 12 frames of 64 bytes per queue and 16 per
+port, and must lie within 0.15 to 0.27 and 0.8 to 1.25 bytes a cycle. Two
+requests can be open before a charge lands, so a bucket lets up to two
+frames through ahead of its rate, which sets the margins.
+
+The unmapped offsets read in ``registers`` are 0x018, 0x0FC, 0x180, 0x1FC,
+0x280, 0x2FC, 0x300, 0x3FC, 0x800 and 0xFFC of the top block, and 0x010,
+0x0FC, 0x180, 0x18C, 0x1FC, 0x200, 0x3FC, 0x418, 0x4FC, 0x500, 0x7FC,
+0x800, 0xC00 and 0xFFC of the port blocks (half of them on each port),
+which follow from Q = 8. Each must end with ``pslverr`` and read data 0.
+
+In the ``FLOW_CLEAR`` stream, 96 one-cell packets of new flows are dropped
+one a cycle in a full queue while ``CONTROL`` is written with 0x3. The
+same flows then go, in the same order, to a queue above the resume mark.
+Flows flagged before the clear edge must be kept and flows flagged after
+it dropped, so the design may keep only a leading run of them, which must
+be neither empty nor all 96. The run reads its length from ``QUEUE_LEN``
+and then requires those frames, in order, at the end.
+
+5 Design Review Findings
+========================
 
 The findings of the Aspidiske-TM Design Review, section 2, are covered as
-listed below. Findings 8, 10 and 11 are physical, and the bench has no part
-in them.
+listed below.
 
 ===== ============================================================================================
 Case  How the bench covers it
@@ -181,9 +229,12 @@ Case  How the bench covers it
       transfer offered, and the checks of section 3 require the handshake output low at once.
 7     ``tool_reset`` resets every port in traffic and checks that every packet of other ports
       arrives, that the port resumes on a packet boundary, and that lost frames are counted in
-      ``DROP_PACKETS`` and ``DROP_BYTES``.
+      ``DROP_PACKETS`` and ``DROP_BYTES``, exactly outside the counting window of section 2.
+8     A physical finding, covered by placed timing at SS and the skew schedule. No bench run applies.
 9     ``admission`` sends two packets of one flow with their first cells 1 to 4 cycles apart,
       the first dropped and then the first keeping a flagged flow in a short queue.
+10    A physical finding, covered by the floorplan check of pin sides in CI. No bench run applies.
+11    A scan finding, covered by the scan shift simulation through every chain. No bench run applies.
 12    ``workload`` and ``tool_reset`` send bursts that stop at packet ends through every
       crossing FIFO. The bound itself is a timing check of sign-off.
 13    ``latency`` checks the time from ingress to the first beat of a lone cell (section 6).
@@ -233,21 +284,115 @@ cycles of crossing (15.4 ns), rounded up. The six-cycle latencies of
 section 7 of the interface document are internal and are not checked
 cycle by cycle.
 
-7 Readings of the Specification
+7 Mutants and Coverage
+======================
+
+Mutants and coverage are measured by sign-off over all ten runs, on the
+top level and on the partition as it stands in the top (``dut.u_port0``).
+The latest figures are listed below, each from the run named.
+
+============== ================== ================== ========================================================
+Configuration  Mutants, all       Mutants, control   Run
+============== ================== ================== ========================================================
+aspidiske      29 of 30 (96.7%)   18 of 20 (90%)     ``signoff run signoff/aspidiske.toml --only mutants``
+tool_port      29 of 30 (96.7%)   17 of 20 (85%)     ``signoff run signoff/tool_port.toml --only mutants``
+============== ================== ================== ========================================================
+
+The bars are 26 of 30 mutants drawn over all modules and 14 of 20 drawn in
+control logic. The first draw left 7 survivors on the top level (27 and 16
+caught) and 16 on the partition (23 and 11 caught). Every survivor was
+answered with a directed case where a port can show it, as listed below.
+The survivors left in the figures above are the ones marked "none".
+
+==================== ==================================== ==================================================
+Mutant               Change                               Answer
+==================== ==================================== ==================================================
+top 8                flow table row 3 not clocked in      ``core_reset``: one flow per row before and after
+                     reset                                a core reset
+top 13               a queue shaper of port 3 never open  ``random``: every queue shaper in use
+top 25               crossing FIFO macro of port 3 read   none: read data is used only in the cycle after a
+                     every cycle                          fetch, so extra reads change no output
+top 90               a spill does not grow bank 3's free  none: the lost index shows only when the whole
+                     stack                                buffer runs out, and the bank choice then avoids
+                                                          bank 3, so no run of this size reaches it
+top 98               every port 2 write selects queue 6's ``registers``: every configuration word
+                     quantum
+top 102              cell ahead taken as kept when it was ``admission``: one-cell packets back to back at
+                     dropped                              the threshold
+top 108              first stage of port 0's tool reset   none: the tool side leaves reset one tool cycle
+                     synchronizer not reset               early, a time the interface document does not fix
+port 3               input buffer discards counted in     ``tool_reset``: resets inside 40-cell frames on
+                     another queue                        both queues of port 0
+port 8               queue 7 bucket never capped          ``random``: buckets left to fill before traffic
+port 10              one configuration lane clocked on    none: the write still lands within its cycle
+                     the falling edge
+port 17, 91, 93, 103 configuration word selects and lane  ``registers``: every configuration word
+                     enables
+port 19              reset value of queue 4's quantum     ``registers``: every reset value
+port 23              bit 7 of the pending cell count      ``drr_shaping``: 255 pending cells read
+port 29              bit 8 of queue 1's quantum           ``drr_shaping``: quantum of 448 bytes
+port 94              fetch pointer cleared by             none: a tool reset stops the run on its next edge,
+                     ``!running`` alone                   before the tool side can fetch
+port 95              a drop counter's clock gate held     none: the counter adds zero when it has no event
+                     open
+port 98, 109         queue 2 counts other queues' lost    ``tool_reset``: counters of unused queues stay at
+                     cells                                0
+port 102             register request pin flop not reset  none: it follows ``reg_req``, which the top holds
+                                                          low through the same reset
+port 107             one configuration lane not reset     ``core_reset``: every configuration word written
+                                                          before the reset and read at its reset value after
+==================== ==================================== ==================================================
+
+The coverage of the RTL over all runs is given below. The bar is 90% of
+lines and of branches.
+
+============== ================== ================== ========================================================
+Configuration  Lines              Branches           Run
+============== ================== ================== ========================================================
+aspidiske      881 of 881 (100%)  380 of 385 (98.7%) ``signoff run signoff/aspidiske.toml --only coverage``
+tool_port      370 of 370 (100%)  159 of 159 (100%)  ``signoff run signoff/tool_port.toml --only coverage``
+============== ================== ================== ========================================================
+
+The five branches that no run reaches are listed below with the reason.
+
+============================== ============================================================================
+Place                          Reason
+============================== ============================================================================
+``asp_llm.sv`` 138 and 139     The chased pointer is never selected, because a port, and with it a queue,
+                               is never granted in two consecutive cycles (Aspidiske-TM Block
+                               Specification, section 3.3).
+``asp_link_store.sv`` 132      A write that meets a read of its word while the one-word buffer already
+                               holds that word. It needs two link reads of one word in consecutive cycles
+                               with a link write to it in each, and cell placement is the design's own, so
+                               no port stimulus aims at it.
+``asp_flow_table.sv`` 65,      The final else of a register whose clock gate opens only for the branches
+``asp_free_lists.sv`` 202      above it.
+============================== ============================================================================
+
+The bench does not check the internal six-cycle latencies, the Gray pointer
+bound or the bank-conflict assertion, which belong to the design and to
+sign-off timing. The unit benches under ``tb/unit`` are not part of these
+figures.
+
+8 Readings of the Specification
 ===============================
 
 Where the interface document leaves a choice, the bench takes the reading
 below.
 
+* ``ing_ready`` rises in the fifth core cycle after the release counted
+  from the reset synchronizer's output, which follows ``core_rst_n`` by two
+  core edges. The bench therefore requires it high from the seventh
+  ``core_clk`` edge after ``core_rst_n`` rises, and not before.
 * A shaper bucket is limited to its size on the cycle after a size write.
   The shaper runs program the size before they send traffic.
 * After a core reset, a port may complete the beat it presented at the
   reset and must then send one closing beat if a frame was open. Any other
   beat before new traffic is an error.
-* A cell whose last beat is accepted before a tool reset counts in
-  ``TX_BYTES``, however close the reset follows it.
+* The counting window before a tool reset is measured from the tool edge
+  on which the cell's last beat was accepted to the fall of
+  ``tool_rst_np``, and is three periods of ``core_clk`` (2.67 ns) long.
 * A write cut by ``apb_rst_n`` may or may not have taken effect, and the
   bench accepts either value, but never another one.
-* Offsets 0x180 to 0x18C of a port block (local queue 8 at Q = 8) are
-  taken as unmapped and are not accessed, since the address map states
-  0x10C + 16Q as the first unmapped offset.
+* Counter words 6 and 7 of a queue (offsets 0x418 + 32i and 0x41C + 32i)
+  hold no register and are taken as unmapped.

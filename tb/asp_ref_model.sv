@@ -22,6 +22,11 @@ package asp_ref_model;
   // 16-cell crossing FIFO, the gearbox and the output beat, with margin.
   localparam int PORT_HOLD_CELLS = 24;
 
+  // Acceptance reaches the counters through the crossing FIFO's read
+  // pointer, so a cell that ends this many core cycles or fewer before a
+  // tool reset may be counted as dropped instead of transmitted.
+  localparam int COUNT_WINDOW_CYCLES = 3;
+
   // ------------------------------------------------------------------
   // Packet
   // ------------------------------------------------------------------
@@ -156,6 +161,17 @@ package asp_ref_model;
   endclass
 
   // ------------------------------------------------------------------
+  // Cell ends near a tool reset
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    realtime  time_ns;
+    int       queue;
+    int       bytes;
+    bit       frame_end;
+  } cell_end_t;
+
+  // ------------------------------------------------------------------
   // Model
   // ------------------------------------------------------------------
 
@@ -185,6 +201,11 @@ package asp_ref_model;
     longint      drop_bytes[QUEUES];
     longint      admit_drops;
 
+    // Cells that may have moved from the transmit to the drop counters
+    cell_end_t   recent_ends[PORTS][$];
+    cell_end_t   either_way[QUEUES][$];
+    real         core_period;
+
     // Frame in progress at each tool port
     asp_packet   current[PORTS];
     int          current_cell[PORTS];
@@ -213,6 +234,7 @@ package asp_ref_model;
       unknown_packets = 0;
       lost_packets    = 0;
       frames_checked  = 0;
+      core_period     = 0.8888;
       foreach (next_seq[q]) begin
         next_seq[q] = 0;
       end
@@ -253,6 +275,7 @@ package asp_ref_model;
         drop_packets[q]  = 0;
         drop_bytes[q]    = 0;
         queued[q].delete();
+        either_way[q].delete();
       end
       foreach (flag[h]) begin
         flag[h] = FLAG_CLEAR;
@@ -260,6 +283,7 @@ package asp_ref_model;
       foreach (current[p]) begin
         current[p] = null;
         lossy[p]   = 0;
+        recent_ends[p].delete();
       end
     endfunction
 
@@ -284,9 +308,16 @@ package asp_ref_model;
     endfunction
 
     // A tool reset: the frame in progress is cut, and every packet of the
-    // port that is already queued may be lost whole.
-    function void tool_reset(int port);
+    // port that is already queued may be lost whole. Cells that ended
+    // inside the counting window may be counted either way.
+    function void tool_reset(int port, realtime now);
       asp_packet packet = current[port];
+      for (int i = 0; i < recent_ends[port].size(); i++) begin
+        if (now - recent_ends[port][i].time_ns <= COUNT_WINDOW_CYCLES * core_period) begin
+          either_way[recent_ends[port][i].queue].push_back(recent_ends[port][i]);
+        end
+      end
+      recent_ends[port].delete();
       if (packet != null) begin
         for (int c = current_cell[port]; c < packet.stored; c++) begin
           drop_bytes[packet.queue] += packet.sent_bytes(c);
@@ -298,7 +329,7 @@ package asp_ref_model;
       end
       lossy[port] = 1;
       for (int l = 0; l < QUEUES_PER_PORT; l++) begin
-        foreach (queued[port * QUEUES_PER_PORT + l][i]) begin
+        for (int i = 0; i < queued[port * QUEUES_PER_PORT + l].size(); i++) begin
           queued[port * QUEUES_PER_PORT + l][i].losable = 1;
         end
       end
@@ -470,6 +501,29 @@ package asp_ref_model;
       end
     endfunction
 
+    // An undecided packet whose outcome the bench has learned otherwise
+    function void decide(asp_packet packet, bit keep);
+      int q = packet.queue;
+      if (packet.verdict != VERDICT_UNKNOWN) begin
+        error($sformatf("%s was decided twice", packet.describe()));
+        return;
+      end
+      if (keep) begin
+        resolve_kept(packet);
+      end else begin
+        for (int i = 0; i < queued[q].size(); i++) begin
+          if (queued[q][i] == packet) begin
+            queued[q].delete(i);
+            break;
+          end
+        end
+        resolve_missing(packet);
+      end
+      if (flow_enable) begin
+        flag[packet.hash] = (keep && !packet.trunc) ? FLAG_CLEAR : FLAG_SET;
+      end
+    endfunction
+
     function bit may_miss(asp_packet packet);
       return packet.verdict == VERDICT_UNKNOWN || packet.losable;
     endfunction
@@ -500,7 +554,7 @@ package asp_ref_model;
         error($sformatf("port %0d: frame names local queue %0d", port, local_queue));
         return null;
       end
-      foreach (queued[q][i]) begin
+      for (int i = 0; i < queued[q].size(); i++) begin
         if (first_beat_matches(queued[q][i], data, keep)) begin
           found = i;
           break;
@@ -601,6 +655,7 @@ package asp_ref_model;
 
       // Advance; a wrong tlast ends the frame where the design ended it
       if (b == packet.beats_of_cell(c) - 1 || last) begin
+        note_cell_end(port, now, packet.queue, packet.sent_bytes(c), last);
         tx_bytes[packet.queue] += packet.sent_bytes(c);
         current_cell[port]++;
         current_beat[port] = 0;
@@ -622,6 +677,55 @@ package asp_ref_model;
         void'(queued[packet.queue].pop_front());
         current[port] = null;
         return 1;
+      end
+      return 0;
+    endfunction
+
+    // Only the last few cell ends of a port can fall in the window
+    function void note_cell_end(int port, realtime now, int queue, int bytes, bit frame_end);
+      cell_end_t item;
+      item.time_ns   = now;
+      item.queue     = queue;
+      item.bytes     = bytes;
+      item.frame_end = frame_end;
+      recent_ends[port].push_back(item);
+      while (recent_ends[port].size() > 4) begin
+        void'(recent_ends[port].pop_front());
+      end
+    endfunction
+
+    // --------------------------------------------------------------
+    // Counters
+    // --------------------------------------------------------------
+
+    // The six counter words read from the design match the model when
+    // some set of the window's cells moved from transmit to drop. Outside
+    // the window the match is exact.
+    function bit counters_match(int q, longint seen_tx_packets, longint seen_tx_bytes,
+                                longint seen_drop_packets, longint seen_drop_bytes,
+                                output int moved);
+      int count = either_way[q].size();
+      moved = 0;
+      if (count > 8) begin
+        error($sformatf("queue %0d: %0d cells in counting windows", q, count));
+        count = 8;
+      end
+      for (int set = 0; set < (1 << count); set++) begin
+        longint bytes   = 0;
+        longint packets = 0;
+        for (int i = 0; i < count; i++) begin
+          if (set[i]) begin
+            bytes   += either_way[q][i].bytes;
+            packets += either_way[q][i].frame_end;
+          end
+        end
+        if (seen_tx_packets   == ((tx_packets[q]   - packets) & 32'hFFFF_FFFF)
+         && seen_tx_bytes     == ((tx_bytes[q]     - bytes)   & 48'hFFFF_FFFF_FFFF)
+         && seen_drop_packets == ((drop_packets[q] + packets) & 32'hFFFF_FFFF)
+         && seen_drop_bytes   == ((drop_bytes[q]   + bytes)   & 48'hFFFF_FFFF_FFFF)) begin
+          moved = $countones(set);
+          return 1;
+        end
       end
       return 0;
     endfunction

@@ -49,6 +49,8 @@ module asp_tb_axis_check #(
         if (tvalid) begin
           assert (keep_legal(tkeep, tlast, tuser))
             else $error("port %0d: tkeep %h with tlast %0d tuser %0d", PORT, tkeep, tlast, tuser);
+          assert (tlast || !tuser)
+            else $error("port %0d: tuser high on a beat without tlast", PORT);
         end
         waiting   <= tvalid && !tready;
         held_data <= tdata;

@@ -127,12 +127,20 @@ module aspidiske_tb;
   // Bench state
   // ------------------------------------------------------------------
 
+  // ing_ready rises in the fifth core cycle after the release, counted
+  // from the reset synchronizer's output, which follows the pin by two
+  // core edges. It is therefore high from the seventh edge after the pin
+  // rises, and the bench, which samples before each edge, sees it at the
+  // eighth.
+  localparam int READY_EDGE = 7;
+
   asp_model    model;
   logic        checks_on     = 0;
   int          bench_errors  = 0;
   longint      cycle         = 0;
   bit          ready_seen    = 0;
   longint      ready_cycle   = 0;
+  longint      release_cycle = 0;
   int          next_hash     = 0;
   bit          used_queue    [QUEUES] = '{default: 1'b0};
 
@@ -257,12 +265,20 @@ module aspidiske_tb;
       end else if (ing_ready) begin
         ready_seen  = 1;
         ready_cycle = cycle;
+        if (ready_cycle - release_cycle != READY_EDGE + 1) begin
+          fail($sformatf("ing_ready rose at core edge %0d after core_rst_n rose, expected edge %0d",
+                         ready_cycle - release_cycle - 1, READY_EDGE));
+        end
       end
       if (ing_valid && ing_ready) begin
         take_cell();
       end
       drive_cell();
     end
+  end
+
+  always @(posedge core_rst_n) begin
+    release_cycle = cycle;
   end
 
   // ing_ready must fall in the same instant as the reset
@@ -472,14 +488,28 @@ module aspidiske_tb;
   // Checks against the model
   // ------------------------------------------------------------------
 
+  // Cells in a tool reset's counting window may sit in either counter
   task automatic check_queue_counters(int q);
-    string name = $sformatf("queue %0d", q);
-    check_read(queue_counter(q, 0), 32'(model.tx_packets[q]),         {name, " TX_PACKETS"});
-    check_read(queue_counter(q, 1), 32'(model.tx_bytes[q]),           {name, " TX_BYTES_LO"});
-    check_read(queue_counter(q, 2), 32'(model.tx_bytes[q] >> 32),     {name, " TX_BYTES_HI"});
-    check_read(queue_counter(q, 3), 32'(model.drop_packets[q]),       {name, " DROP_PACKETS"});
-    check_read(queue_counter(q, 4), 32'(model.drop_bytes[q]),         {name, " DROP_BYTES_LO"});
-    check_read(queue_counter(q, 5), 32'(model.drop_bytes[q] >> 32),   {name, " DROP_BYTES_HI"});
+    logic [31:0] word [6];
+    longint      seen_tx_bytes;
+    longint      seen_drop_bytes;
+    int          moved;
+    for (int i = 0; i < 6; i++) begin
+      apb_read(queue_counter(q, i), word[i]);
+    end
+    if (word[2][31:16] != 0 || word[5][31:16] != 0) begin
+      fail($sformatf("queue %0d: byte counter high words %h and %h have bits above 15", q, word[2], word[5]));
+    end
+    seen_tx_bytes   = {word[2][15:0], word[1]};
+    seen_drop_bytes = {word[5][15:0], word[4]};
+    if (!model.counters_match(q, word[0], seen_tx_bytes, word[3], seen_drop_bytes, moved)) begin
+      fail($sformatf("queue %0d counters: tx %0d packets %0d bytes, drop %0d packets %0d bytes; expected %0d, %0d, %0d, %0d with %0d cells in a counting window",
+                     q, word[0], seen_tx_bytes, word[3], seen_drop_bytes, model.tx_packets[q], model.tx_bytes[q],
+                     model.drop_packets[q], model.drop_bytes[q], model.either_way[q].size()));
+    end else if (moved > 0) begin
+      $display("BENCH queue %0d: %0d of %0d cells in a counting window were counted as dropped", q, moved,
+               model.either_way[q].size());
+    end
   endtask
 
   // Everything has left: queue lengths, free cells, pending counts
@@ -577,6 +607,11 @@ module aspidiske_tb;
       "tool_reset", "random": begin
         tool_period = '{2.56, 2.5652, 2.5549, 2.5611};
         tool_phase  = '{0.0, 0.913, 1.721, 0.402};
+        limit_ns    = 100000.0;
+      end
+      "registers": begin
+        tool_phase = '{0.0, 0.641, 1.283, 1.927};
+        limit_ns   = 100000.0;
       end
       default: begin
         tool_phase = '{0.0, 0.641, 1.283, 1.927};
@@ -744,6 +779,62 @@ module aspidiske_tb;
     planned_case.delete();
   endtask
 
+  // One-cell packets of new flows, one a cycle, are dropped in a full
+  // queue while FLOW_CLEAR is written. The same flows then go to a queue
+  // above the resume mark. Flows flagged before the clear edge must be
+  // kept and flows flagged after it dropped, so the design may keep only
+  // a leading run of them, which QUEUE_LEN measures.
+  task automatic flow_clear_race(int full_queue, int probe_queue);
+    localparam int FLOWS_IN_RACE = 96;
+    int          hashes[$];
+    asp_packet   probes[$];
+    logic [31:0] data;
+    int          kept;
+    int          length_before;
+
+    expect_verdict(send(probe_queue, 4), VERDICT_KEEP, "probe queue above the resume mark");
+    check_planned();
+    for (int i = 0; i < FLOWS_IN_RACE; i++) begin
+      hashes.push_back(next_hash);
+      expect_verdict(send(full_queue, 1, 32, next_hash), VERDICT_DROP, "flow dropped during FLOW_CLEAR");
+      next_hash++;
+    end
+    wait (cells_sent > 0 && send_list.size() < FLOWS_IN_RACE - 8);
+    apb_write(int'(REG_CONTROL), 32'h3);
+    check_planned();
+    repeat (4) @(posedge core_clk);
+    foreach (model.flag[h]) begin
+      model.flag[h] = FLAG_CLEAR;
+    end
+    foreach (hashes[i]) begin
+      model.flag[hashes[i]] = FLAG_UNKNOWN;
+    end
+
+    length_before = int'(model.queue_length(probe_queue));
+    foreach (hashes[i]) begin
+      probes.push_back(send(probe_queue, 1, 32, hashes[i], 0, 0, 1));
+    end
+    wait_sent();
+    repeat (8) @(posedge core_clk);
+    apb_read(int'(REG_QUEUE_LEN) + 4 * probe_queue, data);
+    kept = int'(data) - length_before;
+    $display("BENCH FLOW_CLEAR landed after %0d of %0d flows", kept, FLOWS_IN_RACE);
+    if (kept <= 0 || kept >= FLOWS_IN_RACE) begin
+      fail($sformatf("FLOW_CLEAR did not land inside the stream (%0d of %0d flows cleared)", kept, FLOWS_IN_RACE));
+      kept = (kept < 0) ? 0 : (kept > FLOWS_IN_RACE) ? FLOWS_IN_RACE : kept;
+    end
+    foreach (probes[i]) begin
+      if (probes[i].verdict == VERDICT_UNKNOWN) begin
+        model.decide(probes[i], i < kept);
+      end else if (probes[i].verdict != ((i < kept) ? VERDICT_KEEP : VERDICT_DROP)) begin
+        fail($sformatf("%s: flow %0d of the FLOW_CLEAR stream decided against the clear", probes[i].describe(), i));
+      end
+    end
+  endtask
+
+  // Flows in rows of the flag table that sequential hashes do not reach
+  localparam int SPREAD_HASHES [4] = '{1023, 777, 540, 301};
+
   task automatic test_admission();
     localparam int QT = 3 * QUEUES_PER_PORT;
     asp_packet  packets[$];
@@ -755,6 +846,7 @@ module aspidiske_tb;
     logic [31:0] data;
     longint     length;
     longint     free;
+    int         limit;
 
     // Port 3 stays in its tool reset, so its queues only grow
     start_run(4'b1000);
@@ -804,10 +896,46 @@ module aspidiske_tb;
     end
     check_planned();
 
-    // FLOW_CLEAR, then FLOW_ENABLE low: flags neither read nor written
+    // First cells of one queue back to back at its threshold, with the
+    // packet ahead kept and with it dropped by its flag
+    set_exponent(QT + 5, -8);
+    hash = next_hash;
+    next_hash++;
+    expect_verdict(send(QT + 3, 1, 32, hash), VERDICT_DROP, "flow flagged for the threshold case");
+    check_planned();
+    limit = int'(model.threshold(model.free_low(), -8));
+    if (limit < 4 || model.threshold(model.free_high(), -8) != limit) begin
+      fail($sformatf("threshold of %0d cells for the back-to-back case", limit));
+    end
+    for (int i = 0; i < limit - 1; i++) begin
+      expect_verdict(send(QT + 5, 1), VERDICT_KEEP, "first cells below the threshold");
+    end
+    expect_verdict(send(QT + 5, 1, 32, hash), VERDICT_DROP, "flagged packet ahead of a clean one");
+    expect_verdict(send(QT + 5, 1), VERDICT_KEEP, "last cell below the threshold, the one ahead dropped");
+    expect_verdict(send(QT + 5, 1), VERDICT_DROP, "first cell at the threshold, the one ahead kept");
+    expect_verdict(send(QT + 5, 1), VERDICT_DROP, "first cell over the threshold");
+    check_planned();
+    set_exponent(QT + 5, 0);
+
+    // FLOW_CLEAR clears every flag, in any row of the table
+    foreach (SPREAD_HASHES[i]) begin
+      expect_verdict(send(QT + 3, 1, 32, SPREAD_HASHES[i]), VERDICT_DROP, "flow flagged in a high row");
+    end
+    check_planned();
+    flagged.delete();
+    foreach (model.flag[h]) begin
+      if (model.flag[h] == FLAG_SET) begin
+        flagged.push_back(h);
+      end
+    end
+    if (flagged.size() < 4) begin
+      fail($sformatf("only %0d flows flagged before FLOW_CLEAR", flagged.size()));
+    end
     set_control(1, 1);
     check_read(int'(REG_CONTROL), 32'h1, "CONTROL after FLOW_CLEAR");
-    expect_verdict(send(QT + 1, 1, 32, hash), VERDICT_KEEP, "flow after FLOW_CLEAR");
+    foreach (flagged[i]) begin
+      expect_verdict(send(QT + 1, 1, 32, flagged[i]), VERDICT_KEEP, "flow after FLOW_CLEAR");
+    end
     hash = next_hash;
     next_hash++;
     expect_verdict(send(QT + 3, 1, 32, hash), VERDICT_DROP, "flow flagged before FLOW_ENABLE falls");
@@ -822,6 +950,21 @@ module aspidiske_tb;
     expect_verdict(send(QT + 1, 1, 32, other), VERDICT_KEEP, "flow dropped while FLOW_ENABLE was low");
     expect_verdict(send(QT + 1, 1, 32, hash), VERDICT_DROP, "flag kept while FLOW_ENABLE was low");
     check_planned();
+
+    // FLOW_CLEAR without its byte strobe does nothing; with FLOW_ENABLE
+    // written low in the same access it still clears
+    apb_write(int'(REG_CONTROL), 32'h3, 4'hE);
+    repeat (4) @(posedge core_clk);
+    expect_verdict(send(QT + 1, 1, 32, hash), VERDICT_DROP, "FLOW_CLEAR without its byte strobe");
+    check_planned();
+    set_control(0, 1);
+    check_read(int'(REG_CONTROL), 32'h0, "CONTROL after FLOW_CLEAR with FLOW_ENABLE low");
+    set_control(1);
+    expect_verdict(send(QT + 1, 1, 32, hash), VERDICT_KEEP, "flow cleared as FLOW_ENABLE fell");
+    check_planned();
+
+    // FLOW_CLEAR lands on one edge in a stream of dropped flows
+    flow_clear_race(QT + 3, QT + 7);
 
     // Reserve: the free count against MAX_CELLS + 256
     free = model.free_low();
@@ -911,9 +1054,9 @@ module aspidiske_tb;
     // Port 0 stays in reset while its two queues fill
     start_run(4'b0001);
 
-    // Port 0: quanta of 64 and 192 bytes
+    // Port 0: quanta of 64 and 448 bytes
     apb_write(queue_register(0, 0), 64);
-    apb_write(queue_register(1, 0), 192);
+    apb_write(queue_register(1, 0), 448);
 
     // Port 1: queue shapers, local queue 0 at 0.75 bytes a cycle
     apb_write(queue_register(QUEUES_PER_PORT, 1), 32'h00C0);
@@ -930,7 +1073,21 @@ module aspidiske_tb;
       queue_a.push_back(send(0, 2));
       queue_b.push_back(send(1, 2));
     end
+
+    // Pending counts with every field bit in use, read while port 0 waits
+    for (int i = 0; i < 3; i++) begin
+      void'(send(2, 85));
+    end
+    for (int i = 0; i < 12; i++) begin
+      void'(send(3, 1));
+    end
     wait_sent();
+    repeat (20) @(posedge core_clk);
+    for (int q = 0; q < 4; q++) begin
+      check_read(queue_register(q, 3), {4'h0, 12'(model.queued[q].size()), 4'h0, 12'(model.queue_length(q))},
+                 $sformatf("Q_PENDING %0d with port 0 in reset", q));
+    end
+    check_read(port_address(0, int'(PREG_STATUS)), 32'h0, "PORT_STATUS with port 0 in reset", 32'h7);
     model.frozen[0] = 0;
     tool_rst_n[0] = 1;
 
@@ -950,14 +1107,15 @@ module aspidiske_tb;
     wait_quiet();
     model.settle();
 
-    // DRR: queue A gets about one packet for three of queue B
+    // DRR: queue B takes seven packets a turn to queue A's one, so A has
+    // one or two turns while B sends twelve
     foreach (queue_a[i]) begin
       if (queue_a[i].last_beat_time < queue_b[11].last_beat_time) begin
         served_a++;
       end
     end
-    if (served_a < 2 || served_a > 6) begin
-      fail($sformatf("DRR served %0d packets of the 64-byte quantum against 12 of the 192-byte one", served_a));
+    if (served_a < 1 || served_a > 2) begin
+      fail($sformatf("DRR served %0d packets of the 64-byte quantum against 12 of the 448-byte one", served_a));
     end
 
     // Queue shaper: bytes over time from the second frame on
@@ -1053,11 +1211,29 @@ module aspidiske_tb;
     end
   endtask
 
+  // One flow in each 32-flag row of the table, through queue 3
+  task automatic check_flow_rows(int verdict, string what);
+    for (int row = 0; row < FLOWS / 32; row++) begin
+      expect_verdict(send(3, 1, 32, 32 * row + (7 * row + 5) % 32), verdict, what);
+    end
+    check_planned();
+  endtask
+
   task automatic test_core_reset();
     int          locals[$] = '{0, 1, 2};
     logic [31:0] data;
 
     start_run();
+
+    // Every row of the flow table is clear after reset, then flagged. A
+    // RESUME_MARK of 0 makes a flagged flow drop in any queue, and a
+    // MAX_CELLS above 1,792 drops every packet.
+    set_resume_mark(0);
+    check_flow_rows(VERDICT_KEEP, "flow after reset");
+    set_max_cells(1793);
+    check_flow_rows(VERDICT_DROP, "packet that flags its flow");
+    set_max_cells(MAX_CELLS_RESET);
+    check_flow_rows(VERDICT_DROP, "flagged flow");
 
     // Registers away from their reset values
     apb_write(int'(REG_CONTROL), 0);
@@ -1065,8 +1241,11 @@ module aspidiske_tb;
     apb_write(int'(REG_RESUME_MARK), 10);
     apb_write(int'(REG_QUEUE_CFG) + 4 * 5, 3);
     apb_write(port_address(1, int'(PREG_CONTROL)), 3);
-    apb_write(port_address(0, int'(PREG_RATE)), 32'h1234);
-    apb_write(queue_register(2 * QUEUES_PER_PORT + 3, 0), 777);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < CONFIG_WORDS; w++) begin
+        apb_write(port_address(p, config_offset(w)), config_value(p, w));
+      end
+    end
     model.flow_enable = 0;
     model.max_cells   = 100;
     model.resume_mark = 10;
@@ -1105,9 +1284,18 @@ module aspidiske_tb;
     check_read(int'(REG_MAX_CELLS), 32'(MAX_CELLS_RESET), "MAX_CELLS after core reset");
     check_read(int'(REG_RESUME_MARK), 32'(RESUME_MARK_RESET), "RESUME_MARK after core reset");
     check_read(int'(REG_QUEUE_CFG) + 4 * 5, 0, "QUEUE_CFG 5 after core reset");
-    check_read(port_address(0, int'(PREG_RATE)), 32'h0300, "PORT_RATE 0 after core reset");
-    check_read(queue_register(2 * QUEUES_PER_PORT + 3, 0), 32'(QUANTUM_RESET), "Q_QUANTUM after core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < CONFIG_WORDS; w++) begin
+        check_read(port_address(p, config_offset(w)), config_reset(w),
+                   $sformatf("port %0d configuration word at %h after core reset", p, config_offset(w)));
+      end
+    end
     check_read(int'(REG_ADMIT_DROPS), 0, "ADMIT_DROPS after core reset");
+
+    // The core reset cleared every flow flag
+    set_resume_mark(0);
+    check_flow_rows(VERDICT_KEEP, "flow flagged before the core reset");
+    set_resume_mark(RESUME_MARK_RESET);
 
     // Traffic again, then a second reset with port 2's FIFO full
     ready_mode[2] = READY_LOW;
@@ -1216,13 +1404,52 @@ module aspidiske_tb;
       if (model.verbose) begin
         $display("BENCH tool reset %0d at %0.2f", p, $realtime);
       end
-      model.tool_reset(p);
+      model.tool_reset(p, $realtime);
       repeat (6) @(posedge tool_clk[p]);
       ready_mode[p] = READY_HIGH;
       #0.9;
       tool_rst_n[p] = 1;
     end
+
+    // Resets two cells into a 40-cell frame, whose rest is then still in
+    // the input buffer or not yet dequeued. Port 0 takes one on each of
+    // its queues.
+    for (int k = 0; k < 5; k++) begin
+      int         p;
+      asp_packet  long_packet;
+      longint     start;
+      p           = (k < 2) ? 0 : k - 1;
+      long_packet = send(p * QUEUES_PER_PORT + locals[k % 2], 40, 17);
+      start       = cycle;
+      while (!(model.current[p] == long_packet && model.current_cell[p] >= 2) && cycle - start < 20000) begin
+        @(posedge tool_clk[p]);
+      end
+      if (model.current[p] != long_packet) begin
+        fail($sformatf("%s did not start on port %0d", long_packet.describe(), p));
+        break;
+      end
+      @(posedge tool_clk[p]);
+      #0.7;
+      tool_rst_n[p] = 0;
+      model.tool_reset(p, $realtime);
+      repeat (6) @(posedge tool_clk[p]);
+      #0.9;
+      tool_rst_n[p] = 1;
+    end
     drain_and_check();
+    check_unused_counters();
+  endtask
+
+  // Counters of queues a run never used stay at zero
+  task automatic check_unused_counters();
+    foreach (used_queue[q]) begin
+      if (!used_queue[q]) begin
+        check_read(queue_counter(q, 0), 0, $sformatf("unused queue %0d TX_PACKETS", q));
+        check_read(queue_counter(q, 1), 0, $sformatf("unused queue %0d TX_BYTES_LO", q));
+        check_read(queue_counter(q, 3), 0, $sformatf("unused queue %0d DROP_PACKETS", q));
+        check_read(queue_counter(q, 4), 0, $sformatf("unused queue %0d DROP_BYTES_LO", q));
+      end
+    end
   endtask
 
   // ==================================================================
@@ -1266,6 +1493,37 @@ module aspidiske_tb;
   // ==================================================================
   // registers
   // ==================================================================
+
+  // Port rate and burst, then quantum, rate and burst of each queue
+  localparam int CONFIG_WORDS = 2 + 3 * QUEUES_PER_PORT;
+
+  function automatic int config_offset(int w);
+    if (w < 2) begin
+      return int'(PREG_RATE) + 4 * w;
+    end
+    return int'(PREG_QUEUE) + 16 * ((w - 2) / 3) + 4 * ((w - 2) % 3);
+  endfunction
+
+  function automatic logic [31:0] config_reset(int w);
+    if (w == 0 || (w - 2) % 3 == 1 && w >= 2) begin
+      return 32'h0300;
+    end
+    if (w == 1 || (w - 2) % 3 == 2 && w >= 2) begin
+      return 32'h4000;
+    end
+    return 32'(QUANTUM_RESET);
+  endfunction
+
+  function automatic logic [31:0] config_value(int p, int w);
+    return 32'(p * 8192 + w * 263 + 11);
+  endfunction
+
+  // Offsets that hold no register
+  localparam int TOP_UNMAPPED [10] = '{'h018, 'h0FC, 'h100 + 4 * QUEUES, 'h1FC, 'h200 + 4 * QUEUES, 'h2FC,
+                                       'h300, 'h3FC, 'h800, 'hFFC};
+  localparam int PORT_UNMAPPED [14] = '{'h010, 'h0FC, 'h100 + 16 * QUEUES_PER_PORT, 'h10C + 16 * QUEUES_PER_PORT,
+                                        'h1FC, 'h200, 'h3FC, 'h418, 'h41C + 32 * (QUEUES_PER_PORT - 1),
+                                        'h400 + 32 * QUEUES_PER_PORT, 'h7FC, 'h800, 'hC00, 'hFFC};
 
   // Ingress to first beat of a lone cell: 24 core cycles of pipeline and
   // request path plus six tool cycles of crossing, rounded up
@@ -1352,17 +1610,58 @@ module aspidiske_tb;
       apb_write(queue_register(q, 2), 32'h4000);
     end
 
-    // Unmapped addresses fail with read data 0
-    apb_read(16'h0018, data, 1);
-    apb_read(16'h0180, data, 1);
-    apb_read(16'h0280, data, 1);
-    apb_read(16'h1010, data, 1);
-    apb_read(16'h2200, data, 1);
-    apb_read(port_address(3, 12'h500), data, 1);
+    // Byte strobes on CONTROL and QUEUE_CFG
+    apb_write(int'(REG_CONTROL), 32'h0, 4'hE);
+    check_read(int'(REG_CONTROL), 32'h1, "CONTROL after a write without byte 0");
+    apb_write(int'(REG_QUEUE_CFG) + 4 * 9, 32'h5, 4'hE);
+    check_read(int'(REG_QUEUE_CFG) + 4 * 9, 32'h0, "QUEUE_CFG 9 after a write without byte 0");
+
+    // Unmapped addresses fail with read data 0, and writes to them change
+    // nothing that an alias in the decode would reach
+    foreach (TOP_UNMAPPED[i]) begin
+      apb_read(TOP_UNMAPPED[i], data, 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (PORT_UNMAPPED[i]) begin
+        if ((i + p) % 2 == 0) begin
+          apb_read(port_address(p, PORT_UNMAPPED[i]), data, 1);
+        end
+      end
+    end
     apb_read(16'h5000, data, 1);
     apb_read(16'hF004, data, 1);
     apb_write(16'h6000, 32'hFFFF_FFFF, 4'hF, 1);
     apb_write(16'h001C, 32'hFFFF_FFFF, 4'hF, 1);
+    apb_write(int'(REG_QUEUE_CFG) + 4 * QUEUES, 32'h7, 4'hF, 1);
+    apb_write(int'(REG_QUEUE_LEN) + 4 * QUEUES, 32'h7, 4'hF, 1);
+    check_read(int'(REG_QUEUE_CFG), 32'h0, "QUEUE_CFG 0 after a write past the last queue");
+
+    // Every rate, burst and quantum word of every port is read at its reset
+    // value, gets its own value, then unmapped writes, then all are read back
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < CONFIG_WORDS; w++) begin
+        check_read(port_address(p, config_offset(w)), config_reset(w),
+                   $sformatf("port %0d configuration word at %h after reset", p, config_offset(w)));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < CONFIG_WORDS; w++) begin
+        apb_write(port_address(p, config_offset(w)), config_value(p, w));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(port_address(p, 12'h010), 32'h3, 4'hF, 1);
+      apb_write(port_address(p, 12'h100 + 16 * QUEUES_PER_PORT), 32'h1234, 4'hF, 1);
+      apb_write(port_address(p, 12'h104 + 16 * QUEUES_PER_PORT), 32'h1234, 4'hF, 1);
+      apb_write(port_address(p, 12'h008 + 12'h200), 32'h1234, 4'hF, 1);
+      check_read(port_address(p, int'(PREG_CONTROL)), 32'h0, "PORT_CONTROL after unmapped writes");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < CONFIG_WORDS; w++) begin
+        check_read(port_address(p, config_offset(w)), config_value(p, w),
+                   $sformatf("port %0d configuration word at %h", p, config_offset(w)));
+      end
+    end
 
     wait_quiet();
     model.settle();
@@ -1413,6 +1712,95 @@ module aspidiske_tb;
   // random
   // ==================================================================
 
+  // Frames of a shaped flow have all ended
+  task automatic wait_frames(asp_packet frames[$]);
+    foreach (frames[i]) begin
+      while (frames[i].last_beat_time == 0) begin
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // Bytes a core cycle from the start of frame 2 to the start of the
+  // last. Two requests can be open before a charge lands, so a bucket lets
+  // up to two 64-byte frames through ahead of its rate.
+  function automatic real frame_rate(asp_packet frames[$]);
+    realtime starts[$];
+    foreach (frames[i]) begin
+      starts.push_back(frames[i].first_beat_time);
+    end
+    starts.sort();
+    return 64.0 * (starts.size() - 3) * core_period / (starts[starts.size() - 1] - starts[2]);
+  endfunction
+
+  // Every queue shaper, then every port shaper, limits its traffic to its
+  // rate. Each bucket is first left to fill for 3,000 cycles, so a bucket
+  // that is not held to its 64-byte size lets a run of packets through.
+  task automatic shaper_rates();
+    localparam int QUEUE_PACKETS = 12;
+    localparam int PORT_PACKETS  = 16;
+    asp_packet  frames [QUEUES][$];
+    asp_packet  port_frames [PORTS][$];
+    real        rate;
+    real        lowest  = 1.0e9;
+    real        highest = 0.0;
+
+    for (int q = 0; q < QUEUES; q++) begin
+      apb_write(queue_register(q, 1), 32'h0033);
+      apb_write(queue_register(q, 2), 64);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(port_address(p, int'(PREG_CONTROL)), 32'h2);
+    end
+    repeat (3000) @(posedge core_clk);
+    for (int i = 0; i < QUEUE_PACKETS; i++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        frames[q].push_back(send(q, 2));
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      wait_frames(frames[q]);
+      rate    = frame_rate(frames[q]);
+      lowest  = (rate < lowest) ? rate : lowest;
+      highest = (rate > highest) ? rate : highest;
+      if (rate < 0.15 || rate > 0.27) begin
+        fail($sformatf("queue %0d shaper gave %0.3f bytes a cycle against 0.199", q, rate));
+      end
+    end
+
+    $display("BENCH queue shapers gave %0.3f to %0.3f bytes a cycle, set 0.199", lowest, highest);
+    lowest  = 1.0e9;
+    highest = 0.0;
+
+    for (int q = 0; q < QUEUES; q++) begin
+      apb_write(queue_register(q, 1), 32'h0300);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(port_address(p, int'(PREG_RATE)), 32'h0100);
+      apb_write(port_address(p, int'(PREG_BURST)), 64);
+      apb_write(port_address(p, int'(PREG_CONTROL)), 32'h1);
+    end
+    repeat (3000) @(posedge core_clk);
+    for (int i = 0; i < PORT_PACKETS; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_frames[p].push_back(send(p * QUEUES_PER_PORT + i % QUEUES_PER_PORT, 2));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_frames(port_frames[p]);
+      rate    = frame_rate(port_frames[p]);
+      lowest  = (rate < lowest) ? rate : lowest;
+      highest = (rate > highest) ? rate : highest;
+      if (rate < 0.8 || rate > 1.25) begin
+        fail($sformatf("port %0d shaper gave %0.3f bytes a cycle against 1.0", p, rate));
+      end
+    end
+    $display("BENCH port shapers gave %0.3f to %0.3f bytes a cycle, set 1.0", lowest, highest);
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(port_address(p, int'(PREG_RATE)), 32'h0300);
+    end
+  endtask
+
   task automatic test_random();
     int locals[$];
     for (int l = 0; l < QUEUES_PER_PORT; l++) begin
@@ -1422,7 +1810,13 @@ module aspidiske_tb;
     start_run();
     set_exponent(3, 1);
     set_exponent(12, -1);
+
+    shaper_rates();
+
+    // Shapers stay on at rates above the tool rate, so that every bucket's
+    // open signal is in use without holding traffic back
     for (int p = 0; p < PORTS; p++) begin
+      apb_write(port_address(p, int'(PREG_CONTROL)), 32'h3);
       ready_mode[p]    = READY_RANDOM;
       ready_percent[p] = 70 + 10 * p;
     end
@@ -1441,7 +1835,8 @@ module aspidiske_tb;
       void'($urandom(seed));
     end
     model = new();
-    model.verbose = $test$plusargs("verbose");
+    model.verbose     = $test$plusargs("verbose");
+    model.core_period = core_period;
     configure_clocks();
 
     fork
