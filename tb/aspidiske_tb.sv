@@ -26,9 +26,18 @@ module aspidiske_tb;
   logic                   core_clk   = 0;
   logic                   apb_clk    = 0;
   logic                   tool_clk   [PORTS] = '{default: 1'b0};
-  logic                   core_rst_n = 0;
-  logic                   apb_rst_n  = 0;
-  logic                   tool_rst_n [PORTS] = '{default: 1'b0};
+  logic                   core_rst_n = 1;
+  logic                   apb_rst_n  = 1;
+  logic                   tool_rst_n [PORTS] = '{default: 1'b1};
+
+  // Resets fall 1 ps in, before the first clock edge, so that the edge
+  // clears the synchronizers whatever state their flops start in
+  initial begin
+    #0.001;
+    core_rst_n = 0;
+    apb_rst_n  = 0;
+    tool_rst_n = '{default: 1'b0};
+  end
 
   logic                   scan_mode  = 0;
   logic                   scan_en    = 0;
