@@ -174,9 +174,9 @@ module asp_dequeue
     grant_found = 1'b0;
     grant_port  = priority_port;
     for (int i = 0; i < PORTS; i++) begin
-      if (!grant_found && eligible[PORT_W'(int'(priority_port) + i)]) begin
+      if (!grant_found && eligible[PORT_W'(unsigned'(int'(priority_port) + i))]) begin
         grant_found = 1'b1;
-        grant_port  = PORT_W'(int'(priority_port) + i);
+        grant_port  = PORT_W'(unsigned'(int'(priority_port) + i));
       end
     end
     for (int p = 0; p < PORTS; p++) begin
