@@ -289,10 +289,10 @@ ci-eqcheck: $(LEC_DIR)/job.yaml
 ci-flow: check-floorplan-tool_port check-floorplan-cases
 
 # Function checks of both levels: the partition is tested where it stands
-# in the top-level bench, and mutants run on each level's RTL.
+# in the top-level bench, and mutants and coverage run on each level's RTL.
 ci-function:
-	signoff run signoff/tool_port.toml -j $(THREADS) --out $(BUILD)/tool_port/function --only lock,design,bench,mutants
-	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/function --only lock,design,bench,mutants
+	signoff run signoff/tool_port.toml -j $(THREADS) --out $(BUILD)/tool_port/function --only lock,design,bench,mutants,coverage
+	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/function --only lock,design,bench,mutants,coverage
 
 ci: ci-flow ci-eqcheck signoff-early ci-function
 
