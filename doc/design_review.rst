@@ -102,8 +102,8 @@ models under ``model/``, or flow and sign-off runs recorded in ``runs/``.
      - The skew schedule is derived from placed timing. No early bank
        offset is assumed, and the bank pairs face their pins to the middle
        band.
-     - Placed timing at SS and the skew schedule of the trial netlist
-       (``runs/``)
+     - Placed timing at SS (``runs/top-placement.rst``) and the skew
+       schedule with its routed values (``doc/skew_schedule.rst``)
    * - 9
      - One decision stage with lookups, shift, compare and write-back to
        32 lengths and 1,024 flags needs about 990 ps. Moving the flag write
@@ -120,13 +120,15 @@ models under ``model/``, or flow and sign-off runs recorded in ``runs/``.
      - Medium
      - ``tool_clkp`` and ``tool_rst_np`` are on the south edge with tool
        port p.
-     - Floorplan check in CI (pin sides); routed top without opens (open)
+     - Floorplan check in CI (pin sides); the routed top's routing check
+       in its sign-off run (``runs/topback_route.rst``)
    * - 11
      - Scalar scan ports cannot carry one chain per clock domain.
      - Medium
      - ``scan_in`` and ``scan_out`` are vectors with one chain per domain
        at each level.
-     - Scan shift simulation through every chain (open, after stitching)
+     - ``make check-scan-aspidiske``: ten chains shifted, one per domain
+       at each level, none ending on a synchronizer's first stage
    * - 12
      - A Gray pointer bound of one tool period lets the write pointer step
        twice in the skew window, so a tool edge can sample a code two
