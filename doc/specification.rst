@@ -490,3 +490,14 @@ the interface document. The test plan, with each run and the review
 findings it covers, is in the verification document, and the Murphi models
 of the messages and the linked-list pipeline, with what they found, are in
 the model-checking document.
+
+12 RTL Freeze
+=============
+
+The RTL is frozen from commit ``2c8cf02``, after the last change that the
+first whole sign-off runs and the reviews called for (the dequeue
+arbiter's unsigned search index). Coverage then stood at 100% of lines
+and 98.7% of branches at the top, and 100% of both in the partition, and
+every mutant bar was met. A later RTL change needs a reason from a report,
+a review or a failing test, and is made as an ECO patch with its own
+sign-off configuration.
