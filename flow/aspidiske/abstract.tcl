@@ -5,7 +5,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set build    $::env(FLOW_BUILD)
 set view     $::env(ABSTRACT_VIEW)
-set source   $build/tool_port/detail/tool_port
+set stage    $::env(ABSTRACT_STAGE)
+set source   $build/tool_port/$stage/tool_port
 set folder   $build/tool_port/abstract
 
 source $flow_dir/common/settings.tcl
@@ -30,10 +31,18 @@ if {$view eq "lef"} {
     puts "abstract: $folder/tool_port.lef"
 } else {
     set corner [string toupper $view]
-    foreach flavor {LVT RVT SLVT} {
-        foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavor}_${corner}_nldm_2*.lib*]] {
-            read_liberty $library
+    switch $corner {
+        SS { set libraries $slow_libs }
+        FF { set libraries $fast_libs }
+        default {
+            set libraries {}
+            foreach flavor {LVT RVT SLVT} {
+                lappend libraries {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavor}_${corner}_nldm_2*.lib*]]
+            }
         }
+    }
+    foreach library $libraries {
+        read_liberty $library
     }
     # The crossing FIFO macro has one view, derated in the constraints.
     read_liberty [macro_lib fakeregfile_64x64]
@@ -54,9 +63,17 @@ if {$view eq "lef"} {
     puts $channel [join $kept "\n"]
     close $channel
 
+    # The routed partition is timed on its own extracted wires with its
+    # built trees, so the model carries the clock tree delay of core_clk
+    # and tool_clk. The placed one has ideal clocks and estimated wires.
     read_sdc $sdc
-    source $rc_script
-    estimate_parasitics -placement
+    if {$stage eq "final"} {
+        set_propagated_clock [all_clocks]
+        read_spef $source.spef
+    } else {
+        source $rc_script
+        estimate_parasitics -placement
+    }
 
     # ------------------------------------------------------------------
     # Timing model

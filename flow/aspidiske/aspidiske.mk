@@ -5,25 +5,28 @@
 # ----------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------
-# LEF and one timing view a corner, from the placed partition. Each
-# view is written in a session of its own.
+# LEF and one timing view a corner, each written in a session of its
+# own. The views come from the routed partition, whose models carry its
+# clock tree delays. ABSTRACT_STAGE=detail starts the top early from the
+# placed partition, with ideal clocks in the models.
 
+ABSTRACT_STAGE   ?= final
 ABSTRACT_DIR     := $(BUILD)/tool_port/abstract
 ABSTRACT_CORNERS := ss tt ff
 ABSTRACT_VIEWS   := $(ABSTRACT_DIR)/tool_port.lef \
                     $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/tool_port_$(corner).lib)
 
-$(ABSTRACT_DIR)/inputs.sha: $(BUILD)/tool_port/detail/tool_port.def FORCE
-	$(call digest,$< flow/aspidiske/abstract.tcl flow/common/settings.tcl flow/common/design.tcl constraints/tool_port.func.sdc,)
+$(ABSTRACT_DIR)/inputs.sha: $(BUILD)/tool_port/$(ABSTRACT_STAGE)/tool_port.def FORCE
+	$(call digest,$< flow/aspidiske/abstract.tcl flow/common/settings.tcl flow/common/design.tcl constraints/tool_port.func.sdc,$(ABSTRACT_STAGE))
 
 $(ABSTRACT_DIR)/tool_port.lef: $(ABSTRACT_DIR)/inputs.sha
-	@echo "abstract: tool_port LEF"
-	@FLOW_BUILD=$(BUILD) ABSTRACT_VIEW=lef \
+	@echo "abstract: tool_port LEF from $(ABSTRACT_STAGE)"
+	@FLOW_BUILD=$(BUILD) ABSTRACT_VIEW=lef ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	$(call pnr_command,flow/aspidiske/abstract.tcl,$(ABSTRACT_DIR)/lef.log)
 
 $(ABSTRACT_DIR)/tool_port_%.lib: $(ABSTRACT_DIR)/inputs.sha
-	@echo "abstract: tool_port timing view $*"
-	@FLOW_BUILD=$(BUILD) ABSTRACT_VIEW=$* \
+	@echo "abstract: tool_port timing view $* from $(ABSTRACT_STAGE)"
+	@FLOW_BUILD=$(BUILD) ABSTRACT_VIEW=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	$(call pnr_command,flow/aspidiske/abstract.tcl,$(ABSTRACT_DIR)/$*.log)
 
 abstract-tool_port: $(ABSTRACT_VIEWS)
@@ -44,12 +47,61 @@ $(BUILD)/aspidiske/global/aspidiske.def:    $(TOP_VIEWS_SHA)
 $(BUILD)/aspidiske/detail/aspidiske.def:    $(TOP_VIEWS_SHA)
 $(BUILD)/aspidiske/timing/summary.txt:      $(TOP_VIEWS_SHA)
 
-# Constraints and taps of the placed top. Each run empties its --out
-# folder, so this one has its own.
-early-aspidiske-placed: $(BUILD)/aspidiske/detail/aspidiske.def
-	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/early-placed --early $<
+.PHONY: abstract-tool_port
 
-.PHONY: abstract-tool_port early-aspidiske-placed
+# ----------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------
+# Each stage starts from the database of the one before. The partition
+# views and the skew schedule feed every stage.
+
+TOP_LAYOUT     := flow/common/*.tcl flow/aspidiske/setup.tcl flow/aspidiske/schedule.tcl \
+                  flow/aspidiske/skew_schedule.tcl constraints/aspidiske.func.sdc $(PNR_HOOKS)
+TOP_MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD)/aspidiske/clock/inputs.sha: $(BUILD)/aspidiske/detail/aspidiske.def $(TOP_VIEWS_SHA) FORCE
+	$(call digest,$< $(TOP_VIEWS_SHA) $(TOP_LAYOUT) flow/aspidiske/clock.tcl,)
+
+$(BUILD)/aspidiske/groute/inputs.sha: $(BUILD)/aspidiske/clock/aspidiske.def FORCE
+	$(call digest,$< $(TOP_LAYOUT) flow/aspidiske/route.tcl,)
+
+$(BUILD)/aspidiske/route/inputs.sha: $(BUILD)/aspidiske/groute/aspidiske.def FORCE
+	$(call digest,$< $(TOP_LAYOUT) flow/aspidiske/route.tcl,)
+
+$(BUILD)/aspidiske/final/inputs.sha: $(BUILD)/aspidiske/route/aspidiske.def FORCE
+	$(call digest,$< $(TOP_LAYOUT) flow/aspidiske/finish.tcl,)
+
+$(BUILD)/aspidiske/clock/aspidiske.def: $(BUILD)/aspidiske/clock/inputs.sha
+	$(call stage_recipe,aspidiske,clock,detail)
+
+$(BUILD)/aspidiske/groute/aspidiske.def: $(BUILD)/aspidiske/groute/inputs.sha
+	$(call stage_recipe,aspidiske,groute,clock)
+
+$(BUILD)/aspidiske/route/aspidiske.def: $(BUILD)/aspidiske/route/inputs.sha
+	$(call stage_recipe,aspidiske,route,groute)
+
+$(BUILD)/aspidiske/final/aspidiske.def: $(BUILD)/aspidiske/final/inputs.sha
+	$(call stage_recipe,aspidiske,final,route)
+
+# The partitions come from their own routed GDS. The kit's memories
+# have no layout and stay empty cells.
+$(BUILD)/aspidiske/final/aspidiske.gds: $(BUILD)/aspidiske/final/aspidiske.def \
+        $(BUILD)/tool_port/final/tool_port.gds flow/aspidiske/merge_gds.py
+	@echo "gds: aspidiske"
+	@klayout -zz -r flow/aspidiske/merge_gds.py \
+	    -rd design=$< -rd gds=$@ -rd layer_map=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(abspath $(ABSTRACT_DIR))/tool_port.lef" \
+	    -rd cells="$(GDS_CELLS)" -rd partitions="$(BUILD)/tool_port/final/tool_port.gds" \
+	    -rd empty='$(GDS_EMPTY)' > $(BUILD)/aspidiske/final/gds.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/aspidiske/final/gds.log; exit 1; }
+	@tail -n 3 $(BUILD)/aspidiske/final/gds.log
+
+clock-aspidiske: $(BUILD)/aspidiske/clock/aspidiske.def
+groute-aspidiske: $(BUILD)/aspidiske/groute/aspidiske.def
+route-aspidiske: $(BUILD)/aspidiske/route/aspidiske.def
+final-aspidiske: $(BUILD)/aspidiske/final/aspidiske.def $(BUILD)/aspidiske/final/aspidiske.gds
+
+.PHONY: clock-aspidiske groute-aspidiske route-aspidiske final-aspidiske
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -72,6 +124,16 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
 
-pictures: $(PICTURES)
+# The routed top, with its wires, for the README
+doc/images/aspidiske_routed.png: $(BUILD)/aspidiske/final/aspidiske.def flow/aspidiske/picture.tcl
+	@echo "picture: aspidiske routed"
+	@mkdir -p $(BUILD)/aspidiske/picture $(dir $@)
+	@QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) PICTURE_LEVEL=aspidiske PICTURE_DEF=$< \
+	PICTURE_IMAGE=$(BUILD)/aspidiske/picture/aspidiske_routed.png \
+	openroad -no_splash -no_init -threads $(THREADS) -exit flow/aspidiske/picture.tcl \
+	    > $(BUILD)/aspidiske/picture/routed.log 2>&1 || { tail -n 20 $(BUILD)/aspidiske/picture/routed.log; exit 1; }
+	@convert $(BUILD)/aspidiske/picture/aspidiske_routed.png -resize 1200x -colors 32 -strip $@
+
+pictures: $(PICTURES) doc/images/aspidiske_routed.png
 
 .PHONY: pictures

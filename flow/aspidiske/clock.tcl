@@ -1,9 +1,395 @@
 # ----------------------------------------------------------------------
-# clock.tcl  Top-level clock tree stage
+# clock.tcl  Top-level clock trees, skew schedule and repair
 # ----------------------------------------------------------------------
 
-# The top-level tree with the skew groups of setup.tcl is not built by
-# this flow yet. The stage stops here, so that a placed database is never
-# saved under the clock stage's name.
+source $flow_dir/aspidiske/schedule.tcl
 
-fail "clock: no top-level clock tree yet"
+set_wire_rc -clock -layer $clock_wire_layer
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Memory clock pins off the tree
+# ----------------------------------------------------------------------
+# The tree builder would put the 20 memories on a macro tree of their
+# own, clocked well before the registers around them. Their clock pins
+# are taken off here and get branches of their own once the tree
+# stands. The partitions stay on for the builder, which balances them
+# by the clock tree delay in their timing views.
+
+# Clock port behind a net, through buffers only
+proc tree_port_net {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [tree_port_net [[[$iterm getInst] findITerm A] getNet]]
+        }
+    }
+    return ""
+}
+
+set memory_clocks {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $partition} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set port [clock_port $iterm]
+        if {$port ni $clock_ports} continue
+        if {[tree_port_net [$iterm getNet]] ne $port} { fail "[$inst getName] is clocked through a gate" }
+        lappend memory_clocks [list $iterm $port]
+        $iterm disconnect
+    }
+}
+puts "clock: [llength $memory_clocks] memory clock pins off the tree"
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew
+
+# ----------------------------------------------------------------------
+# Memory clock pins onto the register tree
+# ----------------------------------------------------------------------
+# Each pin first joins the nearest leaf net of its clock, which gives
+# its branch buffer below a net to be inserted on.
+
+# Clock port behind a tree buffer, through buffers only. Empty for a
+# buffer behind a clock gate.
+proc tree_port {inst} {
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+        }
+        if {$inst eq ""} { return "" }
+    }
+    return ""
+}
+
+# Nets of one clock driven by a tree buffer, as {net driver} pairs. With
+# leaves set, only those that reach registers.
+proc tree_nets {port leaves} {
+    set found {}
+    foreach net [[block] getNets] {
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || ($leaves && $sinks == 0)} continue
+        if {[tree_port [$driver getInst]] ne $port} continue
+        lappend found [list $net $driver]
+    }
+    return $found
+}
+
+proc distance {iterm inst} {
+    lassign [$iterm getAvgXY] found x y
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+foreach port [lsort -unique [lmap entry $memory_clocks { lindex $entry 1 }]] {
+    set leaves [tree_nets $port 1]
+    foreach entry $memory_clocks {
+        lassign $entry iterm clock
+        if {$clock ne $port} continue
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net driver
+            set length [distance $iterm [$driver getInst]]
+            if {$best eq "" || $length < $best_length} {
+                set best $net
+                set best_length $length
+            }
+        }
+        if {$best eq ""} { fail "no leaf net of $port for [[$iterm getInst] getName]" }
+        $iterm connect $best
+        puts [format "clock: %s/%s on %s, %.1f um from its driver" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [microns $best_length]]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Memory branches and skew schedule
+# ----------------------------------------------------------------------
+# Each memory gets a buffer of its own, fed from the tree net that
+# brings it nearest its target: its group's offset, or the mean arrival
+# of the registers. Hung on leaf nets alone, five memories shared one
+# BUFx4 leaf over 58 um of wire, with 842 ps of slew at their pins.
+# Offsets are set on nominal arrivals at SS, as they are measured, so
+# the derates are lifted until the constraints are read again.
+
+estimate_parasitics -placement
+unset_timing_derate
+
+proc odb_inst {inst} {
+    return [[block] findInst [get_full_name $inst]]
+}
+
+# Mean arrival of the unscheduled sinks of core_clk, flat: the top's own
+# sinks, and the registers of each partition at its pin arrival plus
+# the delay of its own tree.
+set plain_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $partition} continue
+    if {[schedule_group [get_full_name $pin]] ne ""} continue
+    lappend plain_pins $pin
+}
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == core_clk"]
+
+proc plain_mean {} {
+    set total 0.0
+    foreach pin $::plain_pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    foreach pin $::partition_pins {
+        set arrival [expr {[get_property $pin arrival_max_rise] + $::partition_clock_delay}]
+        set total [expr {$total + $::partition_clock_sinks * $arrival}]
+    }
+    return [expr {$total / ([llength $::plain_pins] + $::partition_clock_sinks * [llength $::partition_pins])}]
+}
+
+proc unit_offset {pins} {
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [plain_mean]}]
+}
+
+proc measured_offset {pins} {
+    estimate_parasitics -placement
+    return [unit_offset $pins]
+}
+
+proc skew_buffer {label pins cell} {
+    return [insert_buffer -buffer_cell $cell -load_pins $pins -load_pins_on_diff_nets \
+        -buffer_name skew_$label -net_name skew_$label]
+}
+
+# The last buffer of a unit takes the size that brings the unit nearest
+# its target.
+proc tune_buffer {buffer pins target} {
+    set best_error ""
+    foreach cell $::skew_cells {
+        replace_cell $buffer $cell
+        set error [expr {abs([measured_offset $pins] - $target)}]
+        if {$best_error eq "" || $error < $best_error} {
+            set best_error $error
+            set best_cell $cell
+        }
+    }
+    replace_cell $buffer $best_cell
+    return [measured_offset $pins]
+}
+
+# A buffer of the unit's own, fed from a tree net within reach. Each
+# trial takes the untried net that the last measured branch delay says
+# is nearest the target, and the best trial is kept. An early landing
+# scores better than a late one, because delay can still be added.
+proc branch_unit {label pins target} {
+    set buffer [skew_buffer $label $pins [lindex $::skew_cells end]]
+    set input [[odb_inst $buffer] findITerm A]
+    set mean [plain_mean]
+    set candidates {}
+    foreach entry $::core_tree_nets {
+        lassign $entry net driver
+        set length [microns [distance $input [$driver getInst]]]
+        if {$length > $::skew_branch_reach} continue
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend candidates [list $net [expr {$arrival - $mean}]]
+    }
+    set estimate $::skew_branch_estimate
+    set best_net [$input getNet]
+    set best_score ""
+    for {set trial 0} {$trial < $::skew_branch_trials && [llength $candidates]} {incr trial} {
+        set order [lsort -real -index 1 [lmap candidate $candidates {
+            list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + $estimate - $target)}] [lindex $candidate 1]
+        }]]
+        lassign [lindex $order 0] net score start
+        set candidates [lmap candidate $candidates { expr {[lindex $candidate 0] eq $net ? [continue] : $candidate} }]
+        $input disconnect
+        $input connect $net
+        set offset [measured_offset $pins]
+        set estimate [expr {$offset - $start}]
+        set score [expr {$offset <= $target ? $target - $offset : 3.0 * ($offset - $target)}]
+        if {$best_score eq "" || $score < $best_score} {
+            set best_score $score
+            set best_net $net
+        }
+    }
+    $input disconnect
+    $input connect $best_net
+    return $buffer
+}
+
+# A chain of slow buffers in front of the unit's pins, while it is
+# early
+proc delay_unit {label pins target buffer} {
+    set offset [measured_offset $pins]
+    while {$offset < $target - 5.0 && [incr count] <= $::skew_chain_limit} {
+        set buffer [skew_buffer $label $pins [lindex $::skew_cells 0]]
+        set offset [measured_offset $pins]
+    }
+    return $buffer
+}
+
+# Units: each memory with all its clock pins, and each scheduled
+# register group as one cluster. The timer lists only one clock pin of
+# a two-port memory among its registers.
+set unit_pins {}
+set unit_label {}
+set unit_memory {}
+foreach entry $memory_clocks {
+    lassign $entry iterm port
+    if {$port ne "core_clk"} continue
+    dict lappend memory_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [[odb_inst $cell] getMaster]
+    if {[$master getName] eq $partition} continue
+    set group [schedule_group [get_full_name $pin]]
+    if {[$master isBlock]} {
+        set unit [[odb_inst $cell] getName]
+        dict set unit_memory $unit 1
+        set names [dict get $memory_pins $unit]
+        set pins [lmap candidate [get_pins -of_objects $cell] {
+            expr {[get_name $candidate] in $names ? $candidate : [continue]}
+        }]
+        dict set unit_pins $unit $pins
+    } elseif {$group ne ""} {
+        set unit $group
+        dict lappend unit_pins $unit $pin
+    } else {
+        continue
+    }
+    dict set unit_label $unit [expr {$group eq "" ? "memory" : $group}]
+}
+foreach entry $skew_schedule {
+    set group [lindex $entry 0]
+    if {$group ni [dict values $unit_label]} { fail "skew group $group matches no clock pin" }
+}
+
+set core_tree_nets [tree_nets core_clk 0]
+set schedule_lines [list [format "%-12s %-56s %9s %9s %9s" group unit before_ps target_ps placed_ps]]
+
+# The partitions' registers sit behind their own trees. Each partition
+# clock pin gets a branch of its own that reaches it at the mean arrival
+# less that tree's delay, so that the partition registers are balanced
+# with the top's and the flat mean stays where the schedule is set.
+foreach cell [get_cells -filter "ref_name == $partition"] {
+    set pins [get_pins -of_objects $cell -filter "name == core_clk"]
+    set target [expr {-$partition_clock_delay}]
+    set before [unit_offset $pins]
+    set buffer [branch_unit partition $pins $target]
+    set buffer [delay_unit partition $pins $target $buffer]
+    set after [tune_buffer $buffer $pins $target]
+    lappend schedule_lines [format "%-12s %-56s %9.1f %9.1f %9.1f" partition [get_full_name $cell] $before $target $after]
+}
+
+dict for {unit pins} $unit_pins {
+    set label [dict get $unit_label $unit]
+    set target 0.0
+    foreach entry $skew_schedule {
+        if {[lindex $entry 0] eq $label} { set target [lindex $entry 1] }
+    }
+    set before [unit_offset $pins]
+    set buffer ""
+    if {[dict exists $unit_memory $unit] || $target < $before} {
+        set buffer [branch_unit $label $pins $target]
+    }
+    set buffer [delay_unit $label $pins $target $buffer]
+    set after [expr {$buffer eq "" ? $before : [tune_buffer $buffer $pins $target]}]
+    lappend schedule_lines [format "%-12s %-56s %9.1f %9.1f %9.1f" $label $unit $before $target $after]
+}
+
+set_dont_touch [get_cells skew_*]
+set_dont_touch [get_nets skew_*]
+write_report $folder/schedule_placed.rpt [join $schedule_lines "\n"]
+puts [join $schedule_lines "\n"]
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
+
+read_tree_constraints $sdc {estimate_parasitics -placement}
+report_clock_trees $folder/tree_before_repair.rpt
+
+# ----------------------------------------------------------------------
+# Slack around the sink groups
+# ----------------------------------------------------------------------
+# Worst setup slack into and out of each scheduled or candidate group,
+# and the same for hold, before repair. A late offset adds its value to
+# the slack into a group and takes it from the slack out.
+
+proc group_cells {patterns} {
+    set cells {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend cells [get_cells -of_objects $pin] }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+proc worst_pin_slack {cells direction property} {
+    set worst ""
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+            if {[get_name $pin] in {CLK clk wclk rclk}} continue
+            set slack [get_property $pin $property]
+            if {$slack eq "" || $slack eq "INF"} continue
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+set slack_lines [list [format "%-12s %6s %10s %10s %10s %10s" group cells setup_in setup_out hold_in hold_out]]
+foreach entry [concat $skew_schedule $skew_candidates] {
+    lassign $entry group target patterns
+    set cells [group_cells $patterns]
+    lappend slack_lines [format "%-12s %6d %10s %10s %10s %10s" $group [llength $cells] \
+        [worst_pin_slack $cells input slack_max] [worst_pin_slack $cells output slack_max] \
+        [worst_pin_slack $cells input slack_min] [worst_pin_slack $cells output slack_min]]
+}
+write_report $folder/group_slack.rpt [join $slack_lines "\n"]
+puts [join $slack_lines "\n"]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+detailed_placement
+check_placement -verbose
+
+connect_supplies
+check_constrained
+check_macros $macro_halo
+check_supply_pins
+check_hold_share $hold_area_limit
+
+report_schedule $folder/schedule.rpt

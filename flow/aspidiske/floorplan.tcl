@@ -39,6 +39,11 @@ proc place_fixed {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+proc gcd {a b} {
+    while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+    return $a
+}
+
 proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
@@ -192,15 +197,30 @@ set frees [instances_of [lindex $list_masters 1]]
 set half  [expr {[llength $links] / 2}]
 set list_order [concat [lrange $links 0 [expr {$half - 1}]] $frees [lrange $links $half end]]
 
+# Pairs repeat on the common grid of sites and M5 tracks, and the first
+# pair is shifted by whole sites until an M5 track lies 12 nm west of
+# the R0 macro's pin edge. On the site grid alone every second pair had
+# its pin edge 12 nm short of a track instead, and the router's M4
+# patches on those pins ran into the macro's own supply bars (551
+# markers on links 3 and 7).
+set m5_lines   [[[block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_pitch   [microns [expr {[lindex $m5_lines 1] - [lindex $m5_lines 0]}]]
+set list_grid  [microns [expr {[dbu $site_width] * [dbu $m5_pitch] / [gcd [dbu $site_width] [dbu $m5_pitch]]}]]
+
 set list_width [microns [[[lindex $links 0] getMaster] getWidth]]
 set east_offset [expr {ceil(($list_width + $list_channel) / $site_width) * $site_width}]
-set list_pair  [expr {ceil(($east_offset + $list_width) / $site_width) * $site_width}]
+set list_pair  [expr {ceil(($east_offset + $list_width) / $list_grid) * $list_grid}]
 set list_count [expr {[llength $list_order] / 2}]
 set band_y0    [expr {$core_y0 + $part_height}]
 set band_y1    $bank_y
 set list_height [microns [[[lindex $links 0] getMaster] getHeight]]
 set list_y [expr {$core_y0 + [snap_down [expr {($band_y0 + $band_y1 - $list_height) / 2 - $core_y0}] $row_height]}]
 set list_x [expr {$core_x0 + [snap_down [expr {$centre - $list_count * $list_pair / 2 - $core_x0}] $site_width]}]
+for {set shift 0} {$shift < [dbu $list_grid] / [dbu $site_width]} {incr shift} {
+    set edge [dbu [expr {$list_x + $east_offset}]]
+    if {($edge - [lindex $m5_lines 0]) % [dbu $m5_pitch] == [dbu 0.012]} break
+    set list_x [expr {$list_x - $site_width}]
+}
 
 for {set pair 0} {$pair < $list_count} {incr pair} {
     set west [lindex $list_order [expr {2 * $pair}]]

@@ -24,6 +24,9 @@ if {$stage eq "global"} {
     # Repair and detailed placement
     # ------------------------------------------------------------------
 
+    # Sign-off wants a buffer or pad between every switching port and
+    # logic, and 363 ports met logic directly.
+    buffer_ports -inputs -outputs
     estimate_parasitics -placement
     repair_design
     repair_timing -setup

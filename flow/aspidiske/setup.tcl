@@ -99,6 +99,12 @@ set mesh_pitch     43.2
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 
+# Share of each layer's tracks that global routing keeps back for the
+# detailed router. With 0.15 on M6 too, 29 gcell edges at the top of
+# the bank channels ended one track over, and detailed routing left no
+# marker there.
+set route_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.05 M7 0.15}
+
 # ----------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------
@@ -111,21 +117,35 @@ set scan_chains {
 set scan_band      10.0
 
 # ----------------------------------------------------------------------
-# Clock tree
+# Clock trees and repair
 # ----------------------------------------------------------------------
-# First skew groups, from placed timing at SS with ideal clocks. Sinks
-# are found by master or by instance pattern, and a group's own
-# registers stay on the main tree. Offsets in ps, negative for early.
-#
-#   group        sinks                offset  slack in / out  serves
-#   banks        8 bank macros          -40     440 /  86     R3 read to R4, hold at wd_in (48)
-#   free_lists   4 free-list macros     +60      43 / 180     I3 bank choice to raddr_in
-#   bank_choice  best_bank, 3 flops     +15      16 /  48     free-list depths to best_bank
-#   flow_flag    i1_flag, 1 flop        +40      50 / 219     I1 hash to flow flag
+# The scheduled offsets stand in skew_schedule.tcl, which the flat
+# timing check reads too.
 
-set skew_groups {
-    banks       {master   fakeram7_256x256}              -40
-    free_lists  {master   fakeregfile_64x64}             60
-    bank_choice {instance u_llm.u_free_lists.best_bank*} 15
-    flow_flag   {instance u_ingress.i1_flag*}            40
-}
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew         40
+
+# Skew buffers, slowest first. A branch starts with the last, a delay
+# chain adds the first, and the last buffer of each unit takes the size
+# that lands nearest the target. Branches are fed from tree nets within
+# reach, tried in order of arrival plus an estimate of the branch delay.
+set skew_cells             {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set skew_chain_limit       6
+set skew_branch_estimate   25
+set skew_branch_reach      150
+set skew_branch_trials     12
+
+# Nominal core_clk delay inside a partition at SS, from its pin to the
+# mean of its registers, as flat timing of the routed top read it, and
+# the count of those registers. The partition's own insertion figure
+# (170.6 ps) counts a port driver instead.
+set partition_clock_delay  167
+set partition_clock_sinks  4471
+
+set setup_margin           10
+set hold_margin            5
+set hold_buffer_percent    20
+
+# Hold buffers stay under 10% of standard-cell area at the top.
+set hold_area_limit        10.0

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# route.tcl  Top-level global and detailed routing
+# ----------------------------------------------------------------------
+
+source $flow_dir/aspidiske/schedule.tcl
+
+lassign [split $signal_layers -] bottom_layer top_layer
+
+if {$stage eq "groute"} {
+
+    # ------------------------------------------------------------------
+    # Global route
+    # ------------------------------------------------------------------
+
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -verbose -congestion_report_file $folder/congestion.rpt
+    read_tree_constraints $sdc {estimate_parasitics -global_routing}
+    file mkdir $folder/before_repair
+    report_tree_timing $folder/before_repair
+    report_schedule $folder/before_repair/schedule.rpt
+
+    # ------------------------------------------------------------------
+    # Repair on global routes
+    # ------------------------------------------------------------------
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $folder/congestion_after_repair.rpt
+    estimate_parasitics -global_routing
+    report_schedule $folder/schedule.rpt
+
+    check_placement -verbose
+    connect_supplies
+    check_constrained
+    check_supply_pins
+    check_hold_share $hold_area_limit
+
+} else {
+
+    # ------------------------------------------------------------------
+    # Detailed route
+    # ------------------------------------------------------------------
+
+    read_tree_constraints $sdc {estimate_parasitics -global_routing}
+    detailed_route -output_drc $folder/drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    hook after_detailed_route
+
+    # ASAP7's technology LEF has no antenna rules, so this finds nothing
+    # by construction. It runs to show that.
+    check_antennas -report_file $folder/antenna.rpt
+
+    connect_supplies
+    check_supply_pins
+    check_hold_share $hold_area_limit
+    save_stage $folder $level
+
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    report_schedule $folder/schedule.rpt
+}
