@@ -146,7 +146,7 @@ if {$mode eq "func"} {
         } else {
             continue
         }
-        check_clock $clock $insertion $skew $schedule
+        check_clock $clock $insertion $skew [expr {$clock eq "core_clk" ? $schedule : {}}]
     }
 }
 
