@@ -46,7 +46,7 @@ proc clock_arrivals {} {
     set found {}
     foreach pin [all_registers -clock_pins] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
-        set kind [expr {[string match ICG* $master] ? "gate" : [string match fake* $master] ? "macro" : [string match tool_port $master] ? "partition" : "register"}]
+        set kind [expr {[string match ICG* $master] ? "gate" : [string match fake* $master] ? "macro" : "register"}]
         foreach corner $::timing_corners {
             with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
             foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r (-?\d+\.\d+):(-?\d+\.\d+)} $text] {
