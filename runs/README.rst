@@ -23,6 +23,12 @@ tool_port    final     22.4       0.0      0.9       1 (adjusted) 0     3,329.6 
 tool_port    final     22.4       0.0      1.8       1 (adjusted) 0     3,329.6     ``portback_signoff.rst``
 tool_port    final     26.9       0.0      1.9       0            0     3,312.5     ``portback_signoff.rst``
 tool_port    final     21.6       0.0      3.5       0            0     3,313.9     ``portback_signoff.rst``
+aspidiske    global    -112.4     -30678   -8.3      n/a          n/a   5,240.6     ``top-placement.rst``
+aspidiske    detail    15.6       0.0      -8.3      n/a          n/a   5,203.1     ``top-placement.rst``
+aspidiske    clock     -14.1      -19.8    6.4       n/a          n/a   5,723.6     ``topback_route.rst``
+aspidiske    groute    -42.3      -125.3   10.6      1 (adjusted) n/a   5,946.5     ``topback_route.rst``
+aspidiske    final     -15.9      -17.9    9.3       1 (adjusted) 0     5,946.5     ``topback_signoff.rst``
+aspidiske    final     9.7        0.0      8.3       n/a          0     5,915.7     ``top-rtl-freeze.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -30,6 +36,7 @@ route run stopped in detailed routing on the macro's pins, with the
 figures of its global route, and the first final run stopped in fill,
 with the figures of its detailed route. The last three rows are the
 layouts of the first whole sign-off, of the halved strap pitch with input
-buffers, and of buffers on every port. Overflow "1 (adjusted)" is one
+buffers, and of buffers on every port. The top's placement rows are
+ideal-clock figures at SS; its last row is the rebuild at the frozen RTL. Overflow "1 (adjusted)" is one
 track on one gcell edge over the capacity left by the 0.25 layer
 adjustment, with no edge over its real track count.

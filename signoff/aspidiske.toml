@@ -142,3 +142,8 @@ reason = "ing_ready is gated by the raw reset so that no cell is taken once the 
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_penable"]
 reason = "registers are word aligned and protection is not checked; the bridge starts an access on psel and answers no earlier than the access phase, so penable adds nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ing_sop"]
+reason = "the packet start is the first cell after reset or after ing_eop, as the interface states; ing_sop is only checked against that framing by a simulation assertion"
