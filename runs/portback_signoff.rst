@@ -141,3 +141,24 @@ checks are still open, and neither is in the layout flow:
   start, before any layout.
 - ``record``: ``runs/signoff.csv`` needs a row from a run with
   ``--record``.
+
+4 Whole Run at RTL Freeze
+=========================
+
+A third whole run, ``signoff run signoff/tool_port.toml -j 4`` into the
+default folder ``build/signoff/tool_port``, was made at commit ``20b837b``
+on the same layout, after the crossing and unread-input entries of the
+configuration and the testbench's reset edge at 1 ps. It ended as
+follows.
+
+::
+
+   SIGNOFF FAIL tool_port (not signed off): 27 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The record check failed because ``runs/signoff.csv`` held only the six
+figures of an earlier ``--only`` run (``fail listed: 10 figures are not in
+runs/signoff.csv``). Gate-level simulation, structure, crossings, power
+and IR drop passed, and so did every timing and layout check. The
+missing figures were then written by a run with ``--record`` on the
+checks that make them. The whole run has not been repeated since.

@@ -14,10 +14,13 @@ hardened partition `tool_port` and 24 SRAM macros.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from the
-full-size RTL, and each has had one whole sign-off run. Every miss of
-those runs stands in [signoff/pending](signoff/pending) with its figure.
-RTL freeze is declared from commit `2c8cf02`: later RTL changes need a
-reason from a report, a review or a failing test.
+full-size RTL. The partition's whole sign-off run passed every check but
+`record`, whose figures were then written. The top level's first whole
+run stopped in DRC, and its rebuild at the frozen RTL has passed
+structure (with one input listed since), crossings and gate-level
+simulation. Every open item stands in [signoff/pending](signoff/pending)
+with its figure. RTL freeze is declared from commit `2c8cf02`: later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -27,6 +30,7 @@ typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
+| `tool_port` whole sign-off | SIGNOFF PASS | 27 checks pass, `record` failed (figures since written) | `runs/portback_signoff.rst`, section 4 | `20b837b` |
 | Cells written | 288 Gb/s | 288 Gb/s | bench `+test=workload` | `2c8cf02` |
 | Cells read | 288 Gb/s | 288 Gb/s | bench `+test=workload` | `2c8cf02` |
 | Slowest tool port | 25 Gb/s | 25 Gb/s | bench `+test=workload` | `2c8cf02` |
@@ -35,13 +39,16 @@ typical-only SRAM views are estimates.
 | `tool_port` placed setup WNS, SS | -45 ps or better | +24.2 ps | `runs/tool_port-placement.rst` | `9a721f2` |
 | `aspidiske` placed setup WNS, SS | -45 ps or better | +15.6 ps (estimate) | `runs/top-placement.rst` | `0177f24` |
 | `tool_port` setup at SS / hold at FF | met | +28.8 ps / +3.9 ps | `runs/portback_signoff.rst` | `38fc8ba` |
+| `aspidiske` setup at SS / hold at FF (flow) | met | +9.7 ps / +8.3 ps | `runs/top-rtl-freeze.rst` | `2c8cf02` |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 389 ps / 51 ps | `doc/skew_schedule.rst` | `ef4780b` |
+| Scheduled offsets against target | within 15 ps | all five within 11 ps | `doc/skew_schedule.rst` | `ef4780b` |
 | `tool_port` IR drop | 0.7% | 0.45% | `runs/portback_signoff.rst` | `38fc8ba` |
 | `tool_port` `core_clk` insertion / skew | 595 ps / 100 ps | 173 ps / 44 ps | `runs/portback_signoff.rst` | `38fc8ba` |
 | `tool_clk` insertion / skew | 350 ps / 80 ps | 72 ps / 12 ps | `runs/portback_route.rst` | `38fc8ba` |
 | Hold buffers, partition / top | 8% / 10% | 2.2% / 7.4% | `runs/portback_route.rst`, `runs/topback_route.rst` | `38fc8ba` |
 | SLVT share, partition / top | 28% | 9.5% / 14.3% | same | `38fc8ba` |
 | Utilization, partition | 55% | 59.3% routed (open) | `runs/portback_route.rst` | `38fc8ba` |
-| Utilization, top | 52% | 52.9% routed | `runs/topback_route.rst` | see runs |
+| Utilization, top | 52% | 52.9% routed | `runs/top-rtl-freeze.rst` | `2c8cf02` |
 | Channel between partitions | at most 12 um | 4.0 um | `runs/top-placement.rst` | `0177f24` |
 
 ## Using the repository
