@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------
 # Outline from the synthesized area
 # ----------------------------------------------------------------------
-# Core area holds the cells with their scan flops, the macro and the
-# taps at the target utilization, in the partition's 5:3 aspect.
+# Core area holds the cells with their scan flops and the layout's
+# growth (layout_growth), the macro and the taps at the target
+# utilization, in the partition's 5:3 aspect.
 
 set cell_area  0.0
 set macro_area 0.0
@@ -25,7 +26,7 @@ set scan_area [expr {$flops * $scan_area_step}]
 
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
-set core_needed [expr {($cell_area + $scan_area + $macro_area) * 100.0 / $utilization}]
+set core_needed [expr {(($cell_area + $scan_area) * $layout_growth + $macro_area) * 100.0 / $utilization}]
 set core_height [expr {sqrt($core_needed / $aspect)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set tap_total [expr {$rows * (2 + ceil($aspect * $core_height / $tap_distance)) * $tap_area}]

@@ -10,6 +10,14 @@ set sdc            constraints/tool_port.func.sdc
 # ----------------------------------------------------------------------
 
 set utilization    55
+# Cell area that the layout adds after the floorplan, as a share of the
+# synthesized cells with their scan flops: port buffers, the two clock
+# trees and hold buffers. The rebuild at the frozen RTL grew from 54.8%
+# at the floorplan to 56.3% placed and 59.5% routed (runs/README.rst),
+# so sizing for 55% with no allowance ended 4.5 points over the target
+# at route. Half of that growth is allowed for, which puts the placed
+# and the routed utilization on either side of the target.
+set layout_growth  1.04
 set aspect         1.667
 # The core starts on a multiple of both the 0.27 um row and the 0.048 um
 # M4 track pitch, so the macro, flush with the core's south edge, has
