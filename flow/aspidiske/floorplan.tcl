@@ -146,6 +146,19 @@ puts [format "outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
 # takes the stretch between partitions 1 and 2.
 
 set part_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+
+# The channel in each pair grows from its least width by whole sites
+# until the second partition's pins are on the M5 tracks too.
+set probe [lindex $partitions 1]
+set channel_sites [expr {int(ceil($partition_channel / $site_width - 1e-6))}]
+for {set extra 0} {$extra < 16} {incr extra} {
+    set channel [expr {($channel_sites + $extra) * $site_width}]
+    place_fixed $probe [expr {$core_x0 + $part_width + $channel}] $core_y0 R0
+    if {[track_error $probe] == 0} break
+}
+set partition_channel $channel
+puts [format "partition: channel %.3f um" $partition_channel]
+
 set part_x [list \
     $core_x0 \
     [expr {$core_x0 + $part_width + $partition_channel}] \

@@ -45,7 +45,9 @@ set bank_channel   40.0
 set list_masters   {fakeregfile_128x64 fakeregfile_64x64}
 set list_channel   18.0
 
-# South band: partitions 0 and 1 west, 2 and 3 east
+# South band: partitions 0 and 1 west, 2 and 3 east. The channel in each
+# pair is at least this wide, and is widened by whole sites until both
+# partitions of the pair have their pins on the M5 tracks.
 set partition_channel 3.996
 
 set macro_orientations {
