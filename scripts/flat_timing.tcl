@@ -41,6 +41,16 @@ if {![file exists $sdc]} {
     result FAIL input "no constraints $sdc"
     incr missing
 }
+# A level with partitions adds their crossing bounds, mapped onto its
+# own clocks, since the flat netlist holds the partitions' crossings.
+set flat_sdc {}
+if {[llength $partitions]} {
+    set flat_sdc constraints/$level.flat.sdc
+    if {![file exists $flat_sdc]} {
+        result FAIL input "no partition crossing constraints $flat_sdc"
+        incr missing
+    }
+}
 if {$missing} { finish_checks }
 
 # ----------------------------------------------------------------------
@@ -74,6 +84,7 @@ foreach name [concat $partitions $level] {
 }
 link_design $level
 read_sdc $sdc
+if {$flat_sdc ne ""} { read_sdc $flat_sdc }
 set_propagated_clock [all_clocks]
 
 read_spef [dict get $parasitics $level]
@@ -88,6 +99,7 @@ foreach partition $partitions {
 # which the constraints find only when read again with it in place.
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$flat_sdc ne ""} { read_sdc $flat_sdc }
 set_propagated_clock [all_clocks]
 
 # A stale or foreign SPEF leaves nets without parasitics, which would
