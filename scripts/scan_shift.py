@@ -465,7 +465,10 @@ def main():
 
     # Models and pin directions
     cells = cell_models(options.work, options.lib)
-    macro_models = ["models/%s.sv" % name for name in design.get("macros", [])]
+    # A hardened partition has a design description of its own, and is
+    # simulated from its netlist (--block), not from a model.
+    macro_models = ["models/%s.sv" % name for name in design.get("macros", [])
+                    if not os.path.exists("designs/%s.json" % name)]
     for path in macro_models + [options.gate_model]:
         if not os.path.exists(path):
             result("FAIL", "input", "no model %s" % path)

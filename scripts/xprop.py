@@ -39,7 +39,10 @@ def main():
 
     design = json.load(open("designs/%s.json" % options.level))
     bench = "tb/xprop_%s_tb.sv" % options.level
-    models = ["models/%s.sv" % name for name in design.get("macros", [])] + [options.gate_model]
+    # A hardened partition has a design description of its own, and is
+    # simulated from its RTL or its netlist (--block), not from a model.
+    models = ["models/%s.sv" % name for name in design.get("macros", [])
+              if not os.path.exists("designs/%s.json" % name)] + [options.gate_model]
     os.makedirs(options.work, exist_ok=True)
 
     # Sources
