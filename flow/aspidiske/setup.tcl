@@ -8,8 +8,9 @@ set sdc            constraints/aspidiske.func.sdc
 # ----------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------
-# The four partitions are read from the abstract and slow timing model
-# of the placed tool_port. The kit's macros keep their own views.
+# The four partitions are read from the abstract and the timing models
+# of the routed tool_port, one model per corner. The kit's macros keep
+# their own views.
 
 set partition      tool_port
 set partition_dir  $::env(FLOW_BUILD)/tool_port/abstract
@@ -19,8 +20,15 @@ proc macro_lef {name} {
     return $::platform_dir/lef/$name.lef
 }
 
-proc macro_lib {name} {
-    if {$name eq $::partition} { return $::partition_dir/${name}_ss.lib }
+# The partition's timing view follows the corner: its fast corner was
+# read from the slow view until the first whole sign-off of this layout
+# found hold missed at FF on tx2_tready, where the flow read the slow
+# view's hold time (-32.0 ps against -3.6 ps in the fast view).
+proc macro_lib {name {corner slow}} {
+    if {$name eq $::partition} {
+        set view [expr {$corner eq "fast" ? "ff" : "ss"}]
+        return $::partition_dir/${name}_$view.lib
+    }
     return $::platform_dir/lib/NLDM/$name.lib
 }
 

@@ -18,8 +18,9 @@ proc read_views {macros} {
     }
 }
 
-# Both corners, for the stages from the clock tree on. The macro has one
-# view, which serves both.
+# Both corners, for the stages from the clock tree on. Each corner reads
+# the view of each macro that macro_lib gives for it: the kit's macros
+# have one view for both, a hardened partition one for each corner.
 proc read_corner_views {macros} {
     define_corners {*}$::timing_corners
     read_lef $::tech_lef
@@ -34,7 +35,7 @@ proc read_corner_views {macros} {
             read_liberty -corner $corner $library
         }
         foreach macro $macros {
-            read_liberty -corner $corner [macro_lib $macro]
+            read_liberty -corner $corner [macro_lib $macro $corner]
         }
     }
 }

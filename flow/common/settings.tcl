@@ -32,7 +32,8 @@ foreach flavor {LVT RVT SLVT} {
 }
 
 proc macro_lef {name} { return $::platform_dir/lef/$name.lef }
-proc macro_lib {name} { return $::platform_dir/lib/NLDM/$name.lib }
+# The kit's macros have one view, which serves every corner.
+proc macro_lib {name {corner slow}} { return $::platform_dir/lib/NLDM/$name.lib }
 
 # ----------------------------------------------------------------------
 # Floorplan
