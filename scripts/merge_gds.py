@@ -55,6 +55,9 @@ print(f"merge_gds: {len(used)} cells placed, left empty: {' '.join(empty_cells) 
 
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# No time stamps, so that equal layouts give equal files and sign-off
+# runs that name the file by its digest stay valid.
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds, save)
 print(f"merge_gds: wrote {gds}")
