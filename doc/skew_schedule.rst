@@ -79,53 +79,53 @@ offsets leave.
 
 The schedule of the routed top is listed below. The routed values are
 those of the flat timing check (``make check-flat``) on the final
-database of the fourth run, recorded in the top-level route run record.
-Each lies within 15 ps of its target.
+database of the second rebuild on the resized partition, at commit
+``828f91c`` (``runs/resize-rebuild.rst``). Each lies within 15 ps of its
+target.
 
 ============ ===================================================== ========== ========== =====================================================
 Group        Sinks                                                 Target     Routed, SS Path served
                                                                    (ps)       (ps)
 ============ ===================================================== ========== ========== =====================================================
-banks        ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``          -60        -61.5      R3 bank read to R4, and hold at ``wd_in``
-links        ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro``     +35        +24.5      pointer chase: link write in and link read out
+banks        ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``          -60        -63.2      R3 bank read to R4, and hold at ``wd_in``
+links        ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro``     +35        +29.4      pointer chase: link write in and link read out
              ``wclk`` and ``rclk``
-free_lists   ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro``    +50        +53.3      I3 bank choice to ``raddr_in``
+free_lists   ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro``    +50        +56.6      I3 bank choice to ``raddr_in``
              ``wclk`` and ``rclk``
-bank_choice  ``u_llm.u_free_lists.best_bank*``                     -30        -35.9      best bank to the write pointer and free-list update
-flow_flag    ``u_ingress.i1_flag``                                 +40        +46.7      I1 hash lookup to the flow flag
+bank_choice  ``u_llm.u_free_lists.best_bank*``                     -30        -33.8      best bank to the write pointer and free-list update
+flow_flag    ``u_ingress.i1_flag``                                 +40        +45.0      I1 hash lookup to the flow flag
 ============ ===================================================== ========== ========== =====================================================
 
-The flow's own figures on extracted wires, with the partitions taken
-at their pin arrival plus 167 ps, read -63.8, +19.3, +47.5, -40.8 and
-+39.4 ps for the same groups. They differ from the flat figures by up
-to 7 ps, which is the error of that single partition delay. At the
-clock stage, on placement estimates, every group lay within 10 ps of
-its target. Routing moved every group 7 to 14 ps earlier against the
-mean, because the top tree sped up more than the partition branches.
+The project's target check on the same database (``make
+check-targets-aspidiske``), which takes the partition registers at
+their pin arrival plus the partition's own insertion, reads -61.1,
++31.5, +58.6, -31.8 and +47.0 ps for the same groups. The two differ by
+up to 2.1 ps.
 
 4 Tree
 ======
 
-The routed tree figures of the fourth run are listed below. Insertion
-is the latest sink and skew the spread of the unscheduled sinks, both
-nominal at SS and flat for ``core_clk`` and ``tool_clk0`` to
-``tool_clk3``. The ``apb_clk`` figures are the flow's own (mean of
-early and late arrival).
+The routed tree figures of the same database are listed below.
+Insertion is the latest sink and skew the spread of the unscheduled
+sinks, both nominal at SS and flat for ``core_clk`` and ``tool_clk0``
+to ``tool_clk3``. The ``apb_clk`` figures are the flow's own (mean of
+early and late arrival, and the spread), whose sinks were not counted.
 
 =============== ========= ============== ========== =================
 Clock           Sinks     Insertion (ps) Skew (ps)  Limit (ps)
 =============== ========= ============== ========== =================
-``core_clk``    25,252    389.2          50.6       595 and 100
-``tool_clk0``   196       125.5          13.3       350 and 80
-``tool_clk1``   196       129.8          13.3       350 and 80
-``tool_clk2``   196       121.2          13.3       350 and 80
-``tool_clk3``   196       125.7          13.3       350 and 80
-``apb_clk``     95        79.0           1.7        none
+``core_clk``    25,260    380.7          58.0       595 and 100
+``tool_clk0``   196       123.8          13.9       350 and 80
+``tool_clk1``   196       125.8          13.9       350 and 80
+``tool_clk2``   196       118.7          13.9       350 and 80
+``tool_clk3``   196       123.4          13.9       350 and 80
+``apb_clk``     n/a       84.3           1.8        none
 =============== ========= ============== ========== =================
 
-Hold buffers take 7.51% of the top's standard-cell area (limit 10%).
-The flat check's slack figures are not a result here: it reads the
-top's constraints alone, so the crossing paths inside the partitions
-(FIFO sideband and Gray pointer synchronizers) are timed without the
-partition's exceptions and fail by up to 826 ps. Every failing path
-that it printed lies inside a partition.
+Hold buffers take 8.43% of the top's standard-cell area (limit 10%).
+The flat check applies the partitions' crossing bounds on the top's
+clocks (``constraints/aspidiske.flat.sdc``). It passes hold at SS and FF
+in both modes (+7.5 ps at FF) and setup in shift mode, and misses setup
+at SS in functional mode by 11.4 ps inside ``u_port3``, a path that has
++67.6 ps in ``u_port0`` of the same run; the miss is listed in
+``signoff/pending``.
