@@ -315,7 +315,13 @@ The partition's outline is sized from its synthesized area at 55%
 utilization, where utilization is the placed instance area (standard cells
 with taps, buffers and clock tree, without filler or decap, plus the macro)
 over the core area. The scan swap adds 0.0729 um2 to each flop, and the
-outline allows for it. The pins of the core side (cells, requests,
+outline allows for it. The layout then adds port buffers, two clock
+trees and hold buffers, about 8% of the synthesized cell area on the
+first routed partition (54.8% at the floorplan, 59.5% routed); the
+outline allows for half of that, so that the placed and the routed
+utilization lie either side of the target (54.8% and 57.4% on the
+resized partition). The core is 101.7 x 61.6 um and the die
+106.1 x 65.9 um. The pins of the core side (cells, requests,
 notifications, register bus, ``core_clk``, ``core_rst_n`` and scan) are on
 the north edge, and the AXI4-Stream pins, ``tool_clk`` and ``tool_rst_n``
 on the south edge, all on M5. The crossing FIFO macro is placed flush with
@@ -361,9 +367,11 @@ Core at 52%                              110,920
 
 The core is then grown by a few rows and sites so that a bank flush with
 the north edge and a partition flush with the east edge both keep their
-pins on the M4 and M5 tracks. The resulting core is 526.9 x 210.6 um and the
-die 531.3 x 214.9 um. The partitions of each pair stand 4 um apart, which
-is within the 12 um channel limit, and the channel holds only halo. The
+pins on the M4 and M5 tracks. On the resized partition the core is
+531.6 x 212.8 um and the die 535.9 x 217.1 um. The partitions of each
+pair stand at least 4 um apart, widened by whole sites until the second
+partition's pins are on the M5 tracks too (4.104 um), which is within
+the 12 um channel limit, and the channel holds only halo. The
 ingress region between partitions 1 and 2 is about 100 um wide, which holds
 the ingress pins and the admission logic.
 

@@ -29,14 +29,22 @@ aspidiske    clock     -14.1      -19.8    6.4       n/a          n/a   5,723.6 
 aspidiske    groute    -42.3      -125.3   10.6      1 (adjusted) n/a   5,946.5     ``topback_route.rst``
 aspidiske    final     -15.9      -17.9    9.3       1 (adjusted) 0     5,946.5     ``topback_signoff.rst``
 aspidiske    final     9.7        0.0      8.3       n/a          0     5,915.7     ``top-rtl-freeze.rst``
+tool_port    final     34.5       0.0      4.4       1 (adjusted) 0     3,337.8     ``resize-rebuild.rst``
+aspidiske    final     8.5        0.0      11.1      n/a          0     6,068.9     ``resize-rebuild.rst``
+aspidiske    final     16.3       0.0      11.5      6 (adjusted) 0     6,048.0     ``resize-rebuild.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
 route run stopped in detailed routing on the macro's pins, with the
 figures of its global route, and the first final run stopped in fill,
-with the figures of its detailed route. The last three rows are the
-layouts of the first whole sign-off, of the halved strap pitch with input
-buffers, and of buffers on every port. The top's placement rows are
-ideal-clock figures at SS; its last row is the rebuild at the frozen RTL. Overflow "1 (adjusted)" is one
-track on one gcell edge over the capacity left by the 0.25 layer
-adjustment, with no edge over its real track count.
+with the figures of its detailed route. The three partition rows marked
+``portback_signoff.rst`` are the layouts of the first whole sign-off, of
+the halved strap pitch with input buffers, and of buffers on every port.
+The top's global and detail rows are ideal-clock figures at SS. The row
+marked ``top-rtl-freeze.rst`` is the top rebuilt at the frozen RTL, and
+the last three rows are the rebuilds on the resized partition: the
+partition, the top on it, and the top with the partition's fast view
+read at the fast corner. Overflow "1 (adjusted)" is one track on one
+gcell edge over the capacity left by the 0.25 layer adjustment, with no
+edge over its real track count; "6 (adjusted)" is six such edges after
+the router's last pass, again with none short of real tracks.

@@ -14,13 +14,15 @@ hardened partition `tool_port` and 24 SRAM macros.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from the
-full-size RTL. The partition's whole sign-off run passed every check but
-`record`, whose figures were then written. The top level's first whole
-run stopped in DRC, and its rebuild at the frozen RTL has passed
-structure (with one input listed since), crossings and gate-level
-simulation. Every open item stands in [signoff/pending](signoff/pending)
-with its figure. RTL freeze is declared from commit `2c8cf02`: later RTL
-changes need a reason from a report, a review or a failing test.
+full-size RTL, and each has had one whole sign-off run at commit
+`5e13c5d` (`runs/whole-signoff.rst`). The partition `tool_port` printed
+SIGNOFF PASS. The top level `aspidiske` passed 28 checks, DRC, slack in
+every mode and corner, and the levels check among them, and failed one:
+static IR drop, 15.95% against 1.3%. Every open item stands in
+[signoff/pending](signoff/pending) with its figure, the project's flat
+timing miss of 11.4 ps inside one partition copy among them. RTL freeze
+is declared from commit `2c8cf02`: later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
@@ -30,26 +32,29 @@ typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `tool_port` whole sign-off | SIGNOFF PASS | 27 checks pass, `record` failed (figures since written) | `runs/portback_signoff.rst`, section 4 | `20b837b` |
-| Cells written | 288 Gb/s | 288 Gb/s | bench `+test=workload` | `2c8cf02` |
-| Cells read | 288 Gb/s | 288 Gb/s | bench `+test=workload` | `2c8cf02` |
-| Slowest tool port | 25 Gb/s | 25 Gb/s | bench `+test=workload` | `2c8cf02` |
-| Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 18/20 and 29/30, 17/20 | `--only mutants` | `4e898b5` |
-| Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | `--only coverage` | `4e898b5` |
+| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/whole-signoff.rst`, section 2 | `5e13c5d` |
+| `aspidiske` whole sign-off | SIGNOFF PASS | 28 checks pass, `ir` failed (open) | `runs/whole-signoff.rst`, section 3 | `5e13c5d` |
+| Cells written | 288 Gb/s | 288 Gb/s | whole sign-off, `goals` | `5e13c5d` |
+| Cells read | 288 Gb/s | 288 Gb/s | whole sign-off, `goals` | `5e13c5d` |
+| Slowest tool port | 25 Gb/s | 25 Gb/s | whole sign-off, `goals` | `5e13c5d` |
+| Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 18/20 and 29/30, 17/20 | whole sign-off, `mutants` | `5e13c5d` |
+| Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | whole sign-off, `coverage` | `5e13c5d` |
 | `tool_port` placed setup WNS, SS | -45 ps or better | +24.2 ps | `runs/tool_port-placement.rst` | `9a721f2` |
 | `aspidiske` placed setup WNS, SS | -45 ps or better | +15.6 ps (estimate) | `runs/top-placement.rst` | `0177f24` |
-| `tool_port` setup at SS / hold at FF | met | +28.8 ps / +3.9 ps | `runs/portback_signoff.rst` | `38fc8ba` |
-| `aspidiske` setup at SS / hold at FF (flow) | met | +9.7 ps / +8.3 ps | `runs/top-rtl-freeze.rst` | `2c8cf02` |
-| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 389 ps / 51 ps | `doc/skew_schedule.rst` | `ef4780b` |
-| Scheduled offsets against target | within 15 ps | all five within 11 ps | `doc/skew_schedule.rst` | `ef4780b` |
-| `tool_port` IR drop | 0.7% | 0.45% | `runs/portback_signoff.rst` | `38fc8ba` |
-| `tool_port` `core_clk` insertion / skew | 595 ps / 100 ps | 173 ps / 44 ps | `runs/portback_signoff.rst` | `38fc8ba` |
-| `tool_clk` insertion / skew | 350 ps / 80 ps | 72 ps / 12 ps | `runs/portback_route.rst` | `38fc8ba` |
-| Hold buffers, partition / top | 8% / 10% | 2.2% / 7.4% | `runs/portback_route.rst`, `runs/topback_route.rst` | `38fc8ba` |
-| SLVT share, partition / top | 28% | 9.5% / 14.3% | same | `38fc8ba` |
-| Utilization, partition | 55% | 59.3% routed (open) | `runs/portback_route.rst` | `38fc8ba` |
-| Utilization, top | 52% | 52.9% routed | `runs/top-rtl-freeze.rst` | `2c8cf02` |
-| Channel between partitions | at most 12 um | 4.0 um | `runs/top-placement.rst` | `0177f24` |
+| `tool_port` setup at SS / hold at FF | met | +39.4 ps / +4.6 ps | `runs/whole-signoff.rst` | `5e13c5d` |
+| `aspidiske` setup at SS / hold at FF | met | +27.2 ps (estimate: typical-only macro views) / +10.8 ps | `runs/whole-signoff.rst` | `5e13c5d` |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 380.7 ps / 58.0 ps | `doc/skew_schedule.rst` | `828f91c` |
+| Scheduled offsets against target | within 15 ps | all five within 6.6 ps | `doc/skew_schedule.rst` | `828f91c` |
+| `tool_port` IR drop | 0.7% | 0.32% | `runs/whole-signoff.rst` | `5e13c5d` |
+| `aspidiske` IR drop | 1.3% | 15.95% (open) | `runs/whole-signoff.rst`, section 4 | `5e13c5d` |
+| `tool_port` `core_clk` insertion / skew | 595 ps / 100 ps | 192.5 ps / 39.0 ps | `make own-checks` | `828f91c` |
+| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 125.8 ps / 13.9 ps | `doc/skew_schedule.rst` | `828f91c` |
+| Hold buffers, partition / top | 8% / 10% | 2.6% / 8.4% | `runs/resize-rebuild.rst` | `828f91c` |
+| SLVT share, partition / top | 28% | 8.4% / 15.5% | `runs/resize-rebuild.rst` | `828f91c` |
+| Utilization, partition | 55% | 54.8% placed, 57.4% routed | `runs/resize-rebuild.rst` | `116fbb0` |
+| Utilization, top | 52% | 52.9% routed | `runs/resize-rebuild.rst` | `828f91c` |
+| Channel between partitions | at most 12 um | 4.104 um | `runs/resize-rebuild.rst` | `d20b350` |
+| Flat timing, setup at SS / hold at FF | met | -11.4 ps (open) / +7.5 ps | `runs/resize-rebuild.rst`, section 4 | `828f91c` |
 
 ## Using the repository
 
@@ -59,7 +64,7 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies) and the floorplan and scan target check,
 proves that netlist equal to the RTL, runs the early sign-off of both
 levels, and runs the sign-off command's lock, design, bench, mutant and
-coverage checks of both levels. It takes about 40 minutes on 4 threads.
+coverage checks of both levels. It took 36 minutes on 4 threads on a clean clone.
 
 The other entry points are listed below.
 
