@@ -98,9 +98,43 @@ free-list macros, whose supply the IR check takes at one node each
 (1.5 mA). The mesh itself is short too, since the north band, far from
 the macros, already reads 2.4%.
 
-The grid has M7 straps at 21.6 um and the M8 and M9 mesh at 43.2 um,
-1.6 um wide, with the memories' own M5 straps at 5.4 um. The next step
-is a grid with M7 at the M6 pitch and a denser mesh, with more M6 to M7
-connections over the centre band, measured with the IR check before a
-whole run. It was not made in this session, and the miss stands in
-``signoff/pending`` as ``aspidiske:ir``.
+The grid has M5 and M6 straps at 10.8 um, M7 straps at 21.6 um and the
+M8 and M9 mesh at 43.2 um, 1.6 um wide, with the memories' own M5
+straps at 5.4 um.
+
+5 Grid Trials
+=============
+
+To size the next grid, the sign-off's own IR session (its generated
+``ir/VDD.tcl``, with the same cell powers, layer resistances and M9
+sources) was run again with OpenROAD on the routed database, after
+``pdngen -ripup`` and the project's grid script at trial pitches. The
+signal wires were left in place, so shorts with the new straps are not
+judged: these are estimates of the drop alone, not layouts. The first
+trial, at the committed pitches, reproduced the run's 112 mV, which is
+the check on the method.
+
+========================================================== ============== ==============
+Grid (M5/M6, M7, M8/M9 mesh, memory M5 straps; um)         Worst drop     North band
+========================================================== ============== ==============
+10.8, 21.6, 43.2, 5.4 (committed)                          112 mV, 16.0%  up to 2.4%
+5.4, 10.8, 21.6, 5.4                                       39.1 mV, 5.6%  up to 0.8%
+5.4, 10.8, 21.6, 1.08                                      23.3 mV, 3.3%  up to 0.7%
+5.4, 5.4, 21.6, 2.16                                       18.6 mV, 2.7%  up to 0.6%
+2.7, 5.4, 21.6, 2.16                                       14.3 mV, 2.0%  up to 0.5%
+========================================================== ============== ==============
+
+The north band is y = 150 um and above, in 50 x 25 um tiles. The
+trials that change the memory straps' pitch also start them at 0.3 um
+in place of 1.0 um. The denser mesh and M7 bring every band but the
+centre under the 1.3% limit. What stays is the centre band between the
+link and free-list macros: the free-list macros themselves (1.7 to 2.0% in the last trial)
+and the short row segments between them (1.6%, at y = 103.4 um), whose
+rails reach the M5 straps through single-cut via stacks. None of the
+trials meets the limit, and none was built; the last one gives a
+quarter of M6 to the grid. The next step is a grid dense over the
+centre band alone (a region of its own in the grid script, with its
+own M5, M6 and M7 pitches, and more straps over the free-list macros),
+built through the flow, checked for routing and DRC, and judged by a
+whole run.
+
