@@ -457,6 +457,12 @@ partition's grid ends in M6 straps, which are its supply pins. The top's
 mesh is on M8 and M9 and connects down to the partitions' M6 pins and to
 M5 straps over the SRAMs.
 
+The partition's whole sign-off read 0.32% on its grid. The top's grid,
+with M5 and M6 straps at 10.8 um, M7 at 21.6 um and the mesh at 43.2 um,
+read 15.95% in its first whole sign-off, worst at the free-list macros
+in the centre band, and does not meet its share. Trial grids and the
+next step are in ``runs/whole-signoff.rst``, sections 4 and 5.
+
 10 Size
 =======
 
