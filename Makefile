@@ -303,12 +303,16 @@ ci: ci-flow ci-eqcheck signoff-early ci-function
 # ----------------------------------------------------------------------
 # Every level from the checkout to GDS, then one whole run a level, the
 # partition first because the top's levels check reads its verdict from
-# build/signoff/tool_port. The project's own checks follow.
+# build/signoff/tool_port. The project's own checks follow. Every step
+# runs even when an earlier one fails, and the target fails at the end
+# if any did.
 
 signoff: final-tool_port final-aspidiske
-	signoff run signoff/tool_port.toml -j $(THREADS)
-	signoff run signoff/aspidiske.toml -j $(THREADS)
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/tool_port.toml -j $(THREADS) || status=1; \
+	signoff run signoff/aspidiske.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 .PHONY: signoff
 
