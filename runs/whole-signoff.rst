@@ -17,8 +17,10 @@ folder, the partition first:
 
 The partition's run took 37 minutes and the top's 2 hours 11 minutes
 (7,879 s to the routing check, the last to print). The figures below are
-the command's own lines; the full reports stay under ``build/signoff``
-and are not committed.
+the command's own lines. The reports are not committed; the top's stays
+under ``build/signoff``, and the partition's folder was emptied later by
+an interrupted start of ``make signoff``, so the partition's figures
+below are those that its run printed and wrote to ``runs/signoff.csv``.
 
 2 tool_port
 ===========
