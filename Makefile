@@ -133,6 +133,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include scripts/checks.mk
 include scripts/units.mk
 include flow/aspidiske/aspidiske.mk
+include flow/handoff/handoff.mk
 
 FLOORPLAN_LEFS_aspidiske := --lef $(BUILD)/tool_port/abstract/tool_port.lef
 
