@@ -11,19 +11,39 @@ wide interface in their pin order. Its north edge carries the APB, the
 resets of the core and APB domains, the scan ports and ``core_clk``, which
 enters at the centre of the edge from the chip PLL.
 
-The south edge order from west to east is given below. Each tool port's
-pins, with its ``tool_clkp`` and ``tool_rst_np``, lie under its partition.
+The south edge order from west to east is given below, as the routed top
+places it. Each tool port's pins, with its ``tool_clkp`` and
+``tool_rst_np``, lie right under the partition pins that they feed. The
+ingress pins are spread evenly over the stretch between partitions 1 and
+2. Every signal pin is on M5, and the bits of a bus rise from west to east.
 
 ===== ===================================================================
 Order Pins
 ===== ===================================================================
-1     tool port 0: ``tx0_*``, ``tool_clk0``, ``tool_rst_n0``
-2     tool port 1: ``tx1_*``, ``tool_clk1``, ``tool_rst_n1``
-3     ingress byte lanes 0 to 31 (``ing_data[8i+7:8i]``), then ``ing_valid``,
-      ``ing_ready``, ``ing_sop``, ``ing_eop``, ``ing_bytes``, ``ing_queue``,
-      ``ing_hash``
-4     tool port 2: ``tx2_*``, ``tool_clk2``, ``tool_rst_n2``
-5     tool port 3: ``tx3_*``, ``tool_clk3``, ``tool_rst_n3``
+1     tool port 0: ``tx0_tdata[31:0]``, ``tool_clk0``, ``tool_rst_n0``,
+      ``tx0_tdata[63:32]``, ``tx0_tkeep``, ``tx0_tlast``, ``tx0_tuser``,
+      ``tx0_tvalid``, ``tx0_tready``
+2     tool port 1, in the order of tool port 0
+3     ingress: ``ing_data[127:0]``, then ``ing_valid``, ``ing_ready``,
+      ``ing_sop``, ``ing_eop``, ``ing_bytes``, ``ing_queue``, ``ing_hash``,
+      then ``ing_data[255:128]``
+4     tool port 2, in the order of tool port 0
+5     tool port 3, in the order of tool port 0
+===== ===================================================================
+
+The north edge holds 118 pins at a 0.192 um pitch, with ``core_clk`` at
+the centre of the edge. Their order from west to east is given below.
+
+===== ===================================================================
+Order Pins
+===== ===================================================================
+1     ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+      ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+2     ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+3     ``apb_clk``, ``apb_rst_n``
+4     ``core_clk``
+5     ``core_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[9:0]``,
+      ``scan_out[9:0]``
 ===== ===================================================================
 
 2 Clocks and Port Timing
@@ -54,23 +74,192 @@ Interface    Clock        Input delay    Output delay   Driver and load
 3 Resets
 ========
 
-All resets are active low, asserted asynchronously and released
-synchronously inside the block. They may be asserted in any order and
-alone. The handshake outputs (``ing_ready``, ``txp_tvalid``,
-``apb_pready``) follow their own reset pin combinationally, so the
-neighbour sees them low from the moment the reset asserts.
+All resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in each clock domain that they reach. They may be
+asserted in any order and alone. Each reset pin and what it does on its
+own are listed below. Its effect on the transfers is given in the
+interface document, section 6.
+
+================ ============================== ================ ==============================
+Reset            Synchronized on                Falls at once    Clears
+================ ============================== ================ ==============================
+``core_rst_n``   ``core_clk`` at the top and in ``ing_ready``    queues, free lists, flow
+                 each partition, ``tool_clkp``                   table, registers and the core
+                 in each partition, and                          side of every port; APB
+                 ``apb_clk`` as the bridge's                     accesses end with ``pslverr``
+                 core-alive flag
+``apb_rst_n``    ``apb_clk``                    ``apb_pready``   the APB bridge alone
+``tool_rst_np``  ``tool_clkp`` and ``core_clk`` ``txp_tvalid``   both sides of port p's
+                 in partition p                                  crossing FIFO; other ports
+                                                                 run on
+================ ============================== ================ ==============================
+
+The raw reset pins reach only the synchronizers and the handshake gates.
+They are timed with one core period (888.8 ps) to the synchronizers,
+without clock latency and without a hold check. The gated outputs must
+settle within one period of their clock: 888.8 ps from ``core_rst_n`` to
+``ing_ready``, 10 ns from ``apb_rst_n`` to ``apb_pready`` and 2,560 ps
+from ``tool_rst_np`` to ``txp_tvalid``, of which 1,510 ps are inside the
+partition. In the timing models the synchronizers' checks on the reset
+pins are recovery and removal checks. In scan test ``scan_mode`` holds
+every synchronized reset inactive.
 
 4 Test
 ======
 
-In scan test ``scan_mode`` is held at 1 throughout, and ``scan_en`` is 1
-during shift. Each clock port is driven at 100 MHz in shift. The chains are
-assigned to ``scan_in`` and ``scan_out`` as the interface document lists.
+The block has ten scan chains, one for each clock domain at each level.
+A chain stays in its clock domain and never ends on a synchronizer's first
+stage. Each flop's ``QN`` drives the next scan input, so the data inverts
+at every stage. The chains are listed below with their lengths in the
+routed layouts (``runs/handoff.rst``).
+
+====== ================================== =========== ============= ======
+Chain  Ports                              Level       Clock         Flops
+====== ================================== =========== ============= ======
+0      ``scan_in[0]``, ``scan_out[0]``    top         ``core_clk``  7,354
+1      ``scan_in[1]``, ``scan_out[1]``    top         ``apb_clk``   91
+2+2p   ``scan_in[2+2p]``,                 tool port p ``core_clk``  4,467
+       ``scan_out[2+2p]``
+3+2p   ``scan_in[3+2p]``,                 tool port p ``tool_clkp`` 191
+       ``scan_out[3+2p]``
+====== ================================== =========== ============= ======
+
+In shift mode (``constraints/aspidiske.shift.sdc``) ``scan_mode`` and
+``scan_en`` are held at 1, the synchronized resets are held inactive and
+every clock gate is open through its test enable. Each clock port runs at
+100 MHz. The tester drives every ``scan_in`` and strobes every
+``scan_out`` with 3 ns on its side, counted against the chain's clock.
+The other ports keep their functional budgets, and the raw resets and the
+APB bridge crossings are bounded by one shift period. In functional mode
+``scan_en`` is held at 0, and the scan ports keep the budgets of the
+interface on their clock.
 
 5 Power
 =======
 
-The static IR-drop limit of 2% per rail is shared as 1.3% at the top level
-and 0.7% inside each partition, because the drops of the two levels add.
-The top level's power mesh is on M8 and M9, and the partitions' supply pins
-are on M6.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are
+the M9 straps of the top's mesh, which run across the whole core. Each
+partition's supply pins are its M6 straps, which the top's M7 straps
+cross and reach with vias. The pins of each level are listed below.
+
+=============== ============ ===== ========== ================================
+Level           Supply pins  Layer IR share   Measured drop
+=============== ============ ===== ========== ================================
+``aspidiske``   VDD, VSS     M9    1.5%       15.95% on VDD
+``tool_port``   VDD, VSS     M6    0.5%       0.323% on VDD, 0.304% on VSS
+=============== ============ ===== ========== ================================
+
+The static IR-drop limit of 2% per rail is split as 1.5% at the top and
+0.5% inside each partition, because the drops of the two levels add. The
+measured drops are those of the whole sign-off at commit ``5e13c5d``
+(``runs/whole-signoff.rst``). The top's grid did not meet its share there
+and is being rebuilt.
+
+6 Partition Placement
+=====================
+
+The four tool port partitions stand in the south band of the core, all in
+R0 and flush with the core's south edge, so that their south pins lie just
+above the block's south pins. Partitions 0 and 1 are flush with the core's
+west edge and partitions 2 and 3 with its east edge. Their places in the
+routed top are listed below (lower-left corners, die of 535.896 um by
+217.080 um, partition of 106.056 um by 65.880 um).
+
+=========== ========== ========
+Instance    x (um)     y (um)
+=========== ========== ========
+``u_port0`` 2.160      2.160
+``u_port1`` 112.320    2.160
+``u_port2`` 317.520    2.160
+``u_port3`` 427.680    2.160
+=========== ========== ========
+
+The channel inside each pair is 4.104 um wide. It starts from a least
+width of 3.996 um and is widened by whole sites (0.054 um) until the
+second partition's pins lie on the M5 tracks. Every partition and memory
+macro has a 2 um halo that holds no rows, so the channels hold no cells
+and carry only wires and the grid. The ingress pins and their logic take
+the stretch between partitions 1 and 2, from 2 um east of partition 1 to
+2 um west of partition 2. The top sees each partition through its flow
+abstract, which blocks M1 to M6 over the whole partition, so the top
+routes over the partitions on M7 only.
+
+7 Hand-off Views
+================
+
+``make handoff`` writes the views of both levels under
+``build/handoff/LEVEL/`` from the final routed databases of
+``build/LEVEL/final``, which it never rebuilds. Each view, its file, its
+corner or mode and the command that writes it are listed below.
+
+=================== ================================ =========== ==========================================
+View                File                             Corner/mode Written by
+=================== ================================ =========== ==========================================
+Layout              ``LEVEL.gds``                    all         copy of the flow's final GDS, in which
+                                                                 the top holds the partition GDS
+Abstract            ``LEVEL.lef``                    all         ``write_abstract_lef -bloat_factor 1``,
+                                                                 ``flow/handoff/abstract.tcl``
+Timing model        ``LEVEL_ss.lib``,                SS, TT, FF  ``write_timing_model``, one session a
+                    ``LEVEL_tt.lib``,                            corner, ``flow/handoff/model.tcl``
+                    ``LEVEL_ff.lib``
+Netlist             ``LEVEL.v``                      all         ``write_verilog -remove_cells`` (tap and
+                                                                 fill cells), ``flow/handoff/netlist.tcl``
+Netlist, physical   ``LEVEL_physical.v``             all         ``write_verilog``,
+                                                                 ``flow/handoff/netlist.tcl``
+Parasitics          ``LEVEL_ss.spef``,               SS, TT, FF  ``extract_parasitics`` in the final
+                    ``LEVEL_tt.spef``,                           stage (``flow/LEVEL/finish.tcl``)
+                    ``LEVEL_ff.spef``
+Constraints         ``LEVEL.func.sdc``,              func, shift ``flow/handoff/constraints.tcl`` from
+                    ``LEVEL.shift.sdc``                          ``constraints/LEVEL.MODE.sdc``
+=================== ================================ =========== ==========================================
+
+The timing models are written from the functional constraints without
+their input drivers, with propagated clocks on the extracted wires, so
+that they hold the port timing and the clock tree delay to the port
+registers. ``scan_en`` is released as in the layout flow, so one model
+holds both the functional and the shift arcs of the scan ports. The top's
+models are built on the partition's models of the same corner.
+
+The handed-off constraints are the committed ones with propagated clocks.
+Their port budgets count from the clock arrival at the register that the
+committed budgets refer to (section 2), which is written into each file:
+the late arrival at SS for ``-max`` budgets and the early arrival at FF for
+``-min`` budgets. Setup at SS and hold at FF therefore read as in the
+full layout, while the other corners are timed against those same
+arrivals.
+
+``make handoff`` also checks each abstract (``lef_check.txt``: every pin
+has a shape, the supply pins are on the level's top supply layer, and no
+routing layer is closed) and reads each level's abstract, models and
+constraints back into a fresh session (``readback.txt``). The figures of
+that reading are in ``runs/handoff.rst``.
+
+8 What the Abstracts Leave Out
+==============================
+
+The abstracts stand for the levels in placement and timing only. They
+leave out the following:
+
+- Antenna data. The LEF abstracts carry no antenna areas, so nets that
+  cross a level's edge must be checked in the merged GDS.
+- Narrow gaps. Shapes grow by one spacing unit before they merge, so gaps
+  narrower than that are closed. The threshold-voltage implant layers are
+  blocked over the whole level.
+- The partitions' own tracks in the top's abstract. Over the partitions,
+  the top's LEF blocks M1 to M6 whole, as its flow view of the partition
+  does.
+- The lower grid. Only the top supply layer's straps are pins, and the
+  straps below them are blockages.
+- Paths inside a level. The timing models hold only paths that start or
+  end at a port, and leave out path exceptions with ``-through`` or
+  ``-to``. The bounds from the reset pins to the handshake outputs come
+  from the handed-off constraints.
+- Power. The models hold no switching or leakage power.
+- Separate RC corners. ASAP7 has one extraction rule set, so the three
+  SPEF files hold the same extraction. The flow's extraction takes no via
+  resistance, since the kit's technology LEF gives none, while the
+  sign-off's own extraction adds it.
+- Supply connections in the netlists, which are written without power and
+  ground pins.
+- Memory layout. The kit's ``fakeram7`` and ``fakeregfile`` macros have no
+  layout and stay empty cells in the GDS.
