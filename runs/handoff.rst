@@ -1,0 +1,142 @@
+=====================================
+Hand-off Views of Both Levels
+=====================================
+
+1 Run
+=====
+
+The hand-off views of ``tool_port`` and ``aspidiske`` were written with
+``make handoff THREADS=4`` at commit ``d53cbe2``, from the final databases
+of the layouts that were signed off whole at ``5e13c5d``
+(``runs/whole-signoff.rst``). The GDS digests of both levels (``392c1e58``
+and ``7683487d``) are those that the top's sign-off report lists as its
+inputs. From an empty ``build/handoff`` the target took about one minute
+for the partition and three for the top. A second call redid nothing.
+
+The views of each level are listed below, with the instance counts of
+the two netlists.
+
+=============== ============== ================ ============= ==============
+Level           LEF            Models SS/TT/FF  Netlist       With physical
+=============== ============== ================ ============= ==============
+``tool_port``   15.5 MB        1.2 MB each      20,419        112,837
+``aspidiske``   38.0 MB        1.8 to 1.9 MB    44,980        1,670,922
+=============== ============== ================ ============= ==============
+
+The physical-only cells are 861 taps and 91,557 fillers in the partition
+and 10,543 taps and 1,615,399 fillers at the top. The kit's decap cells
+are not used. The netlist without them has exactly the database's other
+instances.
+
+2 Abstracts
+===========
+
+The flow's own partition abstract blocks every layer up to M6 over the
+whole partition. The LEF check (``flow/handoff/check_lef.py``) rejects it:
+
+::
+
+    layer M5        1 blockages   2210 tracks      0 open end to end,   0.0% of track length free
+    FAIL M5 is blocked over 100.0% of its track length
+
+The hand-off abstract grows each shape by one spacing unit before
+merging. Three growths were tried on the partition by hand. The free
+share of track length on each layer is listed below for each.
+
+============================ ======= ======= ======= ======= =========
+Partition abstract           M3      M4      M5      M6      LEF size
+============================ ======= ======= ======= ======= =========
+Flow, occupied layers closed 0.0%    0.0%    0.0%    0.0%    74 kB
+Growth 10 (the default)      17.7%   22.7%   32.4%   33.4%   0.7 MB
+Growth 1 (handed off)        69.1%   73.1%   72.3%   64.1%   15.5 MB
+No growth (the shapes)       75.3%   78.3%   80.0%   71.7%   28.7 MB
+============================ ======= ======= ======= ======= =========
+
+At a growth of 10 only 2 of the 1,373 M4 tracks stayed open from end to
+end, against 70 in the shapes themselves, so the growth of 1 was taken
+(66 open). The top's abstract keeps 48.8% of M3, 41.7% of M4, 67.5% of M5,
+49.3% of M6, 90.1% of M7 and 92.8% of M8 free. Its supply pins are 13
+M9 straps for each rail, and the partition's are 23 M6 straps for each
+rail. Every signal pin of both levels has a shape. The check also
+rejects the three faulty cases in ``tests/cases`` (``make
+check-handoff-cases``).
+
+3 Clock Arrival in the Constraints
+==================================
+
+The committed port budgets count from the register nearest the mean
+clock arrival, which the sign-off helper finds in the full layout. The
+level above has no such register, so the arrival is written into the
+handed-off constraints. The first version wrote the mean arrival of
+``core_clk`` at SS (176.9 ps in the partition), and the read-back came
+out 16.2 ps better than the full layout at the worst input:
+
+::
+
+    full layout, cell_valid to u_inbuf.u_r6_gate.u_icg
+      0.5  192.7 ^ u_control.u_sched.g_pending[5].packets[7]$_SDFF_PP0_/CLK
+    530.0  722.7 ^ input external delay
+                   77.2   slack (MET)
+
+A setup check takes the reference register's late arrival with the late
+derate (192.7 ps), not the mean. The constraints now carry that
+register's late arrival at SS for ``-max`` budgets and its early
+arrival at FF for ``-min`` budgets (193.2 and 98.9 ps on ``core_clk`` in
+the partition, 335.1 and 188.9 ps at the top). The top's ``tool_clkp``
+has no register at the top, so its budgets count from the pin there, as
+in the full layout.
+
+4 Read-Back
+===========
+
+``flow/handoff/readback.tcl`` read each level's LEF, its three models
+with the kit's libraries of the same corner, and both modes' constraints
+into one fresh session, around one instance of the level. Everything
+loaded: 460 and 711 signal pins in the LEF and in each model, all clocks
+in both modes, and no unmatched name. ``check_setup`` reported nothing
+in either mode. The
+figures are compared below with the full layout. The port paths are
+read with one corner loaded in the model's session on the full database
+(``full_CORNER.txt``), and the whole level from the flow's final summary
+and from the whole sign-off.
+
+============= ===== ============= ========= ============ ========== =========
+Level         Mode  Check         Flow,     Sign-off,    Full,      Read-back
+                                  all paths all paths    port paths
+============= ===== ============= ========= ============ ========== =========
+``tool_port`` func  setup, SS     +34.5     +39.4        +77.2      +77.1
+``tool_port`` func  hold, FF      +4.4      +4.6         +4.9       +3.2
+``tool_port`` shift setup, SS     --        --           --         +6659.5
+``tool_port`` shift hold, FF      --        +4.6         --         +3.2
+``aspidiske`` func  setup, SS     +16.3     +27.2        +34.2      +34.3
+``aspidiske`` func  hold, FF      +11.5     +10.8        +21.2      +21.1
+``aspidiske`` shift setup, SS     --        +4220.9      --         +4218.2
+``aspidiske`` shift hold, FF      --        +10.8        --         +21.1
+============= ===== ============= ========= ============ ========== =========
+
+All figures are in ps. The flow and the model sessions time the
+functional constraints with ``scan_en`` released, so they have no shift
+figures of their own. The worst setup paths of both levels and the
+top's worst hold path lie inside the level, which the models do not hold,
+so the read-back can only be held to the port paths. There it agrees within 0.1 ps, but for partition hold,
+which reads 1.7 ps worse than the full layout.
+
+5 Open Items
+============
+
+- The partition's read-back hold at FF is 1.7 ps pessimistic and was not
+  traced.
+- The handed-off constraints are exact for setup at SS and hold at FF
+  only. Setup at FF and TT and hold at SS and TT were not compared.
+- The SPEF files and the netlists were not read back. No timing of the
+  full netlists with the handed-off constraints was run.
+- The GDS copies were checked by digest only. DRC and LVS are those of
+  the whole sign-off on the same files.
+- The SPEF holds no via resistance, which sign-off's own extraction adds.
+- The top's abstract blocks M1 to M6 over the partitions, as its flow
+  view of the partition does.
+- The top is being rebuilt with a new power grid. ``make handoff`` redoes
+  its views once the new final databases stand, and these figures then
+  need a new reading.
+- The specification's power section still gives the 1.3% and 0.7% split,
+  while both limits files and the integration notes give 1.5% and 0.5%.
