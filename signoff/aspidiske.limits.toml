@@ -7,7 +7,7 @@ kit = "asap7"
 cells = 32000                      # top level alone: twice the 16,000-cell estimate
 
 [limits]
-ir_drop_pct = 1.3                  # top share of the 2% per rail; the partition holds 0.7
+ir_drop_pct = 1.5                  # top share of the 2% per rail; the partition holds 0.5
 
 [routing]
 top_layer = "M7"                   # top-level signals up to M7
@@ -97,3 +97,9 @@ min = 288.0
 [[goal]]
 figure = "bench_tool_min_gbps"     # slowest tool port
 min = 25.0
+
+# outline at RTL freeze: 52% utilization, routed, in a 2.5:1 core
+
+[[goal]]
+figure = "die_area_um2"
+max = 118500.0

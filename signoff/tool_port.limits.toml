@@ -7,7 +7,7 @@ kit = "asap7"
 cells = 48000                      # one partition: twice the 24,000-cell estimate
 
 [limits]
-ir_drop_pct = 0.7                  # partition share of the 2% per rail; the top holds 1.3
+ir_drop_pct = 0.5                  # partition share of the 2% per rail; the top holds 1.5
 
 [routing]
 top_layer = "M6"                   # partitions use M1 to M6
@@ -43,3 +43,9 @@ name = "tool_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.060]
+
+# outline at RTL freeze: 55% utilization, routed
+
+[[goal]]
+figure = "die_area_um2"
+max = 7300.0
