@@ -20,3 +20,11 @@ proc hook_check_routing {} {
     puts "routing: $markers markers, $faults wiring faults"
     if {$faults} { fail "$faults wiring faults" }
 }
+
+# The timer adds a delay where inputs of a cell switch together, and picks
+# the cells by instance name: four copies of one partition read 27.6 to
+# -11.4 ps on the same counter path. Sign-off's timer has no such delay,
+# so flat timing runs without it.
+proc hook_flat_timing_options {} {
+    set_joint_inputs 0
+}
