@@ -83,6 +83,15 @@ foreach name [concat $partitions $level] {
     read_verilog [dict get $netlists $name]
 }
 link_design $level
+
+# Timer options that one tool has stand in its hook file
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+if {[info procs hook_flat_timing_options] ne ""} {
+    hook_flat_timing_options
+    puts "NOTE $mode/options                 hook_flat_timing_options applied"
+}
 read_sdc $sdc
 if {$flat_sdc ne ""} { read_sdc $flat_sdc }
 set_propagated_clock [all_clocks]
