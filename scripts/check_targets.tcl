@@ -13,6 +13,189 @@ foreach part {settings design} {
 }
 
 # ----------------------------------------------------------------------
+# Hold buffers and port registers by corner and mode
+# ----------------------------------------------------------------------
+# A session of its own for each mode, on the flat routed netlists with
+# their parasitics, as the flat timing check reads them. A case folder
+# may hold the level's netlist or SPEF in place of the final ones.
+
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
+    set mode $::env(CHECK_MODE)
+    set ::env(FLOW_BUILD) $build
+    set ::env(FLOW_LEVEL) $level
+    source $flow_dir/$level/setup.tcl
+    set partitions [lsearch -all -inline $macros tool_port]
+    set folder [expr {[info exists ::env(CHECK_FOLDER)] ? $::env(CHECK_FOLDER) : ""}]
+
+    # inputs
+    set missing 0
+    foreach name [concat $partitions $level] {
+        foreach kind {v spef} {
+            set file $build/$name/final/$name.$kind
+            if {$name eq $level && $folder ne "" && [file exists $folder/$name.$kind]} {
+                set file $folder/$name.$kind
+            }
+            dict set inputs $name $kind $file
+            if {![file exists $file]} {
+                result FAIL input "no file $file"
+                incr missing
+            }
+        }
+    }
+    set mode_sdc [list constraints/$level.$mode.sdc]
+    if {[llength $partitions]} { lappend mode_sdc constraints/$level.flat.sdc }
+    foreach file $mode_sdc {
+        if {![file exists $file]} {
+            result FAIL input "no constraints $file"
+            incr missing
+        }
+    }
+    if {$missing} { finish_checks }
+    puts "netlist [dict get $inputs $level v], parasitics [dict get $inputs $level spef], mode $mode"
+
+    # libraries, each corner the twin of the slow one
+    define_corners {*}$check_corners
+    foreach library $slow_libs {
+        foreach corner $check_corners {
+            set twin [string map [list _SS_ _[string toupper $corner]_] $library]
+            if {![file exists $twin]} {
+                result FAIL input "no $corner library $twin"
+                finish_checks
+            }
+            read_liberty -corner $corner $twin
+        }
+    }
+    foreach corner $check_corners {
+        foreach macro [lsearch -all -inline $macros fake*] {
+            read_liberty -corner $corner [macro_lib $macro]
+        }
+    }
+
+    # netlists, constraints and parasitics
+    foreach name [concat $partitions $level] {
+        read_verilog [dict get $inputs $name v]
+    }
+    link_design $level
+
+    # timer options of the tool, as the flat timing check sets them
+    if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+        source $::env(FLOW_HOOKS)
+    }
+    hook flat_timing_options
+
+    foreach file $mode_sdc { read_sdc $file }
+    set_propagated_clock [all_clocks]
+    read_spef [dict get $inputs $level spef]
+    foreach partition $partitions {
+        foreach cell [get_cells -filter "ref_name == $partition"] {
+            read_spef -path [get_full_name $cell] [dict get $inputs $partition spef]
+        }
+    }
+
+    # Port delays count from the built tree's mean arrival, which the
+    # constraints find only when read again with the tree in place.
+    set ::clock_tree_built 1
+    foreach file $mode_sdc { read_sdc $file }
+    set_propagated_clock [all_clocks]
+
+    # hold buffers and hold slack
+    set shares [level_hold_buffers $level $hold_buffer_pattern]
+    if {[llength [dict get $shares odd]]} {
+        result FAIL hold_buffer_names "[llength [dict get $shares odd]] cells named as hold buffers are no buffers, first [lindex [dict get $shares odd] 0]"
+    }
+    set hold_share [expr {100.0 * [dict get $shares hold_area] / [dict get $shares area]}]
+    set with {}
+    foreach corner $check_corners {
+        dict set with $corner [worst_slack -min -scene $corner]
+    }
+
+    # port registers, in functional mode at levels with a port reference
+    if {$mode eq "func" && $level eq "aspidiske"} {
+        foreach {interface entry} $port_interfaces {
+            lassign $entry clock port_inputs port_outputs
+            set registers [register_clock_pins $clock]
+            set found [port_registers $registers $port_inputs $port_outputs]
+            if {![dict size $found]} {
+                result FAIL ports/$interface "no port register on $clock"
+                continue
+            }
+            foreach corner $check_corners {
+                set all {}
+                foreach pin [dict values $registers] {
+                    set time [edge_arrival $pin $clock $corner]
+                    if {$time ne ""} { lappend all $time }
+                }
+                set sides {in {} out {}}
+                foreach {instance side_pin} $found {
+                    lassign $side_pin side pin
+                    set time [edge_arrival $pin $clock $corner]
+                    if {$time eq ""} {
+                        result FAIL ports/$interface/$corner "no arrival of $clock at $instance"
+                        continue
+                    }
+                    dict lappend sides $side $time
+                }
+                set times [concat [dict get $sides in] [dict get $sides out]]
+                if {![llength $times]} continue
+                set low [tcl::mathfunc::min {*}$times]
+                set high [tcl::mathfunc::max {*}$times]
+                set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                set reference [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+                set detail [format "%d in, %d out, %.1f to %.1f ps, mean %.1f; all %d registers %.1f" \
+                    [llength [dict get $sides in]] [llength [dict get $sides out]] $low $high $mean [llength $all] $reference]
+                if {![dict exists $port_windows $interface $corner]} {
+                    result FAIL ports/$interface/$corner "$detail, no window in targets.tcl"
+                    continue
+                }
+                lassign [dict get $port_windows $interface $corner] floor ceiling
+                set status [expr {$low >= $floor && $high <= $ceiling ? "PASS" : "FAIL"}]
+                result $status ports/$interface/$corner "$detail (window $floor to $ceiling)"
+            }
+        }
+    }
+
+    # worst hold path of each scheduled group at FF, for the schedule document
+    set document [expr {[info exists ::env(CHECK_SCHEDULE_DOC)] ? $::env(CHECK_SCHEDULE_DOC) : ""}]
+    set schedule {}
+    if {$document ne ""} {
+        source $flow_dir/$level/skew_schedule.tcl
+        set schedule $skew_schedule
+        set group_holds {}
+        foreach entry $schedule {
+            lassign $entry group target patterns
+            foreach direction {into out} {
+                dict set group_holds $group $direction [group_hold $patterns ff $direction]
+            }
+        }
+    }
+
+    set limit [dict get $hold_limits $level]
+    foreach corner $check_corners {
+        set text [format "%.2f %% of %.1f um2, %d buffers (limit %.1f), the same in every corner and mode; worst hold slack %+.1f ps in this one" \
+            $hold_share [dict get $shares area] [dict get $shares hold] $limit [dict get $with $corner]]
+        result [expr {$hold_share <= $limit ? "PASS" : "FAIL"}] hold_buffer_area/$mode/$corner $text
+    }
+
+    # schedule document, from the routed figures
+    if {$document ne "" && [catch {
+        set figures {}
+        foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+            if {$clock ne "core_clk" && ![string match tool_clk* $clock]} continue
+            dict set figures $clock [clock_figures $clock [expr {$clock eq "core_clk" ? $schedule : {}}]]
+        }
+        write_schedule_document $document $schedule $figures $group_holds \
+            [dict get $inputs $level v] [dict get $inputs tool_port v]
+    } message]} {
+        puts $::errorInfo
+        result FAIL schedule_document "not written: $message"
+    } elseif {$document ne ""} {
+        puts "schedule document written: $document"
+    }
+
+    finish_checks
+}
+
+# ----------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------
 
@@ -117,10 +300,39 @@ foreach inst [[block] getInsts] {
 set slvt_share [expr {100.0 * $slvt / $cells}]
 limit_result slvt_share $slvt_share 28.0 "% of $cells cells ($slvt SLVT)"
 
-set hold_limits {tool_port 8.0 aspidiske 10.0}
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 limit_result hold_buffer_area $hold_share [dict get $hold_limits $level] \
-    [format "%% of %.1f um2, %d buffers %s" $cell_area $hold_count $hold_source]
+    [format "%% of %.1f um2, %d buffers %s, one figure for every corner and mode" $cell_area $hold_count $hold_source]
+
+# ----------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------
+# A flop counts as gated when the walk back from its clock pin, through
+# buffers and inverters, ends at a clock gate. No limit applies, so the
+# figure is a note.
+
+set flops 0
+set gated 0
+foreach inst [[block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    incr flops
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            incr gated
+            break
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+note clock_gating [format "%d of %d flops behind a clock gate (%.1f%%)" $gated $flops [expr {$flops ? 100.0 * $gated / $flops : 0.0}]]
 
 # ----------------------------------------------------------------------
 # Channels between partitions

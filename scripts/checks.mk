@@ -46,10 +46,18 @@ check-xprop-netlist-$(1):
 	@python3 scripts/xprop.py --level $(1) --source netlist --build $(BUILD) --work $(CHECK_DIR)/xprop-$(1)-netlist \
 	    $$(CELL_MODEL_LIBS) $$(PARTITION_NETLISTS_$(1))
 
+# The layout database first, then one flat session a mode for the hold
+# buffers at each corner and, at the top, the port registers.
 check-targets-$(1):
 	@mkdir -p $(CHECK_DIR)
 	@echo "targets: $(1)"
-	@$$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1).log,CHECK_LEVEL=$(1) CHECK_BUILD=$(BUILD))
+	@status=0; \
+	( $$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1).log,CHECK_LEVEL=$(1) CHECK_BUILD=$(BUILD)) ) || status=1; \
+	grep -E '^NOTE ' $(CHECK_DIR)/targets-$(1).log || true; \
+	for mode in func shift; do \
+	    echo "targets: $(1), $$$$mode"; \
+	    ( $$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1)-$$$$mode.log,CHECK_LEVEL=$(1) CHECK_MODE=$$$$mode CHECK_BUILD=$(BUILD)) ) || status=1; \
+	done; exit $$$$status
 
 .PHONY: check-scan-$(1) check-xprop-$(1) check-xprop-netlist-$(1) check-targets-$(1)
 
@@ -137,15 +145,19 @@ check-xprop-cases:
 	    $(call expect_failure,$$case,$$log); \
 	done
 
-# The corruption script writes a spoiled copy of the placed partition,
-# which the check then reads in place of a stage.
+# Each corruption script writes a spoiled copy of a database, netlist
+# or SPEF, which the check then reads in place of the stage's own. A
+# case names its level (default tool_port) and, for a flat session, its
+# mode.
 check-targets-cases:
 	@mkdir -p $(CHECK_DIR)/cases
 	@for case in tests/cases/targets_*.tcl; do \
 	    name=$$(basename $$case .tcl); folder=$(CHECK_DIR)/cases/$$name; log=$$folder.log; \
+	    level=$$(sed -n 's/^# level: //p' $$case); level=$${level:-tool_port}; \
+	    mode=$$(sed -n 's/^# mode: //p' $$case); \
 	    CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder \
 	    $(call pnr_command,$$case,$$folder.make.log); \
-	    if ( CHECK_LEVEL=tool_port CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder \
+	    if ( CHECK_LEVEL=$$level CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder CHECK_MODE=$$mode \
 	        $(call pnr_command,scripts/check_targets.tcl,$$log) ) > /dev/null; then \
 	        echo "$$case: passed, but must fail"; exit 1; \
 	    fi; \
@@ -164,6 +176,19 @@ check-flat-cases:
 	    $(call expect_failure,$$case,$$log); \
 	done
 
+# ----------------------------------------------------------------------
+# Skew schedule document
+# ----------------------------------------------------------------------
+# Rewrites doc/skew_schedule.rst from the final databases of both
+# levels, with the figures of the functional flat session.
+
+skew-schedule-doc:
+	@mkdir -p $(CHECK_DIR)
+	@echo "skew schedule document from $(BUILD)/aspidiske/final"
+	@$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/schedule-doc.log,CHECK_LEVEL=aspidiske CHECK_MODE=func CHECK_BUILD=$(BUILD) CHECK_SCHEDULE_DOC=doc/skew_schedule.rst)
+
+.PHONY: skew-schedule-doc
+
 check-own-cases: check-scan-cases check-xprop-cases check-targets-cases check-flat-cases
 
 .PHONY: check-scan-cases check-xprop-cases check-targets-cases check-flat-cases check-own-cases
@@ -171,4 +196,4 @@ check-own-cases: check-scan-cases check-xprop-cases check-targets-cases check-fl
 # The layout sessions of these checks share the machine, so they take
 # fewer threads than a stage run.
 $(foreach level,$(LEVELS),check-targets-$(level)) check-flat check-flat-tool_port \
-check-targets-cases check-flat-cases: THREADS := $(CHECK_THREADS)
+check-targets-cases check-flat-cases skew-schedule-doc: THREADS := $(CHECK_THREADS)

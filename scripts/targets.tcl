@@ -9,6 +9,11 @@ proc result {status item text} {
     puts [format "%s %-28s %s" $status $item $text]
 }
 
+# A figure that no limit judges
+proc note {item text} {
+    puts [format "NOTE %-28s %s" $item $text]
+}
+
 proc limit_result {item value limit unit} {
     set status [expr {$value <= $limit ? "PASS" : "FAIL"}]
     result $status $item [format "%.1f %s (limit %.1f)" $value $unit $limit]
@@ -64,13 +69,11 @@ proc scheduled_group {name schedule} {
 }
 
 # Insertion and skew of one clock, with scheduled sinks left out of
-# the skew and each scheduled group held to its target.
-proc check_clock {clock insertion_limit skew_limit schedule {partitions {}}} {
+# the skew, and the offset of each scheduled group from the mean of the
+# unscheduled sinks. Returns an empty dict when the clock has no sink.
+proc clock_figures {clock schedule {partitions {}}} {
     set arrivals [clock_arrivals $clock $partitions]
-    if {![dict size $arrivals]} {
-        puts "$clock: no sink at this level"
-        return
-    }
+    if {![dict size $arrivals]} { return {} }
     set plain {}
     set groups {}
     dict for {name arrival} $arrivals {
@@ -82,26 +85,417 @@ proc check_clock {clock insertion_limit skew_limit schedule {partitions {}}} {
         }
     }
     set all [dict values $arrivals]
-    set latest [tcl::mathfunc::max {*}$all]
-    limit_result $clock/insertion $latest $insertion_limit "ps over [llength $all] sinks"
-    if {![llength $plain]} {
+    set figures [dict create sinks [llength $all] insertion [tcl::mathfunc::max {*}$all] \
+        plain [llength $plain] offsets {}]
+    if {![llength $plain]} { return $figures }
+    set mean [expr {[tcl::mathop::+ {*}$plain] / [llength $plain]}]
+    dict set figures skew [expr {[tcl::mathfunc::max {*}$plain] - [tcl::mathfunc::min {*}$plain]}]
+    dict set figures mean $mean
+    foreach entry $schedule {
+        lassign $entry group target
+        if {![dict exists $groups $group]} continue
+        set values [dict get $groups $group]
+        dict set figures offsets $group [list [llength $values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]]
+    }
+    return $figures
+}
+
+# The same, held to the limits and to each scheduled group's target.
+proc check_clock {clock insertion_limit skew_limit schedule {partitions {}}} {
+    set figures [clock_figures $clock $schedule $partitions]
+    if {![dict size $figures]} {
+        puts "$clock: no sink at this level"
+        return
+    }
+    limit_result $clock/insertion [dict get $figures insertion] $insertion_limit \
+        "ps over [dict get $figures sinks] sinks"
+    if {![dict exists $figures skew]} {
         result FAIL $clock/skew "every sink is scheduled"
         return
     }
-    set skew [expr {[tcl::mathfunc::max {*}$plain] - [tcl::mathfunc::min {*}$plain]}]
-    limit_result $clock/skew $skew $skew_limit "ps over [llength $plain] unscheduled sinks"
+    limit_result $clock/skew [dict get $figures skew] $skew_limit \
+        "ps over [dict get $figures plain] unscheduled sinks"
 
-    set mean [expr {[tcl::mathop::+ {*}$plain] / [llength $plain]}]
     foreach entry $schedule {
         lassign $entry group target
-        if {![dict exists $groups $group]} {
+        if {![dict exists $figures offsets $group]} {
             result FAIL $clock/offset/$group "no sink matches"
             continue
         }
-        set values [dict get $groups $group]
-        set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+        set offset [lindex [dict get $figures offsets $group] 1]
         set error [expr {abs($offset - $target)}]
         set status [expr {abs($offset) <= 150.0 && $error <= 15.0 ? "PASS" : "FAIL"}]
         result $status $clock/offset/$group [format "%.1f ps against target %.1f (within 15, at most 150)" $offset $target]
     }
+}
+
+# ----------------------------------------------------------------------
+# Hold buffers by corner and mode
+# ----------------------------------------------------------------------
+
+set hold_limits  {tool_port 8.0 aspidiske 10.0}
+set check_corners {ss tt ff}
+
+# Standard cells of a level and the hold buffers among them, by
+# Liberty area. At a level with partitions, their cells are left out.
+# Cells that carry a hold buffer's name without being buffers are
+# counted apart, because the name would then no longer tell them.
+proc level_hold_buffers {level pattern} {
+    set shares [dict create cells 0 area 0.0 hold 0 hold_area 0.0 odd {} names {}]
+    set areas {}
+    foreach cell [get_cells *] {
+        set name [get_full_name $cell]
+        if {[string first / $name] >= 0} continue
+        set master [get_property $cell ref_name]
+        if {[regexp {^(TAPCELL|FILL|DECAP|fake)} $master] || $master eq "tool_port"} continue
+        if {![dict exists $areas $master]} {
+            dict set areas $master [get_property [lindex [get_lib_cells */$master] 0] area]
+        }
+        set area [dict get $areas $master]
+        dict incr shares cells
+        dict set shares area [expr {[dict get $shares area] + $area}]
+        if {![regexp $pattern $name]} continue
+        if {![string match BUF* $master]} {
+            dict lappend shares odd $name
+            continue
+        }
+        dict incr shares hold
+        dict set shares hold_area [expr {[dict get $shares hold_area] + $area}]
+        dict lappend shares names $name
+    }
+    return $shares
+}
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+# The port registers of an interface are the first registers behind its
+# inputs and the registers that drive its outputs, and their clock
+# arrival is the reference that its neighbour is balanced to. Entries
+# are {clock inputs outputs}.
+
+set port_interfaces {
+    ingress {core_clk  {ing_valid ing_data* ing_sop ing_eop ing_bytes* ing_queue* ing_hash*} {ing_ready}}
+    tx0     {tool_clk0 {tx0_tready} {tx0_tdata* tx0_tkeep* tx0_tlast tx0_tuser tx0_tvalid}}
+    tx1     {tool_clk1 {tx1_tready} {tx1_tdata* tx1_tkeep* tx1_tlast tx1_tuser tx1_tvalid}}
+    tx2     {tool_clk2 {tx2_tready} {tx2_tdata* tx2_tkeep* tx2_tlast tx2_tuser tx2_tvalid}}
+    tx3     {tool_clk3 {tx3_tready} {tx3_tdata* tx3_tkeep* tx3_tlast tx3_tuser tx3_tvalid}}
+    apb     {apb_clk   {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}
+                       {apb_prdata* apb_pready apb_pslverr}}
+}
+
+# Window of the port register arrival at each corner, in ps, nominal
+# (mean of early and late). Each is the routed spread with 10 ps of
+# margin either side, rounded out to 5 ps.
+set port_windows {
+    ingress {ss {285 340} tt {220 270} ff {185 230}}
+    tx0     {ss { 95 130} tt { 70 105} ff { 60  90}}
+    tx1     {ss { 95 135} tt { 70 105} ff { 60  90}}
+    tx2     {ss { 90 125} tt { 65 100} ff { 55  85}}
+    tx3     {ss { 95 130} tt { 70 105} ff { 55  90}}
+    apb     {ss { 70 100} tt { 55  80} ff { 45  70}}
+}
+
+# Mean of early and late arrival of a clock's rising edge at a clock
+# pin, or an empty string where that edge does not arrive.
+proc edge_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Clock pins of the registers on a clock's rising edge, by instance.
+# Macros and clock gates are no sinks of the tree.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(fake|ICG)} [get_property $cell ref_name]]} continue
+        dict set pins [get_full_name $cell] $pin
+    }
+    return $pins
+}
+
+# Port registers of one interface, as {instance {side pin}}: the
+# endpoints of the paths from its inputs and the startpoints of the
+# paths to its outputs. The walk goes by timing paths because the
+# timer's fan-in walk of a netlist linked from Liberty stops at the
+# partition boundary.
+proc port_registers {registers inputs outputs} {
+    set found {}
+    foreach {side option names key} [list in -from $inputs Endpoint out -to $outputs Startpoint] {
+        set ports [get_ports -quiet $names]
+        if {![llength $ports]} continue
+        with_output_to_variable text {report_checks -path_delay max $option $ports -group_path_count 100000 \
+            -endpoint_path_count 20 -unique_paths_to_endpoint -format short}
+        foreach {match name} [regexp -all -inline "$key: (\\S+)" $text] {
+            if {[dict exists $registers $name]} {
+                dict set found $name [list $side [dict get $registers $name]]
+            }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------
+# Hold paths of a register group
+# ----------------------------------------------------------------------
+
+# Worst hold path into or out of the cells whose clock pins match the
+# patterns, as {slack startpoint endpoint_pin}, or empty without a path.
+proc group_hold {patterns corner direction} {
+    set cells {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend cells [get_cells -of_objects $pin]
+                break
+            }
+        }
+    }
+    if {![llength $cells]} { return {} }
+    set side [expr {$direction eq "into" ? "-to" : "-from"}]
+    with_output_to_variable text {report_checks -path_delay min -scenes $corner $side $cells -group_path_count 1 -digits 1}
+    set worst {}
+    foreach block [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+        if {![regexp {^\s*(\S+)} $block -> start]} continue
+        if {![regexp {\s[v^]\s+(\S+)\s+\([^)]*\)\s+\S+\s+data arrival time} $block -> end]} continue
+        if {![regexp {(-?[0-9.]+)\s+slack} $block -> slack]} continue
+        if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack $start $end] }
+    }
+    return $worst
+}
+
+# ----------------------------------------------------------------------
+# Skew schedule document
+# ----------------------------------------------------------------------
+
+# One simple RST table, each row a list of cells.
+proc rst_table {header rows} {
+    set widths {}
+    foreach row [concat [list $header] $rows] {
+        set index 0
+        foreach cell $row {
+            set width [string length $cell]
+            if {[llength $widths] <= $index} {
+                lappend widths $width
+            } elseif {$width > [lindex $widths $index]} {
+                lset widths $index $width
+            }
+            incr index
+        }
+    }
+    set rule [join [lmap width $widths { string repeat = $width }] " "]
+    set lines [list $rule]
+    foreach row [concat [list $header] [list {}] $rows] {
+        if {![llength $row]} {
+            lappend lines $rule
+            continue
+        }
+        set cells {}
+        foreach cell $row width $widths { lappend cells [format "%-*s" $width $cell] }
+        lappend lines [string trimright [join $cells " "]]
+    }
+    lappend lines $rule
+    return [join $lines "\n"]
+}
+
+proc signed {value} { return [format "%+.1f" $value] }
+
+# Writes doc/skew_schedule.rst from the figures of the flat routed top.
+proc write_schedule_document {file schedule figures group_holds top_netlist partition_netlist} {
+    set paths {
+        banks       "R3 bank read to R4, and hold at ``wd_in``"
+        links       "pointer chase: link write in and link read out"
+        free_lists  "I3 bank choice to ``raddr_in``"
+        bank_choice "best bank to the write pointer and free-list update"
+        flow_flag   "I1 hash lookup to the flow flag"
+    }
+    set commit [exec git rev-parse --short HEAD]
+    set top_date [clock format [file mtime $top_netlist] -format "%Y-%m-%d %H:%M" -gmt 1]
+    set partition_date [clock format [file mtime $partition_netlist] -format "%Y-%m-%d %H:%M" -gmt 1]
+    set core [dict get $figures core_clk]
+
+    set rows {}
+    set misses {}
+    foreach entry $schedule {
+        lassign $entry group target patterns
+        set sinks [join [lmap pattern $patterns { string cat ``$pattern`` }] ", "]
+        if {[dict exists $core offsets $group]} {
+            lassign [dict get $core offsets $group] count offset
+            set routed [signed $offset]
+            set error [format "%.1f" [expr {abs($offset - $target)}]]
+            if {abs($offset - $target) > 15.0} { lappend misses $group }
+        } else {
+            set count 0
+            set routed "none"
+            set error "n/a"
+            lappend misses $group
+        }
+        lappend rows [list $group $sinks $count [signed $target] $routed $error [dict get $paths $group]]
+    }
+    set schedule_table [rst_table {Group Sinks Pins "Target (ps)" "Routed, SS (ps)" "Error (ps)" "Path served"} $rows]
+    if {[llength $misses]} {
+        set verdict "The groups [join $misses {, }] miss their target by more than 15 ps."
+    } else {
+        set verdict "Each lies within 15 ps of its target."
+    }
+
+    set rows {}
+    foreach clock [lsort [dict keys $figures]] {
+        set entry [dict get $figures $clock]
+        if {![dict size $entry]} continue
+        set limits [expr {$clock eq "core_clk" ? "595 and 100" : "350 and 80"}]
+        set skew [expr {[dict exists $entry skew] ? [format %.1f [dict get $entry skew]] : "n/a"}]
+        lappend rows [list ``$clock`` [dict get $entry sinks] [format %.1f [dict get $entry insertion]] $skew $limits]
+    }
+    set tree_table [rst_table {Clock Sinks "Insertion (ps)" "Skew (ps)" "Limit (ps)"} $rows]
+
+    set rows {}
+    foreach entry $schedule {
+        set group [lindex $entry 0]
+        foreach direction {into out} side {"into" "out of"} {
+            set path [dict get $group_holds $group $direction]
+            if {[llength $path]} {
+                lassign $path slack start end
+                lappend rows [list $group $side [signed $slack] ``$start`` ``$end``]
+            } else {
+                lappend rows [list $group $side "no path" "" ""]
+            }
+        }
+    }
+    set hold_table [rst_table {Group Side "Slack (ps)" Startpoint "Endpoint pin"} $rows]
+
+    set text [string map [list \
+        @COMMIT@ $commit @TOP_DATE@ $top_date @PARTITION_DATE@ $partition_date \
+        @SCHEDULE@ $schedule_table @VERDICT@ $verdict @TREE@ $tree_table @HOLD@ $hold_table \
+        @INSERTION@ [format %.1f [dict get $core insertion]] \
+        @SKEW@ [format %.1f [dict get $core skew]]] [schedule_template]]
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+proc schedule_template {} {
+    return {=========================
+Top-Level Skew Schedule
+=========================
+
+.. contents::
+   :local:
+   :depth: 1
+
+..
+   Written by ``make skew-schedule-doc`` (scripts/check_targets.tcl and
+   scripts/targets.tcl) from the final routed databases. Edit the
+   template in scripts/targets.tcl, not this file.
+
+1 Design
+========
+
+The top-level ``core_clk`` tree is built by the tree builder for the
+registers of ``aspidiske``. The 20 memories of the top (8 banks, 8 link
+and 4 free-list macros) are taken off the clock net before the tree is
+built, and each gets a buffer of its own afterwards, fed from the tree
+net that lands it nearest its target. The four partition ``core_clk``
+pins get a branch of their own in the same way, aimed at the mean
+arrival less the delay of the partition's own tree, so that the
+partition registers line up with the top's. Register groups with an
+offset get a chain of buffers on their leaf nets. Every skew buffer is
+named ``skew_<group>`` and is held against later resizing.
+
+An offset is the mean arrival of a group's clock pins less the mean
+arrival of all unscheduled ``core_clk`` sinks, nominal at SS, with the
+partition registers counted flat. A positive offset is a late clock.
+The flow sets the offsets on placement estimates, and the figures below
+are measured on the routed netlists of both levels with their own
+parasitics. The limits are the specification's.
+
+The limits on the tree are listed below.
+
+=============================================== ===========
+Limit                                           Value
+=============================================== ===========
+Insertion delay of ``core_clk``, any sink, flat at most 595 ps
+Skew outside the scheduled sinks, flat          at most 100 ps
+Scheduled offset                                at most 150 ps
+Routed offset against its target                within 15 ps
+Insertion delay of ``tool_clk``, flat           at most 350 ps
+Skew of ``tool_clk``, flat                      at most 80 ps
+=============================================== ===========
+
+2 Derivation
+============
+
+The targets follow from the slack into and out of each group on a
+trial tree in which every memory had a branch of its own and only the
+banks were scheduled (about -31 ps reached). A late offset adds its
+value to the setup slack into a group and takes it from the slack out
+of it, and does the opposite to hold. The figures below are before
+repair, setup at SS and hold at FF, with the offset that the trial
+reached.
+
+============ ====== ======== ========= ========= ========= =========
+Group        Sinks  Trial    Setup in  Setup out Hold in   Hold out
+                    (ps)     (ps)      (ps)      (ps)      (ps)
+============ ====== ======== ========= ========= ========= =========
+banks        8      -31      330.1     104.5     -28.4     173.5
+links        8      +42      3.6       -14.8     -38.7     223.7
+free_lists   4      +26      31.4      134.8     -16.4     273.5
+bank_choice  3      0        4.7       -69.5     14.7      15.5
+flow_flag    1      0        6.1       221.0     25.9      27.6
+queue_state  992    0        96.2      119.5     -1.2      -1.6
+============ ====== ======== ========= ========= ========= =========
+
+The banks have setup slack to spare on both sides, but their 256 data
+inputs each missed hold. An early bank clock of -60 ps clears that hold
+without buffers and gives the bank read (R3 to R4) 30 ps more. The
+link macros close the pointer chase, whose write into the macro and
+read out of it balance near +33 ps, so they run 35 ps late. The free
+lists would balance near +78 ps, but their inputs lose hold with every
+picosecond, and +50 ps is taken. The free-list bank choice is short on
+its output, and runs 30 ps early. The flow flag register has 221 ps to
+spare after it and takes +40 ps for the I1 lookup. The queue state
+registers are balanced and keep no offset. Repair closes what the
+offsets leave.
+
+3 Schedule
+==========
+
+The routed schedule is listed below. The figures come from the final
+netlists and SPEF of the top (written @TOP_DATE@ UTC) and of the
+partition (@PARTITION_DATE@ UTC), read flat with the SS, TT and FF
+libraries by the run ``make skew-schedule-doc`` at commit
+``@COMMIT@``. Offsets are nominal at SS, and Pins counts the clock pins
+of each group. @VERDICT@
+
+@SCHEDULE@
+
+4 Tree
+======
+
+The routed tree figures of the same run are listed below. Insertion
+is the latest sink and skew the spread of the unscheduled sinks, both
+nominal at SS and flat, partition registers included. The ``core_clk``
+insertion is @INSERTION@ ps against 595 ps, and its skew outside the
+scheduled sinks @SKEW@ ps against 100 ps.
+
+@TREE@
+
+5 Hold at FF
+============
+
+The worst hold path into and out of each scheduled group at FF in
+functional mode, from the same run, is listed below. The slack is the
+group's hold margin on that side. An early group loses hold on the
+paths out of it and a late group on the paths into it. A path that ends
+at an ``SI`` pin is a scan shift path, whose hold check the functional
+constraints keep.
+
+@HOLD@
+}
 }
