@@ -6,6 +6,11 @@ Top-Level Skew Schedule
    :local:
    :depth: 1
 
+..
+   Written by ``make skew-schedule-doc`` (scripts/check_targets.tcl and
+   scripts/targets.tcl) from the final routed databases. Edit the
+   template in scripts/targets.tcl, not this file.
+
 1 Design
 ========
 
@@ -15,18 +20,17 @@ and 4 free-list macros) are taken off the clock net before the tree is
 built, and each gets a buffer of its own afterwards, fed from the tree
 net that lands it nearest its target. The four partition ``core_clk``
 pins get a branch of their own in the same way, aimed at the mean
-arrival less the delay of the partition's own tree (167 ps at SS), so
-that the partition registers line up with the top's. Register groups
-with an offset get a chain of buffers on their leaf nets. Every skew
-buffer is named ``skew_<group>`` and is held against later resizing.
+arrival less the delay of the partition's own tree, so that the
+partition registers line up with the top's. Register groups with an
+offset get a chain of buffers on their leaf nets. Every skew buffer is
+named ``skew_<group>`` and is held against later resizing.
 
 An offset is the mean arrival of a group's clock pins less the mean
 arrival of all unscheduled ``core_clk`` sinks, nominal at SS, with the
 partition registers counted flat. A positive offset is a late clock.
-The flow sets the offsets on placement estimates, with each
-partition's registers taken at its pin arrival plus 167 ps, and the
-flat timing check measures the routed values through the partition
-netlists and their own parasitics. The limits are the specification's.
+The flow sets the offsets on placement estimates, and the figures below
+are measured on the routed netlists of both levels with their own
+parasitics. The limits are the specification's.
 
 The limits on the tree are listed below.
 
@@ -37,6 +41,8 @@ Insertion delay of ``core_clk``, any sink, flat at most 595 ps
 Skew outside the scheduled sinks, flat          at most 100 ps
 Scheduled offset                                at most 150 ps
 Routed offset against its target                within 15 ps
+Insertion delay of ``tool_clk``, flat           at most 350 ps
+Skew of ``tool_clk``, flat                      at most 80 ps
 =============================================== ===========
 
 2 Derivation
@@ -77,55 +83,63 @@ offsets leave.
 3 Schedule
 ==========
 
-The schedule of the routed top is listed below. The routed values are
-those of the flat timing check (``make check-flat``) on the final
-database of the second rebuild on the resized partition, at commit
-``828f91c`` (``runs/resize-rebuild.rst``). Each lies within 15 ps of its
-target.
+The routed schedule is listed below. The figures come from the final
+netlists and SPEF of the top (written 2026-12-21 00:03 UTC) and of the
+partition (2026-12-21 05:48 UTC), read flat with the SS, TT and FF
+libraries by the run ``make skew-schedule-doc`` at commit
+``d39a1d9``. Offsets are nominal at SS, and Pins counts the clock pins
+of each group. Each lies within 15 ps of its target.
 
-============ ===================================================== ========== ========== =====================================================
-Group        Sinks                                                 Target     Routed, SS Path served
-                                                                   (ps)       (ps)
-============ ===================================================== ========== ========== =====================================================
-banks        ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``          -60        -63.2      R3 bank read to R4, and hold at ``wd_in``
-links        ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro``     +35        +29.4      pointer chase: link write in and link read out
-             ``wclk`` and ``rclk``
-free_lists   ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro``    +50        +56.6      I3 bank choice to ``raddr_in``
-             ``wclk`` and ``rclk``
-bank_choice  ``u_llm.u_free_lists.best_bank*``                     -30        -33.8      best bank to the write pointer and free-list update
-flow_flag    ``u_ingress.i1_flag``                                 +40        +45.0      I1 hash lookup to the flow flag
-============ ===================================================== ========== ========== =====================================================
-
-The project's target check on the same database (``make
-check-targets-aspidiske``), which takes the partition registers at
-their pin arrival plus the partition's own insertion, reads -61.1,
-+31.5, +58.6, -31.8 and +47.0 ps for the same groups. The two differ by
-up to 2.1 ps.
+=========== ======================================================= ==== =========== =============== ========== ===================================================
+Group       Sinks                                                   Pins Target (ps) Routed, SS (ps) Error (ps) Path served
+=========== ======================================================= ==== =========== =============== ========== ===================================================
+banks       ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``            8    -60.0       -63.2           3.2        R3 bank read to R4, and hold at ``wd_in``
+links       ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro/?clk``  8    +35.0       +29.4           5.6        pointer chase: link write in and link read out
+free_lists  ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk`` 4    +50.0       +56.6           6.6        I3 bank choice to ``raddr_in``
+bank_choice ``u_llm.u_free_lists.best_bank*/CLK``                   3    -30.0       -33.8           3.8        best bank to the write pointer and free-list update
+flow_flag   ``u_ingress.i1_flag*/CLK``                              1    +40.0       +45.0           5.0        I1 hash lookup to the flow flag
+=========== ======================================================= ==== =========== =============== ========== ===================================================
 
 4 Tree
 ======
 
-The routed tree figures of the same database are listed below.
-Insertion is the latest sink and skew the spread of the unscheduled
-sinks, both nominal at SS and flat for ``core_clk`` and ``tool_clk0``
-to ``tool_clk3``. The ``apb_clk`` figures are the flow's own (mean of
-early and late arrival, and the spread), whose sinks were not counted.
+The routed tree figures of the same run are listed below. Insertion
+is the latest sink and skew the spread of the unscheduled sinks, both
+nominal at SS and flat, partition registers included. The ``core_clk``
+insertion is 380.7 ps against 595 ps, and its skew outside the
+scheduled sinks 58.0 ps against 100 ps.
 
-=============== ========= ============== ========== =================
-Clock           Sinks     Insertion (ps) Skew (ps)  Limit (ps)
-=============== ========= ============== ========== =================
-``core_clk``    25,260    380.7          58.0       595 and 100
-``tool_clk0``   196       123.8          13.9       350 and 80
-``tool_clk1``   196       125.8          13.9       350 and 80
-``tool_clk2``   196       118.7          13.9       350 and 80
-``tool_clk3``   196       123.4          13.9       350 and 80
-``apb_clk``     n/a       84.3           1.8        none
-=============== ========= ============== ========== =================
+============= ===== ============== ========= ===========
+Clock         Sinks Insertion (ps) Skew (ps) Limit (ps)
+============= ===== ============== ========= ===========
+``core_clk``  25260 380.7          58.0      595 and 100
+``tool_clk0`` 196   123.8          13.9      350 and 80
+``tool_clk1`` 196   125.8          13.9      350 and 80
+``tool_clk2`` 196   118.7          13.9      350 and 80
+``tool_clk3`` 196   123.4          13.9      350 and 80
+============= ===== ============== ========= ===========
 
-Hold buffers take 8.43% of the top's standard-cell area (limit 10%).
-The flat check applies the partitions' crossing bounds on the top's
-clocks (``constraints/aspidiske.flat.sdc``). It passes hold at SS and FF
-in both modes (+7.5 ps at FF) and setup in shift mode, and misses setup
-at SS in functional mode by 11.4 ps inside ``u_port3``, a path that has
-+67.6 ps in ``u_port0`` of the same run; the miss is listed in
-``signoff/pending``.
+5 Hold at FF
+============
+
+The worst hold path into and out of each scheduled group at FF in
+functional mode, from the same run, is listed below. The slack is the
+group's hold margin on that side. An early group loses hold on the
+paths out of it and a late group on the paths into it. A path that ends
+at an ``SI`` pin is a scan shift path, whose hold check the functional
+constraints keep.
+
+=========== ====== ========== ========================================================= =================================================================
+Group       Side   Slack (ps) Startpoint                                                Endpoint pin
+=========== ====== ========== ========================================================= =================================================================
+banks       into   +18.2      ``u_cell_buffer.bank_wdata[257]$_DFF_P_``                 ``u_cell_buffer.g_bank[1].u_bank.u_macro/wd_in[1]``
+banks       out of +166.9     ``u_cell_buffer.g_bank[5].u_bank.u_macro``                ``u_cell_buffer.data_r4[115]$_DFF_P_/D``
+links       into   +24.4      ``u_llm.u_link_store.g_bank[1].buffer_word[3]$_DFFE_PP_`` ``u_llm.u_link_store.g_bank[1].u_link_ram.u_macro/waddr_in[3]``
+links       out of +211.9     ``u_llm.u_link_store.g_bank[5].u_link_ram.u_macro``       ``u_llm.u_link_store.g_bank[4].u_link_ram.u_macro/raddr_in[5]``
+free_lists  into   +12.4      ``u_llm.release_ptr[1][1]$_DFF_P_``                       ``u_llm.u_free_lists.g_macro[0].u_free_ram.u_macro/wdata_in[57]``
+free_lists  out of +287.1     ``u_llm.u_free_lists.g_macro[3].u_free_ram.u_macro``      ``u_llm.u_free_lists.g_bank[7].entry[0][5]$_DFFE_PP_/D``
+bank_choice into   +39.5      ``u_llm.deq_ptr[9]$_DFF_P_``                              ``u_llm.u_free_lists.best_bank[0]$_SDFF_PP0_/SI``
+bank_choice out of +23.8      ``u_llm.u_free_lists.best_bank[2]$_SDFF_PP0_``            ``u_llm.deq_ptr[8]$_DFF_P_/SI``
+flow_flag   into   +17.9      ``u_ingress.adm_data[107]$_DFF_P_``                       ``u_ingress.i1_flag$_DFF_P_/SI``
+flow_flag   out of +39.5      ``u_ingress.i1_flag$_DFF_P_``                             ``u_ingress.i0_data[104]$_DFF_P_/SI``
+=========== ====== ========== ========================================================= =================================================================
