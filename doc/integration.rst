@@ -71,6 +71,46 @@ Interface    Clock        Input delay    Output delay   Driver and load
 ``apb_p*``   apb_clk      0 to 5 ns      0 to 5 ns      BUFx4, 10 fF
 ============ ============ ============== ============== =====================
 
+2.1 Port Timing Reference
+-------------------------
+
+The clock arrival at the block's port registers is listed below for each
+corner. The ingress port registers are the first registers behind the
+``ing_*`` inputs and the register that drives ``ing_ready``. The stream
+port registers of tool port p are those behind ``txp_tready`` and those
+that drive the other ``txp_*`` outputs, inside the partition. The APB port
+registers are found in the same way. Each arrival is nominal (the mean of
+early and late arrival), read on the routed top and partition netlists,
+flat with their own parasitics, by ``make check-targets-aspidiske`` at
+commit ``d39a1d9`` on the final databases of 2026-12-21. Each cell gives
+the mean arrival with the window that the registers must stay in, which
+is their routed spread with 10 ps of margin on either side.
+
+=========== ============= ========= ==================== ==================== ====================
+Interface   Clock         Registers SS (ps)              TT (ps)              FF (ps)
+=========== ============= ========= ==================== ==================== ====================
+``ing_*``   ``core_clk``  281       306.0 (285 to 340)   239.0 (220 to 270)   203.5 (185 to 230)
+``tx0_*``   ``tool_clk0`` 173       108.8 (95 to 130)    83.9 (70 to 105)     71.1 (60 to 90)
+``tx1_*``   ``tool_clk1`` 173       110.9 (95 to 135)    85.1 (70 to 105)     71.8 (60 to 90)
+``tx2_*``   ``tool_clk2`` 173       103.9 (90 to 125)    79.3 (65 to 100)     66.8 (55 to 85)
+``tx3_*``   ``tool_clk3`` 173       108.4 (95 to 130)    83.6 (70 to 105)     70.8 (55 to 90)
+``apb_p*``  ``apb_clk``   88        84.3 (70 to 100)     65.8 (55 to 80)      56.4 (45 to 70)
+=========== ============= ========= ==================== ==================== ====================
+
+The ingress and APB budgets count from the register nearest the mean
+clock arrival of their clock (``at_mean_arrival``). The fabric neighbour's registers on the
+ingress interface must be balanced to the ``core_clk`` arrival of the
+same corner, within its window and within the 595 ps insertion limit.
+The top level holds no ``tool_clkp`` register of its own, so the stream
+budgets count from the ``tool_clkp`` pin, and the table gives the MAC
+the arrival behind that pin. The hand-off timing views carry the same
+reference in their constraints, as the late arrival at SS and the early
+arrival at FF of the register nearest the mean (335.1 and 188.9 ps on
+``core_clk`` at the top, hand-off run record, section 3), and their
+nominal values lie inside the SS and FF windows. The windows are held
+in ``scripts/targets.tcl``, and the target check fails when a port
+register leaves its window.
+
 3 Resets
 ========
 
