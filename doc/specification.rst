@@ -463,6 +463,20 @@ read 15.95% in its first whole sign-off, worst at the free-list macros
 in the centre band, and does not meet its share. Trial grids and the
 next step are in ``runs/whole-signoff.rst``, sections 4 and 5.
 
+Clock gates come from the RTL alone (``clock_gate``, one ICG cell each),
+and synthesis infers none. In the final databases of 2026-12-21, 5,850
+of the top's 7,451 flops (78.5%) and 3,980 of the partition's 4,666
+(85.3%) take their clock through a clock gate, as counted by ``make
+check-targets-aspidiske`` and ``make check-targets-tool_port`` (note
+``clock_gating``) at commit ``d39a1d9``. The bank-row write data
+(``bank_wdata``, 8 x 256 flops) is gated on its bank's write select,
+which carries the write valid, and the read tree register (``data_r4``)
+and the cell register towards the ports (``cell_data``) on ``valid_r3``
+and ``valid_r4``. The three 256-bit ingress pipeline registers
+(``i0_data``, ``i1_data`` and ``adm_data``) and the bank addresses load
+on every cycle and are not gated, because each is read only under its
+valid bit.
+
 10 Size
 =======
 
