@@ -99,8 +99,14 @@ set pin_table {
 # ----------------------------------------------------------------------
 
 set supply_layer   M9
-set strap_pitch    10.8
-set mesh_pitch     43.2
+set strap_m5_pitch 2.7
+set strap_m6_pitch 10.8
+set strap_m7_pitch 5.4
+set mesh_pitch     10.8
+set mesh_width     2.0
+set macro_m5_pitch 2.16
+set macro_m6_pitch 2.7
+set macro_m7_pitch 2.16
 
 # ----------------------------------------------------------------------
 # Routing
