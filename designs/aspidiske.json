@@ -116,7 +116,8 @@
       "+test=collisions",
       "+test=registers",
       "+test=latency",
-      "+test=random"
+      "+test=random",
+      "+test=tool_release"
     ]
   },
   "spec": "doc/specification.rst",

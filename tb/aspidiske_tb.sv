@@ -143,6 +143,10 @@ module aspidiske_tb;
   // eighth.
   localparam int READY_EDGE = 7;
 
+  // Core cycles from the port's ready to the first FIFO word of a waiting
+  // packet (interface document, section 6)
+  localparam int RESTART_WRITE_CYCLES = 13;
+
   asp_model    model;
   logic        checks_on     = 0;
   int          bench_errors  = 0;
@@ -640,6 +644,7 @@ module aspidiske_tb;
       "registers":   test_registers();
       "latency":     test_latency();
       "random":      test_random();
+      "tool_release": test_tool_release();
       default:       fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -1830,6 +1835,146 @@ module aspidiske_tb;
       ready_percent[p] = 70 + 10 * p;
     end
     random_traffic(120, 10, locals, 10);
+    drain_and_check();
+  endtask
+
+  // ==================================================================
+  // tool_release
+  // ==================================================================
+
+  // Clock edges after a tool reset, for the restart sequence of section 6
+  // of the interface document
+  bit          edge_log_on = 0;
+  realtime     core_edges [$];
+  realtime     tool_edges [PORTS][$];
+
+  always @(posedge core_clk) begin
+    if (edge_log_on) begin
+      core_edges.push_back($realtime);
+    end
+  end
+
+  for (genvar gp = 0; gp < PORTS; gp++) begin : g_edge_log
+    always @(posedge tool_clk[gp]) begin
+      if (edge_log_on) begin
+        tool_edges[gp].push_back($realtime);
+      end
+    end
+  end
+
+  // The n-th edge of a list strictly after a time
+  function automatic realtime edge_after(realtime edges [$], realtime after, int n);
+    foreach (edges[i]) begin
+      if (edges[i] > after) begin
+        n--;
+        if (n == 0) begin
+          return edges[i];
+        end
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // Pulses tool_rst_n[p], with or without a one-cell packet waiting in
+  // queue q. The packet's first beat must come on exactly the tool edge
+  // that the restart sequence gives, with tvalid low on every edge before.
+  task automatic release_case(int p, int q, real fall_delay, real low_ns, bit with_packet);
+    realtime   fall_time;
+    realtime   rise_time;
+    realtime   raised;
+    realtime   withdraw;
+    realtime   parked;
+    realtime   leave;
+    realtime   ready;
+    realtime   written;
+    realtime   beat;
+    int        expected = -1;
+    int        seen     = -1;
+
+    if (with_packet) begin
+      void'(send(q, 1));
+      wait_sent();
+    end
+    core_edges.delete();
+    tool_edges[p].delete();
+    edge_log_on = 1;
+
+    @(posedge tool_clk[p]);
+    #(fall_delay);
+    tool_rst_n[p] = 0;
+    fall_time = $realtime;
+    model.tool_reset(p, $realtime);
+    #(low_ns);
+    tool_rst_n[p] = 1;
+    rise_time = $realtime;
+
+    for (int edge_count = 1; edge_count <= 40; edge_count++) begin
+      @(posedge tool_clk[p]);
+      if (tx_tvalid[p] && seen < 0) begin
+        seen = edge_count;
+      end
+    end
+    edge_log_on = 0;
+
+    // Restart sequence
+    withdraw = edge_after(core_edges, rise_time, 3);
+    parked   = edge_after(core_edges, edge_after(tool_edges[p], fall_time, 1), 3);
+    if (parked > withdraw) begin
+      withdraw = parked;
+    end
+    // The tool side leaves its park two edges after an edge that sees the
+    // request low (the write pointer is zero in every case here). A pulse
+    // short enough can raise and drop the request between two tool edges,
+    // and then the tool side's own reset sets the time.
+    raised = edge_after(core_edges, fall_time, 1);
+    leave  = -1.0;
+    for (int n = 3; n <= tool_edges[p].size() && leave < 0.0; n++) begin
+      realtime sampled = edge_after(tool_edges[p], rise_time, n - 2);
+      if (!(sampled > raised && sampled < withdraw)) begin
+        leave = edge_after(tool_edges[p], rise_time, n);
+      end
+    end
+    ready   = edge_after(core_edges, leave, 3);
+    written = edge_after(core_edges, ready, RESTART_WRITE_CYCLES);
+    beat    = edge_after(tool_edges[p], written, 5);
+    foreach (tool_edges[p][i]) begin
+      if (tool_edges[p][i] > rise_time && tool_edges[p][i] <= beat) begin
+        expected = (expected < 0) ? 1 : expected + 1;
+      end
+    end
+
+    if (!with_packet) begin
+      if (seen > 0) begin
+        fail($sformatf("port %0d: beat at tool edge %0d after a reset with nothing queued", p, seen));
+      end
+    end else if (beat < 0.0) begin
+      fail($sformatf("port %0d: restart sequence runs past the logged edges", p));
+    end else if (seen != expected) begin
+      fail($sformatf("port %0d: first beat at tool edge %0d after tool_rst_n rose (%0.3f ns low), expected edge %0d",
+                     p, seen, low_ns, expected));
+    end else if (model.verbose) begin
+      $display("BENCH port %0d: first beat at tool edge %0d after the release", p, seen);
+    end
+    repeat (60) @(posedge core_clk);
+  endtask
+
+  task automatic test_tool_release();
+    start_run();
+    for (int p = 0; p < PORTS; p++) begin
+      int q = p * QUEUES_PER_PORT + 5;
+      for (int k = 0; k < 3; k++) begin
+        // Held over many edges, at three release phases
+        release_case(p, q, 0.3, 20.0 + 0.83 * k, 1);
+
+        // Pulses that span no tool edge, the first with nothing waiting so
+        // that the FIFO pointers are left at zero
+        release_case(p, q, 0.2 + 0.8 * k, 0.5 - 0.06 * k, 0);
+        release_case(p, q, 0.2 + 0.8 * k, 0.5 - 0.06 * k, 1);
+      end
+
+      // A pulse over one tool edge
+      release_case(p, q, 1.15, 4.2, 1);
+    end
     drain_and_check();
   endtask
 
