@@ -186,3 +186,47 @@ models under ``model/``, or flow and sign-off runs recorded in ``runs/``.
        that mean.
      - Sign-off timing (port budgets and ``clocks`` port skew) at every
        corner
+
+3 Closure Items
+===============
+
+The items below were raised after the first whole sign-off of both
+levels. Each is listed with its fix and the run or test that judges it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 34 36
+
+   * - #
+     - Item
+     - Fix
+     - Test or run
+   * - C1
+     - The top's static IR drop read 15.95% against its 1.5% share.
+     - Grid sized from the current map: denser M5, M7 and mesh, and
+       M5, M6 and M7 straps of their own over the twelve register files.
+     - Trials and built grid in ``runs/top-ir-grid.rst``; sign-off
+       ``ir`` in the whole run of ``runs/release-1.0.rst``
+   * - C2
+     - Flat timing missed setup by 11.4 ps inside ``u_port3`` only.
+     - The flat check times without the router's delay for inputs that
+       switch together, which it assigned by instance name.
+     - ``make check-flat``; cause in ``runs/flat-timing.rst``
+   * - C3
+     - The port budgets had no published clock reference for the fabric
+       neighbour.
+     - Clock arrival at the port registers per corner, with a window,
+       in the integration notes, section 2.1.
+     - ``make check-targets-aspidiske`` (``ports/*`` lines, bad case
+       ``tests/cases/targets_port_clock.tcl``)
+   * - C4
+     - The hold-buffer share was reported once, not per corner and mode.
+     - The target check reports the share with the worst hold slack of
+       each corner and mode at both levels.
+     - ``make check-targets-LEVEL`` (``hold_buffer_area/*`` lines, bad
+       case ``tests/cases/targets_hold_share.tcl``)
+   * - C5
+     - Mutants top 90, top 108, port 94 and port 102 survived.
+     - Directed runs of the top-level testbench, listed in the
+       verification document, section 7.
+     - Sign-off ``mutants`` in the whole run of ``runs/release-1.0.rst``

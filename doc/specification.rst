@@ -321,7 +321,9 @@ first routed partition (54.8% at the floorplan, 59.5% routed); the
 outline allows for half of that, so that the placed and the routed
 utilization lie either side of the target (54.8% and 57.4% on the
 resized partition). The core is 101.7 x 61.6 um and the die
-106.1 x 65.9 um. The pins of the core side (cells, requests,
+106.1 x 65.9 um (6,987 um2). From RTL freeze the die area is a goal of
+the partition's sign-off, at most 7,300 um2, the outline that 55%
+routed utilization gives. The pins of the core side (cells, requests,
 notifications, register bus, ``core_clk``, ``core_rst_n`` and scan) are on
 the north edge, and the AXI4-Stream pins, ``tool_clk`` and ``tool_rst_n``
 on the south edge, all on M5. The crossing FIFO macro is placed flush with
@@ -368,7 +370,9 @@ Core at 52%                              110,920
 The core is then grown by a few rows and sites so that a bank flush with
 the north edge and a partition flush with the east edge both keep their
 pins on the M4 and M5 tracks. On the resized partition the core is
-531.6 x 212.8 um and the die 535.9 x 217.1 um. The partitions of each
+531.6 x 212.8 um and the die 535.9 x 217.1 um (116,332 um2). From RTL
+freeze the die area is a goal of the top's sign-off, at most
+118,500 um2, the outline that 52% routed utilization gives. The partitions of each
 pair stand at least 4 um apart, widened by whole sites until the second
 partition's pins are on the M5 tracks too (4.104 um), which is within
 the 12 um channel limit, and the channel holds only halo. The
@@ -450,18 +454,35 @@ under 28%.
 9 Power
 =======
 
-The static IR-drop limit of 2% per rail is shared as 1.3% at the top and
-0.7% in the partition, because the drops of the two levels add. For IR
-analysis each bank macro draws 5 mW and each two-port macro 1.5 mW. The
-partition's grid ends in M6 straps, which are its supply pins. The top's
-mesh is on M8 and M9 and connects down to the partitions' M6 pins and to
-M5 straps over the SRAMs.
+The static IR-drop limit of 2% per rail is shared as 1.5% at the top and
+0.5% in the partition, because the drops of the two levels add. The top
+carries nearly all of the block's power, 207.8 mW in the first whole
+sign-off, of which the 24 macros draw 158 mW (the banks 8.2 mW each and
+the register files 7.7 mW each, from their Liberty views), the four
+partitions 34.3 mW and the top's standard cells 15.3 mW.
 
-The partition's whole sign-off read 0.32% on its grid. The top's grid,
-with M5 and M6 straps at 10.8 um, M7 at 21.6 um and the mesh at 43.2 um,
-read 15.95% in its first whole sign-off, worst at the free-list macros
-in the centre band, and does not meet its share. Trial grids and the
-next step are in ``runs/whole-signoff.rst``, sections 4 and 5.
+The partition's grid ends in M6 straps at a 2.7 um pitch, which are its
+supply pins. The top's grid is listed below. Its M9 straps are the
+supply pins, and its M7 straps cross the partitions and take vias down
+to their M6 pins.
+
+=================== ============== =========== ======================================
+Layer               Width (um)     Pitch (um)  Purpose
+=================== ============== =========== ======================================
+M1, M2              0.018          0.54        rails
+M5                  0.12           2.7         rail-to-strap via stacks
+M6                  0.288          10.8        cells
+M7                  0.544          5.4         mesh to M6, across the partitions
+M8, M9              2.0            10.8        mesh, M9 supply pins
+M5 over SRAMs       0.12           2.16        onto the macros' M4 supply bars
+M6, M7 over the     0.288, 0.544   2.7, 2.16   the register files' current, up to
+register files                                 the mesh over each macro
+=================== ============== =========== ======================================
+
+The twelve register files stand in one row at the centre and draw
+92 mW between them, so they get straps of their own. The grid was sized
+by trials on the routed database, from 15.95% on the first grid to
+0.83% (``runs/top-ir-grid.rst``).
 
 Clock gates come from the RTL alone (``clock_gate``, one ICG cell each),
 and synthesis infers none. In the final databases of 2026-12-21, 5,850
