@@ -65,7 +65,7 @@ check-handoff-cases``).
 ==================================
 
 The committed port budgets count from the register nearest the mean
-clock arrival, which the sign-off helper finds in the full layout. The
+clock arrival, which the sign-off procedure at_mean_arrival finds in the full layout. The
 level above has no such register, so the arrival is written into the
 handed-off constraints. The first version wrote the mean arrival of
 ``core_clk`` at SS (176.9 ps in the partition), and the read-back came

@@ -23,7 +23,7 @@ close $channel
 # Clock arrival
 # ----------------------------------------------------------------------
 # The committed budgets count from the register nearest the mean clock
-# arrival, which the sign-off helper finds in the full layout. Without
+# arrival, which the sign-off procedure at_mean_arrival finds in the full layout. Without
 # the layout its arrival is written in: late budgets take its late
 # arrival at SS, early ones its early arrival at FF.
 
@@ -61,7 +61,7 @@ set body {}
 set banner 1
 set faults 0
 foreach line $lines {
-    # Source banner and the helper
+    # Source banner and the sdc.tcl procedures
     if {$banner && [regexp {^#} $line]} continue
     set banner 0
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} continue
