@@ -865,6 +865,22 @@ module tool_port_tb;
       fail("scan_out not driven low");
     end
 
+    // Register read offered on the first edge of a core reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reg_req    = 1'b1;
+    reg_addr   = PREG_RATE;
+    @(negedge core_clk);
+    reg_req = 1'b0;
+    repeat (6) begin
+      @(negedge core_clk);
+      if (reg_ack !== 1'b0 || reg_rdata !== '0) begin
+        fail($sformatf("register read carried out in a core reset: ack %b, data %h", reg_ack, reg_rdata));
+      end
+    end
+    core_rst_n = 1'b1;
+    repeat (20) @(negedge core_clk);
+
     $display("frames delivered %0d, lost %0d, closing beats %0d, request cycles waiting for a cell %0d",
              frames_delivered, frames_lost, closing_beats, starved_cycles);
     if (errors == 0) begin
