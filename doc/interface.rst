@@ -353,6 +353,38 @@ the first cycle that ``ing_ready`` is high, an APB access starting in the
 first ``apb_clk`` cycle after ``apb_rst_n`` rises, and a beat in the first
 cycle that ``txp_tvalid`` is high.
 
+A port sends nothing after ``tool_rst_nP`` rises until its crossing FIFO
+has been realigned. The tool side leaves its own reset on the second
+``tool_clkP`` edge after the rise, but it stays parked until it samples the
+core side's realignment request withdrawn, so the first beat follows the
+rise by the sequence of edges below, each counted from the event in the row
+above. With a packet waiting in one of the port's queues, the port's
+shapers open, ``txp_tready`` high and no other port requesting, the first
+beat is accepted on the edge of the last row, and ``txp_tvalid`` is low on
+every ``tool_clkP`` edge before it. A pulse of any width on ``tool_rst_nP``
+restarts the port in the same way.
+
+================================================ ===================================================
+Event                                            Edge
+================================================ ===================================================
+Core side withdraws the realignment request      third ``core_clk`` edge after the rise, or the
+                                                 third after the tool side parks on the first
+                                                 ``tool_clkP`` edge after the fall, if that is later
+Tool side leaves its park                        second ``tool_clkP`` edge after the first edge that
+                                                 samples the request withdrawn and the FIFO write
+                                                 pointer at zero, and no earlier than the third
+                                                 edge after the rise
+Core side takes the port as ready                third ``core_clk`` edge after that
+First word of the packet written into the FIFO   13th ``core_clk`` edge after that
+First beat accepted                              fifth ``tool_clkP`` edge after that
+================================================ ===================================================
+
+A request that rises and falls between two ``tool_clkP`` edges, after a
+pulse too short to span one, is never sampled, and the third edge after the
+rise then sets the second row. At the functional clock periods the first
+beat is accepted on the 13th, 14th or 15th ``tool_clkP`` edge after the
+rise, depending on the phase between the two clocks.
+
 7 Latency
 =========
 
