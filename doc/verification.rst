@@ -123,7 +123,9 @@ free-list word on one edge (Aspidiske-TM Block Specification, section 3.4).
 ======
 
 The runs are listed below. Each is an entry of ``plusargs`` in both design
-descriptions, and together they take about 12 s of simulation.
+descriptions, and together they took 16.2 s of simulation in the bench
+check of ``signoff run signoff/aspidiske.toml --only bench,mutants``
+(``tool_release`` 0.8 s of it).
 
 ============== ==================================================================== ==============
 Run            Stimulus and checks                                                  Covers
@@ -183,6 +185,14 @@ random         Every queue shaper at 0.199 bytes a cycle, then every port shaper
                cycles first. Then random packets of 1 to 10 cells to all 32 queues
                with both shapers on at their reset rates, random ``tready`` on
                every port, a positive and a negative exponent.
+tool_release   Each idle port reset ten times: three resets held over many tool     --
+               edges and released at three phases, three pulses that span no tool
+               edge, each after a pulse with nothing waiting that leaves the FIFO
+               pointers at zero, and one pulse over one tool edge. A one-cell
+               packet waits at every release but the pointer-clearing pulses, and
+               its first beat must be accepted on exactly the ``tool_clk`` edge
+               of the restart sequence (interface document, section 6), with
+               ``tvalid`` low on every edge before it.
 ============== ==================================================================== ==============
 
 The shaper rates are measured from the start of a flow's third frame to
@@ -287,16 +297,16 @@ cycle by cycle.
 7 Mutants and Coverage
 ======================
 
-Mutants and coverage are measured by sign-off over all ten runs, on the
+Mutants and coverage are measured by sign-off over every run, on the
 top level and on the partition as it stands in the top (``dut.u_port0``).
 The latest figures are listed below, each from the run named.
 
-============== ================== ================== ========================================================
+============== ================== ================== ==============================================================
 Configuration  Mutants, all       Mutants, control   Run
-============== ================== ================== ========================================================
-aspidiske      29 of 30 (96.7%)   18 of 20 (90%)     ``signoff run signoff/aspidiske.toml --only mutants``
-tool_port      29 of 30 (96.7%)   17 of 20 (85%)     ``signoff run signoff/tool_port.toml --only mutants``
-============== ================== ================== ========================================================
+============== ================== ================== ==============================================================
+aspidiske      29 of 30 (96.7%)   19 of 20 (95%)     ``signoff run signoff/aspidiske.toml --only bench,mutants``
+tool_port      29 of 30 (96.7%)   17 of 20 (85%)     ``signoff run signoff/tool_port.toml --only bench,mutants``
+============== ================== ================== ==============================================================
 
 The bars are 26 of 30 mutants drawn over all modules and 14 of 20 drawn in
 control logic. The first draw left 7 survivors on the top level (27 and 16
@@ -312,15 +322,23 @@ top 8                flow table row 3 not clocked in      ``core_reset``: one fl
 top 13               a queue shaper of port 3 never open  ``random``: every queue shaper in use
 top 25               crossing FIFO macro of port 3 read   none: read data is used only in the cycle after a
                      every cycle                          fetch, so extra reads change no output
-top 90               a spill does not grow bank 3's free  none: the lost index shows only when the whole
-                     stack                                buffer runs out, and the bank choice then avoids
-                                                          bank 3, so no run of this size reaches it
+top 90               a spill does not grow bank 3's free  none: each spill into bank 3 loses its index, but
+                     stack                                the bank's last three cells always return to its
+                                                          prefetch, so at most 253 are lost while the
+                                                          reserve keeps 256 cells free. A pop then fails only
+                                                          when every free cell lies in the bank read on the
+                                                          same edge. On a copy of the RTL with the change,
+                                                          three fills to the reserve and 30,000 one-cell
+                                                          packets at the reserve with every port draining
+                                                          lost 253 cells and left a single bank to allocate
+                                                          from 7 times, but no pop failed
 top 98               every port 2 write selects queue 6's ``registers``: every configuration word
                      quantum
 top 102              cell ahead taken as kept when it was ``admission``: one-cell packets back to back at
                      dropped                              the threshold
-top 108              first stage of port 0's tool reset   none: the tool side leaves reset one tool cycle
-                     synchronizer not reset               early, a time the interface document does not fix
+top 108              first stage of port 0's tool reset   ``tool_release``: first beat on the exact
+                     synchronizer not reset               ``tool_clk`` edge after pulses that span no tool
+                                                          edge
 port 3               input buffer discards counted in     ``tool_reset``: resets inside 40-cell frames on
                      another queue                        both queues of port 0
 port 8               queue 7 bucket never capped          ``random``: buckets left to fill before traffic
@@ -331,14 +349,29 @@ port 17, 91, 93, 103 configuration word selects and lane  ``registers``: every c
 port 19              reset value of queue 4's quantum     ``registers``: every reset value
 port 23              bit 7 of the pending cell count      ``drr_shaping``: 255 pending cells read
 port 29              bit 8 of queue 1's quantum           ``drr_shaping``: quantum of 448 bytes
-port 94              fetch pointer cleared by             none: a tool reset stops the run on its next edge,
-                     ``!running`` alone                   before the tool side can fetch
+port 94              fetch pointer cleared by             none: the first tool edge of a reset sets
+                     ``!running`` alone                   ``align_ack``, so ``running`` is low on the second
+                                                          and clears the pointer there. The reset lasts at
+                                                          least two edges, and between them ``fetch`` is
+                                                          low, so only the FIFO macro's read address differs
+                                                          while its read enable is low. In scan mode the
+                                                          synchronized reset never asserts
 port 95              a drop counter's clock gate held     none: the counter adds zero when it has no event
                      open
 port 98, 109         queue 2 counts other queues' lost    ``tool_reset``: counters of unused queues stay at
                      cells                                0
-port 102             register request pin flop not reset  none: it follows ``reg_req``, which the top holds
-                                                          low through the same reset
+port 102             register request pin flop not reset  none: ``reg_req`` is the top's ``port_req``, cleared
+                                                          by the top's core reset synchronizer, which
+                                                          releases on the same edge as the partition's. The
+                                                          flop can hold a request only from the first edge
+                                                          of a reset. The reset overrides every register
+                                                          that the access could write, and its read data
+                                                          reaches no top output, because the top takes it
+                                                          only with ``reg_ack``, which the reset holds low.
+                                                          The partition's own ``reg_rdata`` shows it for one
+                                                          cycle, which the unit bench ``tool_port_tb``
+                                                          checks with a read offered on the first edge of a
+                                                          core reset
 port 107             one configuration lane not reset     ``core_reset``: every configuration word written
                                                           before the reset and read at its reset value after
 ==================== ==================================== ==================================================
