@@ -306,12 +306,15 @@ ci: ci-flow ci-eqcheck signoff-early ci-function
 # partition first because the top's levels check reads its verdict from
 # build/signoff/tool_port. The project's own checks follow. Every step
 # runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# if any did. After a change that moves the figures, SIGNOFF_FLAGS=--record
+# writes them to runs/signoff.csv in place of comparing them.
+
+SIGNOFF_FLAGS ?=
 
 signoff: final-tool_port final-aspidiske
 	@status=0; \
-	signoff run signoff/tool_port.toml -j $(THREADS) || status=1; \
-	signoff run signoff/aspidiske.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tool_port.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/aspidiske.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
