@@ -32,6 +32,8 @@ aspidiske    final     9.7        0.0      8.3       n/a          0     5,915.7 
 tool_port    final     34.5       0.0      4.4       1 (adjusted) 0     3,337.8     ``resize-rebuild.rst``
 aspidiske    final     8.5        0.0      11.1      n/a          0     6,068.9     ``resize-rebuild.rst``
 aspidiske    final     16.3       0.0      11.5      6 (adjusted) 0     6,048.0     ``resize-rebuild.rst``
+aspidiske    groute    8.9        0.0      9.3       3 (adjusted) n/a   6,022.1     ``top-ir-grid.rst``
+aspidiske    final     25.9       0.0      9.8       n/a          0     6,022.1     ``top-ir-grid.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -44,7 +46,8 @@ The top's global and detail rows are ideal-clock figures at SS. The row
 marked ``top-rtl-freeze.rst`` is the top rebuilt at the frozen RTL, and
 the last three rows are the rebuilds on the resized partition: the
 partition, the top on it, and the top with the partition's fast view
-read at the fast corner. Overflow "1 (adjusted)" is one track on one
+read at the fast corner. The two rows marked ``top-ir-grid.rst`` are
+the top rebuilt on the power grid sized for IR drop. Overflow "1 (adjusted)" is one track on one
 gcell edge over the capacity left by the 0.25 layer adjustment, with no
 edge over its real track count; "6 (adjusted)" is six such edges after
 the router's last pass, again with none short of real tracks.
