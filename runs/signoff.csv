@@ -2,19 +2,19 @@ name,figure,value
 aspidiske,bench_read_gbps,288
 aspidiske,bench_tool_min_gbps,25
 aspidiske,bench_write_gbps,288
-aspidiske,cell_area_um2,6047.97
+aspidiske,cell_area_um2,6022.12
 aspidiske,core_area_um2,113098
 aspidiske,die_area_um2,116332
 aspidiske,excepted_endpoints,1268
 aspidiske,exceptions,19
-aspidiske,hold_slack_ns,0.010754
+aspidiske,hold_slack_ns,0.009351
 aspidiske,max_delays_ns,13.4488
 aspidiske,period_ns,0.8888
-aspidiske,power_mw,207.761
-aspidiske,setup_slack_ns,0.027162
+aspidiske,power_mw,207.946
+aspidiske,setup_slack_ns,0.033886
 aspidiske,synth_cells,28975
 aspidiske,timed_endpoints,40703
-aspidiske,wire_length_um,990068
+aspidiske,wire_length_um,997709
 tool_port,bench_read_gbps,288
 tool_port,bench_tool_min_gbps,25
 tool_port,bench_write_gbps,288
