@@ -185,15 +185,17 @@ cross and reach with vias. The pins of each level are listed below.
 =============== ============ ===== ========== ================================
 Level           Supply pins  Layer IR share   Measured drop
 =============== ============ ===== ========== ================================
-``aspidiske``   VDD, VSS     M9    1.5%       15.95% on VDD
+``aspidiske``   VDD, VSS     M9    1.5%       0.83% on VDD, 1.00% on VSS
 ``tool_port``   VDD, VSS     M6    0.5%       0.323% on VDD, 0.304% on VSS
 =============== ============ ===== ========== ================================
 
 The static IR-drop limit of 2% per rail is split as 1.5% at the top and
 0.5% inside each partition, because the drops of the two levels add. The
-measured drops are those of the whole sign-off at commit ``5e13c5d``
-(``runs/whole-signoff.rst``). The top's grid did not meet its share there
-and is being rebuilt.
+measured drops are those of the release run at commit ``812c668``
+(``runs/release-1.0.rst``), with the block's 207.9 mW drawn at the
+workload's activity. The top's M9 straps are 2.0 um wide at a 10.8 um
+pitch. The drop assumes that every M9 strap is fed along its length, as
+from a bump array over the block.
 
 6 Partition Placement
 =====================

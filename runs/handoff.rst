@@ -13,6 +13,12 @@ and ``7683487d``) are those that the top's sign-off report lists as its
 inputs. From an empty ``build/handoff`` the target took about one minute
 for the partition and three for the top. A second call redid nothing.
 
+After the top was rebuilt on its new power grid (``runs/top-ir-grid.rst``),
+``make handoff THREADS=4`` redid the top's views from the rebuilt
+database, and the figures of the top below are those of that run and of
+the release sign-off at ``812c668`` (``runs/release-1.0.rst``). The
+partition's views and figures did not change.
+
 The views of each level are listed below, with the instance counts of
 the two netlists.
 
@@ -95,7 +101,7 @@ into one fresh session, around one instance of the level. Everything
 loaded: 460 and 711 signal pins in the LEF and in each model, all clocks
 in both modes, and no unmatched name. ``check_setup`` reported nothing
 in either mode. The
-figures are compared below with the full layout. The port paths are
+figures are compared below with the full layout, the top's from its rebuild. The port paths are
 read with one corner loaded in the model's session on the full database
 (``full_CORNER.txt``), and the whole level from the flow's final summary
 and from the whole sign-off.
@@ -108,10 +114,10 @@ Level         Mode  Check         Flow,     Sign-off,    Full,      Read-back
 ``tool_port`` func  hold, FF      +4.4      +4.6         +4.9       +3.2
 ``tool_port`` shift setup, SS     --        --           --         +6659.5
 ``tool_port`` shift hold, FF      --        +4.6         --         +3.2
-``aspidiske`` func  setup, SS     +16.3     +27.2        +34.2      +34.3
-``aspidiske`` func  hold, FF      +11.5     +10.8        +21.2      +21.1
-``aspidiske`` shift setup, SS     --        +4220.9      --         +4218.2
-``aspidiske`` shift hold, FF      --        +10.8        --         +21.1
+``aspidiske`` func  setup, SS     +25.9     +33.9        +42.4      +42.2
+``aspidiske`` func  hold, FF      +9.8      +9.4         +21.3      +21.2
+``aspidiske`` shift setup, SS     --        +4232.6      --         +4218.9
+``aspidiske`` shift hold, FF      --        +9.4         --         +21.2
 ============= ===== ============= ========= ============ ========== =========
 
 All figures are in ps. The flow and the model sessions time the
@@ -135,8 +141,3 @@ which reads 1.7 ps worse than the full layout.
 - The SPEF holds no via resistance, which sign-off's own extraction adds.
 - The top's abstract blocks M1 to M6 over the partitions, as its flow
   view of the partition does.
-- The top is being rebuilt with a new power grid. ``make handoff`` redoes
-  its views once the new final databases stand, and these figures then
-  need a new reading.
-- The specification's power section still gives the 1.3% and 0.7% split,
-  while both limits files and the integration notes give 1.5% and 0.5%.

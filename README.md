@@ -13,48 +13,53 @@ hardened partition `tool_port` and 24 SRAM macros.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the
-full-size RTL, and each has had one whole sign-off run at commit
-`5e13c5d` (`runs/whole-signoff.rst`). The partition `tool_port` printed
-SIGNOFF PASS. The top level `aspidiske` passed 28 checks, DRC, slack in
-every mode and corner, and the levels check among them, and failed one:
-static IR drop, 15.95% against 1.3%. Every open item stands in
-[signoff/pending](signoff/pending) with its figure, the project's flat
-timing miss of 11.4 ps inside one partition copy among them. RTL freeze
-is declared from commit `2c8cf02`: later RTL changes need a reason from
-a report, a review or a failing test.
+Both levels are **signed off**. At commit `812c668` one `make signoff`
+printed SIGNOFF PASS for the partition `tool_port` (28 checks) and for
+the top level `aspidiske` (29 checks), and the project's own checks
+passed: scan shift through every chain, X after reset, flat timing at SS
+and FF in both modes, and the clock, hold-buffer, SLVT, utilization and
+channel targets. The run was made in the working build folder, not from
+an empty one. `signoff/pending` is empty. The weaknesses that stay open
+(three mutants that no port can show, ungated ingress pipeline
+registers, a +4.6 ps partition hold margin at FF) are listed in the
+release notes.
+
+Release 1.0 is commit `812c668` ([doc/release.rst](doc/release.rst)).
+Every figure below comes from its one `make signoff` run
+(`runs/release-1.0.rst`) unless the row names another run. RTL freeze is
+declared from commit `2c8cf02`: later RTL changes need a reason from a
+report, a review or a failing test, and none was made.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit of the design it
-was made from. Figures that rest on the partition abstract or on the
-typical-only SRAM views are estimates.
+was made from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/whole-signoff.rst`, section 2 | `5e13c5d` |
-| `aspidiske` whole sign-off | SIGNOFF PASS | 28 checks pass, `ir` failed (open) | `runs/whole-signoff.rst`, section 3 | `5e13c5d` |
-| Cells written | 288 Gb/s | 288 Gb/s | whole sign-off, `goals` | `5e13c5d` |
-| Cells read | 288 Gb/s | 288 Gb/s | whole sign-off, `goals` | `5e13c5d` |
-| Slowest tool port | 25 Gb/s | 25 Gb/s | whole sign-off, `goals` | `5e13c5d` |
-| Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 18/20 and 29/30, 17/20 | whole sign-off, `mutants` | `5e13c5d` |
-| Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | whole sign-off, `coverage` | `5e13c5d` |
-| `tool_port` placed setup WNS, SS | -45 ps or better | +24.2 ps | `runs/tool_port-placement.rst` | `9a721f2` |
-| `aspidiske` placed setup WNS, SS | -45 ps or better | +15.6 ps (estimate) | `runs/top-placement.rst` | `0177f24` |
-| `tool_port` setup at SS / hold at FF | met | +39.4 ps / +4.6 ps | `runs/whole-signoff.rst` | `5e13c5d` |
-| `aspidiske` setup at SS / hold at FF | met | +27.2 ps (estimate: typical-only macro views) / +10.8 ps | `runs/whole-signoff.rst` | `5e13c5d` |
-| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 380.7 ps / 58.0 ps | `doc/skew_schedule.rst` | `828f91c` |
-| Scheduled offsets against target | within 15 ps | all five within 6.6 ps | `doc/skew_schedule.rst` | `828f91c` |
-| `tool_port` IR drop | 0.7% | 0.32% | `runs/whole-signoff.rst` | `5e13c5d` |
-| `aspidiske` IR drop | 1.3% | 15.95% (open) | `runs/whole-signoff.rst`, section 4 | `5e13c5d` |
-| `tool_port` `core_clk` insertion / skew | 595 ps / 100 ps | 192.5 ps / 39.0 ps | `make own-checks` | `828f91c` |
-| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 125.8 ps / 13.9 ps | `doc/skew_schedule.rst` | `828f91c` |
-| Hold buffers, partition / top | 8% / 10% | 2.6% / 8.4% | `runs/resize-rebuild.rst` | `828f91c` |
-| SLVT share, partition / top | 28% | 8.4% / 15.5% | `runs/resize-rebuild.rst` | `828f91c` |
-| Utilization, partition | 55% | 54.8% placed, 57.4% routed | `runs/resize-rebuild.rst` | `116fbb0` |
-| Utilization, top | 52% | 52.9% routed | `runs/resize-rebuild.rst` | `828f91c` |
-| Channel between partitions | at most 12 um | 4.104 um | `runs/resize-rebuild.rst` | `d20b350` |
-| Flat timing, setup at SS / hold at FF | met | -11.4 ps (open) / +7.5 ps | `runs/resize-rebuild.rst`, section 4 | `828f91c` |
+| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/release-1.0.rst` | `812c668` |
+| `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/release-1.0.rst` | `812c668` |
+| Cells written / read | 288 Gb/s | 288 / 288 Gb/s | whole sign-off, `goals` | `812c668` |
+| Slowest tool port | 25 Gb/s | 25 Gb/s | whole sign-off, `goals` | `812c668` |
+| Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 19/20 and 29/30, 17/20 | whole sign-off, `mutants` | `812c668` |
+| Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | whole sign-off, `coverage` | `812c668` |
+| `tool_port` setup at SS / hold at FF | met | +39.4 ps / +4.6 ps | whole sign-off, `slack` | `812c668` |
+| `aspidiske` setup at SS / hold at FF | met | +33.9 ps (SRAM paths estimated on typical views) / +9.4 ps | whole sign-off, `slack` | `812c668` |
+| `tool_port` IR drop | 0.5% | 0.323% | whole sign-off, `ir` | `812c668` |
+| `aspidiske` IR drop | 1.5% | 1.00% (VSS; VDD 0.83%) | whole sign-off, `ir` | `812c668` |
+| Power, workload at TT | none | 207.9 mW top, 8.58 mW partition | whole sign-off, `power` | `812c668` |
+| `tool_port` die area | at most 7,300 um2 | 6,987 um2 | whole sign-off, `goals` | `812c668` |
+| `aspidiske` die area | at most 118,500 um2 | 116,332 um2 | whole sign-off, `goals` | `812c668` |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 389.9 ps / 62.7 ps | `make own-checks` (targets) | `812c668` |
+| Scheduled offsets against target | within 15 ps | all five within 8.8 ps | `make own-checks` (targets) | `812c668` |
+| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 127.5 ps / 13.9 ps at most | `make own-checks` (targets) | `812c668` |
+| Port register clock windows, SS / TT / FF | integration notes, section 2.1 | ingress mean 312.0 / 245.1 / 210.3 ps, all in window | `make own-checks` (targets) | `812c668` |
+| Hold buffers, partition / top, every corner and mode | 8% / 10% | 2.6% / 7.7% | `make own-checks` (targets) | `812c668` |
+| SLVT share, partition / top | 28% | 8.4% / 13.8% | `make own-checks` (targets) | `812c668` |
+| Utilization, partition / top (routed) | 55% / 52% | 57.4% / 52.9% | `make own-checks` (targets) | `812c668` |
+| Channel between partitions | at most 12 um | 4.104 um | `make own-checks` (targets) | `812c668` |
+| Flat timing, setup at SS / hold at FF, both modes | met | top +26.3 ps / +7.5 ps, partition +35.0 ps / +4.4 ps | `make own-checks` (flat) | `812c668` |
+| Scan shift through every chain / X after reset | pass | 10 chains, 0 mismatches / pass | `make own-checks` | `812c668` |
 
 ## Using the repository
 
@@ -64,7 +69,7 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies) and the floorplan and scan target check,
 proves that netlist equal to the RTL, runs the early sign-off of both
 levels, and runs the sign-off command's lock, design, bench, mutant and
-coverage checks of both levels. It took 36 minutes on 4 threads on a clean clone.
+coverage checks of both levels. It took 34 minutes on 4 threads on a clean clone at `a113661`.
 
 The other entry points are listed below.
 
@@ -72,8 +77,9 @@ The other entry points are listed below.
 |---|---|
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement |
 | `make final-LEVEL` | clock trees, routing, fill, final views and GDS |
-| `make signoff` | both levels from a clean checkout to GDS, one whole sign-off run a level, then the project's own checks |
-| `make own-checks` | scan shift through every chain, reset X check, clock and area targets, flat timing |
+| `make signoff` | both levels from a clean checkout to GDS, one whole sign-off run a level, then the project's own checks (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
+| `make own-checks` | scan shift through every chain, reset X check, clock, port window, hold-buffer and area targets, flat timing |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, section 7) |
 | `make unit-benches` | the unit benches under `tb/unit` |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 
@@ -95,9 +101,10 @@ are OpenROAD (pictures), KLayout (GDS merge), Verilator, Yosys and rumur.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | the block: units, pipelines, memories, clocks, floorplan, timing, power, size |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, collisions and resets |
-| [doc/integration.rst](doc/integration.rst) | pin order, port timing reference, resets, test, power |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the test or run that covers each |
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutant and coverage figures |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | every scheduled clock offset with its target and routed value |
+| [doc/release.rst](doc/release.rst) | release 1.0: commit, what is signed off, what stays open |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, port timing reference, resets, scan, power |
 | [runs/README.rst](runs/README.rst) | the run table and the run records |
