@@ -299,7 +299,9 @@ cycle by cycle.
 
 Mutants and coverage are measured by sign-off over every run, on the
 top level and on the partition as it stands in the top (``dut.u_port0``).
-The latest figures are listed below, each from the run named.
+The figures below are those of the release run at ``812c668``
+(``make signoff``, ``runs/release-1.0.rst``), which equal those of the
+runs named.
 
 ============== ================== ================== ==============================================================
 Configuration  Mutants, all       Mutants, control   Run
@@ -376,8 +378,9 @@ port 107             one configuration lane not reset     ``core_reset``: every 
                                                           before the reset and read at its reset value after
 ==================== ==================================== ==================================================
 
-The coverage of the RTL over all runs is given below. The bar is 90% of
-lines and of branches.
+The coverage of the RTL over all runs is given below, as the release
+run at ``812c668`` measured it with the ``tool_release`` run included.
+The bar is 90% of lines and of branches.
 
 ============== ================== ================== ========================================================
 Configuration  Lines              Branches           Run
