@@ -185,7 +185,9 @@ models under ``model/``, or flow and sign-off runs recorded in ``runs/``.
        the 595 ps limit. Sign-off holds the port registers within 30 ps of
        that mean.
      - Sign-off timing (port budgets and ``clocks`` port skew) at every
-       corner
+       corner; the arrival per corner is published in the integration
+       notes, section 2.1, and held to its window by
+       ``make check-targets-aspidiske``
 
 3 Closure Items
 ===============
@@ -227,6 +229,9 @@ levels. Each is listed with its fix and the run or test that judges it.
        case ``tests/cases/targets_hold_share.tcl``)
    * - C5
      - Mutants top 90, top 108, port 94 and port 102 survived.
-     - Directed runs of the top-level testbench, listed in the
-       verification document, section 7.
+     - The ``tool_release`` run catches top 108. Top 90 and partition 94
+       and 102 stay as survivors, with the reason from the RTL why no
+       port shows them; 102 is shown at the partition's pins by
+       ``tb/unit/tool_port_tb.sv``.
      - Sign-off ``mutants`` in the whole run of ``runs/release-1.0.rst``
+       (top 29 of 30 and 19 of 20, partition 29 of 30 and 17 of 20)
