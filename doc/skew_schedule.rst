@@ -87,7 +87,7 @@ The routed schedule is listed below. The figures come from the final
 netlists and SPEF of the top (written 2026-12-21 05:59 UTC) and of the
 partition (2026-12-21 05:48 UTC), read flat with the SS, TT and FF
 libraries by the run ``make skew-schedule-doc`` at commit
-``4ba183c``. Offsets are nominal at SS, and Pins counts the clock pins
+``953d035``. Offsets are nominal at SS, and Pins counts the clock pins
 of each group. Each lies within 15 ps of its target.
 
 =========== ======================================================= ==== =========== =============== ========== ===================================================
