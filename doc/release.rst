@@ -57,9 +57,12 @@ The following changes were made after the whole sign-off at ``5e13c5d``.
 ``signoff/pending`` is empty. The weaknesses below are known and
 listed in the documents named.
 
-- Top mutant 90 and partition mutants 94 and 102 survive. No port can
-  show them in a run of practical length, for the reasons given in the
-  verification plan, section 7.
+- Top mutants 25 and 90 and partition mutants 10, 94, 95 and 102
+  survive, above the bars (29 of 30 at each level). No port shows them
+  in a run of practical length, for the reasons given in the
+  verification plan, section 7. Top 90 was tried with fills to the
+  admission reserve and 30,000 packets held there, which lost 253 cells
+  of bank 3 without a failed allocation.
 - The three 256-bit ingress pipeline registers load on every cycle and
   are not clock-gated (specification, section 9).
 - The partition's hold margin at FF is +4.6 ps, and +4.4 ps in flat timing.

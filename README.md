@@ -20,8 +20,9 @@ passed: scan shift through every chain, X after reset, flat timing at SS
 and FF in both modes, and the clock, hold-buffer, SLVT, utilization and
 channel targets. The run was made in the working build folder, not from
 an empty one. `signoff/pending` is empty. The weaknesses that stay open
-(three mutants that no port can show, ungated ingress pipeline
-registers, a +4.6 ps partition hold margin at FF) are listed in the
+(six surviving mutants, each with the reason that no port shows it,
+ungated ingress pipeline registers, a +4.6 ps partition hold margin at
+FF) are listed in the
 release notes.
 
 Release 1.0 is commit `812c668` ([doc/release.rst](doc/release.rst)).
