@@ -96,7 +96,8 @@ Channels between partitions       --                4.10 um
 The README's targets table was written from the figures above and the
 two reports, and carries commit ``812c668`` on every row that this run
 made. CI (``.ci/run`` on a clean clone with an empty home folder) passed
-at ``a113661`` in 34 minutes; the later commits change the sign-off
+at ``a113661`` in 34 minutes and again at ``b8690f8``, after the release
+records, in 32 minutes. The commits between them change the sign-off
 target's flags, run records and documents only.
 
 5 Not Checked
