@@ -134,6 +134,7 @@ include scripts/checks.mk
 include scripts/units.mk
 include flow/aspidiske/aspidiske.mk
 include flow/handoff/handoff.mk
+include flow/eco1/eco1.mk
 
 FLOORPLAN_LEFS_aspidiske := --lef $(BUILD)/tool_port/abstract/tool_port.lef
 

@@ -184,6 +184,8 @@ Offset        Name             Type Reset        Fields
 0x00C         ``MAX_CELLS``    RW   282          [11:0] maximum packet length in cells, 1 to 1,792
 0x010         ``RESUME_MARK``  RW   64           [11:0] queue length below which a flow's flag clears
 0x014         ``ADMIT_DROPS``  RO   0            [31:0] packets dropped at admission, wraps
+0x018         ``MIN_FREE``     RC   2048         [11:0] lowest free-cell count since the last read;
+                                                 added in release 1.1 (section 3.4)
 0x100 + 4n    ``QUEUE_CFG``    RW   0            [3:0] ``EXPONENT`` e of queue n, two's complement
 0x200 + 4n    ``QUEUE_LEN``    RO   0            [11:0] admitted cells of queue n not yet dequeued
 ============= ================ ==== ============ ===================================================
@@ -229,6 +231,55 @@ One holding register per port serves ``TX_BYTES_HI`` of every queue, and
 one serves ``DROP_BYTES_HI``. Each returns bits [47:32] captured by the
 last read of the matching LO word of any queue. The counter words at
 0x418 + 32i and 0x41C + 32i are unmapped.
+
+3.4 Free-cell low watermark (release 1.1)
+-----------------------------------------
+
+``MIN_FREE`` is added in release 1.1. On release 1.0 offset 0x018 holds no
+register, so a read there ends with ``pslverr`` and read data 0; on release
+1.1 it ends without ``pslverr``. Software tells the releases apart so.
+
+The register watches ``STATUS.FREE_CELLS`` as the core side holds it, one
+value a ``core_clk`` cycle. A read of ``MIN_FREE`` that the core side takes
+in cycle t returns the lowest count of the cycles from the start of its
+watch up to cycle t - 1, and starts a new watch at cycle t, from the count
+of cycle t. Every cycle's count therefore falls in exactly one watch, and no
+low is lost or returned twice:
+
+* Before the free lists are ready, and from the core reset on, the register
+  holds 2,048, the count of an empty buffer. The count holds 2,048 until the
+  free lists are ready, and no cell is taken before then, so the first watch
+  after a core reset is the lowest count since the free lists became ready.
+* A read in the cycle in which the count reaches a new low does not return
+  that low; the new watch starts from it, so the next read returns it (or a
+  lower count). The low is kept, not returned, on that read.
+* Back-to-back reads: each returns the lowest count between the two reads'
+  core-side cycles. Two reads are at least three ``apb_clk`` cycles apart,
+  so a watch is never empty. A read with no change of count since the last
+  returns the count of the last read's cycle.
+* A write to ``MIN_FREE`` is ignored without an error and does not start a
+  new watch. A read that ends with ``pslverr`` because the core domain is in
+  reset has no effect (section 2.4), so a read in the first cycle after the
+  core reset ends, while the APB side has not yet seen the reset end, fails
+  and leaves the watch running; the first read that the core side takes
+  after a core reset returns the lowest count since the free lists became
+  ready.
+* ``core_rst_n`` sets the register to 2,048 at once with every other
+  register. A read in flight across a core reset ends with ``pslverr`` and
+  no effect.
+* ``apb_rst_n`` does not reach the register. A ``MIN_FREE`` read that the
+  core side has taken when the APB reset asserts completes there (section
+  6): its watch ends and a new one starts, and the response, with the low it
+  carried, is discarded. That low is lost to software. An access that starts
+  in the first ``apb_clk`` cycle after ``apb_rst_n`` rises waits until the
+  discarded one has been answered on the core side, then is taken normally:
+  a ``MIN_FREE`` read returns the lowest count since the discarded read's
+  core-side cycle.
+* A read in scan shift is not defined; after shift the register holds what
+  the chain shifted in, and a core reset sets it to 2,048.
+
+The count falls by at most one a cycle and rises by at most one, so at the
+ingress and egress rates of section 1 the watch sees every low of a burst.
 
 4 Operation
 ===========
@@ -313,6 +364,8 @@ Bank write and bank read                    The write goes to another bank, chos
 Free-list pop and push                      One push and one pop a cycle; a cell is pushed only after
                                             its bank read.
 Counter read during an update               The read returns the value before the update.
+``MIN_FREE`` read on the cycle of a new low The low is not returned; the next watch starts from it
+                                            (section 3.4).
 Register write and a packet's first cell    A ``MAX_CELLS``, ``RESUME_MARK`` or ``QUEUE_CFG`` write
                                             applies from the cycle after the core side takes it. Which
                                             packet sees it first is free.

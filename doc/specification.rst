@@ -550,3 +550,74 @@ and 98.7% of branches at the top, and 100% of both in the partition, and
 every mutant bar was met. A later RTL change needs a reason from a report,
 a review or a failing test, and is made as an ECO patch with its own
 sign-off configuration.
+
+13 Release 1.1: MIN_FREE ECO
+============================
+
+Release 1.1 adds one top-level register, ``MIN_FREE`` at offset 0x018, a
+read-clear low watermark of the free-cell count (interface, section 3.4).
+It is made the way a frozen block is changed: as an ECO on release 1.0's
+routed top database. Release 1.0's RTL, models, bench and flow stay as
+they are, and make still rebuilds release 1.0 bit for bit; the ECO is a
+further stage on its final database.
+
+13.1 Function
+-------------
+
+The change lies in ``asp_regs`` alone, in the ``core_clk`` domain:
+
+* a 12-bit register ``min_free``, set to 2,048 by the core reset, loaded
+  with ``free_count`` when a read of 0x018 is taken or when ``free_count``
+  is below it, and held otherwise;
+* the decode of word 0x018 in the top block: a read (``reg_req``, block 0,
+  word 6, not a write) restarts the watch;
+* the read-data mux returns ``min_free`` in bits [11:0] at word 6, and the
+  error term no longer fires there.
+
+``free_count`` is a register of the free lists, so the comparator runs
+from register to register in one cycle. The read's address, write flag
+and strobes come from the APB bridge's hold registers, which are stable
+from the request toggle to the acknowledge; the read strobe ``reg_req``
+is the bridge's synchronized pulse, as for every other register, so the
+new register adds no crossing of its own. The patch is ``eco/rtl.patch``;
+make applies it to a copy of the RTL under the build folder, and
+``designs/aspidiske_eco1.json`` names the copies.
+
+13.2 Netlist edit
+-----------------
+
+No tool computes a functional patch. The edit is written by hand as a
+script on the routed database, and the sign-off's equivalence check
+proves the edited netlist equal to the patched RTL's synthesis. It adds
+about 85 cells: 12 scan flip-flops, 12 inverters, a 12-bit comparator as
+a carry chain (one AND and 11 majority cells), next-state logic (an
+AND-OR and a NOR or OR a bit), the word-6 and block-0 decode, one AND-OR
+into each of the low 12 read-data bits and an AND into the error term.
+The other way, copying the changed registers' fan-in cones from the
+patched synthesis, brings in the whole top read-data mux, since gate
+names do not match between two syntheses, and would reroute every net
+of it.
+
+13.3 Layout
+-----------
+
+On release 1.0's final database, with every other cell held in place:
+
+1. Fill cells are taken out in a window around the register block, where
+   the new cells go.
+2. The new cells are created, connected and put at the centre of their
+   pins, and only they are legalized.
+3. The new flip-flops are stitched at the end of the top's ``core_clk``
+   scan chain 0 (before ``scan_out[0]``), so the chain grows by 12, and
+   their clock pins join the nearest leaf of the ungated ``core_clk``
+   tree; no tree cell is added or moved.
+4. Setup and hold are repaired on the new paths only; any new buffer is
+   placed the same way.
+5. The changed nets are routed incrementally, fill is put back and the
+   GDS is written.
+
+``signoff/aspidiske_eco1.toml`` signs off the result against the same
+locked limits as release 1.0, with a ``[frozen]`` table whose start is
+release 1.0's final layout: ports, pins, pin order and outline unchanged,
+no unchanged cell moved, the clock tree unchanged apart from the new
+sinks, and the M8 and M9 mesh unchanged.
