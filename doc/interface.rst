@@ -243,43 +243,60 @@ The register watches ``STATUS.FREE_CELLS`` as the core side holds it, one
 value a ``core_clk`` cycle. A read of ``MIN_FREE`` that the core side takes
 in cycle t returns the lowest count of the cycles from the start of its
 watch up to cycle t - 1, and starts a new watch at cycle t, from the count
-of cycle t. Every cycle's count therefore falls in exactly one watch, and no
-low is lost or returned twice:
+of cycle t. Every cycle's count therefore falls in exactly one watch, so no
+low is lost or returned twice, except where an APB reset discards a
+response, as stated below:
 
-* Before the free lists are ready, and from the core reset on, the register
-  holds 2,048, the count of an empty buffer. The count holds 2,048 until the
-  free lists are ready, and no cell is taken before then, so the first watch
-  after a core reset is the lowest count since the free lists became ready.
+* From the core reset until the free lists are ready, the register holds
+  2,048, the count of an empty buffer. The count holds 2,048 until the free
+  lists are ready, and no cell is taken before then, so the first watch
+  after a core reset gives the lowest count since the free lists became
+  ready.
 * A read in the cycle in which the count reaches a new low does not return
   that low; the new watch starts from it, so the next read returns it (or a
   lower count). The low is kept, not returned, on that read.
 * Back-to-back reads: each returns the lowest count between the two reads'
-  core-side cycles. Two reads are at least three ``apb_clk`` cycles apart,
-  so a watch is never empty. A read with no change of count since the last
+  core-side cycles. The bridge has one access in flight at a time, so a
+  watch is never empty. A read with no change of count since the last
   returns the count of the last read's cycle.
 * A write to ``MIN_FREE`` is ignored without an error and does not start a
-  new watch. A read that ends with ``pslverr`` because the core domain is in
-  reset has no effect (section 2.4), so a read in the first cycle after the
-  core reset ends, while the APB side has not yet seen the reset end, fails
-  and leaves the watch running; the first read that the core side takes
-  after a core reset returns the lowest count since the free lists became
-  ready.
-* ``core_rst_n`` sets the register to 2,048 at once with every other
-  register. A read in flight across a core reset ends with ``pslverr`` and
-  no effect.
+  new watch. Byte address bits [1:0] are ignored, so a read of 0x019 to
+  0x01B is a read of ``MIN_FREE``. Offset 0x018 of a tool port block is
+  unmapped, and a read there leaves the watch alone.
+* ``core_rst_n`` low with ``scan_mode`` low sets the register to 2,048 on
+  the next ``core_clk`` edge, with every other register. A read in flight
+  when the core reset asserts ends with ``pslverr`` and no effect. A read
+  that starts in the first ``apb_clk`` cycle after ``core_rst_n`` rises
+  also ends with ``pslverr`` and no effect, because the APB side has not
+  yet seen the core domain leave reset (section 2.4), so the watch runs on;
+  the first read that the core side takes after a core reset returns the
+  lowest count since the free lists became ready.
 * ``apb_rst_n`` does not reach the register. A ``MIN_FREE`` read that the
-  core side has taken when the APB reset asserts completes there (section
-  6): its watch ends and a new one starts, and the response, with the low it
-  carried, is discarded. That low is lost to software. An access that starts
-  in the first ``apb_clk`` cycle after ``apb_rst_n`` rises waits until the
-  discarded one has been answered on the core side, then is taken normally:
-  a ``MIN_FREE`` read returns the lowest count since the discarded read's
-  core-side cycle.
-* A read in scan shift is not defined; after shift the register holds what
-  the chain shifted in, and a core reset sets it to 2,048.
+  bridge has sent to the core side when ``apb_rst_n`` asserts is taken
+  there, whether or not it already has been: its watch ends, a new one
+  starts, and its response is discarded, so its low is lost to software.
+  An access that starts in the first ``apb_clk`` cycle after ``apb_rst_n``
+  rises waits until the discarded one has been answered on the core side,
+  and is then taken normally: a ``MIN_FREE`` read returns the lowest count
+  since the discarded read's core-side cycle.
+* A master that holds ``apb_psel`` through an APB reset has its access
+  taken again after the reset, as section 2.4 allows. For ``MIN_FREE`` the
+  first take's low is then lost, and the second take returns the lowest
+  count since the first and ends without ``pslverr``. The RC counters of
+  section 3.3 behave alike. Masters that are reset with ``apb_rst_n`` see
+  no such case.
+* A response is discarded only when ``apb_rst_n`` is low at a rising
+  ``apb_clk`` edge. A pulse that starts and ends between two edges while
+  ``apb_pready`` is high only drops ``apb_pready`` for its width, and the
+  access then completes with its data. Hold ``apb_rst_n`` low for at least
+  one ``apb_clk`` period.
+* Scan shift loads the register from the chain like any other. With
+  ``scan_mode`` high the synchronized core reset is held inactive, so the
+  register keeps what was shifted in until a core reset with ``scan_mode``
+  low.
 
-The count falls by at most one a cycle and rises by at most one, so at the
-ingress and egress rates of section 1 the watch sees every low of a burst.
+The register compares every cycle's count, so it sees every low however
+fast the count moves.
 
 4 Operation
 ===========

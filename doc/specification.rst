@@ -587,37 +587,68 @@ make applies it to a copy of the RTL under the build folder, and
 -----------------
 
 No tool computes a functional patch. The edit is written by hand as a
-script on the routed database, and the sign-off's equivalence check
-proves the edited netlist equal to the patched RTL's synthesis. It adds
-about 85 cells: 12 scan flip-flops, 12 inverters, a 12-bit comparator as
-a carry chain (one AND and 11 majority cells), next-state logic (an
-AND-OR and a NOR or OR a bit), the word-6 and block-0 decode, one AND-OR
-into each of the low 12 read-data bits and an AND into the error term.
-The other way, copying the changed registers' fan-in cones from the
-patched synthesis, brings in the whole top read-data mux, since gate
-names do not match between two syntheses, and would reroute every net
-of it.
+script on the routed database (``flow/eco1/edit.tcl``), and the sign-off's
+equivalence check proves the edited netlist equal to the patched RTL's
+synthesis. Its cells:
+
+* 12 scan flip-flops ``u_regs.min_free[11:0]``, named as synthesis names
+  them, and 12 inverters for their true outputs;
+* the comparator ``free_count < min_free`` as a tree: a greater and an
+  equal term a bit (12 AND, 11 XNOR), then pairs and groups of four (9
+  AND-OR, 7 AND) and two AND-ORs across the three groups;
+* next state: an OR and a NOR of the read and the comparator, then an
+  AND-OR and a NOR (an AND-OR-invert and an OR for bit 11, reset to 1) a
+  bit;
+* the decode of word 6 and block 0 from the bridge's address registers
+  (four AND, one NOR), the read strobe (an inverter of ``reg_req`` and an
+  AND), the read-data select (two AND) and the error term's NAND;
+* an AND-OR in front of each of ``reg_rdata[11:0]`` and an AND in front of
+  ``reg_err``;
+* two buffers that join the new flops to scan chain 0.
+
+That is 116 cells. A ripple comparator of majority cells (85 cells in
+all) missed setup by 110 ps on the first trial. The other way, copying the
+changed registers' fan-in cones from the patched synthesis, brings in the
+whole top read-data mux, since gate names do not match between two
+syntheses, and would reroute every net of it.
 
 13.3 Layout
 -----------
 
-On release 1.0's final database, with every other cell held in place:
+The ECO runs as four stages on release 1.0's final database, as make
+rebuilds it (``flow/eco1``):
 
-1. Fill cells are taken out in a window around the register block, where
-   the new cells go.
-2. The new cells are created, connected and put at the centre of their
-   pins, and only they are legalized.
-3. The new flip-flops are stitched at the end of the top's ``core_clk``
-   scan chain 0 (before ``scan_out[0]``), so the chain grows by 12, and
-   their clock pins join the nearest leaf of the ungated ``core_clk``
-   tree; no tree cell is added or moved.
-4. Setup and hold are repaired on the new paths only; any new buffer is
-   placed the same way.
-5. The changed nets are routed incrementally, fill is put back and the
-   GDS is written.
+1. route: the edit; the new flops close the top's ``core_clk`` scan chain 0
+   before the ``scan_out[0]`` buffer, so the chain grows by 12, and their
+   clock pins join the three nearest leaves of the ungated ``core_clk``
+   tree that clock the register block, four each; no tree cell is added,
+   sized or moved. Each new cell is seeded at the median of its pins, or
+   beside the register it feeds; fill cells within 3 um of a seed are taken
+   out; every cell of the start is locked while the new cells are
+   legalized; the changed nets are routed incrementally.
+2. timing: setup and hold on extracted wires at each endpoint that the
+   edit made or changed (the new flops' data and scan inputs, the 12
+   read-data bits and the error term), and the hold buffers each needs.
+3. hold: those buffers, placed and routed the same way.
+4. final: fill where gaps are left, the routing and hold-share checks, the
+   final views and the GDS.
+
+No repair runs on the whole design, since it resized and removed cells of
+the start on the first trial. The paths of release 1.0 that the edit
+lengthens (into ``reg_rdata[11:0]`` and ``reg_err``) are among the
+endpoints of stage 2; the loads it adds on ``free_count`` and the clock
+leaves are judged by sign-off's slack and clocks checks and the project's
+clock target check, which holds the five scheduled offsets.
 
 ``signoff/aspidiske_eco1.toml`` signs off the result against the same
-locked limits as release 1.0, with a ``[frozen]`` table whose start is
-release 1.0's final layout: ports, pins, pin order and outline unchanged,
-no unchanged cell moved, the clock tree unchanged apart from the new
-sinks, and the M8 and M9 mesh unchanged.
+locked limits as release 1.0. Its ``[frozen]`` table starts from release
+1.0's final layout and keeps ports, pins, pin order, outline, placement
+and the clock tree, and the M8 and M9 layers; the fill taken out and the
+12 new flops, as new sinks of the tree, are its exceptions.
+
+13.4 Verification
+-----------------
+
+The bench changes are a patch too (``eco/tb.patch``), applied with the
+RTL patch to the copies under the build folder. The review of the ECO plan
+and its findings are in the design review, section 4.

@@ -148,3 +148,14 @@ reason = "registers are word aligned and protection is not checked; the bridge s
 what   = "unread_input"
 names  = ["ing_sop"]
 reason = "the packet start is the first cell after reset or after ing_eop, as the interface states; ing_sop is only checked against that framing by a simulation assertion"
+
+# ----------------------------------------------------------------------
+# ECO: release 1.0's final layout is the start
+# ----------------------------------------------------------------------
+
+[frozen]
+start  = "build/aspidiske/final/aspidiske.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+except = ["FILLER_*", "u_regs.min_free*"]
+reason = "the MIN_FREE edit adds cells beside the register block: fill cells of release 1.0 are taken out only under them (FILLER_*), and the 12 new flops (u_regs.min_free*) are new sinks of existing core_clk leaves; every other cell, the tree's cells and places, and the M8 and M9 mesh are those of release 1.0"

@@ -29,3 +29,89 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha
 eco1-sources: $(ECO1_SRC)/applied
 
 .PHONY: eco1-sources
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+# Not used by the layout: the ECO edits release 1.0's routed netlist by
+# hand. Sign-off's equivalence check compares that edit with this
+# netlist, which is synthesized exactly as release 1.0's top.
+
+ECO1_DESIGN   := designs/$(ECO1).json
+
+$(ECO1_DIR)/synth/inputs.sha: $(ECO1_SRC)/applied FORCE
+	$(call digest,$(ECO1_SRC)/applied $(ECO1_DESIGN) constraints/aspidiske.func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_aspidiske) $(BLACKBOXES_aspidiske))
+
+$(ECO1_DIR)/synth/aspidiske.v: $(ECO1_DIR)/synth/inputs.sha
+	@echo "synthesis: $(ECO1)"
+	@printf '%s\n' $(call rtl_files,$(ECO1)) > $(ECO1_DIR)/synth/files.txt
+	@$(call synth_command,aspidiske,$(ECO1_DIR)/synth,$(ECO1_DIR)/synth/files.txt,constraints/aspidiske.func.sdc,$(MACRO_LIBS_aspidiske),$(BLACKBOXES_aspidiske),$(ECO1_DIR)/synth/synth.log)
+	@cat $(ECO1_DIR)/synth/cells.txt
+
+synth-$(ECO1): $(ECO1_DIR)/synth/aspidiske.v
+
+.PHONY: synth-$(ECO1)
+
+# ----------------------------------------------------------------------
+# Layout ECO on release 1.0's final top database
+# ----------------------------------------------------------------------
+# The start is release 1.0's final database as make builds it; nothing
+# of release 1.0's own stages reads these files.
+
+ECO1_START    := $(BUILD)/aspidiske/final/aspidiske.odb
+ECO1_LAYOUT   := flow/eco1/eco1.tcl flow/eco1/edit.tcl flow/common/*.tcl flow/aspidiske/setup.tcl \
+                 flow/aspidiske/schedule.tcl flow/aspidiske/skew_schedule.tcl constraints/aspidiske.func.sdc \
+                 $(PNR_HOOKS)
+
+# $(1) stage, $(2) start database, $(3) more settings
+define eco1_stage
+@echo "eco1 $(1): aspidiske"
+@mkdir -p $(ECO1_DIR)/$(1)
+@FLOW_STAGE=$(1) FLOW_BUILD=$(BUILD) ECO_START=$(2) ECO_FOLDER=$(ECO1_DIR)/$(1) $(3) \
+$(call pnr_command,flow/eco1/eco1.tcl,$(ECO1_DIR)/$(1)/$(1).log)
+@$(call log_check,$(ECO1_DIR)/$(1)/$(1).log)
+@grep -E '^eco: ' $(ECO1_DIR)/$(1)/$(1).log || true
+endef
+
+# route: the edit, placed and routed; timing: slacks of its endpoints on
+# extracted wires and the hold buffers they need; hold: those buffers;
+# final: fill and views.
+$(ECO1_DIR)/route/inputs.sha: $(BUILD)/aspidiske/final/aspidiske.def FORCE
+	$(call digest,$< $(ECO1_LAYOUT),$(MACRO_LIBS_aspidiske))
+
+$(ECO1_DIR)/route/aspidiske.def: $(ECO1_DIR)/route/inputs.sha
+	$(call eco1_stage,route,$(ECO1_START))
+
+$(ECO1_DIR)/timing/inputs.sha: $(ECO1_DIR)/route/aspidiske.def FORCE
+	$(call digest,$< $(ECO1_LAYOUT),)
+
+$(ECO1_DIR)/timing/hold_fixes.txt: $(ECO1_DIR)/timing/inputs.sha
+	$(call eco1_stage,timing,$(ECO1_DIR)/route/aspidiske.odb)
+
+$(ECO1_DIR)/hold/inputs.sha: $(ECO1_DIR)/timing/hold_fixes.txt FORCE
+	$(call digest,$< $(ECO1_DIR)/route/aspidiske.def $(ECO1_LAYOUT),)
+
+$(ECO1_DIR)/hold/aspidiske.def: $(ECO1_DIR)/hold/inputs.sha
+	$(call eco1_stage,hold,$(ECO1_DIR)/route/aspidiske.odb,ECO_FIXES=$(ECO1_DIR)/timing/hold_fixes.txt)
+
+$(ECO1_DIR)/final/inputs.sha: $(ECO1_DIR)/hold/aspidiske.def FORCE
+	$(call digest,$< $(ECO1_LAYOUT),)
+
+$(ECO1_DIR)/final/aspidiske.def: $(ECO1_DIR)/final/inputs.sha
+	$(call eco1_stage,final,$(ECO1_DIR)/hold/aspidiske.odb)
+
+$(ECO1_DIR)/final/aspidiske.gds: $(ECO1_DIR)/final/aspidiske.def \
+        $(BUILD)/tool_port/final/tool_port.gds flow/aspidiske/merge_gds.py
+	@echo "gds: $(ECO1)"
+	@klayout -zz -r flow/aspidiske/merge_gds.py \
+	    -rd design=$< -rd gds=$@ -rd layer_map=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(abspath $(ABSTRACT_DIR))/tool_port.lef" \
+	    -rd cells="$(GDS_CELLS)" -rd partitions="$(BUILD)/tool_port/final/tool_port.gds" \
+	    -rd empty='$(GDS_EMPTY)' > $(ECO1_DIR)/final/gds.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/final/gds.log; exit 1; }
+	@tail -n 3 $(ECO1_DIR)/final/gds.log
+
+route-$(ECO1): $(ECO1_DIR)/route/aspidiske.def
+final-$(ECO1): $(ECO1_DIR)/final/aspidiske.def $(ECO1_DIR)/final/aspidiske.gds $(ECO1_DIR)/synth/aspidiske.v
+
+.PHONY: route-$(ECO1) final-$(ECO1)
