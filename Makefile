@@ -304,18 +304,35 @@ ci: ci-flow ci-eqcheck signoff-early ci-function
 # Sign-off
 # ----------------------------------------------------------------------
 # Every level from the checkout to GDS, then one whole run a level, the
-# partition first because the top's levels check reads its verdict from
-# build/signoff/tool_port. The project's own checks follow. Every step
-# runs even when an earlier one fails, and the target fails at the end
-# if any did. After a change that moves the figures, SIGNOFF_FLAGS=--record
-# writes them to runs/signoff.csv in place of comparing them.
+# partition first because the tops' levels checks read its verdict from
+# build/signoff/tool_port. Release 1.0's top and the ECO'd top of release
+# 1.1 then run side by side, each on TOP_THREADS, after release 1.0's
+# final views are checked against their recorded digests. The project's
+# own checks follow. Every step runs even when an earlier one fails, and
+# the target fails at the end if any did. After a change that moves the
+# figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv in place
+# of comparing them (ECO1_SIGNOFF_FLAGS for the ECO'd top).
 
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS      ?=
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+TOP_THREADS        ?= 7
 
-signoff: final-tool_port final-aspidiske
-	@status=0; \
+# $(1) configuration, $(2) flags, $(3) output stem
+define top_signoff
+( signoff run signoff/$(1).toml -j $(TOP_THREADS) $(2) > $(3).out 2>&1; echo $$? > $(3).status ) &
+endef
+
+signoff: final-tool_port final-aspidiske final-aspidiske_eco1
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory check-release-1.0 || status=1; \
 	signoff run signoff/tool_port.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/aspidiske.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call top_signoff,aspidiske,$(SIGNOFF_FLAGS),$(BUILD)/signoff/aspidiske-run) \
+	$(call top_signoff,aspidiske_eco1,$(ECO1_SIGNOFF_FLAGS),$(BUILD)/signoff/aspidiske_eco1-run) \
+	wait; \
+	for top in aspidiske aspidiske_eco1; do \
+	    cat $(BUILD)/signoff/$$top-run.out; \
+	    [ "$$(cat $(BUILD)/signoff/$$top-run.status)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -157,5 +157,5 @@ reason = "the packet start is the first cell after reset or after ing_eop, as th
 start  = "build/aspidiske/final/aspidiske.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["FILLER_*", "u_regs.min_free*"]
-reason = "the MIN_FREE edit adds cells beside the register block: fill cells of release 1.0 are taken out only under them (FILLER_*), and the 12 new flops (u_regs.min_free*) are new sinks of existing core_clk leaves; every other cell, the tree's cells and places, and the M8 and M9 mesh are those of release 1.0"
+except = ["u_regs.min_free*"]
+reason = "the 12 new flops of the MIN_FREE edit (u_regs.min_free*) are new sinks of three existing core_clk leaves; the tree's cells and places, every other cell, and the M8 and M9 mesh are those of release 1.0"

@@ -115,3 +115,16 @@ route-$(ECO1): $(ECO1_DIR)/route/aspidiske.def
 final-$(ECO1): $(ECO1_DIR)/final/aspidiske.def $(ECO1_DIR)/final/aspidiske.gds $(ECO1_DIR)/synth/aspidiske.v
 
 .PHONY: route-$(ECO1) final-$(ECO1)
+
+# ----------------------------------------------------------------------
+# Release 1.0 is rebuilt bit for bit
+# ----------------------------------------------------------------------
+# runs/release-1.0.sha256 holds the digests of release 1.0's final DEF
+# and GDS of both levels as built at 8 threads from 2f7386c. A release
+# 1.1 build must reproduce them, since the ECO starts from that database.
+
+check-release-1.0: final-tool_port final-aspidiske
+	@echo "release 1.0 final views against runs/release-1.0.sha256"
+	@cd $(BUILD) && sha256sum -c $(abspath runs/release-1.0.sha256)
+
+.PHONY: check-release-1.0
