@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------
 
 set level  $::env(HANDOFF_LEVEL)
-set build  $::env(FLOW_BUILD)
-set folder $build/handoff/$level
+set source $::env(HANDOFF_SOURCE)/$level
+set folder $::env(HANDOFF_FOLDER)
 
 file mkdir $folder
-read_db $build/$level/final/$level.odb
+read_db $source.odb
 
 # Shapes grow by one spacing unit only, so that the free tracks between
 # wires stay open to the router above. The default of ten closed all but

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# handoff.mk  Hand-off views of both levels
+# handoff.mk  Hand-off views of both levels and the ECO top
 # ----------------------------------------------------------------------
 # Every view is written from the final routed databases, which no rule
 # here rebuilds: they are read by content only, and a missing one stops
@@ -9,6 +9,17 @@ HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_CORNERS  := ss tt ff
 HANDOFF_MODES    := func shift
 HANDOFF_SCRIPTS  := flow/common/settings.tcl flow/common/design.tcl
+
+# Each named view set has its own folder and is written from one level's
+# final databases in its source folder. Release 1.1's ECO'd top keeps
+# the level's module, settings and constraints.
+HANDOFF_VIEWS    := $(LEVELS) aspidiske_eco1
+
+HANDOFF_LEVEL_aspidiske_eco1  := aspidiske
+HANDOFF_SOURCE_aspidiske_eco1 := $(BUILD)/aspidiske_eco1/final
+
+handoff_level  = $(or $(HANDOFF_LEVEL_$(1)),$(1))
+handoff_source = $(or $(HANDOFF_SOURCE_$(1)),$(BUILD)/$(1)/final)
 
 # Layers whose free tracks the LEF check reads: the level's routing
 # layers from M3 and the one above them.
@@ -21,88 +32,89 @@ HANDOFF_LAYERS_aspidiske := M3 M4 M5 M6 M7 M8
 HANDOFF_MODEL_tool_port   =
 HANDOFF_MODEL_aspidiske   = $(HANDOFF_DIR)/tool_port/tool_port_$(1).lib
 
-# $(1) level, $(2) script, $(3) log; HANDOFF_* settings come first.
+# $(1) view name, $(2) script, $(3) log; HANDOFF_* settings come first.
 define handoff_session
-FLOW_BUILD=$(BUILD) HANDOFF_LEVEL=$(1) \
+FLOW_BUILD=$(BUILD) HANDOFF_LEVEL=$(call handoff_level,$(1)) \
+HANDOFF_SOURCE=$(call handoff_source,$(1)) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) \
 $(call pnr_command,$(2),$(3))
 @$(call log_check,$(3))
 endef
 
 # ----------------------------------------------------------------------
-# Views of one level
+# Views of one set
 # ----------------------------------------------------------------------
 
-# $(1) level
+# $(1) view name, $(2) level, $(3) source folder
 define handoff_rules
 
 $(HANDOFF_DIR)/$(1)/final.sha: FORCE
-	$$(call digest,$(foreach kind,odb def v spef gds,$(BUILD)/$(1)/final/$(1).$(kind)),)
+	$$(call digest,$(foreach kind,odb def v spef gds,$(3)/$(2).$(kind)),)
 
 # Layout
 $(HANDOFF_DIR)/$(1)/lef.sha: $(HANDOFF_DIR)/$(1)/final.sha FORCE
 	$$(call digest,$$< flow/handoff/abstract.tcl tools/tools.mk,)
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/lef.sha
+$(HANDOFF_DIR)/$(1)/$(2).lef: $(HANDOFF_DIR)/$(1)/lef.sha
 	@echo "handoff: $(1) LEF"
 	@$$(call handoff_session,$(1),flow/handoff/abstract.tcl,$(HANDOFF_DIR)/$(1)/lef.log)
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/final.sha
+$(HANDOFF_DIR)/$(1)/$(2).gds: $(HANDOFF_DIR)/$(1)/final.sha
 	@echo "handoff: $(1) GDS"
-	@cp $(BUILD)/$(1)/final/$(1).gds $$@
+	@cp $(3)/$(2).gds $$@
 
 # Netlists with and without the physical-only cells
 $(HANDOFF_DIR)/$(1)/netlist.sha: $(HANDOFF_DIR)/$(1)/final.sha FORCE
 	$$(call digest,$$< flow/handoff/netlist.tcl tools/tools.mk,)
 
-$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v &: $(HANDOFF_DIR)/$(1)/netlist.sha
+$(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)_physical.v &: $(HANDOFF_DIR)/$(1)/netlist.sha
 	@echo "handoff: $(1) netlists"
 	@$$(call handoff_session,$(1),flow/handoff/netlist.tcl,$(HANDOFF_DIR)/$(1)/netlist.log)
 
 # Parasitics: the flow's one extraction, from the kit's one rule set,
 # serves every corner.
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/final.sha
+$(HANDOFF_DIR)/$(1)/$(2)_%.spef: $(HANDOFF_DIR)/$(1)/final.sha
 	@echo "handoff: $(1) SPEF $$*"
-	@cp $(BUILD)/$(1)/final/$(1).spef $$@
+	@cp $(3)/$(2).spef $$@
 
 # Timing models, one session a corner
-$(HANDOFF_DIR)/$(1)/model_%.sha: $(HANDOFF_DIR)/$(1)/final.sha $(call HANDOFF_MODEL_$(1),%) FORCE
-	$$(call digest,$$(filter-out FORCE,$$^) flow/handoff/model.tcl $(HANDOFF_SCRIPTS) flow/$(1)/setup.tcl constraints/$(1).func.sdc tools/tools.mk,$$*)
+$(HANDOFF_DIR)/$(1)/model_%.sha: $(HANDOFF_DIR)/$(1)/final.sha $(call HANDOFF_MODEL_$(2),%) FORCE
+	$$(call digest,$$(filter-out FORCE,$$^) flow/handoff/model.tcl $(HANDOFF_SCRIPTS) flow/$(2)/setup.tcl constraints/$(2).func.sdc tools/tools.mk,$$*)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib $(HANDOFF_DIR)/$(1)/full_%.txt: $(HANDOFF_DIR)/$(1)/model_%.sha
+$(HANDOFF_DIR)/$(1)/$(2)_%.lib $(HANDOFF_DIR)/$(1)/full_%.txt: $(HANDOFF_DIR)/$(1)/model_%.sha
 	@echo "handoff: $(1) timing model $$*"
 	@HANDOFF_CORNER=$$* $$(call handoff_session,$(1),flow/handoff/model.tcl,$(HANDOFF_DIR)/$(1)/model_$$*.log)
 
 # Constraints of each mode, with the mean clock arrival written in
 $(HANDOFF_DIR)/$(1)/sdc_%.sha: $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt FORCE
-	$$(call digest,constraints/$(1).$$*.sdc flow/handoff/constraints.tcl $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt,)
+	$$(call digest,constraints/$(2).$$*.sdc flow/handoff/constraints.tcl $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt,)
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_DIR)/$(1)/sdc_%.sha
+$(HANDOFF_DIR)/$(1)/$(2).%.sdc: $(HANDOFF_DIR)/$(1)/sdc_%.sha
 	@echo "handoff: $(1) constraints $$*"
-	@tclsh flow/handoff/constraints.tcl $(1) $$* constraints/$(1).$$*.sdc \
+	@tclsh flow/handoff/constraints.tcl $(2) $$* constraints/$(2).$$*.sdc \
 	    $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt $$@ > /dev/null
 
-HANDOFF_VIEWS_$(1) := $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).gds \
-    $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc)
+HANDOFF_FILES_$(1) := $(HANDOFF_DIR)/$(1)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2).gds \
+    $(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)_physical.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2).$(mode).sdc)
 
 # ----------------------------------------------------------------------
 # Checks of the views
 # ----------------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(1)/lef_check.sha: $(HANDOFF_DIR)/$(1)/$(1).lef FORCE
-	$$(call digest,$$< flow/handoff/check_lef.py,$(HANDOFF_SUPPLY_$(1)) $(HANDOFF_LAYERS_$(1)))
+$(HANDOFF_DIR)/$(1)/lef_check.sha: $(HANDOFF_DIR)/$(1)/$(2).lef FORCE
+	$$(call digest,$$< flow/handoff/check_lef.py,$(HANDOFF_SUPPLY_$(2)) $(HANDOFF_LAYERS_$(2)))
 
 $(HANDOFF_DIR)/$(1)/lef_check.txt: $(HANDOFF_DIR)/$(1)/lef_check.sha
 	@echo "handoff: $(1) LEF check"
-	@python3 flow/handoff/check_lef.py --lef $(HANDOFF_DIR)/$(1)/$(1).lef --tech-lef $$(TECH_LEF) \
-	    --def $(BUILD)/$(1)/final/$(1).def --supply-layer $(HANDOFF_SUPPLY_$(1)) \
-	    --layers $(HANDOFF_LAYERS_$(1)) > $$@.new || { cat $$@.new; exit 1; }
+	@python3 flow/handoff/check_lef.py --lef $(HANDOFF_DIR)/$(1)/$(2).lef --tech-lef $$(TECH_LEF) \
+	    --def $(3)/$(2).def --supply-layer $(HANDOFF_SUPPLY_$(2)) \
+	    --layers $(HANDOFF_LAYERS_$(2)) > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@
 
 # The views read back into a fresh session, as a consumer reads them
-$(HANDOFF_DIR)/$(1)/readback.sha: $$(HANDOFF_VIEWS_$(1)) FORCE
+$(HANDOFF_DIR)/$(1)/readback.sha: $$(HANDOFF_FILES_$(1)) FORCE
 	$$(call digest,$$(filter-out FORCE %.gds %.spef %.v,$$^) flow/handoff/readback.tcl $(HANDOFF_SCRIPTS) tools/tools.mk,)
 
 $(HANDOFF_DIR)/$(1)/readback.txt: $(HANDOFF_DIR)/$(1)/readback.sha
@@ -115,15 +127,15 @@ $(HANDOFF_DIR)/$(1)/readback.txt: $(HANDOFF_DIR)/$(1)/readback.sha
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/model_$(corner).sha) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc_$(mode).sha)
 
-handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_DIR)/$(1)/lef_check.txt $(HANDOFF_DIR)/$(1)/readback.txt
+handoff-$(1): $$(HANDOFF_FILES_$(1)) $(HANDOFF_DIR)/$(1)/lef_check.txt $(HANDOFF_DIR)/$(1)/readback.txt
 
 .PHONY: handoff-$(1)
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_rules,$(view),$(call handoff_level,$(view)),$(call handoff_source,$(view)))))
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach view,$(HANDOFF_VIEWS),handoff-$(view))
 
 # Each case under tests/cases names the fault that the LEF check must
 # report, or PASS.

@@ -6,8 +6,8 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level    $::env(HANDOFF_LEVEL)
 set corner   $::env(HANDOFF_CORNER)
 set build    $::env(FLOW_BUILD)
-set source   $build/$level/final/$level
-set folder   $build/handoff/$level
+set source   $::env(HANDOFF_SOURCE)/$level
+set folder   $::env(HANDOFF_FOLDER)
 
 source $flow_dir/common/settings.tcl
 source $flow_dir/common/design.tcl

@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------
 
 set level  $::env(HANDOFF_LEVEL)
-set build  $::env(FLOW_BUILD)
-set folder $build/handoff/$level
+set source $::env(HANDOFF_SOURCE)/$level
+set folder $::env(HANDOFF_FOLDER)
 
 file mkdir $folder
-read_db $build/$level/final/$level.odb
+read_db $source.odb
 
 # Physical-only masters
 set physical {}

@@ -4,8 +4,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level    $::env(HANDOFF_LEVEL)
-set build    $::env(FLOW_BUILD)
-set folder   $build/handoff/$level
+set folder   $::env(HANDOFF_FOLDER)
 set session  $folder/readback
 
 source $flow_dir/common/settings.tcl
