@@ -7,6 +7,13 @@ set flow_dir   [file dirname $script_dir]/flow
 set level      $::env(CHECK_LEVEL)
 set build      $::env(CHECK_BUILD)
 
+# A design built on a level, such as an ECO, has a build folder of its
+# own that holds files named after the level.
+set design $level
+if {[info exists ::env(CHECK_DESIGN)] && $::env(CHECK_DESIGN) ne ""} {
+    set design $::env(CHECK_DESIGN)
+}
+
 source $script_dir/targets.tcl
 foreach part {settings design} {
     source $flow_dir/common/$part.tcl
@@ -31,7 +38,7 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
     set missing 0
     foreach name [concat $partitions $level] {
         foreach kind {v spef} {
-            set file $build/$name/final/$name.$kind
+            set file $build/[expr {$name eq $level ? $design : $name}]/final/$name.$kind
             if {$name eq $level && $folder ne "" && [file exists $folder/$name.$kind]} {
                 set file $folder/$name.$kind
             }
@@ -99,7 +106,10 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
     set_propagated_clock [all_clocks]
 
     # hold buffers and hold slack
-    set shares [level_hold_buffers $level $hold_buffer_pattern]
+    set hold_folders [list $build/$level/* $build/$design/*]
+    if {$folder ne ""} { lappend hold_folders $folder }
+    lassign [listed_hold_buffers $hold_folders] hold_lists hold_names
+    set shares [level_hold_buffers $level $hold_buffer_pattern $hold_names]
     if {[llength [dict get $shares odd]]} {
         result FAIL hold_buffer_names "[llength [dict get $shares odd]] cells named as hold buffers are no buffers, first [lindex [dict get $shares odd] 0]"
     }
@@ -202,12 +212,12 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
 if {[info exists ::env(CHECK_FOLDER)]} {
     set folder $::env(CHECK_FOLDER)
 } else {
-    set stage [latest_stage $build $level $level.odb]
+    set stage [latest_stage $build $design $level.odb]
     if {$stage eq ""} {
-        result FAIL input "no database of $level under $build/$level"
+        result FAIL input "no database of $level under $build/$design"
         finish_checks
     }
-    set folder $build/$level/$stage
+    set folder $build/$design/$stage
 }
 if {![file exists $folder/$level.odb]} {
     result FAIL input "no database $folder/$level.odb"
@@ -259,18 +269,11 @@ result $status utilization [format "%.1f%% (target %.1f%%, band 2.5)" $used $tar
 # fill and decap.
 
 # Each stage that repairs hold may list the buffers it added. Lists of
-# earlier stages count too, for the buffers that are still placed.
-set hold_lists [lsort -unique [glob -nocomplain $build/$level/*/hold_buffers.txt $folder/hold_buffers.txt]]
-set hold_names {}
-foreach hold_list $hold_lists {
-    set channel [open $hold_list]
-    foreach name [split [read $channel] "\n"] {
-        if {[string trim $name] ne ""} { dict set hold_names [string trim $name] 1 }
-    }
-    close $channel
-}
+# earlier stages count too, for the buffers that are still placed, and
+# so do those of the level that a design was built on.
+lassign [listed_hold_buffers [list $build/$level/* $build/$design/* $folder]] hold_lists hold_names
 if {[llength $hold_lists]} {
-    set hold_source "listed by the flow ([llength $hold_lists] lists)"
+    set hold_source "listed by the flow ([llength $hold_lists] lists) or named by its pattern"
 } else {
     set hold_source "named by the flow's pattern, no hold_buffers.txt"
 }
@@ -291,7 +294,7 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_SL $name]} { incr slvt }
     set inst_name [$inst getName]
-    if {[dict size $hold_names] ? [dict exists $hold_names $inst_name] : [regexp $hold_pattern $inst_name]} {
+    if {[dict exists $hold_names $inst_name] || [regexp $hold_pattern $inst_name]} {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
     }

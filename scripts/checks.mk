@@ -6,44 +6,60 @@ CHECK_THREADS ?= 2
 CHECK_DIR     := $(BUILD)/checks
 CHECK_STAGES  := final route clock cts detail
 
-# Latest netlist or database of a level, empty when none exists yet
-# $(1) level, $(2) suffix
-latest_stage_file = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage)/$(1).$(2))))
+# A design is a level or a change built on one, whose build folder and
+# design description take the design's name and whose files take the
+# level's. Release 1.1 is an ECO on release 1.0's routed top.
+CHECK_DESIGNS := $(LEVELS) aspidiske_eco1
+CHECK_LEVEL_aspidiske_eco1 := aspidiske
+check_level    = $(or $(CHECK_LEVEL_$(1)),$(1))
+
+# Latest netlist or database of a design, empty when none exists yet
+# $(1) design, $(2) suffix
+latest_stage_file = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage)/$(call check_level,$(1)).$(2))))
 
 CELL_MODEL_LIBS = $(foreach library,$(SLOW_LIBS),--lib $(library))
 PARTITION_NETLISTS_tool_port :=
 PARTITION_NETLISTS_aspidiske = --block tool_port=$(call latest_stage_file,tool_port,v)
+PARTITION_NETLISTS_aspidiske_eco1 = $(PARTITION_NETLISTS_aspidiske)
+
+# The ECO's twelve MIN_FREE flops go at the end of chain 0 of release
+# 1.0's top, and every other chain keeps its length and order.
+SCAN_REFERENCE_aspidiske_eco1 = --reference $(BUILD)/aspidiske/final/aspidiske.v --added 0=12
+
+# The ECO's checks read the patched copies of the RTL, models and bench.
+CHECK_SOURCES_aspidiske_eco1 := eco1-sources
 
 # Prints the result lines of a layout session and keeps its status.
 # $(1) script, $(2) log, $(3) settings
 define check_session
 status=0; \
 ( $(3) $(call pnr_command,$(1),$(2)) ) > $(2).tail || status=1; \
-grep -E '^(PASS|FAIL) ' $(2) || cat $(2).tail; \
+grep -E '^(PASS|FAIL) |^(database|netlist) ' $(2) || cat $(2).tail; \
 exit $$status
 endef
 
 # ----------------------------------------------------------------------
-# Checks of one level
+# Checks of one design
 # ----------------------------------------------------------------------
 
+# $(1) design, $(2) level
 define check_rules
 
-check-scan-$(1):
+check-scan-$(1): $(CHECK_SOURCES_$(1))
 	@mkdir -p $(CHECK_DIR)
 	@echo "scan shift: $(1)"
-	@python3 scripts/scan_shift.py --level $(1) --build $(BUILD) --work $(CHECK_DIR)/scan-$(1) \
-	    --threads $(CHECK_THREADS) $$(CELL_MODEL_LIBS) $$(PARTITION_NETLISTS_$(1))
+	@python3 scripts/scan_shift.py --level $(2) --design $(1) --build $(BUILD) --work $(CHECK_DIR)/scan-$(1) \
+	    --threads $(CHECK_THREADS) $$(CELL_MODEL_LIBS) $$(PARTITION_NETLISTS_$(1)) $$(SCAN_REFERENCE_$(1))
 
-check-xprop-$(1):
+check-xprop-$(1): $(CHECK_SOURCES_$(1))
 	@mkdir -p $(CHECK_DIR)
 	@echo "reset X check: $(1) RTL"
-	@python3 scripts/xprop.py --level $(1) --source rtl --work $(CHECK_DIR)/xprop-$(1)-rtl
+	@python3 scripts/xprop.py --level $(2) --design $(1) --source rtl --work $(CHECK_DIR)/xprop-$(1)-rtl
 
-check-xprop-netlist-$(1):
+check-xprop-netlist-$(1): $(CHECK_SOURCES_$(1))
 	@mkdir -p $(CHECK_DIR)
 	@echo "reset X check: $(1) netlist"
-	@python3 scripts/xprop.py --level $(1) --source netlist --build $(BUILD) --work $(CHECK_DIR)/xprop-$(1)-netlist \
+	@python3 scripts/xprop.py --level $(2) --design $(1) --source netlist --build $(BUILD) --work $(CHECK_DIR)/xprop-$(1)-netlist \
 	    $$(CELL_MODEL_LIBS) $$(PARTITION_NETLISTS_$(1))
 
 # The layout database first, then one flat session a mode for the hold
@@ -52,52 +68,57 @@ check-targets-$(1):
 	@mkdir -p $(CHECK_DIR)
 	@echo "targets: $(1)"
 	@status=0; \
-	( $$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1).log,CHECK_LEVEL=$(1) CHECK_BUILD=$(BUILD)) ) || status=1; \
+	( $$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1).log,CHECK_LEVEL=$(2) CHECK_DESIGN=$(1) CHECK_BUILD=$(BUILD)) ) || status=1; \
 	grep -E '^NOTE ' $(CHECK_DIR)/targets-$(1).log || true; \
 	for mode in func shift; do \
 	    echo "targets: $(1), $$$$mode"; \
-	    ( $$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1)-$$$$mode.log,CHECK_LEVEL=$(1) CHECK_MODE=$$$$mode CHECK_BUILD=$(BUILD)) ) || status=1; \
+	    ( $$(call check_session,scripts/check_targets.tcl,$(CHECK_DIR)/targets-$(1)-$$$$mode.log,CHECK_LEVEL=$(2) CHECK_DESIGN=$(1) CHECK_MODE=$$$$mode CHECK_BUILD=$(BUILD)) ) || status=1; \
 	done; exit $$$$status
 
 .PHONY: check-scan-$(1) check-xprop-$(1) check-xprop-netlist-$(1) check-targets-$(1)
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach design,$(CHECK_DESIGNS),$(eval $(call check_rules,$(design),$(call check_level,$(design)))))
 
 # ----------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------
-# check-flat reads the routed top with every partition copy. The
+# check-flat reads the routed top with every partition copy, and
+# check-flat-aspidiske_eco1 the ECO's top with the same partitions. The
 # partition alone runs the same script, with FLAT_NETLIST_tool_port and
 # FLAT_SPEF_tool_port in the environment to point it elsewhere.
 
-# $(1) level
+# $(1) design, $(2) level
 define flat_recipe
 @mkdir -p $(CHECK_DIR)
 @status=0; for mode in func shift; do \
     echo "flat timing: $(1), $$mode"; \
-    ( $(call check_session,scripts/flat_timing.tcl,$(CHECK_DIR)/flat-$(1)-$$mode.log,FLAT_LEVEL=$(1) FLAT_MODE=$$mode FLAT_BUILD=$(BUILD)) ) || status=1; \
+    ( $(call check_session,scripts/flat_timing.tcl,$(CHECK_DIR)/flat-$(1)-$$mode.log,FLAT_LEVEL=$(2) FLAT_DESIGN=$(1) FLAT_MODE=$$mode FLAT_BUILD=$(BUILD)) ) || status=1; \
 done; exit $$status
 endef
 
 check-flat:
-	$(call flat_recipe,aspidiske)
+	$(call flat_recipe,aspidiske,aspidiske)
 
 check-flat-tool_port:
-	$(call flat_recipe,tool_port)
+	$(call flat_recipe,tool_port,tool_port)
 
-.PHONY: check-flat check-flat-tool_port
+check-flat-aspidiske_eco1:
+	$(call flat_recipe,aspidiske_eco1,aspidiske)
+
+.PHONY: check-flat check-flat-tool_port check-flat-aspidiske_eco1
 
 # ----------------------------------------------------------------------
 # Every check whose inputs exist
 # ----------------------------------------------------------------------
 
-OWN_CHECKS := $(foreach level,$(LEVELS),check-xprop-$(level))
-OWN_CHECKS += $(foreach level,$(LEVELS),$(if $(call latest_stage_file,$(level),v),check-scan-$(level) check-xprop-netlist-$(level)))
-OWN_CHECKS += $(foreach level,$(LEVELS),$(if $(call latest_stage_file,$(level),odb),check-targets-$(level)))
+OWN_CHECKS := $(foreach design,$(CHECK_DESIGNS),check-xprop-$(design))
+OWN_CHECKS += $(foreach design,$(CHECK_DESIGNS),$(if $(call latest_stage_file,$(design),v),check-scan-$(design) check-xprop-netlist-$(design)))
+OWN_CHECKS += $(foreach design,$(CHECK_DESIGNS),$(if $(call latest_stage_file,$(design),odb),check-targets-$(design)))
 OWN_CHECKS += $(if $(wildcard $(BUILD)/aspidiske/final/aspidiske.spef),check-flat)
 OWN_CHECKS += $(if $(wildcard $(BUILD)/tool_port/final/tool_port.spef),check-flat-tool_port)
+OWN_CHECKS += $(if $(wildcard $(BUILD)/aspidiske_eco1/final/aspidiske.spef),check-flat-aspidiske_eco1)
 
 # Runs them all and fails at the end if any failed.
 own-checks:
@@ -123,11 +144,13 @@ fi; \
 echo "$(1): rejected on $$expect as expected"; grep -E "^FAIL +([^ ]*/)?$$expect " $(2) | head -n 1
 endef
 
+# A scan case may give further options, such as a reference netlist.
 check-scan-cases:
 	@mkdir -p $(CHECK_DIR)/cases
 	@for case in tests/cases/scan_*.v; do \
 	    name=$$(basename $$case .v); log=$(CHECK_DIR)/cases/$$name.log; \
-	    if python3 scripts/scan_shift.py --level tool_port --netlist $$case \
+	    options=$$(sed -n 's,^// options: ,,p' $$case); \
+	    if python3 scripts/scan_shift.py --level tool_port --netlist $$case $$options \
 	        --work $(CHECK_DIR)/cases/$$name --threads $(CHECK_THREADS) $(CELL_MODEL_LIBS) > $$log 2>&1; then \
 	        echo "$$case: passed, but must fail"; exit 1; \
 	    fi; \
@@ -147,17 +170,18 @@ check-xprop-cases:
 
 # Each corruption script writes a spoiled copy of a database, netlist
 # or SPEF, which the check then reads in place of the stage's own. A
-# case names its level (default tool_port) and, for a flat session, its
-# mode.
+# case names its level (default tool_port), a design built on it and,
+# for a flat session, its mode.
 check-targets-cases:
 	@mkdir -p $(CHECK_DIR)/cases
 	@for case in tests/cases/targets_*.tcl; do \
 	    name=$$(basename $$case .tcl); folder=$(CHECK_DIR)/cases/$$name; log=$$folder.log; \
 	    level=$$(sed -n 's/^# level: //p' $$case); level=$${level:-tool_port}; \
+	    design=$$(sed -n 's/^# design: //p' $$case); \
 	    mode=$$(sed -n 's/^# mode: //p' $$case); \
-	    CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder \
+	    CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder CHECK_DESIGN=$$design \
 	    $(call pnr_command,$$case,$$folder.make.log); \
-	    if ( CHECK_LEVEL=$$level CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder CHECK_MODE=$$mode \
+	    if ( CHECK_LEVEL=$$level CHECK_DESIGN=$$design CHECK_BUILD=$(BUILD) CHECK_FOLDER=$$folder CHECK_MODE=$$mode \
 	        $(call pnr_command,scripts/check_targets.tcl,$$log) ) > /dev/null; then \
 	        echo "$$case: passed, but must fail"; exit 1; \
 	    fi; \
@@ -195,5 +219,5 @@ check-own-cases: check-scan-cases check-xprop-cases check-targets-cases check-fl
 
 # The layout sessions of these checks share the machine, so they take
 # fewer threads than a stage run.
-$(foreach level,$(LEVELS),check-targets-$(level)) check-flat check-flat-tool_port \
+$(foreach design,$(CHECK_DESIGNS),check-targets-$(design)) check-flat check-flat-tool_port check-flat-aspidiske_eco1 \
 check-targets-cases check-flat-cases skew-schedule-doc: THREADS := $(CHECK_THREADS)

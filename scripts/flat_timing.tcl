@@ -8,6 +8,13 @@ set mode       $::env(FLAT_MODE)
 set build      $::env(FLAT_BUILD)
 set platform   $::env(PLATFORM_DIR)
 
+# A design built on a level, such as an ECO, keeps files named after the
+# level in a build folder of its own.
+set design $level
+if {[info exists ::env(FLAT_DESIGN)] && $::env(FLAT_DESIGN) ne ""} {
+    set design $::env(FLAT_DESIGN)
+}
+
 source $script_dir/targets.tcl
 
 proc level_file {level kind default} {
@@ -27,8 +34,9 @@ if {$level eq "aspidiske"} { set partitions {tool_port} }
 
 set missing 0
 foreach name [concat $partitions $level] {
-    dict set netlists $name [level_file $name netlist $build/$name/final/$name.v]
-    dict set parasitics $name [level_file $name spef $build/$name/final/$name.spef]
+    set final $build/[expr {$name eq $level ? $design : $name}]/final
+    dict set netlists $name [level_file $name netlist $final/$name.v]
+    dict set parasitics $name [level_file $name spef $final/$name.spef]
     foreach file [list [dict get $netlists $name] [dict get $parasitics $name]] {
         if {![file exists $file]} {
             result FAIL input "no file $file"
@@ -83,6 +91,7 @@ foreach name [concat $partitions $level] {
     read_verilog [dict get $netlists $name]
 }
 link_design $level
+puts "netlist [dict get $netlists $level], parasitics [dict get $parasitics $level], mode $mode"
 
 # Timer options that one tool has stand in its hook file
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {

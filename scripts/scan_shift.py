@@ -428,35 +428,84 @@ def gate_models(folder, model, masters):
 # Main
 # ----------------------------------------------------------------------
 
-def latest_netlist(build, level):
+def latest_netlist(build, level, folder=None):
     for stage in STAGES:
-        path = os.path.join(build, level, stage, level + ".v")
+        path = os.path.join(build, folder or level, stage, level + ".v")
         if os.path.exists(path):
             return stage, path
     return None, None
 
 
+def source_root(design):
+    """Folder that holds the rtl, models and tb trees of a design's RTL."""
+    folder = os.path.commonpath(design["files"])
+    while folder and os.path.basename(folder) != "rtl":
+        folder = os.path.dirname(folder)
+    return os.path.dirname(folder)
+
+
+def chain_lengths(index, chain, reference, added):
+    """Length of a chain against the same chain of a reference netlist,
+    with the added flops at its end and the reference flops in order."""
+    item = "chain/%d" % index
+    if reference is None:
+        print("NOTE %-28s %d flops" % (item + "/length", chain["length"]))
+        return True
+    if reference["fault"]:
+        return result("FAIL", item + "/length", "reference chain broken: %s" % reference["fault"])
+    expected = reference["length"] + added
+    status = "PASS" if chain["length"] == expected else "FAIL"
+    passed = result(status, item + "/length", "%d flops, expected %d (reference %d, %d added)"
+                    % (chain["length"], expected, reference["length"], added))
+    kept = reference["members"]
+    moved = [position for position, (name, old) in enumerate(zip(chain["members"], kept)) if name != old]
+    if moved:
+        passed &= result("FAIL", item + "/order", "flop %d is %s, reference %s"
+                         % (moved[0], chain["members"][moved[0]], kept[moved[0]]))
+    elif len(chain["members"]) < len(kept):
+        passed &= result("FAIL", item + "/order", "reference flop %d (%s) missing"
+                         % (len(chain["members"]), kept[len(chain["members"])]))
+    else:
+        tail = chain["members"][len(kept):]
+        passed &= result("PASS", item + "/order", "reference flops in place, %d after them%s"
+                         % (len(tail), ", %s to %s" % (tail[0], tail[-1]) if tail else ""))
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain of a level")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--design", help="design description and build folder, default: the level")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--netlist", help="default: the latest stage of the level")
+    parser.add_argument("--netlist", help="default: the latest stage of the design")
     parser.add_argument("--block", action="append", default=[], help="LEVEL=NETLIST of a hardened partition")
     parser.add_argument("--lib", action="append", default=[])
-    parser.add_argument("--gate-model", default="models/ICGx1_ASAP7_75t_R.sv")
+    parser.add_argument("--gate-model", help="default: the clock gate model beside the design's RTL")
+    parser.add_argument("--reference", help="netlist whose chains this one extends")
+    parser.add_argument("--added", action="append", default=[], help="CHAIN=FLOPS added to a reference chain")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", default="2")
     parser.add_argument("--trace-only", action="store_true")
     options = parser.parse_args()
 
-    design = json.load(open("designs/%s.json" % options.level))
+    folder = options.design or options.level
+    design = json.load(open("designs/%s.json" % folder))
+    root = source_root(design)
+    gate_model = options.gate_model or os.path.join(root, "models", "ICGx1_ASAP7_75t_R.sv")
     stage = "given"
     netlist = options.netlist
     if not netlist:
-        stage, netlist = latest_netlist(options.build, options.level)
+        stage, netlist = latest_netlist(options.build, options.level, folder)
     if not netlist or not os.path.exists(netlist):
-        result("FAIL", "input", "no netlist of %s under %s/%s/{%s}" % (options.level, options.build, options.level, ",".join(STAGES)))
+        result("FAIL", "input", "no netlist of %s under %s/%s/{%s}" % (options.level, options.build, folder, ",".join(STAGES)))
         return 1
+    if options.reference and not os.path.exists(options.reference):
+        result("FAIL", "input", "no reference netlist %s" % options.reference)
+        return 1
+    added = {}
+    for entry in options.added:
+        chain, count = entry.split("=", 1)
+        added[int(chain)] = int(count)
     if not options.lib:
         result("FAIL", "input", "no Liberty given for the cell models")
         return 1
@@ -467,13 +516,13 @@ def main():
     cells = cell_models(options.work, options.lib)
     # A hardened partition has a design description of its own, and is
     # simulated from its netlist (--block), not from a model.
-    macro_models = ["models/%s.sv" % name for name in design.get("macros", [])
+    macro_models = [os.path.join(root, "models", "%s.sv" % name) for name in design.get("macros", [])
                     if not os.path.exists("designs/%s.json" % name)]
-    for path in macro_models + [options.gate_model]:
+    for path in macro_models + [gate_model]:
         if not os.path.exists(path):
             result("FAIL", "input", "no model %s" % path)
             return 1
-    directions = read_directions([cells, options.gate_model] + macro_models)
+    directions = read_directions([cells, gate_model] + macro_models)
 
     # Partitions first, so that the level sees their chains as elements
     modules = {}
@@ -493,9 +542,14 @@ def main():
         for port, (kind, high, low) in modules[name].ports.items():
             if high is not None:
                 lows[(name, port)] = min(high, low)
+    partitions = dict(modules)
     read_netlist(netlist, modules)
     top = modules[options.level]
 
+    absent = [path for path in rtl if not os.path.exists(path)]
+    if absent:
+        result("FAIL", "input", "no RTL file %s" % absent[0])
+        return 1
     synchronizers = synchronizer_instances(rtl)
 
     def first_stage(name):
@@ -507,6 +561,23 @@ def main():
         blocks[name] = trace_chains(modules[name], graph, {}, first_stage)
     graph = Graph(top, directions, lows)
     chains = trace_chains(top, graph, blocks, first_stage)
+
+    # Reference chains, with the same partitions
+    references = [None] * len(chains)
+    if options.reference:
+        print("reference %s" % options.reference)
+        reference_modules = dict(partitions)
+        read_netlist(options.reference, reference_modules)
+        reference_top = reference_modules[options.level]
+        reference_graph = Graph(reference_top, directions, lows)
+        references = trace_chains(reference_top, reference_graph, blocks, first_stage)
+        if len(references) != len(chains):
+            result("FAIL", "reference", "%d chains, the reference has %d" % (len(chains), len(references)))
+            return 1
+    for index in added:
+        if index >= len(chains) or not options.reference:
+            result("FAIL", "input", "flops added to chain %d need a reference and such a chain" % index)
+            return 1
 
     # Structure
     passed = True
@@ -529,6 +600,7 @@ def main():
             passed &= result("FAIL", item + "/end", "ends on synchronizer first stage %s" % chain["last"])
         else:
             passed &= result("PASS", item + "/end", chain["last"])
+        passed &= chain_lengths(index, chain, references[index], added.get(index, 0))
 
     flops = [name for name, (master, _) in top.instances.items() if is_scan_flop(master)]
     for name in [entry.split("=", 1)[0] for entry in options.block]:
@@ -550,7 +622,7 @@ def main():
     gates = set()
     for module in modules.values():
         gates.update(master for master, _ in module.instances.values() if master.startswith("ICG"))
-    sources = [cells, gate_models(options.work, options.gate_model, gates),
+    sources = [cells, gate_models(options.work, gate_model, gates),
                physical_models(options.work, modules, directions)] + macro_models
     sources += [entry.split("=", 1)[1] for entry in options.block] + [netlist, bench]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",

@@ -137,11 +137,31 @@ proc check_clock {clock insertion_limit skew_limit schedule {partitions {}}} {
 set hold_limits  {tool_port 8.0 aspidiske 10.0}
 set check_corners {ss tt ff}
 
+# Hold buffers named in the lists under the given folders, which may
+# be glob patterns. Returns the lists and a dict of the names.
+proc listed_hold_buffers {folders} {
+    set lists {}
+    foreach folder $folders {
+        lappend lists {*}[glob -nocomplain $folder/hold_buffers.txt]
+    }
+    set lists [lsort -unique $lists]
+    set names {}
+    foreach hold_list $lists {
+        set channel [open $hold_list]
+        foreach name [split [read $channel] "\n"] {
+            if {[string trim $name] ne ""} { dict set names [string trim $name] 1 }
+        }
+        close $channel
+    }
+    return [list $lists $names]
+}
+
 # Standard cells of a level and the hold buffers among them, by
 # Liberty area. At a level with partitions, their cells are left out.
-# Cells that carry a hold buffer's name without being buffers are
-# counted apart, because the name would then no longer tell them.
-proc level_hold_buffers {level pattern} {
+# A hold buffer carries the flow's name or stands in a list. Cells that
+# carry a hold buffer's name without being buffers are counted apart,
+# because the name would then no longer tell them.
+proc level_hold_buffers {level pattern {listed {}}} {
     set shares [dict create cells 0 area 0.0 hold 0 hold_area 0.0 odd {} names {}]
     set areas {}
     foreach cell [get_cells *] {
@@ -155,7 +175,7 @@ proc level_hold_buffers {level pattern} {
         set area [dict get $areas $master]
         dict incr shares cells
         dict set shares area [expr {[dict get $shares area] + $area}]
-        if {![regexp $pattern $name]} continue
+        if {![regexp $pattern $name] && ![dict exists $listed $name]} continue
         if {![string match BUF* $master]} {
             dict lappend shares odd $name
             continue

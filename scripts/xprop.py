@@ -15,7 +15,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import (STAGES, cell_models, gate_models, latest_netlist,  # noqa: E402
-                        physical_models, read_directions, read_netlist)
+                        physical_models, read_directions, read_netlist, source_root)
 
 
 def fail(item, text):
@@ -26,23 +26,29 @@ def fail(item, text):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of a level's control outputs")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--design", help="design description and build folder, default: the level")
     parser.add_argument("--source", choices=["rtl", "netlist"], default="rtl")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--netlist", help="default: the latest stage of the level")
+    parser.add_argument("--netlist", help="default: the latest stage of the design")
     parser.add_argument("--block", action="append", default=[], help="LEVEL=NETLIST of a hardened partition")
     parser.add_argument("--rtl", action="append", default=[], help="RTL file in place of the level's list")
     parser.add_argument("--lib", action="append", default=[])
-    parser.add_argument("--gate-model", default="models/ICGx1_ASAP7_75t_R.sv")
+    parser.add_argument("--gate-model", help="default: the clock gate model beside the design's RTL")
     parser.add_argument("--simulator", default="tools/simulate.sh")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
 
-    design = json.load(open("designs/%s.json" % options.level))
-    bench = "tb/xprop_%s_tb.sv" % options.level
+    # The bench and models come from the tree that holds the design's RTL,
+    # which for an ECO is the patched copy.
+    folder = options.design or options.level
+    design = json.load(open("designs/%s.json" % folder))
+    root = source_root(design)
+    bench = os.path.join(root, "tb", "xprop_%s_tb.sv" % options.level)
+    gate_model = options.gate_model or os.path.join(root, "models", "ICGx1_ASAP7_75t_R.sv")
     # A hardened partition has a design description of its own, and is
     # simulated from its RTL or its netlist (--block), not from a model.
-    models = ["models/%s.sv" % name for name in design.get("macros", [])
-              if not os.path.exists("designs/%s.json" % name)] + [options.gate_model]
+    models = [os.path.join(root, "models", "%s.sv" % name) for name in design.get("macros", [])
+              if not os.path.exists("designs/%s.json" % name)] + [gate_model]
     os.makedirs(options.work, exist_ok=True)
 
     # Sources
@@ -53,10 +59,10 @@ def main():
         netlist = options.netlist
         stage = "given"
         if not netlist:
-            stage, netlist = latest_netlist(options.build, options.level)
+            stage, netlist = latest_netlist(options.build, options.level, folder)
         if not netlist or not os.path.exists(netlist):
             return fail("input", "no netlist of %s under %s/%s/{%s}"
-                        % (options.level, options.build, options.level, ",".join(STAGES)))
+                        % (options.level, options.build, folder, ",".join(STAGES)))
         if not options.lib:
             return fail("input", "no Liberty given for the cell models")
         print("netlist %s (%s)" % (netlist, stage))
@@ -74,12 +80,13 @@ def main():
         for module in modules.values():
             gates.update(master for master, _ in module.instances.values() if master.startswith("ICG"))
         known = read_directions([cells] + models)
-        models = [model for model in models if model != options.gate_model]
-        files = ["rtl/aspidiske_pkg.sv", cells, gate_models(options.work, options.gate_model, gates),
+        models = [model for model in models if model != gate_model]
+        files = [os.path.join(root, "rtl", "aspidiske_pkg.sv"), cells, gate_models(options.work, gate_model, gates),
                  physical_models(options.work, modules, known)] + models + blocks + [netlist]
     for path in files + [bench]:
         if not os.path.exists(path):
             return fail("input", "no file %s" % path)
+    print("bench %s" % bench)
 
     file_list = os.path.join(options.work, "files.f")
     open(file_list, "w").write("\n".join(files + [bench]) + "\n")
