@@ -276,29 +276,51 @@ $(LEC_DIR)/job.yaml: $(LEC_DIR)/inputs/reference.v $(LEC_DIR)/inputs/tool_port.v
 	    --clock core_clk --clock tool_clk \
 	    $(foreach library,$(SLOW_LIBS) $(MACRO_LIBS_tool_port),--lib $(library)) > $@
 
-ci-eqcheck: $(LEC_DIR)/job.yaml
+ci-equivalence: $(LEC_DIR)/job.yaml
 	@echo "equivalence: tool_port, placed netlist against RTL"
 	@$(call lec_command,$(LEC_DIR)/job.yaml,$(LEC_DIR)/lec.log) \
 	    || { tail -n 20 $(LEC_DIR)/lec.log; exit 1; }
 	@tail -n 3 $(LEC_DIR)/lec.log
 
-.PHONY: ci-eqcheck
+.PHONY: ci-equivalence
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
+# The layout checks and the function runs go side by side, and their
+# thread counts add up to the 15 cores of the CI machine.
 
+CI_LAYOUT_THREADS         := 1
+CI_THREADS_tool_port      := 4
+CI_THREADS_aspidiske      := 5
+CI_THREADS_aspidiske_eco1 := 5
+
+CI_DESIGNS    := tool_port aspidiske aspidiske_eco1
+CI_FUNCTION   := $(addprefix ci-function-,$(CI_DESIGNS))
+CI_CHECKS     := lock,design,bench,mutants,coverage
+
+# Layout checks
 ci-flow: check-floorplan-tool_port check-floorplan-cases
 
-# Function checks of both levels: the partition is tested where it stands
-# in the top-level bench, and mutants and coverage run on each level's RTL.
-ci-function:
-	signoff run signoff/tool_port.toml -j $(THREADS) --out $(BUILD)/tool_port/function --only lock,design,bench,mutants,coverage
-	signoff run signoff/aspidiske.toml -j $(THREADS) --out $(BUILD)/aspidiske/function --only lock,design,bench,mutants,coverage
+ci-layout: ci-flow ci-equivalence signoff-early
 
-ci: ci-flow ci-eqcheck signoff-early ci-function
+# Function checks: the partition is tested where it stands in the
+# top-level bench, and mutants and coverage run on each design's RTL.
+$(CI_FUNCTION): ci-function-%:
+	signoff run signoff/$*.toml -j $(CI_THREADS_$*) --out $(BUILD)/$*/function --only $(CI_CHECKS)
 
-.PHONY: ci ci-flow ci-function
+ci-function-aspidiske_eco1: eco1-sources
+
+ci-function: $(CI_FUNCTION)
+
+# Make gets one job slot more than there are function runs, so the layout
+# steps take turns in the last slot on CI_LAYOUT_THREADS. With -k every
+# part runs to its end, and the target still fails if any part failed.
+ci:
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_FUNCTION) ci-layout) --output-sync=target \
+	    THREADS=$(CI_LAYOUT_THREADS) $(CI_FUNCTION) ci-layout
+
+.PHONY: ci ci-flow ci-layout ci-function $(CI_FUNCTION)
 
 # ----------------------------------------------------------------------
 # Sign-off

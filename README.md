@@ -64,13 +64,18 @@ was made from.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls on a clean clone.
-It builds the partition through detailed placement with its failure
-checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies) and the floorplan and scan target check,
-proves that netlist equal to the RTL, runs the early sign-off of both
-levels, and runs the sign-off command's lock, design, bench, mutant and
-coverage checks of both levels. It took 34 minutes on 4 threads on a clean clone at `a113661`.
+The test command is `make ci`, which `.ci/run` calls on a clean clone
+after installing the packages it needs. It builds the partition through
+detailed placement with its failure checks (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies) and
+the floorplan and scan target check, proves that netlist equal to the RTL
+(`make ci-equivalence`), and runs the early sign-off of both levels.
+Beside these layout checks it runs the sign-off command's lock, design,
+bench, mutant and coverage checks of both levels and of the release 1.1
+ECO design (`signoff/aspidiske_eco1.toml`), whose sources
+`make eco1-sources` patches. The four parts run side by side on 15
+threads, and each prints its output in one piece when it ends. On a
+clean clone with an empty home folder, `.ci/run` passed in 13 minutes.
 
 The other entry points are listed below.
 
