@@ -159,3 +159,29 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["u_regs.min_free*"]
 reason = "the 12 new flops of the MIN_FREE edit (u_regs.min_free*) are new sinks of three existing core_clk leaves; the tree's cells and places, every other cell, and the M8 and M9 mesh are those of release 1.0"
+
+# ----------------------------------------------------------------------
+# ECO goals, on the frozen figures
+# ----------------------------------------------------------------------
+# The edit adds 116 cells (doc/specification.rst, section 13.2). Its
+# timing stage asked for no hold buffer: the least hold slack of its
+# endpoints is +26 ps at FF, on the new flops' scan inputs, against a
+# target of +7 ps. The margin allows one delay cell on each of those 12
+# scan inputs, which run between flops on different clock leaves. No
+# cell of the start is resized, so none may move.
+
+[[goal]]
+figure = "cells_added"
+max    = 128
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
