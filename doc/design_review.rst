@@ -235,3 +235,89 @@ levels. Each is listed with its fix and the run or test that judges it.
        ``tb/unit/tool_port_tb.sv``.
      - Sign-off ``mutants`` in the whole run of ``runs/release-1.0.rst``
        (top 29 of 30 and 19 of 20, partition 29 of 30 and 17 of 20)
+
+4 Release 1.1 ECO Review
+========================
+
+Before the ``MIN_FREE`` patch was committed, the requirements, the new
+interface text (section 3.4 of the interface document) and the ECO plan
+(specification, section 13) went to one reader who had no part in them.
+The reader worked the collision, reset, APB bridge crossing and scan cases
+through them cycle by cycle, in part with simulations of the bridge and
+the patched registers, and reported the findings below. Each is listed
+with its fix and the test or run that judges it; ``min_free``,
+``registers``, ``core_reset`` and ``apb_reset`` are runs of the patched
+top-level bench (``eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The plan left the bench unchanged: release 1.0's ``registers`` run
+       expects ``pslverr`` at 0x018 and fails on release 1.1, and no run
+       reads ``MIN_FREE``; two hand mutants of the new logic went unseen.
+     - High
+     - The bench patch moves the unmapped probe to 0x01C and adds the
+       ``min_free`` run and ``MIN_FREE`` cases in ``registers`` and
+       ``core_reset``, checked against the reference model's lowest count.
+     - ``min_free``, ``registers``, ``core_reset``; sign-off ``mutants``
+       of ``signoff/aspidiske_eco1.toml`` (the one mutant drawn in the new
+       logic, 99, is caught by ``min_free``)
+   * - E2
+     - The ECO configuration had no ``[frozen]`` table, and the plan's
+       steps (fill taken out, 12 new sinks) would break a naive one.
+     - High
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement, the
+       clock tree and the M8 and M9 layers, with the 12 new flops as the
+       tree's only exception; fill is no change to sign-off. Goals bound
+       cells added, removed, resized and moved.
+     - Sign-off ``frozen`` and ``goals`` of the ECO configuration
+       (``runs/eco1.rst``)
+   * - E3
+     - An APB reset loses the low of a read that the bridge has sent but
+       the core side has not yet taken, and a master holding ``psel``
+       through the reset gets its read taken twice, the second without
+       ``pslverr``; the text named only reads already taken.
+     - Medium
+     - Interface section 3.4 states both cases (the bridge is frozen).
+     - ``min_free`` (APB resets cutting reads during the fill and the
+       climb); the two further cases are added to the bench patch, see
+       the release notes for where they stand
+   * - E4
+     - The edit lengthens release 1.0 paths (into ``reg_rdata[11:0]`` and
+       ``reg_err``), loads ``free_count`` and three clock leaves, while
+       the plan repaired only new paths.
+     - Medium
+     - The ECO's timing stage reports every endpoint the edit made or
+       changed; no whole-design repair runs, since on the first trial it
+       resized cells of the start; the clock target check holds the five
+       scheduled offsets.
+     - ``build/aspidiske_eco1/final/endpoints.rpt`` (least setup +36.8 ps
+       at SS, on ``reg_rdata[10]``); sign-off ``slack`` and ``clocks``;
+       ``make check-targets-aspidiske_eco1``
+   * - E5
+     - A pulse on ``apb_rst_n`` between two ``apb_clk`` edges while
+       ``apb_pready`` is high lets the access complete with its data.
+     - Low
+     - Interface section 3.4 states it and asks for a reset of at least
+       one ``apb_clk`` period.
+     - Added to the bench patch with E3
+   * - E6
+     - With ``scan_mode`` high a core reset leaves ``MIN_FREE`` as shifted.
+     - Low
+     - Interface section 3.4 says so.
+     - ``make check-scan-aspidiske_eco1`` shifts the chain through the new
+       flops; the reset behaviour is that of every register on the
+       synchronized core reset
+   * - E7
+     - Wording: "at once" for a synchronous reset, "no low is lost" next
+       to a case that loses one, and a rate section that does not exist.
+     - Low
+     - Interface section 3.4 reworded.
+     - None needed beyond the runs above

@@ -201,7 +201,8 @@ port, and must lie within 0.15 to 0.27 and 0.8 to 1.25 bytes a cycle. Two
 requests can be open before a charge lands, so a bucket lets up to two
 frames through ahead of its rate, which sets the margins.
 
-The unmapped offsets read in ``registers`` are 0x018, 0x0FC, 0x180, 0x1FC,
+The unmapped offsets read in ``registers`` are 0x018 (0x01C in release
+1.1, section 9), 0x0FC, 0x180, 0x1FC,
 0x280, 0x2FC, 0x300, 0x3FC, 0x800 and 0xFFC of the top block, and 0x010,
 0x0FC, 0x180, 0x18C, 0x1FC, 0x200, 0x3FC, 0x418, 0x4FC, 0x500, 0x7FC,
 0x800, 0xC00 and 0xFFC of the port blocks (half of them on each port),
@@ -432,3 +433,55 @@ below.
   bench accepts either value, but never another one.
 * Counter words 6 and 7 of a queue (offsets 0x418 + 32i and 0x41C + 32i)
   hold no register and are taken as unmapped.
+
+9 Release 1.1: MIN_FREE
+=======================
+
+Release 1.1's bench is release 1.0's with ``eco/tb.patch`` applied to a
+copy (``make eco1-sources``); release 1.0's bench is unchanged. Its design
+description, ``designs/aspidiske_eco1.json``, adds one run, ``min_free``,
+so the bench has 12 runs. ``registers`` reads 0x01C in place of 0x018 as
+its unmapped top offset, since 0x018 now holds ``MIN_FREE``; it also
+checks the register's reset value and that a write is ignored without an
+error. ``core_reset`` reads ``MIN_FREE`` with a read in flight across the
+reset (``pslverr`` and data 0), in the first ``apb_clk`` cycle after the
+release (``pslverr``), and then requires the first read to return the
+model's lowest count since the free lists became ready.
+
+``min_free`` holds the tool ports in reset while it fills, so that cells
+only arrive and the reference model's lowest free count is exact. It
+reads:
+
+* a read whose cell lands on the last core edge that the read still sees,
+  found by sweeping ``STATUS`` reads: the read must not return the new low,
+  and the next one must;
+* reads back to back with ``psel`` held, and two with no change of count;
+* a fill to the admission reserve, where ``MIN_FREE`` must equal the
+  model's lowest count exactly (1,272 in the run), then 2,048 after the
+  drain, with writes to 0x018 while the count climbs;
+* reads in a lone cell's dip, where the next watch starts from the count
+  of the read's own cycle;
+* reads cut by ``apb_rst_n`` during the fill and during the climb, where
+  the following read must lie between ``STATUS`` reads taken around it and
+  show that the discarded read restarted the watch.
+
+Figures of the configuration ``signoff/aspidiske_eco1.toml`` (sign-off
+run with ``--only lock,design,bench`` and ``--only mutants,coverage`` on
+the bench patch of commit ``1721bed``): bench 12 runs in 12.3 s of its
+40 s budget, with write, read and tool figures unchanged (288, 288 and
+25 Gb/s); mutants 29 of 30 and 19 of 20; coverage 888 of 888 lines and
+384 of 389 branches. The one mutant drawn in the new logic (99, the
+comparator held at 0) is caught by ``min_free``; the survivors are
+release 1.0's 25 and 90 (section 7). Each new check was seen to fail on a
+copy of the patched RTL with one fault: the read returning the new low,
+no restart on a read, a wrong reset value or no reset, the error term
+still set, a write that restarts the watch, a restart from 2,048, and
+stuck decode, strobe and comparator terms.
+
+The bench writer's readings of section 3.4: a ``STATUS`` read and a
+``MIN_FREE`` read reach the core side at the same point of their accesses,
+and a ``STATUS`` read returns the count of its core-side cycle; the value
+before the free lists are ready cannot be read over APB, so the first read
+after a core reset stands for it; a port whose ``tready`` is low still
+dequeues about 24 cells into its buffers, so a fill that must be exact
+holds the ports in tool reset instead.

@@ -26,11 +26,11 @@ the two netlists.
 Level           LEF            Models SS/TT/FF  Netlist       With physical
 =============== ============== ================ ============= ==============
 ``tool_port``   15.5 MB        1.2 MB each      20,419        112,837
-``aspidiske``   38.0 MB        1.8 to 1.9 MB    44,980        1,670,922
+``aspidiske``   45.6 MB        1.8 to 1.9 MB    44,758        1,671,382
 =============== ============== ================ ============= ==============
 
 The physical-only cells are 861 taps and 91,557 fillers in the partition
-and 10,543 taps and 1,615,399 fillers at the top. The kit's decap cells
+and 10,543 taps and 1,616,081 fillers at the top. The kit's decap cells
 are not used. The netlist without them has exactly the database's other
 instances.
 
@@ -60,9 +60,9 @@ No growth (the shapes)       75.3%   78.3%   80.0%   71.7%   28.7 MB
 
 At a growth of 10 only 2 of the 1,373 M4 tracks stayed open from end to
 end, against 70 in the shapes themselves, so the growth of 1 was taken
-(66 open). The top's abstract keeps 48.8% of M3, 41.7% of M4, 67.5% of M5,
-49.3% of M6, 90.1% of M7 and 92.8% of M8 free. Its supply pins are 13
-M9 straps for each rail, and the partition's are 23 M6 straps for each
+(66 open). The top's abstract keeps 48.5% of M3, 41.9% of M4, 61.5% of M5,
+49.0% of M6, 73.8% of M7 and 63.7% of M8 free. Its supply pins are 49
+M9 shapes for VDD and 50 for VSS, and the partition's are 23 M6 straps for each
 rail. Every signal pin of both levels has a shape. The check also
 rejects the three faulty cases in ``tests/cases`` (``make
 check-handoff-cases``).
@@ -127,7 +127,43 @@ top's worst hold path lie inside the level, which the models do not hold,
 so the read-back can only be held to the port paths. There it agrees within 0.1 ps, but for partition hold,
 which reads 1.7 ps worse than the full layout.
 
-5 Open Items
+5 Release 1.1 and Corrected Figures
+===================================
+
+``make handoff THREADS=4`` at ``68e52c9`` wrote the views of a third set,
+``aspidiske_eco1``: the ECO'd top of release 1.1, from
+``build/aspidiske_eco1/final``, with the top's module, settings and
+constraints, into ``build/handoff/aspidiske_eco1``. Release 1.0's views
+of both levels came out byte-identical to those of the scripts before the
+change (all 68 view and report files; only the digest files of the
+changed scripts and the run times in the logs differ). From an empty
+folder the three sets took 3 minutes; a second call redid nothing in 4 s.
+
+The ECO'd top's views: LEF 45.6 MB with 711 signal pins, none without a
+shape, and 49 VDD and 50 VSS shapes on M9, free track length 48.5%, 41.8%,
+61.5%, 49.0%, 73.7% and 63.7% on M3 to M8; models 1.84, 1.85 and 1.87 MB;
+netlists of 44,874 instances and 1,670,990 with the 1,626,116 taps and
+fillers. Its constraints differ from release 1.0's only in the clock
+arrivals written in (core_clk early 192.2 ps against 193.5, apb_clk late
+94.9 against 94.1 and early 54.8 against 54.2). Its read-back:
+
+============ ===== ============= ========= ========== =========
+View set     Mode  Check         Flow,     Full,      Read-back
+                                 all paths port paths
+============ ===== ============= ========= ========== =========
+ECO'd top    func  setup, SS     +22.6     +42.3      +42.2
+ECO'd top    func  hold, FF      +9.8      +21.3      +21.3
+ECO'd top    shift setup, SS     --        --         +4217.3
+ECO'd top    shift hold, FF      --        --         +21.3
+============ ===== ============= ========= ========== =========
+
+The same run corrected the release 1.0 top's figures in sections 1 and 2:
+the earlier record gave the LEF size, free tracks, supply shapes and
+instance counts of the top before its grid was rebuilt. The figures above
+are those of the databases that reproduce release 1.0's recorded DEF and
+GDS digests (``runs/release-1.0.sha256``).
+
+6 Open Items
 ============
 
 - The partition's read-back hold at FF is 1.7 ps pessimistic and was not
