@@ -128,3 +128,27 @@ check-release-1.0: final-tool_port final-aspidiske
 	@cd $(BUILD) && sha256sum -c $(abspath runs/release-1.0.sha256)
 
 .PHONY: check-release-1.0
+
+# ----------------------------------------------------------------------
+# Picture of the edit
+# ----------------------------------------------------------------------
+# The cells that the edit added, drawn in red over the routed top's GDS
+# around the register block.
+
+doc/images/aspidiske_eco1_cells.png: $(ECO1_DIR)/final/aspidiske.def $(ECO1_DIR)/final/aspidiske.gds \
+        flow/eco1/picture.tcl flow/eco1/picture.py
+	@echo "picture: $(ECO1)"
+	@mkdir -p $(ECO1_DIR)/picture $(dir $@)
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_BOXES=$(ECO1_DIR)/picture/boxes.txt \
+	    IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(abspath $(ABSTRACT_DIR))/tool_port.lef" \
+	    openroad -no_splash -threads 1 -exit flow/eco1/picture.tcl > $(ECO1_DIR)/picture/boxes.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/picture/boxes.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco1/picture.py -rd gds=$(ECO1_DIR)/final/aspidiske.gds \
+	    -rd boxes=$(ECO1_DIR)/picture/boxes.txt -rd png=$(ECO1_DIR)/picture/cells.png \
+	    -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp > $(ECO1_DIR)/picture/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/picture/picture.log; exit 1; }
+	@convert $(ECO1_DIR)/picture/cells.png -resize 500x -colors 64 PNG8:$@
+
+picture-$(ECO1): doc/images/aspidiske_eco1_cells.png
+
+.PHONY: picture-$(ECO1)
