@@ -286,9 +286,11 @@ top-level bench (``eco/tb.patch``).
        ``pslverr``; the text named only reads already taken.
      - Medium
      - Interface section 3.4 states both cases (the bridge is frozen).
-     - ``min_free`` (APB resets cutting reads during the fill and the
-       climb); the two further cases are added to the bench patch, see
-       the release notes for where they stand
+     - ``min_free``: reads cut by an APB reset during the fill and the
+       climb, a read sent but not yet taken when the reset asserts, and
+       an access held with ``psel`` through the reset, which must end
+       without ``pslverr`` (each next read or the access's own value must
+       lie between the ``STATUS`` reads around it)
    * - E4
      - The edit lengthens release 1.0 paths (into ``reg_rdata[11:0]`` and
        ``reg_err``), loads ``free_count`` and three clock leaves, while
@@ -307,7 +309,9 @@ top-level bench (``eco/tb.patch``).
      - Low
      - Interface section 3.4 states it and asks for a reset of at least
        one ``apb_clk`` period.
-     - Added to the bench patch with E3
+     - ``min_free``: a pulse 2.5 to 6.5 ns after the edge that raised
+       ``apb_pready`` must let the read end on the next edge with the
+       model's value
    * - E6
      - With ``scan_mode`` high a core reset leaves ``MIN_FREE`` as shifted.
      - Low

@@ -463,12 +463,19 @@ reads:
   of the read's own cycle;
 * reads cut by ``apb_rst_n`` during the fill and during the climb, where
   the following read must lie between ``STATUS`` reads taken around it and
-  show that the discarded read restarted the watch.
+  show that the discarded read restarted the watch;
+* a read whose request has left the APB side but not yet been taken when
+  ``apb_rst_n`` asserts, and an access whose master holds ``psel`` and
+  ``penable`` through the reset, which must end without ``pslverr`` with a
+  value between the ``STATUS`` reads around it;
+* a pulse on ``apb_rst_n`` between two ``apb_clk`` edges while
+  ``apb_pready`` is high, after which the read must end on the next edge
+  with the model's value.
 
 Figures of the configuration ``signoff/aspidiske_eco1.toml`` (sign-off
-run with ``--only lock,design,bench`` and ``--only mutants,coverage`` on
-the bench patch of commit ``1721bed``): bench 12 runs in 12.3 s of its
-40 s budget, with write, read and tool figures unchanged (288, 288 and
+runs with ``--only design,bench`` and ``--only mutants,coverage`` on the
+bench patch with the three APB reset cases above): bench 12 runs in 13.3 s
+of its 40 s budget on a loaded machine (12.3 s before those cases), with write, read and tool figures unchanged (288, 288 and
 25 Gb/s); mutants 29 of 30 and 19 of 20; coverage 888 of 888 lines and
 384 of 389 branches. The one mutant drawn in the new logic (99, the
 comparator held at 0) is caught by ``min_free``; the survivors are

@@ -221,6 +221,24 @@
      random_traffic(30, 5, locals);
      drain_and_check();
    endtask
+@@ -1335,7 +1446,7 @@
+   // ==================================================================
+ 
+   // An access cut by apb_rst_n after the given number of apb_clk edges
+-  task automatic cut_access(bit write, int address, logic [31:0] wdata, int edges);
++  task automatic cut_access(bit write, int address, logic [31:0] wdata, int edges, real after_ns = 2.3);
+     @(posedge apb_clk);
+     apb_psel    <= 1;
+     apb_penable <= 0;
+@@ -1350,7 +1461,7 @@
+         break;
+       end
+     end
+-    #2.3;
++    #(after_ns);
+     apb_rst_n   = 0;
+     apb_psel    <= 0;
+     apb_penable <= 0;
 @@ -1532,8 +1643,9 @@
      return 32'(p * 8192 + w * 263 + 11);
    endfunction
@@ -253,7 +271,7 @@
  
      for (int p = 0; p < PORTS; p++) begin
        int q = p * QUEUES_PER_PORT + (p + 5) % QUEUES_PER_PORT;
-@@ -1977,6 +2092,265 @@
+@@ -1977,6 +2092,389 @@
      end
      drain_and_check();
    endtask
@@ -262,12 +280,13 @@
 +  // min_free
 +  // ==================================================================
 +
-+  localparam int SWEEP_CELLS  = 12;
-+  localparam int SWEEP_FIRST  = -6;
-+  localparam int DIP_CELLS    = 16;
-+  localparam int DIP_FIRST    = -14;
-+  localparam int FILL_PACKETS = 100;
-+  localparam int FILL_MAX     = 1024;
++  localparam int SWEEP_CELLS   = 12;
++  localparam int SWEEP_FIRST   = -6;
++  localparam int DIP_CELLS     = 16;
++  localparam int DIP_FIRST     = -14;
++  localparam int FILL_PACKETS  = 100;
++  localparam int FILL_MAX      = 1024;
++  localparam int CLIMB_PACKETS = 96;
 +
 +  function automatic longint free_of(logic [31:0] status);
 +    return longint'(status[COUNT_W-1:0]);
@@ -292,20 +311,106 @@
 +    end
 +  endtask
 +
-+  // MIN_FREE read cut by apb_rst_n after the core side took it, then one
-+  // set up in the first apb_clk cycle after the release, between two
-+  // STATUS reads
-+  task automatic cut_min_free(output longint status_before, output longint value, output longint status_after);
++  // MIN_FREE read cut by apb_rst_n, then one set up in the first apb_clk
++  // cycle after the release, between two STATUS reads. With two edges the
++  // core side has taken the cut read when the reset asserts.
++  task automatic cut_min_free(int edges, real after_ns,
++                              output longint status_before, output longint value, output longint status_after);
 +    logic [31:0] data;
 +    apb_read(int'(REG_STATUS), data);
 +    status_before = free_of(data);
-+    cut_access(0, int'(REG_MIN_FREE), 0, 2);
++    cut_access(0, int'(REG_MIN_FREE), 0, edges, after_ns);
 +    apb_read(int'(REG_MIN_FREE), data);
 +    value = longint'(data);
 +    apb_read(int'(REG_STATUS), data);
 +    status_after = free_of(data);
 +    void'(model.take_min_free());
 +    void'(model.take_min_free());
++  endtask
++
++  // MIN_FREE read whose master keeps psel and penable high through an APB
++  // reset, between two STATUS reads. The reset asserts after the core side
++  // has taken the read and before pready, so the bridge takes it again.
++  task automatic held_min_free(output longint status_before, output longint value, output longint status_after);
++    logic [31:0] data;
++    int          waits = 0;
++
++    apb_read(int'(REG_STATUS), data);
++    status_before = free_of(data);
++
++    @(posedge apb_clk);
++    apb_psel    <= 1;
++    apb_penable <= 0;
++    apb_pwrite  <= 0;
++    apb_paddr   <= APB_ADDR_W'(REG_MIN_FREE);
++    apb_pstrb   <= 4'h0;
++    @(posedge apb_clk);
++    apb_penable <= 1;
++    @(posedge apb_clk);
++    #2.3;
++    if (apb_pready) begin
++      fail("held MIN_FREE read ended before the APB reset");
++    end
++    apb_rst_n = 0;
++    repeat (3) @(posedge apb_clk);
++    #1.1;
++    apb_rst_n = 1;
++
++    do begin
++      @(posedge apb_clk);
++      waits++;
++    end while (!apb_pready && waits < 40);
++    value = longint'(apb_prdata);
++    if (!apb_pready) begin
++      fail("MIN_FREE read held through an APB reset never ended");
++    end else if (apb_pslverr) begin
++      fail("MIN_FREE read held through an APB reset ended with pslverr");
++    end
++    apb_psel    <= 0;
++    apb_penable <= 0;
++    apb_paddr   <= APB_ADDR_W'($urandom);
++
++    apb_read(int'(REG_STATUS), data);
++    status_after = free_of(data);
++    void'(model.take_min_free());
++    void'(model.take_min_free());
++  endtask
++
++  // Read with a pulse on apb_rst_n inside the cycle in which pready is
++  // high. The pulse falls fall_ns and rises fall_ns + low_ns after the
++  // edge that raised pready.
++  task automatic pulsed_read(int address, real fall_ns, real low_ns,
++                             output logic [31:0] data, output logic ready, output logic error);
++    int waits = 0;
++
++    @(posedge apb_clk);
++    apb_psel    <= 1;
++    apb_penable <= 0;
++    apb_pwrite  <= 0;
++    apb_paddr   <= APB_ADDR_W'(address);
++    apb_pstrb   <= 4'h0;
++    @(posedge apb_clk);
++    apb_penable <= 1;
++    do begin
++      @(posedge apb_clk);
++      #0.5;
++      waits++;
++    end while (!apb_pready && waits < 20);
++    if (!apb_pready) begin
++      fail($sformatf("read of %h for an APB reset pulse never raised pready", address));
++    end
++
++    #(fall_ns - 0.5);
++    apb_rst_n = 0;
++    #(low_ns);
++    apb_rst_n = 1;
++    @(posedge apb_clk);
++    data  = apb_prdata;
++    ready = apb_pready;
++    error = apb_pslverr;
++    apb_psel    <= 0;
++    apb_penable <= 0;
++    apb_paddr   <= APB_ADDR_W'($urandom);
 +  endtask
 +
 +  task automatic test_min_free();
@@ -328,6 +433,8 @@
 +    longint      status_before;
 +    longint      value;
 +    longint      status_after;
++    logic        ready;
++    logic        error;
 +
 +    // Ports frozen until the fill has drained, so that cells only arrive
 +    start_run('1);
@@ -397,7 +504,7 @@
 +      fill.push_back(send((i % PORTS) * QUEUES_PER_PORT + 2 + (i / PORTS) % 2, 8));
 +    end
 +    wait (cells_sent >= fill_start + 64);
-+    cut_min_free(status_before, value, status_after);
++    cut_min_free(2, 2.3, status_before, value, status_after);
 +    $display("BENCH MIN_FREE after an APB reset in the fill: %0d, STATUS %0d before and %0d after",
 +             value, status_before, status_after);
 +    if (value > status_before || value < status_after) begin
@@ -416,6 +523,19 @@
 +      fail("the fill reached its low before the read after the APB reset");
 +    end
 +    $display("BENCH fill to the reserve left %0d free cells, %0d packets dropped", low, fill_drops);
++
++    // APB reset pulse between two edges
++    // The pulse only drops pready for its width, so the read at the fill's
++    // low still ends on the next edge with its data.
++    pulsed_read(int'(REG_MIN_FREE), 2.5, 4.0, data, ready, error);
++    expected = model.take_min_free();
++    if (ready !== 1'b1) begin
++      fail("MIN_FREE read did not end on the edge after an APB reset pulse inside its last cycle");
++    end else if (error !== 1'b0 || data !== 32'(expected)) begin
++      fail($sformatf("MIN_FREE read across an APB reset pulse gave %0d with pslverr %0d, expected %0d",
++                     data, error, expected));
++    end
++    $display("BENCH MIN_FREE read across an APB reset pulse: %0d, expected %0d", data, expected);
 +
 +    // Drain, writes while the count climbs
 +    for (int p = 0; p < PORTS; p++) begin
@@ -487,27 +607,49 @@
 +    wait_quiet();
 +    void'(model.take_min_free());
 +
-+    // APB reset while the count climbs
-+    // A burst into running ports, then a MIN_FREE read cut on the way back
-+    // up. The discarded read ends the burst's watch, so the next read
-+    // returns no less than the STATUS read before it.
++    // APB resets while the count climbs
++    // A burst into running ports, then three MIN_FREE reads cut or held
++    // through an APB reset on the way back up. Each discarded response
++    // ends the watch its read was taken in, so the next take returns no
++    // less than the STATUS read before it.
 +    set_max_cells(MAX_CELLS_RESET);
-+    for (int i = 0; i < 64; i++) begin
++    for (int i = 0; i < CLIMB_PACKETS; i++) begin
 +      void'(send((i % PORTS) * QUEUES_PER_PORT + 4 + (i / PORTS) % 2, 8));
 +    end
 +    wait_sent();
 +    apb_read(int'(REG_STATUS), data);
 +    low = free_of(data);
 +    wait_free_above(low + 8, free);
-+    cut_min_free(status_before, value, status_after);
++    cut_min_free(2, 2.3, status_before, value, status_after);
 +    $display("BENCH MIN_FREE after an APB reset in the drain: %0d, STATUS %0d before and %0d after, low %0d",
 +             value, status_before, status_after, low);
 +    if (value < status_before || value > status_after) begin
 +      fail($sformatf("MIN_FREE read after an APB reset in a drain gave %0d, outside the STATUS reads %0d and %0d",
 +                     value, status_before, status_after));
 +    end
++
++    // Read sent but not yet taken
++    // The reset asserts one core period after the edge that sends the
++    // read, and the core side takes a request on the fourth core edge
++    // after that edge, so the read is taken with apb_rst_n low.
++    cut_min_free(1, core_period, status_before, value, status_after);
++    $display("BENCH MIN_FREE after an APB reset before the core side took the read: %0d, STATUS %0d before and %0d after",
++             value, status_before, status_after);
++    if (value < status_before || value > status_after) begin
++      fail($sformatf("MIN_FREE read after an APB reset ahead of the core-side take gave %0d, outside the STATUS reads %0d and %0d",
++                     value, status_before, status_after));
++    end
++
++    // psel held through the reset
++    held_min_free(status_before, value, status_after);
++    $display("BENCH MIN_FREE held through an APB reset: %0d, STATUS %0d before and %0d after",
++             value, status_before, status_after);
++    if (value < status_before || value > status_after) begin
++      fail($sformatf("MIN_FREE read held through an APB reset gave %0d, outside the STATUS reads %0d and %0d",
++                     value, status_before, status_after));
++    end
 +    if (status_after >= CELLS) begin
-+      fail("the drain ended before the read after the APB reset");
++      fail("the drain ended before the last read after an APB reset");
 +    end
 +    wait_quiet();
 +    apb_read(int'(REG_MIN_FREE), data);
