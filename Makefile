@@ -339,9 +339,10 @@ SIGNOFF_FLAGS      ?=
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 TOP_THREADS        ?= 7
 
-# $(1) configuration, $(2) flags, $(3) output stem
+# $(1) configuration, $(2) flags, $(3) output stem. The recipe's shell
+# stops at a failing command, so the status is kept by || alone.
 define top_signoff
-( signoff run signoff/$(1).toml -j $(TOP_THREADS) $(2) > $(3).out 2>&1; echo $$? > $(3).status ) &
+( signoff run signoff/$(1).toml -j $(TOP_THREADS) $(2) > $(3).out 2>&1 && echo 0 > $(3).status || echo $$? > $(3).status ) &
 endef
 
 signoff: final-tool_port final-aspidiske final-aspidiske_eco1
@@ -353,7 +354,7 @@ signoff: final-tool_port final-aspidiske final-aspidiske_eco1
 	wait; \
 	for top in aspidiske aspidiske_eco1; do \
 	    cat $(BUILD)/signoff/$$top-run.out; \
-	    [ "$$(cat $(BUILD)/signoff/$$top-run.status)" = 0 ] || status=1; \
+	    [ "$$(cat $(BUILD)/signoff/$$top-run.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
