@@ -15,6 +15,22 @@ aspidiske,setup_slack_ns,0.033886
 aspidiske,synth_cells,28975
 aspidiske,timed_endpoints,40703
 aspidiske,wire_length_um,997709
+aspidiske_eco1,bench_read_gbps,288
+aspidiske_eco1,bench_tool_min_gbps,25
+aspidiske_eco1,bench_write_gbps,288
+aspidiske_eco1,cell_area_um2,6036.89
+aspidiske_eco1,core_area_um2,113098
+aspidiske_eco1,die_area_um2,116332
+aspidiske_eco1,excepted_endpoints,1316
+aspidiske_eco1,exceptions,19
+aspidiske_eco1,hold_slack_ns,0.009351
+aspidiske_eco1,max_delays_ns,13.4488
+aspidiske_eco1,period_ns,0.8888
+aspidiske_eco1,power_mw,207.973
+aspidiske_eco1,setup_slack_ns,0.033713
+aspidiske_eco1,synth_cells,29172
+aspidiske_eco1,timed_endpoints,40751
+aspidiske_eco1,wire_length_um,999250
 tool_port,bench_read_gbps,288
 tool_port,bench_tool_min_gbps,25
 tool_port,bench_write_gbps,288
