@@ -231,7 +231,12 @@ routes over the partitions on M7 only.
 
 ``make handoff`` writes the views of both levels under
 ``build/handoff/LEVEL/`` from the final routed databases of
-``build/LEVEL/final``, which it never rebuilds. Each view, its file, its
+``build/LEVEL/final``, which it never rebuilds. Release 1.1's ECO'd top,
+which has the top's module, pins and constraints, gets the same views in
+``build/handoff/aspidiske_eco1/`` from ``build/aspidiske_eco1/final``;
+its pins, pin order, outline and supply layers are those of release 1.0
+(sign-off ``frozen``), so the slice integrates either release in the
+same place. Each view, its file, its
 corner or mode and the command that writes it are listed below.
 
 =================== ================================ =========== ==========================================

@@ -1,9 +1,75 @@
-======================
-Aspidiske-TM Release 1.0
-======================
+=======================
+Aspidiske-TM Releases
+=======================
+
+Release 1.1
+===========
+
+Release 1.1 adds one top-level register, ``MIN_FREE`` at offset 0x018
+(type RC, interface section 3.4): the lowest free-cell count since the
+last read, so that software polling at millisecond intervals sees a
+microburst that reached the admission reserve between two polls. On
+release 1.0 the offset is unmapped and answers with ``pslverr``, so
+software can tell the releases apart. Nothing else changes: no pin, no
+other register, no release 1.0 function, and not the partition.
+
+It is made as an ECO on release 1.0's routed top (specification, section
+13): patches to copies of the RTL and bench (``eco/``), a hand-written
+netlist edit of 116 cells on release 1.0's final database, placed with
+every other cell locked and routed incrementally
+(``flow/eco1``), and its own sign-off configuration,
+``signoff/aspidiske_eco1.toml``, on the same locked limits, with a
+``[frozen]`` table whose start is release 1.0's final layout.
+
+Where it stands:
+
+- The ECO configuration's first whole run, with ``--record`` in the
+  working build at ``1721bed``, printed ``SIGNOFF PASS aspidiske_eco1: 30
+  passed`` (``runs/eco1.rst``): frozen 9 of 9, with 116 cells added and
+  none removed, resized or moved; setup +33.7 ps at SS, hold +9.4 ps at
+  FF, IR drop 0.83% on VDD and 1.00% on VSS, 208.0 mW; the own checks
+  passed on the ECO'd top, with scan chain 0 at 7,366 flops.
+- A clean clone at ``c49833d`` built from an empty build folder
+  reproduced release 1.0's recorded final DEF and GDS digests of both
+  levels (``runs/release-1.0.sha256``) and the ECO's views bit for bit.
+- ``make handoff`` writes the ECO'd top's views beside release 1.0's
+  (``runs/handoff.rst``, section 5).
+- The release run, one ``make signoff`` from a fresh clone beside the
+  checkout into an empty build folder, with ``lock`` passed and
+  ``record`` compared for all three configurations, has **not yet been
+  made**. Release 1.1 has no release commit until it passes.
+
+Figures of both releases' tops:
+
+================================== ================= =================
+Figure                             Release 1.0       Release 1.1 (ECO)
+================================== ================= =================
+Whole sign-off                     PASS, 29 checks   PASS, 30 checks
+Setup, func, SS                    +33.9 ps          +33.7 ps
+Hold, worst of both modes at FF    +9.4 ps           +9.4 ps
+IR drop VDD / VSS (limit 1.5%)     0.83% / 1.00%     0.83% / 1.00%
+Power, workload at TT              207.9 mW          208.0 mW
+Standard-cell area                 6,022.1 um2       6,036.9 um2
+Scan chain 0                       7,354 flops       7,366 flops
+Mutants, all and control           29/30, 19/20      29/30, 19/20
+Coverage, lines and branches       100%, 98.7%       100%, 98.7%
+Bench runs                         11                12
+================================== ================= =================
+
+Open in release 1.1, besides release 1.0's items below: the release run;
+the admission loop's path from ``free_count`` is 3.3 ps slower in the
+flow's timing with the edit's loads on it (+22.6 ps, review finding E4);
+the bench cannot see a read's core-side cycle and bounds the reads after
+an APB reset by ``STATUS`` reads rather than checking them exactly
+(verification plan, section 9); ``designs/aspidiske_eco1.json`` names the
+patched copies under ``build/`` literally, so a build folder elsewhere
+than ``build`` is not supported for the ECO.
+
+Release 1.0
+===========
 
 1 Release
-=========
+---------
 
 Release 1.0 of Aspidiske-TM is commit ``812c668``. At that commit
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran once in the working
@@ -14,7 +80,7 @@ databases. The run and its figures are recorded in
 documents only.
 
 2 Signed Off
-============
+------------
 
 The sign-off command's verdict for each level is listed below.
 
@@ -30,7 +96,7 @@ reset, clock and area targets with the port windows and hold-buffer
 shares, flat timing at SS and FF in both modes) all passed in the same run.
 
 3 Changes Since the First Whole Sign-Off
-========================================
+----------------------------------------
 
 The following changes were made after the whole sign-off at ``5e13c5d``.
 
@@ -52,7 +118,7 @@ The following changes were made after the whole sign-off at ``5e13c5d``.
 - ``make handoff`` writes the hand-off views of both levels.
 
 4 Open Items
-============
+------------
 
 ``signoff/pending`` is empty. The weaknesses below are known and
 listed in the documents named.

@@ -34,6 +34,8 @@ aspidiske    final     8.5        0.0      11.1      n/a          0     6,068.9 
 aspidiske    final     16.3       0.0      11.5      6 (adjusted) 0     6,048.0     ``resize-rebuild.rst``
 aspidiske    groute    8.9        0.0      9.3       3 (adjusted) n/a   6,022.1     ``top-ir-grid.rst``
 aspidiske    final     25.9       0.0      9.8       n/a          0     6,022.1     ``top-ir-grid.rst``
+eco1         timing    -110.4     n/a      14.5      n/a          0     n/a         ``eco1.rst``
+eco1         final     22.6       0.0      9.8       n/a          0     6,036.9     ``eco1.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -47,7 +49,10 @@ marked ``top-rtl-freeze.rst`` is the top rebuilt at the frozen RTL, and
 the last three rows are the rebuilds on the resized partition: the
 partition, the top on it, and the top with the partition's fast view
 read at the fast corner. The two rows marked ``top-ir-grid.rst`` are
-the top rebuilt on the power grid sized for IR drop. Overflow "1 (adjusted)" is one track on one
+the top rebuilt on the power grid sized for IR drop. The ``eco1`` rows
+are release 1.1's ECO on that top: the first trial, with a ripple
+comparator, timed at the edit's 37 endpoints only, and the built edit's
+final stage over the whole top. Overflow "1 (adjusted)" is one track on one
 gcell edge over the capacity left by the 0.25 layer adjustment, with no
 edge over its real track count; "6 (adjusted)" is six such edges after
 the router's last pass, again with none short of real tracks.

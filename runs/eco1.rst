@@ -177,7 +177,12 @@ and mode; SLVT 13.8%; utilization 52.9%.
 
 - Release 1.1's release run, one ``make signoff`` from a fresh clone
   beside the checkout into an empty build folder, has not been made.
-- The ECO's flat setup at SS fell from +26.3 to +22.7 ps; the path was not
-  traced, since sign-off's own setup figure moved by 0.2 ps.
+- The flow's and the flat check's worst setup path at SS moved to the
+  admission loop, ``free_count[1]`` to ``u_ingress.i1_threshold_less[4]``
+  (flow +22.6 ps against release 1.0's +25.9 ps on another path; flat
+  +22.7 against +26.3): the edit's comparator and next-state inputs load
+  every ``free_count`` bit, as review finding E4 foresaw. Sign-off's worst
+  setup moved by 0.2 ps, to +33.7 ps. Taking ``free_count`` through one
+  buffer at the register block would shield the loop; it was not tried.
 - The offset of one scheduled group moved to 8.9 ps from its target
   (within the 15 ps bound), with the new sinks on three leaves.

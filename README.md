@@ -25,6 +25,19 @@ ungated ingress pipeline registers, a +4.6 ps partition hold margin at
 FF) are listed in the
 release notes.
 
+**Release 1.1** adds the register `MIN_FREE` (0x018, the lowest
+free-cell count since the last read) as an ECO on release 1.0's routed
+top: 116 cells placed with every other cell locked, with their own
+sign-off configuration `signoff/aspidiske_eco1.toml` and a `[frozen]`
+table whose start is release 1.0's final layout. Its first whole run
+(`--record`, working build, commit `1721bed`) printed SIGNOFF PASS with
+30 checks, and the own checks passed on the ECO'd top
+([runs/eco1.rst](runs/eco1.rst)). Release 1.1's release run, one
+`make signoff` from a fresh clone into an empty build folder, has not
+yet been made, so release 1.1 is not yet released.
+
+![Cells of the release 1.1 ECO, in red, around the register block](doc/images/aspidiske_eco1_cells.png)
+
 Release 1.0 is commit `812c668` ([doc/release.rst](doc/release.rst)).
 Every figure below comes from its one `make signoff` run
 (`runs/release-1.0.rst`) unless the row names another run. RTL freeze is
@@ -61,6 +74,13 @@ was made from.
 | Channel between partitions | at most 12 um | 4.104 um | `make own-checks` (targets) | `812c668` |
 | Flat timing, setup at SS / hold at FF, both modes | met | top +26.3 ps / +7.5 ps, partition +35.0 ps / +4.4 ps | `make own-checks` (flat) | `812c668` |
 | Scan shift through every chain / X after reset | pass | 10 chains, 0 mismatches / pass | `make own-checks` | `812c668` |
+| Release 1.1 ECO'd top whole sign-off (`--record`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `runs/eco1.rst` | `1721bed` |
+| ECO frozen: cells added / removed / resized / moved | at most 128 / 0 / 0 / 0 | 116 / 0 / 0 / 0 (205 nets rerouted) | ECO whole sign-off, `frozen`, `goals` | `1721bed` |
+| ECO'd top setup at SS / hold at FF | met | +33.7 ps / +9.4 ps | ECO whole sign-off, `slack` | `1721bed` |
+| ECO'd top IR drop | 1.5% | 1.00% (VSS; VDD 0.83%) | ECO whole sign-off, `ir` | `1721bed` |
+| ECO'd top mutants / coverage | as release 1.0 | 29/30, 19/20 / 100%, 98.7% | ECO whole sign-off | `1721bed` |
+| ECO'd top scan chain 0 / hold-buffer share | 7,354 + 12 / 10% | 7,366 flops / 7.71% | `make own-checks` | `1721bed` |
+| Release 1.0 rebuilt bit for bit | recorded digests | DEF and GDS of both levels equal | `make check-release-1.0`, clean clone | `c49833d` |
 
 ## Using the repository
 
@@ -75,7 +95,8 @@ bench, mutant and coverage checks of both levels and of the release 1.1
 ECO design (`signoff/aspidiske_eco1.toml`), whose sources
 `make eco1-sources` patches. The four parts run side by side on 15
 threads, and each prints its output in one piece when it ends. On a
-clean clone with an empty home folder, `.ci/run` passed in 13 minutes.
+clean clone with an empty home folder, `.ci/run` passed in 15 minutes at
+`c49833d`, while a whole sign-off run shared the machine.
 
 The other entry points are listed below.
 
@@ -83,9 +104,11 @@ The other entry points are listed below.
 |---|---|
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement |
 | `make final-LEVEL` | clock trees, routing, fill, final views and GDS |
-| `make signoff` | both levels from a clean checkout to GDS, one whole sign-off run a level, then the project's own checks (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
+| `make signoff` | both levels and the release 1.1 ECO from a clean checkout to GDS, release 1.0's digests checked, the partition's whole sign-off, then both tops' side by side on `TOP_THREADS` each, then the own checks on both tops (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
+| `make final-aspidiske_eco1` | the release 1.1 ECO on release 1.0's final top database (`flow/eco1`), and the patched RTL's synthesis |
+| `make check-release-1.0` | release 1.0's final DEF and GDS of both levels against `runs/release-1.0.sha256` (built at 8 threads) |
 | `make own-checks` | scan shift through every chain, reset X check, clock, port window, hold-buffer and area targets, flat timing |
-| `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, section 7) |
+| `make handoff` | the hand-off views of both levels and of the ECO'd top under `build/handoff` (integration notes, section 7) |
 | `make unit-benches` | the unit benches under `tb/unit` |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 
@@ -111,6 +134,6 @@ are OpenROAD (pictures), KLayout (GDS merge), Verilator, Yosys and rumur.
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutant and coverage figures |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | every scheduled clock offset with its target and routed value |
-| [doc/release.rst](doc/release.rst) | release 1.0: commit, what is signed off, what stays open |
+| [doc/release.rst](doc/release.rst) | releases 1.1 and 1.0: what each adds, what is signed off, what stays open |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, port timing reference, resets, scan, power |
 | [runs/README.rst](runs/README.rst) | the run table and the run records |
