@@ -76,6 +76,19 @@ working build's ECO views bit for bit:
     1e2ef9bc86545c6e7214085c2a34b24e2393934db2624a9462ffaa91b8b1aadf  aspidiske_eco1/final/aspidiske.gds
     df9c2555e42c43395f906de84f1fd6a7787d074f29d8123f60e1c93326cb5488  aspidiske_eco1/synth/aspidiske.v
 
+The project's own checks of the ECO were each seen to fail once on a bad
+input: ``make check-release-1.0`` against a copy of the digest file with
+two digests altered (``sha256sum: WARNING: 2 computed checksums did NOT
+match``, exit 1), and the edit's search for the synchronized core reset
+on release 1.0's database with that gate's ``scan_mode`` input moved to
+the port's own net (``make check-eco-cases``, case
+``tests/cases/eco_reset_tap.tcl``: ``eco: no NAND of the reset
+synchronizer and scan_mode``). An earlier guard that traced each register
+tap back to its register was dropped: it read the register's own QN net
+and so could not fail; sign-off's ``equiv`` is what proves each tap's
+polarity. The ECO rebuilt after that change gave the same DEF and GDS
+digests as above.
+
 4 Before and After
 ==================
 

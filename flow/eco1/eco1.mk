@@ -152,3 +152,26 @@ doc/images/aspidiske_eco1_cells.png: $(ECO1_DIR)/final/aspidiske.def $(ECO1_DIR)
 picture-$(ECO1): doc/images/aspidiske_eco1_cells.png
 
 .PHONY: picture-$(ECO1)
+
+# ----------------------------------------------------------------------
+# Bad cases of the edit's own checks
+# ----------------------------------------------------------------------
+# Each case under tests/cases/eco_* spoils release 1.0's final database
+# in a session of its own and runs the edit, which must stop with the
+# message that the case names.
+
+check-eco-cases: $(BUILD)/aspidiske/final/aspidiske.def
+	@mkdir -p $(ECO1_DIR)/cases
+	@for case in tests/cases/eco_*.tcl; do \
+	    name=$$(basename $$case .tcl); log=$(ECO1_DIR)/cases/$$name.log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if ( CHECK_BUILD=$(BUILD) FLOW_BUILD=$(BUILD) $(call pnr_command,$$case,$$log) ) > /dev/null 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    if ! grep -qF "$$expect" $$log; then \
+	        echo "$$case: did not fail with '$$expect'"; tail -n 5 $$log; exit 1; \
+	    fi; \
+	    echo "$$case: refused as expected"; grep -F "$$expect" $$log | head -n 1; \
+	done
+
+.PHONY: check-eco-cases

@@ -182,12 +182,6 @@ proc eco_min_free {x y} {
     set wN    [eco_pin_net [eco_register u_apb_bridge.hold_write] QN]
     set reqN  [eco_pin_net [eco_register u_apb_bridge.reg_req] QN]
     set packN [eco_pin_net [eco_register u_regs.port_ack_q] QN]
-    foreach {name net} [list free_count [lindex $fcN 0] hold_addr [lindex $haN 0] hold_write $wN reg_req $reqN port_ack_q $packN] {
-        lassign [eco_source $net] source parity
-        if {$parity != 0 || [string first $name $source] < 0} {
-            error "eco: [$net getName] comes from $source with parity $parity, not from $name"
-        }
-    }
 
     # The synchronized core reset is stage2 | scan_mode: a NAND of the
     # synchronizer's QN and the inverted scan_mode port.

@@ -107,6 +107,7 @@ The other entry points are listed below.
 | `make signoff` | both levels and the release 1.1 ECO from a clean checkout to GDS, release 1.0's digests checked, the partition's whole sign-off, then both tops' side by side on `TOP_THREADS` each, then the own checks on both tops (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
 | `make final-aspidiske_eco1` | the release 1.1 ECO on release 1.0's final top database (`flow/eco1`), and the patched RTL's synthesis |
 | `make check-release-1.0` | release 1.0's final DEF and GDS of both levels against `runs/release-1.0.sha256` (built at 8 threads) |
+| `make check-eco-cases` | the ECO edit's bad cases under `tests/cases/eco_*`, each of which it must refuse |
 | `make own-checks` | scan shift through every chain, reset X check, clock, port window, hold-buffer and area targets, flat timing |
 | `make handoff` | the hand-off views of both levels and of the ECO'd top under `build/handoff` (integration notes, section 7) |
 | `make unit-benches` | the unit benches under `tb/unit` |
