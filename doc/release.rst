@@ -21,23 +21,24 @@ every other cell locked and routed incrementally
 ``signoff/aspidiske_eco1.toml``, on the same locked limits, with a
 ``[frozen]`` table whose start is release 1.0's final layout.
 
-Where it stands:
+Release 1.1 is commit ``94a1251``. In a fresh clone at that commit,
+beside the working checkout and with ``build/`` linked to an empty
+folder, one ``make signoff THREADS=8`` (2 h 5 min) rebuilt release 1.0's
+final DEF and GDS of both levels equal to their recorded digests
+(``runs/release-1.0.sha256``), built the ECO, and printed::
 
-- The ECO configuration's first whole run, with ``--record`` in the
-  working build at ``1721bed``, printed ``SIGNOFF PASS aspidiske_eco1: 30
-  passed`` (``runs/eco1.rst``): frozen 9 of 9, with 116 cells added and
-  none removed, resized or moved; setup +33.7 ps at SS, hold +9.4 ps at
-  FF, IR drop 0.83% on VDD and 1.00% on VSS, 208.0 mW; the own checks
-  passed on the ECO'd top, with scan chain 0 at 7,366 flops.
-- A clean clone at ``c49833d`` built from an empty build folder
-  reproduced release 1.0's recorded final DEF and GDS digests of both
-  levels (``runs/release-1.0.sha256``) and the ECO's views bit for bit.
-- ``make handoff`` writes the ECO'd top's views beside release 1.0's
-  (``runs/handoff.rst``, section 5).
-- The release run, one ``make signoff`` from a fresh clone beside the
-  checkout into an empty build folder, with ``lock`` passed and
-  ``record`` compared for all three configurations, has **not yet been
-  made**. Release 1.1 has no release commit until it passes.
+    SIGNOFF PASS tool_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aspidiske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS aspidiske_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``lock`` passed and ``record`` compared in each, and the own checks
+passed on both tops with release 1.0's figures unchanged
+(``runs/release-1.1.rst``). The ECO configuration's first whole run,
+with ``--record``, is in ``runs/eco1.rst``; ``make handoff`` writes the
+ECO'd top's views beside release 1.0's (``runs/handoff.rst``, section 5).
+Later commits drop a guard of the edit that could not fail, add the
+edit's bad case, and add records and documents; the ECO rebuilt after
+them gives the same DEF and GDS.
 
 Figures of both releases' tops:
 
@@ -56,8 +57,8 @@ Coverage, lines and branches       100%, 98.7%       100%, 98.7%
 Bench runs                         11                12
 ================================== ================= =================
 
-Open in release 1.1, besides release 1.0's items below: the release run;
-the admission loop's path from ``free_count`` is 3.3 ps slower in the
+Open in release 1.1, besides release 1.0's items below: the admission
+loop's path from ``free_count`` is 3.3 ps slower in the
 flow's timing with the edit's loads on it (+22.6 ps, review finding E4);
 the bench cannot see a read's core-side cycle and bounds the reads after
 an APB reset by ``STATUS`` reads rather than checking them exactly

@@ -185,11 +185,10 @@ targets of -60, 35, 50, -30 and 40; port windows (ingress mean 312.0,
 245.1 and 210.4 ps at SS, TT and FF); hold buffers 7.71% at every corner
 and mode; SLVT 13.8%; utilization 52.9%.
 
-6 Not Done Here
-===============
+6 Open
+=======
 
-- Release 1.1's release run, one ``make signoff`` from a fresh clone
-  beside the checkout into an empty build folder, has not been made.
+- The release run came after this record: ``runs/release-1.1.rst``.
 - The flow's and the flat check's worst setup path at SS moved to the
   admission loop, ``free_count[1]`` to ``u_ingress.i1_threshold_less[4]``
   (flow +22.6 ps against release 1.0's +25.9 ps on another path; flat

@@ -13,7 +13,7 @@ hardened partition `tool_port` and 24 SRAM macros.
 
 ## Status
 
-Both levels are **signed off**. At commit `812c668` one `make signoff`
+Both levels are **signed off**, in releases 1.0 and 1.1. At commit `812c668` one `make signoff`
 printed SIGNOFF PASS for the partition `tool_port` (28 checks) and for
 the top level `aspidiske` (29 checks), and the project's own checks
 passed: scan shift through every chain, X after reset, flat timing at SS
@@ -25,16 +25,19 @@ ungated ingress pipeline registers, a +4.6 ps partition hold margin at
 FF) are listed in the
 release notes.
 
-**Release 1.1** adds the register `MIN_FREE` (0x018, the lowest
-free-cell count since the last read) as an ECO on release 1.0's routed
-top: 116 cells placed with every other cell locked, with their own
-sign-off configuration `signoff/aspidiske_eco1.toml` and a `[frozen]`
-table whose start is release 1.0's final layout. Its first whole run
-(`--record`, working build, commit `1721bed`) printed SIGNOFF PASS with
-30 checks, and the own checks passed on the ECO'd top
-([runs/eco1.rst](runs/eco1.rst)). Release 1.1's release run, one
-`make signoff` from a fresh clone into an empty build folder, has not
-yet been made, so release 1.1 is not yet released.
+**Release 1.1 is signed off** at commit `94a1251`. It adds the register
+`MIN_FREE` (0x018, the lowest free-cell count since the last read) as an
+ECO on release 1.0's routed top: 116 cells placed with every other cell
+locked, with their own sign-off configuration
+`signoff/aspidiske_eco1.toml` and a `[frozen]` table whose start is
+release 1.0's final layout. One `make signoff THREADS=8` in a fresh clone
+beside the checkout, with `build/` linked to an empty folder, rebuilt
+release 1.0 bit for bit (recorded DEF and GDS digests of both levels),
+built the ECO, and printed SIGNOFF PASS for `tool_port` (29 checks),
+`aspidiske` (30) and `aspidiske_eco1` (31), each with `lock` passed and
+`record` compared; the own checks passed on both tops
+([runs/release-1.1.rst](runs/release-1.1.rst), ECO record
+[runs/eco1.rst](runs/eco1.rst)).
 
 ![Cells of the release 1.1 ECO, in red, around the register block](doc/images/aspidiske_eco1_cells.png)
 
@@ -74,13 +77,14 @@ was made from.
 | Channel between partitions | at most 12 um | 4.104 um | `make own-checks` (targets) | `812c668` |
 | Flat timing, setup at SS / hold at FF, both modes | met | top +26.3 ps / +7.5 ps, partition +35.0 ps / +4.4 ps | `make own-checks` (flat) | `812c668` |
 | Scan shift through every chain / X after reset | pass | 10 chains, 0 mismatches / pass | `make own-checks` | `812c668` |
+| Release 1.1 release run: `tool_port` / `aspidiske` / `aspidiske_eco1` | SIGNOFF PASS, `lock` and `record` | SIGNOFF PASS, 29 / 30 / 31 checks | `runs/release-1.1.rst` | `94a1251` |
 | Release 1.1 ECO'd top whole sign-off (`--record`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `runs/eco1.rst` | `1721bed` |
 | ECO frozen: cells added / removed / resized / moved | at most 128 / 0 / 0 / 0 | 116 / 0 / 0 / 0 (205 nets rerouted) | ECO whole sign-off, `frozen`, `goals` | `1721bed` |
 | ECO'd top setup at SS / hold at FF | met | +33.7 ps / +9.4 ps | ECO whole sign-off, `slack` | `1721bed` |
 | ECO'd top IR drop | 1.5% | 1.00% (VSS; VDD 0.83%) | ECO whole sign-off, `ir` | `1721bed` |
 | ECO'd top mutants / coverage | as release 1.0 | 29/30, 19/20 / 100%, 98.7% | ECO whole sign-off | `1721bed` |
 | ECO'd top scan chain 0 / hold-buffer share | 7,354 + 12 / 10% | 7,366 flops / 7.71% | `make own-checks` | `1721bed` |
-| Release 1.0 rebuilt bit for bit | recorded digests | DEF and GDS of both levels equal | `make check-release-1.0`, clean clone | `c49833d` |
+| Release 1.0 rebuilt bit for bit | recorded digests | DEF and GDS of both levels equal | `make check-release-1.0` in the release run | `94a1251` |
 
 ## Using the repository
 
