@@ -99,8 +99,8 @@ bench, mutant and coverage checks of both levels and of the release 1.1
 ECO design (`signoff/aspidiske_eco1.toml`), whose sources
 `make eco1-sources` patches. The four parts run side by side on 15
 threads, and each prints its output in one piece when it ends. On a
-clean clone with an empty home folder, `.ci/run` passed in 15 minutes at
-`c49833d`, while a whole sign-off run shared the machine.
+clean clone with an empty home folder, `.ci/run` passed in 11 min 35 s at
+`f9e7b62`.
 
 The other entry points are listed below.
 
