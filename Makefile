@@ -134,7 +134,6 @@ include scripts/checks.mk
 include scripts/units.mk
 include flow/aspidiske/aspidiske.mk
 include flow/handoff/handoff.mk
-include flow/eco1/eco1.mk
 
 FLOORPLAN_LEFS_aspidiske := --lef $(BUILD)/tool_port/abstract/tool_port.lef
 
@@ -290,12 +289,11 @@ ci-equivalence: $(LEC_DIR)/job.yaml
 # The layout checks and the function runs go side by side, and their
 # thread counts add up to the 15 cores of the CI machine.
 
-CI_LAYOUT_THREADS         := 1
-CI_THREADS_tool_port      := 4
-CI_THREADS_aspidiske      := 5
-CI_THREADS_aspidiske_eco1 := 5
+CI_LAYOUT_THREADS    := 1
+CI_THREADS_tool_port := 6
+CI_THREADS_aspidiske := 8
 
-CI_DESIGNS    := tool_port aspidiske aspidiske_eco1
+CI_DESIGNS    := tool_port aspidiske
 CI_FUNCTION   := $(addprefix ci-function-,$(CI_DESIGNS))
 CI_CHECKS     := lock,design,bench,mutants,coverage
 
@@ -308,8 +306,6 @@ ci-layout: ci-flow ci-equivalence signoff-early
 # top-level bench, and mutants and coverage run on each design's RTL.
 $(CI_FUNCTION): ci-function-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS_$*) --out $(BUILD)/$*/function --only $(CI_CHECKS)
-
-ci-function-aspidiske_eco1: eco1-sources
 
 ci-function: $(CI_FUNCTION)
 
@@ -325,37 +321,19 @@ ci:
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Every level from the checkout to GDS, then one whole run a level, the
-# partition first because the tops' levels checks read its verdict from
-# build/signoff/tool_port. Release 1.0's top and the ECO'd top of release
-# 1.1 then run side by side, each on TOP_THREADS, after release 1.0's
-# final views are checked against their recorded digests. The project's
-# own checks follow. Every step runs even when an earlier one fails, and
-# the target fails at the end if any did. After a change that moves the
-# figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv in place
-# of comparing them (ECO1_SIGNOFF_FLAGS for the ECO'd top).
+# Both levels from the checkout to GDS, then one whole run a level, the
+# partition first because the top's levels check reads its verdict from
+# build/signoff/tool_port. The project's own checks follow. Every step
+# runs even when an earlier one fails, and the target fails at the end
+# if any did. After a change that moves the figures, SIGNOFF_FLAGS=--record
+# writes them to runs/signoff.csv in place of comparing them.
 
-SIGNOFF_FLAGS      ?=
-ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-TOP_THREADS        ?= 7
+SIGNOFF_FLAGS ?=
 
-# $(1) configuration, $(2) flags, $(3) output stem. The recipe's shell
-# stops at a failing command, so the status is kept by || alone.
-define top_signoff
-( signoff run signoff/$(1).toml -j $(TOP_THREADS) $(2) > $(3).out 2>&1 && echo 0 > $(3).status || echo $$? > $(3).status ) &
-endef
-
-signoff: final-tool_port final-aspidiske final-aspidiske_eco1
-	@status=0; mkdir -p $(BUILD)/signoff; \
-	$(MAKE) --no-print-directory check-release-1.0 || status=1; \
+signoff: final-tool_port final-aspidiske
+	@status=0; \
 	signoff run signoff/tool_port.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(call top_signoff,aspidiske,$(SIGNOFF_FLAGS),$(BUILD)/signoff/aspidiske-run) \
-	$(call top_signoff,aspidiske_eco1,$(ECO1_SIGNOFF_FLAGS),$(BUILD)/signoff/aspidiske_eco1-run) \
-	wait; \
-	for top in aspidiske aspidiske_eco1; do \
-	    cat $(BUILD)/signoff/$$top-run.out; \
-	    [ "$$(cat $(BUILD)/signoff/$$top-run.status 2>/dev/null)" = 0 ] || status=1; \
-	done; \
+	signoff run signoff/aspidiske.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -80,7 +80,8 @@
       "+test=registers",
       "+test=latency",
       "+test=random",
-      "+test=tool_release"
+      "+test=tool_release",
+      "+test=min_free"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,9 +8,8 @@ CHECK_STAGES  := final route clock cts detail
 
 # A design is a level or a change built on one, whose build folder and
 # design description take the design's name and whose files take the
-# level's. Release 1.1 is an ECO on release 1.0's routed top.
-CHECK_DESIGNS := $(LEVELS) aspidiske_eco1
-CHECK_LEVEL_aspidiske_eco1 := aspidiske
+# level's.
+CHECK_DESIGNS := $(LEVELS)
 check_level    = $(or $(CHECK_LEVEL_$(1)),$(1))
 
 # Latest netlist or database of a design, empty when none exists yet
@@ -20,14 +19,6 @@ latest_stage_file = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUI
 CELL_MODEL_LIBS = $(foreach library,$(SLOW_LIBS),--lib $(library))
 PARTITION_NETLISTS_tool_port :=
 PARTITION_NETLISTS_aspidiske = --block tool_port=$(call latest_stage_file,tool_port,v)
-PARTITION_NETLISTS_aspidiske_eco1 = $(PARTITION_NETLISTS_aspidiske)
-
-# The ECO's twelve MIN_FREE flops go at the end of chain 0 of release
-# 1.0's top, and every other chain keeps its length and order.
-SCAN_REFERENCE_aspidiske_eco1 = --reference $(BUILD)/aspidiske/final/aspidiske.v --added 0=12
-
-# The ECO's checks read the patched copies of the RTL, models and bench.
-CHECK_SOURCES_aspidiske_eco1 := eco1-sources
 
 # Prints the result lines of a layout session and keeps its status.
 # $(1) script, $(2) log, $(3) settings
@@ -84,8 +75,7 @@ $(foreach design,$(CHECK_DESIGNS),$(eval $(call check_rules,$(design),$(call che
 # ----------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------
-# check-flat reads the routed top with every partition copy, and
-# check-flat-aspidiske_eco1 the ECO's top with the same partitions. The
+# check-flat reads the routed top with every partition copy. The
 # partition alone runs the same script, with FLAT_NETLIST_tool_port and
 # FLAT_SPEF_tool_port in the environment to point it elsewhere.
 
@@ -104,10 +94,7 @@ check-flat:
 check-flat-tool_port:
 	$(call flat_recipe,tool_port,tool_port)
 
-check-flat-aspidiske_eco1:
-	$(call flat_recipe,aspidiske_eco1,aspidiske)
-
-.PHONY: check-flat check-flat-tool_port check-flat-aspidiske_eco1
+.PHONY: check-flat check-flat-tool_port
 
 # ----------------------------------------------------------------------
 # Every check whose inputs exist
@@ -118,7 +105,6 @@ OWN_CHECKS += $(foreach design,$(CHECK_DESIGNS),$(if $(call latest_stage_file,$(
 OWN_CHECKS += $(foreach design,$(CHECK_DESIGNS),$(if $(call latest_stage_file,$(design),odb),check-targets-$(design)))
 OWN_CHECKS += $(if $(wildcard $(BUILD)/aspidiske/final/aspidiske.spef),check-flat)
 OWN_CHECKS += $(if $(wildcard $(BUILD)/tool_port/final/tool_port.spef),check-flat-tool_port)
-OWN_CHECKS += $(if $(wildcard $(BUILD)/aspidiske_eco1/final/aspidiske.spef),check-flat-aspidiske_eco1)
 
 # Runs them all and fails at the end if any failed.
 own-checks:
@@ -219,5 +205,5 @@ check-own-cases: check-scan-cases check-xprop-cases check-targets-cases check-fl
 
 # The layout sessions of these checks share the machine, so they take
 # fewer threads than a stage run.
-$(foreach design,$(CHECK_DESIGNS),check-targets-$(design)) check-flat check-flat-tool_port check-flat-aspidiske_eco1 \
+$(foreach design,$(CHECK_DESIGNS),check-targets-$(design)) check-flat check-flat-tool_port \
 check-targets-cases check-flat-cases skew-schedule-doc: THREADS := $(CHECK_THREADS)

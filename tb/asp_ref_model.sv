@@ -201,6 +201,11 @@ package asp_ref_model;
     longint      drop_bytes[QUEUES];
     longint      admit_drops;
 
+    // Lowest free count since the last MIN_FREE read. A cell is taken at
+    // admission and comes back no earlier than its dequeue, so the value is
+    // exact over any watch whose cells all arrived while no port drained.
+    longint      free_watch;
+
     // Cells that may have moved from the transmit to the drop counters
     cell_end_t   recent_ends[PORTS][$];
     cell_end_t   either_way[QUEUES][$];
@@ -265,6 +270,7 @@ package asp_ref_model;
       max_cells   = MAX_CELLS_RESET;
       resume_mark = RESUME_MARK_RESET;
       admit_drops = 0;
+      free_watch  = CELLS;
       foreach (exponent[q]) begin
         exponent[q]      = 0;
         admitted_low[q]  = 0;
@@ -452,6 +458,7 @@ package asp_ref_model;
           admitted_low[q]  += packet.stored;
           admitted_high[q] += packet.stored;
           queued[q].push_back(packet);
+          note_free();
           if (flow_enable) begin
             flag[packet.hash] = packet.trunc ? FLAG_SET : FLAG_CLEAR;
           end
@@ -468,6 +475,25 @@ package asp_ref_model;
           end
         end
       endcase
+    endfunction
+
+    // --------------------------------------------------------------
+    // Free-cell low watermark
+    // --------------------------------------------------------------
+
+    function void note_free();
+      longint free = free_low();
+      if (free < free_watch) begin
+        free_watch = free;
+      end
+    endfunction
+
+    // A MIN_FREE read taken now returns the low of its watch, and the next
+    // watch starts from the present count
+    function longint take_min_free();
+      longint low = free_watch;
+      free_watch = free_low();
+      return low;
     endfunction
 
     // An undecided packet seen at its port was kept

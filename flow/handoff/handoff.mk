@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# handoff.mk  Hand-off views of both levels and the ECO top
+# handoff.mk  Hand-off views of both levels
 # ----------------------------------------------------------------------
 # Every view is written from the final routed databases, which no rule
 # here rebuilds: they are read by content only, and a missing one stops
@@ -11,12 +11,8 @@ HANDOFF_MODES    := func shift
 HANDOFF_SCRIPTS  := flow/common/settings.tcl flow/common/design.tcl
 
 # Each named view set has its own folder and is written from one level's
-# final databases in its source folder. Release 1.1's ECO'd top keeps
-# the level's module, settings and constraints.
-HANDOFF_VIEWS    := $(LEVELS) aspidiske_eco1
-
-HANDOFF_LEVEL_aspidiske_eco1  := aspidiske
-HANDOFF_SOURCE_aspidiske_eco1 := $(BUILD)/aspidiske_eco1/final
+# final databases in its source folder.
+HANDOFF_VIEWS    := $(LEVELS)
 
 handoff_level  = $(or $(HANDOFF_LEVEL_$(1)),$(1))
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)),$(BUILD)/$(1)/final)

@@ -63,6 +63,7 @@ module asp_apb_tb;
   logic [COUNT_W-1:0]            resume_mark;
   logic [QUEUES-1:0][3:0]        queue_exp;
   logic [QUEUES-1:0][COUNT_W-1:0] queue_len;
+  logic [COUNT_W-1:0]            free_count = COUNT_W'(1234);
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -122,7 +123,7 @@ module asp_apb_tb;
     .resume_mark (resume_mark),
     .queue_exp   (queue_exp),
     .free_ready  (1'b1),
-    .free_count  (12'd1234),
+    .free_count  (free_count),
     .queue_len   (queue_len),
     .admit_drops (32'hDEAD_0007)
   );
@@ -316,8 +317,39 @@ module asp_apb_tb;
       fail("flow clear pulsed without its strobe");
     end
 
+    // MIN_FREE (interface section 3.4): the count has been 1,234 since
+    // the core reset ended, so the first watch holds 1,234
+    expect_read(16'h0018, 32'd1234, 1'b0);
+    // Read-clear: a low of 1,000 for a few cycles, then 1,500; the read
+    // returns the low and the next watch starts from the count of its
+    // own cycle
+    @(negedge core_clk);
+    free_count = 12'd1000;
+    repeat (5) @(negedge core_clk);
+    free_count = 12'd1500;
+    expect_read(16'h0018, 32'd1000, 1'b0);
+    expect_read(16'h001B, 32'd1500, 1'b0);
+    // A write is ignored without an error and starts no new watch
+    free_count = 12'd1300;
+    repeat (3) @(negedge core_clk);
+    free_count = 12'd1500;
+    write_ok(16'h0018, 32'h0000_0FFF, 4'hF);
+    expect_read(16'h0018, 32'd1300, 1'b0);
+    // A read taken in the cycle of a new low: the low is not returned,
+    // and the next watch starts from it
+    fork
+      expect_read(16'h0018, 32'd1500, 1'b0);
+      begin
+        @(negedge core_clk iff u_regs.min_free_read);
+        free_count = 12'd700;
+        @(negedge core_clk);
+        free_count = 12'd1500;
+      end
+    join
+    expect_read(16'h0018, 32'd700, 1'b0);
+
     // Unmapped addresses
-    expect_read(16'h0018, 32'h0, 1'b1);
+    expect_read(16'h001C, 32'h0, 1'b1);
     expect_read(16'h0180, 32'h0, 1'b1);
     expect_read(16'h0300, 32'h0, 1'b1);
     expect_read(16'h5000, 32'h0, 1'b1);
@@ -461,6 +493,18 @@ module asp_apb_tb;
     end
     write_ok(16'h000C, 32'h0000_0064, 4'hF);
     expect_read(16'h000C, 32'h0000_0064, 1'b0);
+
+    // MIN_FREE reset value: 2,048 from the core reset while the count
+    // stays there; the first read after it ends the watch
+    free_count = 12'd2048;
+    @(negedge apb_clk);
+    core_rst_n = 1'b0;
+    repeat (2) @(negedge apb_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge apb_clk);
+    expect_read(16'h0018, 32'd2048, 1'b0);
+    free_count = 12'd1234;
+    expect_read(16'h0018, 32'd1234, 1'b0);
 
     if (errors == 0) begin
       $display("%0d accesses checked, the longest took %0d cycles", accesses, longest);

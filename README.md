@@ -41,6 +41,16 @@ built the ECO, and printed SIGNOFF PASS for `tool_port` (29 checks),
 
 ![Cells of the release 1.1 ECO, in red, around the register block](doc/images/aspidiske_eco1_cells.png)
 
+**Release 2.0 is in progress.** Its first step folds release 1.1's
+`MIN_FREE` change into `rtl/` and `tb/`, and the sign-off lock now holds
+release 1.1's patched top-level bench and reference model. The ECO flow,
+its configuration and release 1.0's digest check have left the head of
+`main`, because they start from release 1.0's database. Releases 1.0 and
+1.1 are rebuilt from their own commits (`812c668` and `94a1251`), where
+`make check-release-1.0` and `make final-aspidiske_eco1` compare their
+DEF and GDS digests. Their sign-off records stand at those commits, since
+the lock beside a newer checkout holds the folded bench.
+
 Release 1.0 is commit `812c668` ([doc/release.rst](doc/release.rst)).
 Every figure below comes from its one `make signoff` run
 (`runs/release-1.0.rst`) unless the row names another run. RTL freeze is
@@ -95,12 +105,9 @@ constraints that match nothing, illegal macros, unconnected supplies) and
 the floorplan and scan target check, proves that netlist equal to the RTL
 (`make ci-equivalence`), and runs the early sign-off of both levels.
 Beside these layout checks it runs the sign-off command's lock, design,
-bench, mutant and coverage checks of both levels and of the release 1.1
-ECO design (`signoff/aspidiske_eco1.toml`), whose sources
-`make eco1-sources` patches. The four parts run side by side on 15
-threads, and each prints its output in one piece when it ends. On a
-clean clone with an empty home folder, `.ci/run` passed in 11 min 35 s at
-`f9e7b62`.
+bench, mutant and coverage checks of both levels. The three parts run
+side by side on 15 threads, and each prints its output in one piece when
+it ends.
 
 The other entry points are listed below.
 
@@ -108,12 +115,9 @@ The other entry points are listed below.
 |---|---|
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement |
 | `make final-LEVEL` | clock trees, routing, fill, final views and GDS |
-| `make signoff` | both levels and the release 1.1 ECO from a clean checkout to GDS, release 1.0's digests checked, the partition's whole sign-off, then both tops' side by side on `TOP_THREADS` each, then the own checks on both tops (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
-| `make final-aspidiske_eco1` | the release 1.1 ECO on release 1.0's final top database (`flow/eco1`), and the patched RTL's synthesis |
-| `make check-release-1.0` | release 1.0's final DEF and GDS of both levels against `runs/release-1.0.sha256` (built at 8 threads) |
-| `make check-eco-cases` | the ECO edit's bad cases under `tests/cases/eco_*`, each of which it must refuse |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's whole sign-off, then the top's, then the own checks (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
 | `make own-checks` | scan shift through every chain, reset X check, clock, port window, hold-buffer and area targets, flat timing |
-| `make handoff` | the hand-off views of both levels and of the ECO'd top under `build/handoff` (integration notes, section 7) |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, section 7) |
 | `make unit-benches` | the unit benches under `tb/unit` |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 
