@@ -3,10 +3,11 @@
 // ----------------------------------------------------------------------
 
 module link_ram (
-  input  logic        clk,
+  input  logic        rclk,
   input  logic        ren,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
+  input  logic        wclk,
   input  logic        wen,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
@@ -14,11 +15,11 @@ module link_ram (
 );
 
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (rclk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (wclk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

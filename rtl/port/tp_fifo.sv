@@ -117,13 +117,30 @@ module tp_fifo
   logic [WORD_BITS-1:0] read_data;
   side_t                wr_side;
   side_t                side_word [DEPTH];
+  logic                 write_clk;
+  logic                 read_clk;
+
+  // Macro clocks
+  clock_gate u_write_clock_gate (
+    .clk         (core_clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_clock_gate (
+    .clk         (tool_clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   fifo_ram u_ram (
-    .wclk  (core_clk),
+    .wclk  (write_clk),
     .wen   (wr_valid),
     .waddr (write_ptr[ADDR_W-1:0]),
     .wdata (wr_data),
-    .rclk  (tool_clk),
+    .rclk  (read_clk),
     .ren   (fetch),
     .raddr (fetch_ptr[ADDR_W-1:0]),
     .rdata (read_data)

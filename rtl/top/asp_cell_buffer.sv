@@ -67,9 +67,22 @@ module asp_cell_buffer
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic address_load;
+    logic address_clk;
     logic write_clk;
+    logic bank_clk;
 
-    always_ff @(posedge clk) begin
+    // Address, held while idle because the macro reads it only under ce
+    assign address_load = write_select[b] | read_select[b];
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_load),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       bank_addr[b] <= write_select[b] ? wr_ptr.index : deq_ptr.index;
     end
 
@@ -85,8 +98,16 @@ module asp_cell_buffer
       bank_wdata[b] <= adm_data;
     end
 
+    // Macro clock
+    clock_gate u_bank_clock_gate (
+      .clk         (clk),
+      .enable      (bank_ce[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     bank_ram u_bank (
-      .clk   (clk),
+      .clk   (bank_clk),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
@@ -107,7 +128,8 @@ module asp_cell_buffer
 
   assign valid_r3 = |bank_read_r3;
 
-  // Banks not read this cycle drive X, which the AND with a low select removes
+  // Banks not read this cycle drive stale data or X, which the AND with a
+  // low select removes
   always_comb begin
     tree_data = '0;
     for (int b = 0; b < BANKS; b++) begin

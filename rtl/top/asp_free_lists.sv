@@ -268,6 +268,8 @@ module asp_free_lists
     logic [63:0]        wmask;
     logic               fetch_odd;
     logic [SLOT_W-1:0]  fetch_lane;
+    logic               read_clk;
+    logic               write_clk;
 
     // Even bank first on the read port
     assign port_grant[2*k]   = want_port[2*k];
@@ -294,11 +296,27 @@ module asp_free_lists
     assign fetch_lane = fetch_odd ? depth[2*k+1][SLOT_W-1:0] : depth[2*k][SLOT_W-1:0];
     assign fetched[k] = macro_rdata[k][INDEX_W * fetch_lane +: INDEX_W];
 
+    // Macro clocks
+    clock_gate u_read_clock_gate (
+      .clk         (clk),
+      .enable      (ren),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    clock_gate u_write_clock_gate (
+      .clk         (clk),
+      .enable      (wen),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
     free_ram u_free_ram (
-      .clk   (clk),
+      .rclk  (read_clk),
       .ren   (ren),
       .raddr (raddr),
       .rdata (macro_rdata[k]),
+      .wclk  (write_clk),
       .wen   (wen),
       .waddr (waddr),
       .wdata (wdata),

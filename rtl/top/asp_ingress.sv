@@ -81,6 +81,7 @@ module asp_ingress
   logic                 i0_eop;
   logic [BYTES_W-1:0]   i0_bytes;
   logic [CELL_BITS-1:0] i0_data;
+  logic                 i0_data_clk;
   logic [Q_W-1:0]       i0_queue;
   logic [HASH_W-1:0]    i0_hash;
 
@@ -108,7 +109,19 @@ module asp_ingress
     i0_first <= expect_first;
     i0_eop   <= ing_eop;
     i0_bytes <= ing_bytes;
-    i0_data  <= ing_data;
+  end
+
+  // The data gate opens on ing_valid alone. ing_ready carries the raw
+  // reset pin, which must not reach a clock gate.
+  clock_gate u_i0_data_gate (
+    .clk         (clk),
+    .enable      (ing_valid),
+    .test_enable (scan_en),
+    .gated_clk   (i0_data_clk)
+  );
+
+  always_ff @(posedge i0_data_clk) begin
+    i0_data <= ing_data;
   end
 
   // Queue and hash of the packet, from its first cell only
@@ -150,6 +163,7 @@ module asp_ingress
   logic                   i1_eop;
   logic [BYTES_W-1:0]     i1_bytes;
   logic [CELL_BITS-1:0]   i1_data;
+  logic                   i1_data_clk;
   logic [Q_W-1:0]         i1_queue;
   logic [HASH_W-1:0]      i1_hash;
   logic                   i1_at_max;
@@ -203,13 +217,24 @@ module asp_ingress
     end
   end
 
+  // Cell data
+  clock_gate u_i1_data_gate (
+    .clk         (clk),
+    .enable      (i0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (i1_data_clk)
+  );
+
+  always_ff @(posedge i1_data_clk) begin
+    i1_data <= i0_data;
+  end
+
   // Lengths and thresholds come in two versions, with and without the
   // cell now in I2, whose decision is not known until the next cycle.
   // The length already counts a dequeue of this queue in this cycle.
   always_ff @(posedge clk) begin
     i1_first          <= i0_first;
     i1_eop            <= i0_eop;
-    i1_data           <= i0_data;
     i1_bytes          <= (i0_bytes == '0) ? BYTES_W'(CELL_BYTES) : i0_bytes;
     i1_queue          <= i0_queue;
     i1_hash           <= i0_hash;
@@ -244,6 +269,7 @@ module asp_ingress
   logic                   keep;
   logic                   cut;
   logic                   i2_valid;
+  logic                   adm_data_clk;
 
   // The cell one ahead is in the adm registers now. Its length update,
   // free-list pop and flag write all landed after this cell's lookups.
@@ -287,13 +313,24 @@ module asp_ingress
 
   always_ff @(posedge clk) begin
     adm_queue      <= i1_queue;
-    adm_data       <= i1_data;
     adm_meta.bytes <= i1_bytes;
     adm_meta.sop   <= i1_first;
     adm_meta.eop   <= i1_eop | cut;
     adm_meta.trunc <= cut;
     flag_hash      <= i1_hash;
     flag_value     <= !keep | cut;
+  end
+
+  // Cell data
+  clock_gate u_adm_data_gate (
+    .clk         (clk),
+    .enable      (i1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (adm_data_clk)
+  );
+
+  always_ff @(posedge adm_data_clk) begin
+    adm_data <= i1_data;
   end
 
   // Admission loop: each queue counts itself up on a kept cell and down

@@ -86,6 +86,9 @@ module asp_link_store
     logic [1:0]         half_clk;
     logic               bypass;
     logic [63:0]        macro_rdata;
+    logic               read_clock_enable;
+    logic               read_clk;
+    logic               write_clk;
     logic [ENTRY_W-1:0] macro_entry  [2];
     logic [SPARE_W-1:0] unused_spare [2];
 
@@ -154,12 +157,32 @@ module asp_link_store
       assign buffer_entry[h] = stored;
     end
 
+    // The read clock opens on every grant rather than on read_here,
+    // because read_here follows the previous read's data and a gate on it
+    // would sit inside the pointer chase.
+    assign read_clock_enable = rd_valid;
+
+    clock_gate u_read_clock_gate (
+      .clk         (clk),
+      .enable      (read_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    clock_gate u_write_clock_gate (
+      .clk         (clk),
+      .enable      (port_wen),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
     // Macro
     link_ram u_link_ram (
-      .clk   (clk),
+      .rclk  (read_clk),
       .ren   (read_here),
       .raddr (fetch_word),
       .rdata (macro_rdata),
+      .wclk  (write_clk),
       .wen   (port_wen),
       .waddr (port_addr),
       .wdata (port_data),
