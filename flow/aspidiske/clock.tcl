@@ -14,13 +14,15 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------
-# Memory clock pins off the tree
+# Memory clock gates off the tree
 # ----------------------------------------------------------------------
-# The tree builder would put the 20 memories on a macro tree of their
-# own, clocked well before the registers around them. Their clock pins
-# are taken off here and get branches of their own once the tree
-# stands. The partitions stay on for the builder, which balances them
-# by the clock tree delay in their timing views.
+# Every memory clock pin hangs on a clock gate of its own. The tree
+# builder would put the gates on a macro tree of their own, clocked well
+# before the registers around them, so each gate's clock pin is taken
+# off here and gets a branch of its own once the tree stands, with the
+# skew buffers between the gate and the memory. The partitions stay on
+# for the builder, which balances them by the clock tree delay in their
+# timing views.
 
 # Clock port behind a net, through buffers only
 proc tree_port_net {net} {
@@ -35,7 +37,15 @@ proc tree_port_net {net} {
     return ""
 }
 
-set memory_clocks {}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Gate name -> {clock pin, clock port, memory clock pins}
+set memory_gates {}
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq $partition} continue
@@ -43,12 +53,49 @@ foreach inst [[block] getInsts] {
         if {![$iterm isInputSignal]} continue
         set port [clock_port $iterm]
         if {$port ni $clock_ports} continue
-        if {[tree_port_net [$iterm getNet]] ne $port} { fail "[$inst getName] is clocked through a gate" }
-        lappend memory_clocks [list $iterm $port]
-        $iterm disconnect
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set gate [net_driver [$iterm getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            fail "$name is not clocked through a gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        if {[tree_port_net [$gate_clock getNet]] ne $port} { fail "the gate of $name is clocked through another gate" }
+        if {[dict exists $memory_gates [$gate getName]]} {
+            dict with memory_gates [$gate getName] { lappend pins $iterm }
+        } else {
+            dict set memory_gates [$gate getName] [dict create clock $gate_clock port $port pins [list $iterm]]
+        }
     }
 }
-puts "clock: [llength $memory_clocks] memory clock pins off the tree"
+dict for {gate entry} $memory_gates {
+    [dict get $entry clock] disconnect
+}
+puts "clock: [dict size $memory_gates] memory clock gates off the tree"
+
+# Placed by their enables, the bank gates stood up to 200 um from the
+# bank's clock pin, whose branch then landed over 100 ps late. Each gate
+# moves beside its memory's clock pin, outside the halo, and the enable
+# net takes the distance.
+proc place_beside {inst iterm} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set keep [dbu [expr {$::macro_halo + 1.0}]]
+    set master [$inst getMaster]
+    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set x [expr {[$box xMin] - $keep - [$master getWidth]}] }
+        1 { set x [expr {[$box xMax] + $keep}] }
+        2 { set y [expr {[$box yMin] - $keep - [$master getHeight]}] }
+        3 { set y [expr {[$box yMax] + $keep}] }
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+}
+
+dict for {gate entry} $memory_gates {
+    place_beside [[block] findInst $gate] [lindex [dict get $entry pins] 0]
+}
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Trees
@@ -60,9 +107,9 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew
 
 # ----------------------------------------------------------------------
-# Memory clock pins onto the register tree
+# Memory clock gates onto the register tree
 # ----------------------------------------------------------------------
-# Each pin first joins the nearest leaf net of its clock, which gives
+# Each gate first joins the nearest leaf net of its clock, which gives
 # its branch buffer below a net to be inserted on.
 
 # Clock port behind a tree buffer, through buffers only. Empty for a
@@ -109,11 +156,12 @@ proc distance {iterm inst} {
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
-foreach port [lsort -unique [lmap entry $memory_clocks { lindex $entry 1 }]] {
+set gate_ports [lsort -unique [lmap entry [dict values $memory_gates] { dict get $entry port }]]
+foreach port $gate_ports {
     set leaves [tree_nets $port 1]
-    foreach entry $memory_clocks {
-        lassign $entry iterm clock
-        if {$clock ne $port} continue
+    dict for {gate entry} $memory_gates {
+        if {[dict get $entry port] ne $port} continue
+        set iterm [dict get $entry clock]
         set best ""
         foreach leaf $leaves {
             lassign $leaf net driver
@@ -123,10 +171,9 @@ foreach port [lsort -unique [lmap entry $memory_clocks { lindex $entry 1 }]] {
                 set best_length $length
             }
         }
-        if {$best eq ""} { fail "no leaf net of $port for [[$iterm getInst] getName]" }
+        if {$best eq ""} { fail "no leaf net of $port for $gate" }
         $iterm connect $best
-        puts [format "clock: %s/%s on %s, %.1f um from its driver" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [microns $best_length]]
+        puts [format "clock: %s on %s, %.1f um from its driver" $gate [$best getName] [microns $best_length]]
     }
 }
 
@@ -201,12 +248,14 @@ proc tune_buffer {buffer pins target} {
     return [measured_offset $pins]
 }
 
-# A buffer of the unit's own, fed from a tree net within reach. Each
+# A buffer of the unit's own, fed from a tree net within reach, in
+# front of the feed pins (a memory's gate) or else the unit's pins. Each
 # trial takes the untried net that the last measured branch delay says
 # is nearest the target, and the best trial is kept. An early landing
 # scores better than a late one, because delay can still be added.
-proc branch_unit {label pins target} {
-    set buffer [skew_buffer $label $pins [lindex $::skew_cells end]]
+proc branch_unit {label pins target {feed {}}} {
+    if {![llength $feed]} { set feed $pins }
+    set buffer [skew_buffer $label $feed [lindex $::skew_cells end]]
     set input [[odb_inst $buffer] findITerm A]
     set mean [plain_mean]
     set candidates {}
@@ -252,37 +301,35 @@ proc delay_unit {label pins target buffer} {
     return $buffer
 }
 
-# Units: each memory with all its clock pins, and each scheduled
-# register group as one cluster. The timer lists only one clock pin of
-# a two-port memory among its registers.
+# Units: each memory gate with the memory pins behind it, and each
+# scheduled register group as one cluster. A gate's branch feeds its
+# clock pin, and its skew buffers go between it and the memory.
 set unit_pins {}
 set unit_label {}
-set unit_memory {}
-foreach entry $memory_clocks {
-    lassign $entry iterm port
-    if {$port ne "core_clk"} continue
-    dict lappend memory_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+set unit_feed {}
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    set gate [[odb_inst $cell] getName]
+    if {![dict exists $memory_gates $gate]} continue
+    if {[dict get $memory_gates $gate port] ne "core_clk"} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set pins [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $pins] != [llength [dict get $memory_gates $gate pins]]} { fail "gate $gate drives more than its memory pins" }
+    set group [schedule_group [get_full_name [lindex $pins 0]]]
+    dict set unit_pins $gate $pins
+    dict set unit_feed $gate [get_pins -of_objects $cell -filter "name == CLK"]
+    dict set unit_label $gate [expr {$group eq "" ? "memory" : $group}]
+}
+if {[dict size $unit_pins] != [llength [lsearch -all [lmap entry [dict values $memory_gates] { dict get $entry port }] core_clk]]} {
+    fail "[dict size $unit_pins] memory gates found by the timer, [dict size $memory_gates] in the database"
 }
 foreach pin [all_registers -clock core_clk -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [[odb_inst $cell] getMaster]
-    if {[$master getName] eq $partition} continue
+    if {[$master getName] eq $partition || [$master isBlock]} continue
     set group [schedule_group [get_full_name $pin]]
-    if {[$master isBlock]} {
-        set unit [[odb_inst $cell] getName]
-        dict set unit_memory $unit 1
-        set names [dict get $memory_pins $unit]
-        set pins [lmap candidate [get_pins -of_objects $cell] {
-            expr {[get_name $candidate] in $names ? $candidate : [continue]}
-        }]
-        dict set unit_pins $unit $pins
-    } elseif {$group ne ""} {
-        set unit $group
-        dict lappend unit_pins $unit $pin
-    } else {
-        continue
-    }
-    dict set unit_label $unit [expr {$group eq "" ? "memory" : $group}]
+    if {$group eq ""} continue
+    dict lappend unit_pins $group $pin
+    dict set unit_label $group $group
 }
 foreach entry $skew_schedule {
     set group [lindex $entry 0]
@@ -300,9 +347,17 @@ foreach cell [get_cells -filter "ref_name == $partition"] {
     set pins [get_pins -of_objects $cell -filter "name == core_clk"]
     set target [expr {-$partition_clock_delay}]
     set before [unit_offset $pins]
-    set buffer [branch_unit partition $pins $target]
-    set buffer [delay_unit partition $pins $target $buffer]
-    set after [tune_buffer $buffer $pins $target]
+
+    # A partition pin already within 5 ps of its target stays on its
+    # leaf. A branch of its own costs a buffer delay, and three of four
+    # partitions landed 10 to 13 ps late with one.
+    if {abs($before - $target) <= 5.0} {
+        set after $before
+    } else {
+        set buffer [branch_unit partition $pins $target]
+        set buffer [delay_unit partition $pins $target $buffer]
+        set after [tune_buffer $buffer $pins $target]
+    }
     lappend schedule_lines [format "%-12s %-56s %9.1f %9.1f %9.1f" partition [get_full_name $cell] $before $target $after]
 }
 
@@ -314,7 +369,13 @@ dict for {unit pins} $unit_pins {
     }
     set before [unit_offset $pins]
     set buffer ""
-    if {[dict exists $unit_memory $unit] || $target < $before} {
+    if {[dict exists $unit_feed $unit]} {
+        # An ICGx1 alone takes about 190 ps at SS into a macro clock pin,
+        # so a buffer after the gate drives the memory.
+        set buffer [skew_buffer $label $pins [lindex $::skew_cells end]]
+        [odb_inst $buffer] setLocation {*}[[[block] findInst $unit] getLocation]
+        branch_unit $label $pins $target [dict get $unit_feed $unit]
+    } elseif {$target < $before} {
         set buffer [branch_unit $label $pins $target]
     }
     set buffer [delay_unit $label $pins $target $buffer]

@@ -5,23 +5,34 @@
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------
-# Macro clock pins off the tree
+# Macro clock gates off the tree
 # ----------------------------------------------------------------------
-# The tree builder balances macros on a branch of their own, apart from
-# the registers, which on ASAP7 has clocked macros well before their
-# registers. The FIFO's write and read clocks are taken off here and
-# hung on the register tree once it stands.
+# Each FIFO clock pin hangs on a clock gate of its own. The tree builder
+# would balance the gates on a branch of their own, apart from the
+# registers, which on ASAP7 has clocked macros well before their
+# registers. The gates' clock pins are taken off here and hung on the
+# register tree once it stands, so the macro stays on its gated clock.
 
-set macro_clocks {}
+set macro_gates {}
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set port [clock_port $iterm]
         if {$port eq ""} continue
-        lappend macro_clocks [list $iterm $port]
-        $iterm disconnect
-        puts "clock: [$inst getName]/[[$iterm getMTerm] getName] off the $port tree"
+        set gate ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set gate [$candidate getInst] }
+        }
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            fail "$name is not clocked through a gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        if {[clock_port $gate_clock] ne $port} { fail "the gate of $name is on another clock" }
+        lappend macro_gates [list $gate_clock $port]
+        $gate_clock disconnect
+        puts "clock: [$gate getName] ($name) off the $port tree"
     }
 }
 
@@ -73,10 +84,11 @@ clock_tree_synthesis \
 unset_clock_latency $port_clock_pins
 
 # ----------------------------------------------------------------------
-# Macro clock pins onto the register tree
+# Macro clock gates onto the register tree
 # ----------------------------------------------------------------------
-# Each pin joins the nearest ungated leaf net of its own clock, so the
-# macro is clocked with the registers that feed and read it.
+# Each gate joins the nearest ungated leaf net of its own clock, so the
+# macro is clocked with the registers that feed and read it, one gate
+# delay late.
 
 # Clock port behind a tree buffer, through buffers only. Empty for a
 # buffer behind a clock gate.
@@ -95,11 +107,11 @@ proc tree_port {inst} {
     return ""
 }
 
-foreach entry $macro_clocks {
-    lassign $entry iterm port
+# Nets of one clock's tree within reach of a pin, nearest first, as
+# {net distance leaf} entries
+proc tree_nets_near {port iterm reach} {
     lassign [$iterm getAvgXY] placed pin_x pin_y
-    set best ""
-    set best_distance 0
+    set found {}
     foreach net [[block] getNets] {
         set driver ""
         set sinks 0
@@ -110,13 +122,24 @@ foreach entry $macro_clocks {
                 incr sinks
             }
         }
-        if {$driver eq "" || $sinks == 0} continue
-        if {[tree_port [$driver getInst]] ne $port} continue
+        if {$driver eq "" || [tree_port [$driver getInst]] ne $port} continue
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        if {$distance > [dbu $reach]} continue
+        lappend found [list $net $distance [expr {$sinks > 0}]]
+    }
+    return [lsort -integer -index 1 $found]
+}
+
+foreach entry $macro_gates {
+    lassign $entry iterm port
+    set best ""
+    foreach candidate [tree_nets_near $port $iterm 1000] {
+        lassign $candidate net distance leaf
+        if {$leaf} {
             set best $net
             set best_distance $distance
+            break
         }
     }
     if {$best eq ""} { fail "no leaf net of $port for [[$iterm getInst] getName]" }
@@ -124,6 +147,61 @@ foreach entry $macro_clocks {
     puts [format "clock: %s/%s on %s, %.1f um from its driver" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
 }
+
+# ----------------------------------------------------------------------
+# Gate landings
+# ----------------------------------------------------------------------
+# On a leaf, a macro is clocked one gate delay after its registers,
+# which cost about 200 more hold buffers on its data pins. Each gate
+# moves to the tree net within reach that lands its macro pin nearest
+# the mean register arrival of its clock, an early landing scoring
+# better than a late one. Arrivals are nominal at SS.
+
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+proc mean_register_arrival {port} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $port -clock_pins] {
+        if {[regexp {^(ICG|fake)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# An ICGx1 alone takes about 190 ps at SS into the macro's 25 fF clock
+# pin, so a buffer beside the macro drives it.
+set landing_lines {}
+foreach entry $macro_gates {
+    lassign $entry iterm port
+    set gate [get_cells [[$iterm getInst] getName]]
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set macro_pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    insert_buffer -buffer_cell $gate_drive_cell -load_pins $macro_pin -buffer_name gate_drive -net_name gate_drive
+    set best_net [$iterm getNet]
+    set best_score ""
+    foreach candidate [lrange [tree_nets_near $port $iterm $gate_landing_reach] 0 [expr {$gate_landing_trials - 1}]] {
+        set net [lindex $candidate 0]
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set offset [expr {[get_property $macro_pin arrival_max_rise] - [mean_register_arrival $port]}]
+        set score [expr {$offset <= 0.0 ? -$offset : 3.0 * $offset}]
+        if {$best_score eq "" || $score < $best_score} {
+            set best_score $score
+            set best_net $net
+            set best_offset $offset
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best_net
+    lappend landing_lines [format "clock: %s/%s on %s, macro pin %+.1f ps from the mean register arrival" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best_net getName] $best_offset]
+}
+puts [join $landing_lines "\n"]
+set_dont_touch [get_cells gate_drive*]
 
 # ----------------------------------------------------------------------
 # Constraints on the built tree

@@ -95,6 +95,9 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew         40
 set port_register_offset   -25
+set gate_drive_cell        BUFx8_ASAP7_75t_SL
+set gate_landing_reach     60
+set gate_landing_trials    10
 
 set setup_margin           10
 set hold_margin            5
