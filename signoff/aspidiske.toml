@@ -147,3 +147,13 @@ reason = "registers are word aligned and protection is not checked; the bridge s
 what   = "unread_input"
 names  = ["ing_sop"]
 reason = "the packet start is the first cell after reset or after ing_eop, as the interface states; ing_sop is only checked against that framing by a simulation assertion"
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+# Release 2.0's power goal on the workload run at TT, derived in the
+# specification's power section.
+
+[[goal]]
+figure = "power_mw"
+max    = 150

@@ -111,3 +111,13 @@ reason = "sideband words are read only behind the synchronized write pointer, wh
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]", "reg_strb[2]", "reg_strb[3]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register bus carries the APB's full word; port registers are word aligned and at most 16 bits wide, so the byte offset, the upper strobes and the upper data bits are not read"
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+# Release 2.0's power goal on the workload run at TT, derived in the
+# specification's power section.
+
+[[goal]]
+figure = "power_mw"
+max    = 7.5
