@@ -5,7 +5,8 @@
 UNIT_DIR      := $(BUILD)/units
 UNIT_THREADS  ?= 2
 UNIT_SEED     ?= 1
-UNIT_BENCHES  := asp_llm_tb asp_ingress_tb asp_apb_tb tp_control_tb tool_port_tb
+UNIT_BENCHES  := asp_llm_tb asp_ingress_tb asp_apb_tb tp_control_tb tool_port_tb \
+                 asp_macro_clock_tb
 
 # Lint warnings are kept in build.log but do not stop the build, because
 # the linked-list bench has four width warnings in its own code.
@@ -39,12 +40,18 @@ UNIT_FILES_tool_port_tb    := $(UNIT_COMMON) rtl/lib/reset_sync.sv rtl/lib/sync_
                               rtl/port/tp_gearbox.sv rtl/port/tp_fifo.sv rtl/port/tp_axis.sv \
                               rtl/port/tool_port.sv
 
+UNIT_FILES_asp_macro_clock_tb := $(UNIT_COMMON) \
+                              models/fakeram7_256x256.sv models/fakeregfile_128x64.sv \
+                              rtl/lib/bank_ram.sv rtl/lib/link_ram.sv \
+                              rtl/top/asp_cell_buffer.sv rtl/top/asp_link_store.sv
+
 # The APB bench writes its delays in nanoseconds, the others in picoseconds
 UNIT_TIMESCALE_asp_llm_tb     := 1ps/1ps
 UNIT_TIMESCALE_asp_ingress_tb := 1ps/1ps
 UNIT_TIMESCALE_asp_apb_tb     := 1ns/1ps
 UNIT_TIMESCALE_tp_control_tb  := 1ps/1ps
 UNIT_TIMESCALE_tool_port_tb   := 1ps/1ps
+UNIT_TIMESCALE_asp_macro_clock_tb := 1ps/1ps
 
 # ----------------------------------------------------------------------
 # Build and run of one bench
