@@ -310,32 +310,57 @@ limit_result hold_buffer_area $hold_share [dict get $hold_limits $level] \
 # ----------------------------------------------------------------------
 # Clock gating
 # ----------------------------------------------------------------------
-# A flop counts as gated when the walk back from its clock pin, through
-# buffers and inverters, ends at a clock gate. No limit applies, so the
-# figure is a note.
+# A clock pin counts as gated when the walk back from it, through
+# buffers and inverters, ends at a clock gate. Every flop behind a gate
+# counts toward the level's floor, and every memory clock pin must be
+# behind one.
 
-set flops 0
-set gated 0
-foreach inst [[block] getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-    incr flops
-    set net [[$inst findITerm CLK] getNet]
+proc clock_gate_behind {iterm} {
+    set net [$iterm getNet]
     for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
         set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
         }
-        if {$driver eq ""} break
+        if {$driver eq ""} { return "" }
         set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            incr gated
-            break
-        }
-        if {![regexp {^(BUF|INV|HB)} $master]} break
+        if {[string match ICG* $master]} { return $driver }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
         set net [[$driver findITerm A] getNet]
     }
+    return ""
 }
-note clock_gating [format "%d of %d flops behind a clock gate (%.1f%%)" $gated $flops [expr {$flops ? 100.0 * $gated / $flops : 0.0}]]
+
+set gated_floor {tool_port 3980 aspidiske 6682}
+set flops 0
+set gated 0
+set memory_pins 0
+set ungated_memory_pins {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+        incr flops
+        if {[clock_gate_behind [$inst findITerm CLK]] ne ""} { incr gated }
+    } elseif {[string match fake* [$master getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+            incr memory_pins
+            if {[clock_gate_behind $iterm] eq ""} {
+                lappend ungated_memory_pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+}
+set floor [dict get $gated_floor $level]
+result [expr {$gated >= $floor ? "PASS" : "FAIL"}] clock_gating \
+    [format "%d of %d flops behind a clock gate (%.1f%%), at least %d" $gated $flops [expr {$flops ? 100.0 * $gated / $flops : 0.0}] $floor]
+if {!$memory_pins} {
+    result FAIL memory_clock_gates "no memory clock pin found"
+} elseif {[llength $ungated_memory_pins]} {
+    result FAIL memory_clock_gates "[llength $ungated_memory_pins] of $memory_pins memory clock pins not driven through a gate, first [lindex $ungated_memory_pins 0]"
+} else {
+    result PASS memory_clock_gates "all $memory_pins memory clock pins driven through a gate"
+}
 
 # ----------------------------------------------------------------------
 # Channels between partitions

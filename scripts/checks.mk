@@ -187,6 +187,42 @@ check-flat-cases:
 	done
 
 # ----------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------
+# Worst enable slack of each clock gate group at SS and FF in both
+# modes, on a stage's database with placement parasitics (GATE_STAGE,
+# the clock tree stage by default).
+
+GATE_STAGE ?= clock
+
+gate-enables-%:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in func shift; do \
+	    log=$(CHECK_DIR)/gate-enables-$*-$(GATE_STAGE)-$$mode.log; \
+	    echo "gate enables: $*, $(GATE_STAGE), $$mode"; \
+	    ( GATE_LEVEL=$* GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode GATE_BUILD=$(BUILD) \
+	        $(call pnr_command,scripts/gate_enables.tcl,$$log) ) > /dev/null || status=1; \
+	    sed -n '/^group /,/^checks failed/p' $$log; \
+	done; exit $$status
+
+# A case gives a level and constraints under which some enable goes
+# untimed in the functional mode, which the script must report.
+check-gate-enables-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@for case in tests/cases/gate_enables_*.sdc; do \
+	    name=$$(basename $$case .sdc); log=$(CHECK_DIR)/cases/$$name.log; \
+	    level=$$(sed -n 's/^# level: //p' $$case); \
+	    if ( GATE_LEVEL=$$level GATE_STAGE=$(GATE_STAGE) GATE_MODE=func GATE_SDC=$$case GATE_BUILD=$(BUILD) \
+	        $(call pnr_command,scripts/gate_enables.tcl,$$log) ) > /dev/null; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    if ! grep -Eq "^FAIL +enable/" $$log; then echo "$$case: did not fail on enable/"; tail -n 20 $$log; exit 1; fi; \
+	    echo "$$case: rejected on enable/ as expected"; grep -E "^FAIL +enable/" $$log | head -n 1; \
+	done
+
+.PHONY: check-gate-enables-cases
+
+# ----------------------------------------------------------------------
 # Skew schedule document
 # ----------------------------------------------------------------------
 # Rewrites doc/skew_schedule.rst from the final databases of both
@@ -199,11 +235,11 @@ skew-schedule-doc:
 
 .PHONY: skew-schedule-doc
 
-check-own-cases: check-scan-cases check-xprop-cases check-targets-cases check-flat-cases
+check-own-cases: check-scan-cases check-xprop-cases check-targets-cases check-flat-cases check-gate-enables-cases
 
 .PHONY: check-scan-cases check-xprop-cases check-targets-cases check-flat-cases check-own-cases
 
 # The layout sessions of these checks share the machine, so they take
 # fewer threads than a stage run.
 $(foreach design,$(CHECK_DESIGNS),check-targets-$(design)) check-flat check-flat-tool_port \
-check-targets-cases check-flat-cases skew-schedule-doc: THREADS := $(CHECK_THREADS)
+check-targets-cases check-flat-cases skew-schedule-doc gate-enables-% check-gate-enables-cases: THREADS := $(CHECK_THREADS)
