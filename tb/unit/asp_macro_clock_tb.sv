@@ -205,17 +205,15 @@ module asp_macro_clock_tb;
     cycles(IDLE);
     check("bank read", single, none, none);
 
-    // Link read on the grant opens every link read clock
+    // Link read opens its own macro's read clock only
     mark();
     link_rd_valid = 1'b1;
     link_rd_ptr   = '{bank: 3'd2, index: 8'h40};
     cycles(1);
     link_rd_valid = 1'b0;
     cycles(IDLE);
-    for (int b = 0; b < BANKS; b++) begin
-      every[b] = 1;
-    end
-    check("link read", none, every, none);
+    one_hot(single, 2, 1);
+    check("link read", none, single, none);
 
     // Link write and read back
     mark();
