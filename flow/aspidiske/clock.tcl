@@ -217,6 +217,12 @@ proc plain_mean {} {
     return [expr {$total / ([llength $::plain_pins] + $::partition_clock_sinks * [llength $::partition_pins])}]
 }
 
+# Mean arrival of the top's own unscheduled sinks
+proc top_mean {} {
+    set times [lmap pin $::plain_pins { get_property $pin arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 proc unit_offset {pins} {
     set times [lmap pin $pins { get_property $pin arrival_max_rise }]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [plain_mean]}]
@@ -343,9 +349,13 @@ set schedule_lines [list [format "%-12s %-56s %9s %9s %9s" group unit before_ps 
 # clock pin gets a branch of its own that reaches it at the mean arrival
 # less that tree's delay, so that the partition registers are balanced
 # with the top's and the flat mean stays where the schedule is set.
+# The partitions weigh 70% of the flat mean, so aimed at it they can sit
+# early against the top's own registers and still read on target. With
+# partition_align set, each is aimed at the top's own sinks instead.
+set top_shift [expr {$partition_align ? [top_mean] - [plain_mean] : 0.0}]
 foreach cell [get_cells -filter "ref_name == $partition"] {
     set pins [get_pins -of_objects $cell -filter "name == core_clk"]
-    set target [expr {-$partition_clock_delay}]
+    set target [expr {-$partition_clock_delay + $top_shift}]
     set before [unit_offset $pins]
 
     # A partition pin already within 5 ps of its target stays on its

@@ -102,6 +102,9 @@ puts [format "outline: cells %.1f um2, scan %.1f um2 (%d flops), macros %.1f um2
 # rows and sites larger, so that a bank flush with the north edge and a
 # partition flush with the east edge both have their pins on tracks.
 
+if {[info exists core_grid]} {
+    lassign $core_grid sites rows
+}
 make_floorplan $sites $rows
 
 set banks      [instances_of $bank_master]

@@ -41,6 +41,10 @@ proc macro_lib {name {corner slow}} {
 
 set utilization    52
 set aspect         2.5
+# The outline is release 1.1's (531.576 x 212.760 um core), in sites and
+# rows, kept fixed from release 2.0 on. The track search below leaves it
+# as it is.
+set core_grid      {9844 788}
 set core_margin    2.16
 set macro_halo     2.0
 
@@ -158,6 +162,10 @@ set skew_branch_trials     12
 # (170.6 ps) counts a port driver instead.
 set partition_clock_delay  167
 set partition_clock_sinks  4471
+
+# Partition pins are aimed at the mean of the top's own unscheduled
+# sinks less the partition's tree delay (1), or at the flat mean (0).
+set partition_align        1
 
 set setup_margin           10
 set hold_margin            5

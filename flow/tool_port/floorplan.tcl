@@ -34,6 +34,9 @@ set core_needed [expr {$core_needed + $tap_total * 100.0 / $utilization}]
 
 set core_height [expr {ceil(sqrt($core_needed / $aspect) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_needed / $core_height / $site_width) * $site_width}]
+if {[info exists core_outline]} {
+    lassign $core_outline core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

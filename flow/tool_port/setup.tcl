@@ -19,6 +19,9 @@ set utilization    55
 # and the routed utilization on either side of the target.
 set layout_growth  1.04
 set aspect         1.667
+# The outline is release 1.1's, kept fixed from release 2.0 on: the
+# clock gates' cells alone would widen the derived core by one step.
+set core_outline   {101.736 61.560}
 # The core starts on a multiple of both the 0.27 um row and the 0.048 um
 # M4 track pitch, so the macro, flush with the core's south edge, has
 # its M4 pins on tracks. With 1.08 um they fell half a pitch off, and the
