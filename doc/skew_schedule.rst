@@ -15,15 +15,19 @@ Top-Level Skew Schedule
 ========
 
 The top-level ``core_clk`` tree is built by the tree builder for the
-registers of ``aspidiske``. The 20 memories of the top (8 banks, 8 link
-and 4 free-list macros) are taken off the clock net before the tree is
-built, and each gets a buffer of its own afterwards, fed from the tree
-net that lands it nearest its target. The four partition ``core_clk``
-pins get a branch of their own in the same way, aimed at the mean
-arrival less the delay of the partition's own tree, so that the
-partition registers line up with the top's. Register groups with an
-offset get a chain of buffers on their leaf nets. Every skew buffer is
-named ``skew_<group>`` and is held against later resizing.
+registers of ``aspidiske``. Each of the 32 clock pins of the top's 20
+memories (8 banks, 8 link and 4 free-list macros) is driven through a
+clock gate of its own. The gates are taken off the clock net before the
+tree is built and placed beside their memories. Afterwards each gate
+gets a branch buffer of its own, fed from the tree net that lands its
+memory nearest the target, and a buffer after the gate drives the
+memory, with any delay buffers between the gate and the memory. A
+partition ``core_clk`` pin that the tree lands more than 5 ps from the
+mean arrival of the top's own unscheduled sinks less the delay of the
+partition's own tree gets a branch of its own in the same way, so that
+the partition registers line up with the top's. Register groups with an offset get a chain of buffers
+on their leaf nets. Every skew buffer is named ``skew_<group>`` and is
+held against later resizing.
 
 An offset is the mean arrival of a group's clock pins less the mean
 arrival of all unscheduled ``core_clk`` sinks, nominal at SS, with the
@@ -87,8 +91,10 @@ The routed schedule is listed below. The figures come from the final
 netlists and SPEF of the top (written 2026-12-21 20:35 UTC) and of the
 partition (2026-12-21 20:29 UTC), read flat with the SS, TT and FF
 libraries by the run ``make skew-schedule-doc`` at commit
-``e9ad59b``. Offsets are nominal at SS, and Pins counts the clock pins
-of each group. The groups free_lists, flow_flag miss their target by more than 15 ps.
+``f3ed695``. Offsets are nominal at SS, and Pins counts the clock pins
+of each group. The groups free_lists, flow_flag miss their target by more than 15 ps. The own target check reads the same offsets
+against the mean of the top's own unscheduled sinks (``make
+check-targets-aspidiske``), where the partition registers do not count.
 
 =========== ======================================================= ==== =========== =============== ========== ===================================================
 Group       Sinks                                                   Pins Target (ps) Routed, SS (ps) Error (ps) Path served

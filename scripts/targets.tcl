@@ -426,9 +426,9 @@ gets a branch buffer of its own, fed from the tree net that lands its
 memory nearest the target, and a buffer after the gate drives the
 memory, with any delay buffers between the gate and the memory. A
 partition ``core_clk`` pin that the tree lands more than 5 ps from the
-mean arrival less the delay of the partition's own tree gets a branch
-of its own in the same way, so that the partition registers line up
-with the top's. Register groups with an offset get a chain of buffers
+mean arrival of the top's own unscheduled sinks less the delay of the
+partition's own tree gets a branch of its own in the same way, so that
+the partition registers line up with the top's. Register groups with an offset get a chain of buffers
 on their leaf nets. Every skew buffer is named ``skew_<group>`` and is
 held against later resizing.
 
@@ -495,7 +495,9 @@ netlists and SPEF of the top (written @TOP_DATE@ UTC) and of the
 partition (@PARTITION_DATE@ UTC), read flat with the SS, TT and FF
 libraries by the run ``make skew-schedule-doc`` at commit
 ``@COMMIT@``. Offsets are nominal at SS, and Pins counts the clock pins
-of each group. @VERDICT@
+of each group. @VERDICT@ The own target check reads the same offsets
+against the mean of the top's own unscheduled sinks (``make
+check-targets-aspidiske``), where the partition registers do not count.
 
 @SCHEDULE@
 
