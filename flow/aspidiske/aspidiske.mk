@@ -124,16 +124,20 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
 
-# The routed top, with its wires, for the README
-doc/images/aspidiske_routed.png: $(BUILD)/aspidiske/final/aspidiske.def flow/aspidiske/picture.tcl
-	@echo "picture: aspidiske routed"
-	@mkdir -p $(BUILD)/aspidiske/picture $(dir $@)
-	@QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) PICTURE_LEVEL=aspidiske PICTURE_DEF=$< \
-	PICTURE_IMAGE=$(BUILD)/aspidiske/picture/aspidiske_routed.png \
+# Each level routed, with its wires, for the README and the releases
+define routed_picture_rule
+doc/images/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).def flow/aspidiske/picture.tcl
+	@echo "picture: $(1) routed"
+	@mkdir -p $(BUILD)/$(1)/picture $$(dir $$@)
+	@QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) PICTURE_LEVEL=$(1) PICTURE_DEF=$$< \
+	PICTURE_IMAGE=$(BUILD)/$(1)/picture/$(1)_routed.png \
 	openroad -no_splash -no_init -threads $(THREADS) -exit flow/aspidiske/picture.tcl \
-	    > $(BUILD)/aspidiske/picture/routed.log 2>&1 || { tail -n 20 $(BUILD)/aspidiske/picture/routed.log; exit 1; }
-	@convert $(BUILD)/aspidiske/picture/aspidiske_routed.png -resize 1200x -colors 32 -strip $@
+	    > $(BUILD)/$(1)/picture/routed.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/picture/routed.log; exit 1; }
+	@convert $(BUILD)/$(1)/picture/$(1)_routed.png -resize 1200x -colors 32 -strip $$@
+endef
 
-pictures: $(PICTURES) doc/images/aspidiske_routed.png
+$(foreach level,$(LEVELS),$(eval $(call routed_picture_rule,$(level))))
+
+pictures: $(PICTURES) $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
 
 .PHONY: pictures
