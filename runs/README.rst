@@ -36,6 +36,17 @@ aspidiske    groute    8.9        0.0      9.3       3 (adjusted) n/a   6,022.1 
 aspidiske    final     25.9       0.0      9.8       n/a          0     6,022.1     ``top-ir-grid.rst``
 eco1         timing    -110.4     n/a      14.5      n/a          0     n/a         ``eco1.rst``
 eco1         final     22.6       0.0      9.8       n/a          0     6,036.9     ``eco1.rst``
+tool_port    final     28.1       0.0      5.4       n/a          0     3,376.9     ``release-2.0-trials.rst``
+tool_port    final     24.9       0.0      5.3       n/a          0     3,358.5     ``release-2.0-trials.rst``
+tool_port    final     27.0       0.0      2.2       1 (adjusted) 0     3,318.3     ``release-2.0-trials.rst``
+tool_port    final     31.5       0.0      4.0       n/a          0     3,308.2     ``release-2.0-trials.rst``
+aspidiske    clock     -12.4      n/a      7.4       n/a          n/a   n/a         ``release-2.0-trials.rst``
+aspidiske    final     10.9       0.0      9.7       n/a          0     6,073.2     ``release-2.0-trials.rst``
+aspidiske    final     15.1       0.0      10.5      n/a          0     6,032.4     ``release-2.0-trials.rst``
+aspidiske    final     32.9       0.0      9.2       4 (adjusted) 0     5,862.3     ``release-2.0-trials.rst``
+aspidiske    groute    n/a        n/a      n/a       n/a          n/a   6,123.4     ``release-2.0-trials.rst``
+aspidiske    final     25.9       0.0      8.8       n/a          0     6,008.0     ``release-2.0-trials.rst``
+aspidiske    final     29.3       0.0      9.5       5 (adjusted) 0     5,953.4     ``release-2.0-trials.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -52,7 +63,11 @@ read at the fast corner. The two rows marked ``top-ir-grid.rst`` are
 the top rebuilt on the power grid sized for IR drop. The ``eco1`` rows
 are release 1.1's ECO on that top: the first trial, with a ripple
 comparator, timed at the edit's 37 endpoints only, and the built edit's
-final stage over the whole top. Overflow "1 (adjusted)" is one track on one
+final stage over the whole top. The rows marked
+``release-2.0-trials.rst`` are release 2.0's rebuilds from RTL with the
+memory clock gates, in the order of that record; the last of each level
+went to sign-off, and the top's groute row stopped on the hold-buffer
+limit. Overflow "1 (adjusted)" is one track on one
 gcell edge over the capacity left by the 0.25 layer adjustment, with no
 edge over its real track count; "6 (adjusted)" is six such edges after
 the router's last pass, again with none short of real tracks.
