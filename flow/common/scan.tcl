@@ -63,19 +63,25 @@ proc swap_scan_flops {} {
     return $swapped
 }
 
-# A first synchronizer stage is a flop whose data comes straight from a
-# flop of another clock.
+# A first synchronizer stage is a flop whose data comes from a flop of
+# another clock, straight or through buffers and inverters. The scan
+# flops have only QN, so synthesis often puts an inverter in between.
 proc first_stages {domains} {
     set found {}
     dict for {inst domain} $domains {
         set net [[$inst findITerm D] getNet]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            if {[dict exists $domains $driver] && [dict get $domains $driver] ne $domain} {
-                dict set found $inst 1
+        for {set step 0} {$net ne "NULL" && $step < 8} {incr step} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
+            if {$driver eq ""} break
+            if {[dict exists $domains $driver]} {
+                if {[dict get $domains $driver] ne $domain} { dict set found $inst 1 }
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
         }
     }
     return $found
