@@ -47,6 +47,8 @@ aspidiske    final     32.9       0.0      9.2       4 (adjusted) 0     5,862.3 
 aspidiske    groute    n/a        n/a      n/a       n/a          n/a   6,123.4     ``release-2.0-trials.rst``
 aspidiske    final     25.9       0.0      8.8       n/a          0     6,008.0     ``release-2.0-trials.rst``
 aspidiske    final     29.3       0.0      9.5       5 (adjusted) 0     5,953.4     ``release-2.0-trials.rst``
+tool_port    final     30.4       0.0      6.0       n/a          0     3,312.3     ``release-2.0-trials.rst``
+aspidiske    final     20.0       0.0      8.9       n/a          0     6,038.0     ``release-2.0-trials.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first

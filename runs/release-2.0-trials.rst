@@ -46,9 +46,15 @@ and the two new gates' cells widened it by one step (die 106.380 um
 against release 1.1's 106.056 um), which widened the top as well. Both
 outlines are now set to release 1.1's (section 3), and the partition
 was rebuilt on its old outline: +31.5 ps at SS, +4.0 ps at FF, 793 hold
-buffers (1.9%), 57.0% routed. That layout went to sign-off. Its worst
-FF hold path in the flow is the input port ``scan_in[1]`` to an ``SI``
-pin, a port budget path.
+buffers (1.9%), 57.0% routed. Its whole sign-off run failed one item of
+``crossings``: the ``tool_clk`` scan chain ended on the first stage of
+the write pointer's synchronizer (``u_fifo.u_write_sync.stage1[4]``),
+which then fed ``scan_out[1]``. The stitching looked for a first stage
+only where a flop of another clock drove its data directly, and here an
+inverter stands between them, since the scan flops have only QN. The
+walk now passes buffers and inverters, and the rebuilt partition's chain
+ends on ``u_fifo.read_gray[5]``: +30.4 ps at SS, +6.0 ps at FF, 1.97%
+hold buffers, 57.0% routed. That layout went to sign-off.
 
 3 Top
 =====
@@ -105,7 +111,8 @@ against the top.
 The outlines were then fixed at release 1.1's (the partition core at
 101.736 x 61.560 um and the top's at 9,844 sites by 788 rows), and three
 aims of the partition pins were tried on them, listed below with the
-two readings of the worst group.
+two readings of the worst group. The last row is the same aim on the
+partition rebuilt for its scan chain end (section 2).
 
 ================================== ========= ======== ============= ============== ==============
 Partition pins aimed at            WNS SS    Hold FF  Hold buffers  Own check,     Flat, worst
@@ -114,6 +121,7 @@ Partition pins aimed at            WNS SS    Hold FF  Hold buffers  Own check,  
 Top's own sinks, 10 ps late        groute    n/a      10.05%        n/a            n/a
 Flat mean (as before)              +25.9     +8.8     5,980 (8.1%)  banks 13.8     free lists 18.5
 Top's own sinks                    +29.3     +9.5     5,330 (7.4%)  banks 7.6      flow flag 24.0
+Top's own sinks, new partition     +20.0     +8.9     6,486 (9.0%)  flow flag 9.6  flow flag 7.9
 ================================== ========= ======== ============= ============== ==============
 
 The first stopped in its global-route stage on the hold-buffer limit:
@@ -122,11 +130,19 @@ globally routed, and the repair that followed added 2,780 hold buffers.
 The second failed the own check on the ingress port window at SS
 (341.0 ps against 340) and missed the flat reading for the free lists
 (+68.5 ps). The third passed every own target, with every offset
-within 7.6 ps of its target against the top's own sinks, and went to
-sign-off. Read flat, its free lists (+73.1 ps) and flow flag (+64.0 ps)
-still miss by more than 15 ps, because its partition registers sit
-about 24 ps ahead of the top's own once routed, against about 7 ps
-placed. That miss stays open.
+within 7.6 ps of its target against the top's own sinks. Read flat, its
+free lists (+73.1 ps) and flow flag (+64.0 ps)
+still missed by more than 15 ps, because its partition registers sat
+about 24 ps ahead of the top's own once routed.
+
+The partition rebuilt for its scan chain end changed the views, and the
+top was rebuilt on them with the same settings. That layout went to
+sign-off: +20.0 ps at SS, +8.9 ps at FF, 6,486 hold buffers (9.0%), and
+every offset within 7.9 ps of its target read flat and within 9.6 ps
+read against the top's own sinks. The flat reading of a given build
+depends on where the routed partition pins land against the top's own
+registers, which the placed estimate does not follow closely (section
+5).
 
 4 Gate Enables on the Placed Top
 ================================
@@ -181,6 +197,8 @@ decide nothing, and their setup slack is that of the 10 ns shift clock
 
 The trials were judged by the flow's own timing and the project's target
 check, and the flat reading of the offsets by ``make skew-schedule-doc``.
-Sign-off judged only the last layout of each level. No trial gave the
-routed partition registers a lead of their own to land them level with
-the top's in the flat reading without delay chains.
+Sign-off judged the last layout of each level; a partition layout
+before it failed ``crossings`` in its whole run (section 2). No setting
+lands the routed partition registers level with the top's by
+construction: the flow aims them on placement estimates, and across
+these builds the routed flat reading put them 7 to 24 ps ahead.
