@@ -124,7 +124,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
 
-# Each level routed, with its wires, for the README and the releases
+# The routed top, with its wires, for the README. The partition's
+# routed picture is drawn by its final stage.
 define routed_picture_rule
 doc/images/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).def flow/aspidiske/picture.tcl
 	@echo "picture: $(1) routed"
@@ -136,7 +137,7 @@ doc/images/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).def flow/aspidiske/picture.
 	@convert $(BUILD)/$(1)/picture/$(1)_routed.png -resize 1200x -colors 32 -strip $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call routed_picture_rule,$(level))))
+$(eval $(call routed_picture_rule,aspidiske))
 
 pictures: $(PICTURES) $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
 
