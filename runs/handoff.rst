@@ -163,7 +163,40 @@ instance counts of the top before its grid was rebuilt. The figures above
 are those of the databases that reproduce release 1.0's recorded DEF and
 GDS digests (``runs/release-1.0.sha256``).
 
-6 Open Items
+6 Release 2.0
+=============
+
+``make handoff THREADS=2`` wrote the views of both levels from the
+release 2.0 databases (partition of ``f68b33e``, top of ``3364eb8``) and
+read them back. The LEFs keep release 1.1's sizes (106.056 x 65.880 um
+and 535.896 x 217.080 um) with 460 and 711 signal pins, none without a
+shape. The top's LEF is 45.5 MB with 49 VDD and 50 VSS shapes on M9 and
+48.7%, 42.0%, 61.5%, 49.4%, 73.6% and 63.7% of the track length free on
+M3 to M8. The read-back is compared below with the port paths of the
+full layout, in ps.
+
+============= ===== ============= ============ ==========
+Level         Mode  Check         Full, port   Read-back
+                                  paths
+============= ===== ============= ============ ==========
+``tool_port`` func  setup, SS     +85.5        +85.8
+``tool_port`` func  hold, FF      +5.8         +5.2
+``tool_port`` shift setup, SS     --           +6700.5
+``aspidiske`` func  setup, SS     +38.9        +56.9
+``aspidiske`` func  hold, FF      +18.3        +18.2
+``aspidiske`` shift setup, SS     --           +4208.2
+============= ===== ============= ============ ==========
+
+The partition agrees within 0.6 ps. The top's worst port path in the
+full layout is ``scan_out[8]`` at +38.9 ps, a scan path out of partition
+3 that the functional constraints time at the core period because they
+leave ``scan_en`` free. The model read back gives its worst setup path
+from the inputs (+56.9 ps, equal to the full layout's), so it is 18 ps
+optimistic on that scan output or does not hold it. In shift mode, at
+the 10 ns shift period, both have more than 4 ns. This was not traced
+further.
+
+7 Open Items
 ============
 
 - The partition's read-back hold at FF is 1.7 ps pessimistic and was not
@@ -177,3 +210,5 @@ GDS digests (``runs/release-1.0.sha256``).
 - The SPEF holds no via resistance, which sign-off's own extraction adds.
 - The top's abstract blocks M1 to M6 over the partitions, as its flow
   view of the partition does.
+- Release 2.0's top model is 18 ps optimistic on, or leaves out, the
+  functional-mode timing of ``scan_out[8]`` (section 6).
