@@ -247,7 +247,9 @@ through them cycle by cycle, in part with simulations of the bridge and
 the patched registers, and reported the findings below. Each is listed
 with its fix and the test or run that judges it; ``min_free``,
 ``registers``, ``core_reset`` and ``apb_reset`` are runs of the patched
-top-level bench (``eco/tb.patch``).
+top-level bench (``eco/tb.patch``). The ECO configuration, its patch
+and the checks named ``aspidiske_eco1`` are built at release 1.1's commit
+(``94a1251``). From release 2.0 on the patch is part of ``tb/``.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +327,87 @@ top-level bench (``eco/tb.patch``).
      - Low
      - Interface section 3.4 reworded.
      - None needed beyond the runs above
+
+5 Release 2.0 Power Review
+==========================
+
+Release 2.0 puts a clock gate in front of every SRAM clock pin and on the
+ingress data and bank address registers, and folds ``MIN_FREE`` into the
+RTL and the bench. The change plan (implementation plan, section 9) had
+one review before the change. Its findings are listed below with their
+fixes and the test or run that judges each. The checks and runs are
+described in the verification plan, section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The lock held release 1.0's top-level bench. Left as locked, its
+       ``registers`` run expects ``pslverr`` at 0x018 and fails on the
+       folded ``asp_regs`` at both levels. With release 1.1's bench patch
+       folded in, ``lock`` fails instead. The register unit bench also
+       expects an error at 0x018 and had never run on release 1.1's RTL.
+     - High
+     - The lock holds release 1.1's patched top-level bench and reference
+       model. The register unit bench leaves the lock, moves its unmapped
+       probe to 0x01C and reads ``MIN_FREE``. Release 1.1 is rebuilt from
+       its own commit, where its sign-off record stands.
+     - Sign-off ``lock`` (LOCK PASS, 15 files) and ``bench`` at both
+       levels on the folded RTL (``5dbe458``); ``make unit-benches``
+   * - P2
+     - Release 1.1's clock scripts undo a gate in front of a memory. The
+       top's script stops at any memory clock pin driven through a gate.
+       The partition's script moves every macro clock pin back onto an
+       ungated leaf after the tree is built, which leaves the FIFO's gates
+       driving nothing and the partition at 8.58 mW, and no check notices.
+     - High
+     - Both scripts take the gate's clock pin off the tree instead of the
+       macro's, and build the memory's branch from the tree to the gate,
+       with the skew buffers after it. The target check fails when an
+       SRAM clock pin is not driven through a gate.
+     - ``make check-targets-LEVEL`` (``memory_clock_gates``) with the bad
+       case ``tests/cases/targets_memory_ungated.tcl``; sign-off ``power``
+       at both levels against the goals of 150 mW and 7.5 mW
+   * - P3
+     - A link macro's read data selects the next read's bank
+       (``read_here = rd_valid && rd_ptr.bank == b``). A read clock gated
+       on ``read_here`` puts the gate inside the pointer chase. Both ends
+       of the chase are in the links group, so no offset helps, and the
+       gate's lead of 30 to 50 ps and its enable setup come out of the
+       chase's slack.
+     - Medium
+     - The link read gates take the dequeue grant's valid bit unless the
+       placed enable slack shows that ``read_here`` closes. The trial kept
+       51.0 ps at SS with ``read_here``, so each link read clock is gated
+       on its own macro's read enable (``5a6bd51``).
+     - Enable slack of each gate group on the placed top, with the grant
+       and with ``read_here`` (``runs/release-2.0-trials.rst``, section 4,
+       ``make gate-enables-aspidiske``); sign-off ``slack`` at SS
+   * - P4
+     - ``ing_ready`` is gated by ``core_rst_n`` at the pin. A gate on the
+       accepted transfer (``ing_valid && ing_ready``) would be a new
+       destination of the raw reset, missing from the crossing list, and
+       a reset edge in the gate's open phase could clip the clock of 256
+       flops.
+     - Low
+     - ``i0_data`` is gated on ``ing_valid`` alone. It is read only under
+       ``i0_valid``, so a load without ready is harmless.
+     - Sign-off ``crossings`` at the top
+   * - P5
+     - The target check printed the gated-flop share only as a note, so a
+       build that left the 768 ingress data flops ungated would pass. The
+       plan's premise about the workload was also wrong. Its sustained
+       phase offers a cell on about a third of the cycles, so the ingress
+       gating does lower the workload's figure.
+     - Low
+     - The target check bounds the gated flops: at least 6,682 at the
+       top (release 1.1's 5,850 and the 832 newly gated) and 3,980 in the
+       partition. The plan's premise is corrected.
+     - ``make check-targets-LEVEL`` (``clock_gating``) with the bad case
+       ``tests/cases/targets_gated_floor.tcl``

@@ -109,7 +109,8 @@ arrival at FF of the register nearest the mean (335.1 and 188.9 ps on
 ``core_clk`` at the top, hand-off run record, section 3), and their
 nominal values lie inside the SS and FF windows. The windows are held
 in ``scripts/targets.tcl``, and the target check fails when a port
-register leaves its window.
+register leaves its window. The windows are unchanged in release 2.0, and
+its routed layouts keep every port register inside them.
 
 3 Resets
 ========
@@ -150,8 +151,8 @@ every synchronized reset inactive.
 The block has ten scan chains, one for each clock domain at each level.
 A chain stays in its clock domain and never ends on a synchronizer's first
 stage. Each flop's ``QN`` drives the next scan input, so the data inverts
-at every stage. The chains are listed below with their lengths in the
-routed layouts (``runs/handoff.rst``).
+at every stage. The chains are listed below with their lengths in release
+1.0's routed layouts (``runs/handoff.rst``).
 
 ====== ================================== =========== ============= ======
 Chain  Ports                              Level       Clock         Flops
@@ -166,13 +167,14 @@ Chain  Ports                              Level       Clock         Flops
 
 In shift mode (``constraints/aspidiske.shift.sdc``) ``scan_mode`` and
 ``scan_en`` are held at 1, the synchronized resets are held inactive and
-every clock gate is open through its test enable. Each clock port runs at
-100 MHz. The tester drives every ``scan_in`` and strobes every
-``scan_out`` with 3 ns on its side, counted against the chain's clock.
-The other ports keep their functional budgets, and the raw resets and the
-APB bridge crossings are bounded by one shift period. In functional mode
-``scan_en`` is held at 0, and the scan ports keep the budgets of the
-interface on their clock.
+every clock gate is open through its test enable. From release 2.0 on
+every SRAM clock pin sits behind such a gate, so every macro clock runs in
+shift mode. Each clock port runs at 100 MHz. The tester drives every
+``scan_in`` and strobes every ``scan_out`` with 3 ns on its side, counted
+against the chain's clock. The other ports keep their functional budgets,
+and the raw resets and the APB bridge crossings are bounded by one shift
+period. In functional mode ``scan_en`` is held at 0, and the scan ports
+keep the budgets of the interface on their clock.
 
 5 Power
 =======
@@ -185,17 +187,38 @@ cross and reach with vias. The pins of each level are listed below.
 =============== ============ ===== ========== ================================
 Level           Supply pins  Layer IR share   Measured drop
 =============== ============ ===== ========== ================================
-``aspidiske``   VDD, VSS     M9    1.5%       0.83% on VDD, 1.00% on VSS
-``tool_port``   VDD, VSS     M6    0.5%       0.323% on VDD, 0.304% on VSS
+``aspidiske``   VDD, VSS     M9    1.5%       0.40% on VDD, 0.42% on VSS
+``tool_port``   VDD, VSS     M6    0.5%       0.18% on VDD, 0.17% on VSS
 =============== ============ ===== ========== ================================
 
 The static IR-drop limit of 2% per rail is split as 1.5% at the top and
 0.5% inside each partition, because the drops of the two levels add. The
-measured drops are those of the release run at commit ``812c668``
-(``runs/release-1.0.rst``), with the block's 207.9 mW drawn at the
-workload's activity. The top's M9 straps are 2.0 um wide at a 10.8 um
-pitch. The drop assumes that every M9 strap is fed along its length, as
-from a bump array over the block.
+measured drops are those of release 2.0's record runs
+(``runs/release-2.0.rst``), with the block's 99.4 mW drawn at the
+workload's activity. Release 1.0 and 1.1, at 207.9 mW, measured 0.83% on
+VDD and 1.00% on VSS at the top and 0.323% and 0.304% in the partition. The top's M9
+straps are 2.0 um wide at a 10.8 um pitch. The drop assumes that every M9
+strap is fed along its length, as from a bump array over the block.
+
+The power for IR analysis is sign-off's figure on the workload run at TT
+in functional mode. It includes a fixed 5 mW for each bank macro and
+1.5 mW for each two-port macro, about 58 mW at the top, which clock
+gating does not lower. The figures of each level are listed below. The
+top's figure includes its four partitions.
+
+============= ================== ================== ==================
+Level         Release 1.1 (mW)   Release 2.0 goal   Release 2.0 (mW)
+============= ================== ================== ==================
+``aspidiske`` 207.97             at most 150        99.4
+``tool_port`` 8.58               at most 7.5        5.85
+============= ================== ================== ==================
+
+From release 2.0 on every SRAM clock pin sits behind a clock gate whose
+test enable is ``scan_en``, and in functional mode a macro's clock runs
+only on the cycles that access it. In release 1.1 every macro clock ran
+on every core cycle, at about 3.0 mW a pin. Traffic that accesses the
+macros more often than the workload therefore draws more than the release
+2.0 figure. In shift mode every macro clock runs at the shift clock.
 
 6 Partition Placement
 =====================
@@ -231,13 +254,13 @@ routes over the partitions on M7 only.
 
 ``make handoff`` writes the views of both levels under
 ``build/handoff/LEVEL/`` from the final routed databases of
-``build/LEVEL/final``, which it never rebuilds. Release 1.1's ECO'd top,
-which has the top's module, pins and constraints, gets the same views in
-``build/handoff/aspidiske_eco1/`` from ``build/aspidiske_eco1/final``;
-its pins, pin order, outline and supply layers are those of release 1.0
-(sign-off ``frozen``), so the slice integrates either release in the
-same place. Each view, its file, its
-corner or mode and the command that writes it are listed below.
+``build/LEVEL/final``, which it never rebuilds. Release 1.1's ECO'd top
+is no longer built at the head. Its views are written at its own commit
+(``94a1251``) into ``build/handoff/aspidiske_eco1/``, and its pins, pin
+order, outline and supply layers are those of release 1.0 (sign-off
+``frozen``). Release 2.0 keeps them as well, so the slice integrates any
+release in the same place. Each view, its file, its corner or mode and
+the command that writes it are listed below.
 
 =================== ================================ =========== ==========================================
 View                File                             Corner/mode Written by

@@ -235,9 +235,11 @@ last read of the matching LO word of any queue. The counter words at
 3.4 Free-cell low watermark (release 1.1)
 -----------------------------------------
 
-``MIN_FREE`` is added in release 1.1. On release 1.0 offset 0x018 holds no
-register, so a read there ends with ``pslverr`` and read data 0; on release
-1.1 it ends without ``pslverr``. Software tells the releases apart so.
+``MIN_FREE`` is added in release 1.1, as a change to the routed top, and
+is part of the RTL from release 2.0 on, with the same behaviour. On
+release 1.0 offset 0x018 holds no register, so a read there ends with
+``pslverr`` and read data 0; on release 1.1 and later it ends without
+``pslverr``. Software tells release 1.0 from the later ones so.
 
 The register watches ``STATUS.FREE_CELLS`` as the core side holds it, one
 value a ``core_clk`` cycle. A read of ``MIN_FREE`` that the core side takes

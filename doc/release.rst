@@ -2,6 +2,103 @@
 Aspidiske-TM Releases
 =======================
 
+Release 2.0
+===========
+
+1 Changes
+---------
+
+Release 2.0 recovers the power that release 1.1 spent on memory clocks
+and ungated registers, on a new implementation of both levels from RTL
+(specification, sections 9 and 14). It keeps release 1.1's function,
+pins and pin order, floorplan and outlines, power grid, limits and own
+targets.
+
+- ``MIN_FREE`` is folded into ``rtl/`` and ``tb/``. The sign-off lock
+  holds release 1.1's patched top-level bench and reference model, and
+  the register unit bench reads ``MIN_FREE`` and probes 0x01C for an
+  unmapped read.
+- Every SRAM clock pin is driven through a clock gate of its own (32 at
+  the top and 2 in each partition), on the macro's own access:
+  the bank's registered chip enable, each link and free-list macro's
+  read and write enables, and the FIFO's write and read enables.
+- The ingress data registers (``i0_data``, ``i1_data``, ``adm_data``) and
+  the bank addresses load under their valid bits through 11 more clock
+  gates.
+- Both clock scripts take the gate, not the memory, off the tree, and
+  land the memory behind its gate at its scheduled offset. Both
+  outlines are fixed at release 1.1's.
+- The own target check requires every memory clock pin behind a gate
+  and at least 6,682 (top) and 3,980 (partition) gated flops. The
+  sign-off configurations carry the power goals: at most 150 mW at the
+  top and 7.5 mW in the partition.
+- The ECO flow of release 1.1 and release 1.0's digest check leave
+  ``make signoff`` and CI. Releases 1.0 and 1.1 are rebuilt at their own
+  commits (``812c668`` and ``94a1251``), where their sign-off records
+  stand.
+
+2 Signed Off
+------------
+
+The first whole run of each level on the release 2.0 layouts was run
+with ``--record`` in the working build folder, and each printed SIGNOFF
+PASS. Their figures are in ``runs/signoff.csv`` and the record
+``runs/release-2.0.rst``.
+
+============= ================================ ====================== ==========
+Level         Verdict                          Commit of the layout   Run time
+============= ================================ ====================== ==========
+``tool_port`` SIGNOFF PASS, 28 checks          ``f68b33e``            22 min
+``aspidiske`` SIGNOFF PASS, 29 checks                  ``3364eb8``            1 h 8 min
+============= ================================ ====================== ==========
+
+The project's own checks (scan shift through every chain, X after reset,
+clock, port-window, hold-buffer, gated-flop and memory-gate targets, and
+flat timing at SS and FF in both modes) passed on the same layouts
+(``make own-checks``). The release run, one ``make signoff`` from a
+fresh clone with ``build/`` linked to an empty folder, which compares
+both levels with these records, has not been run yet.
+
+The figures of release 2.0 against release 1.1 are listed below.
+
+================================== ================= =================
+Figure                             Release 1.1       Release 2.0
+================================== ================= =================
+Power, top, workload at TT         208.0 mW          99.4 mW
+Power, partition                   8.58 mW           5.85 mW
+Setup at SS, top / partition       +33.7 / +39.4 ps  +27.7 / +36.4 ps
+Hold at FF, top / partition        +9.4 / +4.6 ps    +8.5 / +5.5 ps
+IR drop, top (limit 1.5%)          1.00%             0.42% (VSS; VDD 0.40%)
+Hold buffers, top / partition      7.7% / 2.6%       9.0% / 2.0%
+Gated flops, top / partition       5,850 / 3,980     6,682 / 3,980
+Memory clock pins behind a gate    0 / 0             32 of 32 / 2 of 2
+Mutants, top / partition           29/30, 19/20 /    29/30, 19/20 /
+                                   29/30, 17/20      29/30, 17/20
+================================== ================= =================
+
+3 Open Items
+------------
+
+``signoff/pending`` is empty.
+
+- The release run has not been made. Until it passes, release 2.0 is
+  signed off by its record runs only, in the working build folder.
+- The top's hold buffers stand at 9.0% against the 10% target. The
+  setup repair after global routing sped up paths that the hold repair
+  then padded, mostly scan shift paths, and the share moved between
+  6.2% and 9.4% across otherwise equal builds
+  (``runs/release-2.0-trials.rst``).
+- The flat reading of the scheduled offsets depends on where the routed
+  partition pins land against the top's own registers, which the placed
+  estimate follows only loosely. On the signed-off layout every group
+  lies within 7.9 ps read flat and 9.6 ps read against the top's own
+  sinks, but an earlier build of the same settings missed by 24 ps read
+  flat.
+- Release 1.1's open items stand, but for the ingress registers, which
+  are now gated: surviving mutants (top 25 and 90, partition 10, 94, 95
+  and 102), typical-only SRAM timing views, and a hand-off SPEF without
+  via resistance.
+
 Release 1.1
 ===========
 

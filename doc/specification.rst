@@ -226,7 +226,10 @@ Crossing FIFO    ``fifo_ram``  ``fakeregfile_64x64``  1/port tool_port  1R1W, wr
 ================ ============= ====================== ====== ========== ====================================
 
 Every macro reads synchronously: the data is defined for one cycle after a
-read and undefined otherwise.
+read and undefined otherwise. Every macro clock pin is driven through a
+clock gate of its own that opens only for an access (section 9.4), so
+between accesses a macro's read data keeps its last value. No reader
+depends on that, since each reads the data only under its own valid bit.
 
 5 Internal Interfaces
 =====================
@@ -443,9 +446,16 @@ the port registers can be lined up with the fabric neighbour, and the
 unscheduled tree must stay under about 445 ps, partitions included. Skew
 outside scheduled sinks is at most 100 ps. On ``tool_clk`` insertion is at
 most 350 ps and skew at most 80 ps. Clock wires are estimated on M5 during
-the tree's construction. The SRAMs' clock pins are taken off the macro
-tree and hung on the register tree, so that they are not clocked ahead of
-their registers.
+the tree's construction. Each SRAM's clock gate, not the SRAM, is taken
+off the tree before it is built, so that the tree builder does not put
+the memories on a macro tree of their own, clocked ahead of their
+registers. Once the tree stands, each gate is fed by a branch of its
+own and a buffer after the gate drives the memory, because an ICGx1
+alone takes about 190 ps into a macro's 25 fF clock pin. At the top the
+gate stands beside its memory's clock pin, and the skew buffers go
+between the gate and the memory, so that the memory lands at its
+scheduled offset on its gated clock. The gate's enable is timed at the
+gate's clock pin, 65 to 90 ps before the memory's.
 
 Hold buffers stay under 10% of standard-cell area at the top and 8% in
 the partition, at every corner and in both modes. SLVT cells stay at or
@@ -455,11 +465,14 @@ under 28%.
 =======
 
 The static IR-drop limit of 2% per rail is shared as 1.5% at the top and
-0.5% in the partition, because the drops of the two levels add. The top
-carries nearly all of the block's power, 207.8 mW in the first whole
-sign-off, of which the 24 macros draw 158 mW (the banks 8.2 mW each and
-the register files 7.7 mW each, from their Liberty views), the four
-partitions 34.3 mW and the top's standard cells 15.3 mW.
+0.5% in the partition, because the drops of the two levels add. Power
+is that of the final netlist with its extracted parasitics at TT in mode
+``func``, over the whole workload run (``+test=workload``, 5,135 ns).
+Sign-off adds a fixed figure to every memory macro for IR analysis
+(5 mW a bank and 1.5 mW a two-port macro) and counts each partition at
+the power of its own run. The memory views charge 1.345 pJ for every
+edge at a clock pin, so a macro clock pin draws 3.03 mW on ``core_clk``
+and 1.05 mW on a tool clock, whether or not the macro is accessed.
 
 The partition's grid ends in M6 straps at a 2.7 um pitch, which are its
 supply pins. The top's grid is listed below. Its M9 straps are the
@@ -484,19 +497,157 @@ The twelve register files stand in one row at the centre and draw
 by trials on the routed database, from 15.95% on the first grid to
 0.83% (``runs/top-ir-grid.rst``).
 
-Clock gates come from the RTL alone (``clock_gate``, one ICG cell each),
-and synthesis infers none. In the final databases of 2026-12-21, 5,850
-of the top's 7,451 flops (78.5%) and 3,980 of the partition's 4,666
-(85.3%) take their clock through a clock gate, as counted by ``make
-check-targets-aspidiske`` and ``make check-targets-tool_port`` (note
-``clock_gating``) at commit ``d39a1d9``. The bank-row write data
-(``bank_wdata``, 8 x 256 flops) is gated on its bank's write select,
-which carries the write valid, and the read tree register (``data_r4``)
-and the cell register towards the ports (``cell_data``) on ``valid_r3``
-and ``valid_r4``. The three 256-bit ingress pipeline registers
-(``i0_data``, ``i1_data`` and ``adm_data``) and the bank addresses load
-on every cycle and are not gated, because each is read only under its
-valid bit.
+9.1 Split by group
+------------------
+
+``scripts/power_split.py`` splits a sign-off run's power by group, from
+its per-instance power report, the memories' Liberty views and the
+workload activity. A clock pin's share is its energy per edge times its
+toggle rate in the workload, which is how the power tool charges an
+input pin, and the rest of a macro's figure is its other pins, output
+switching and leakage. The clock network is every buffer, inverter and
+clock gate reached from a clock port, and the registers are the flops.
+This split of the standard cells equals sign-off's own clock, sequential
+and combinational figures. The script fails when its groups do not add
+up to the run's total within 0.1 mW.
+
+Release 1.1's split is listed below. The top's figures come from the
+sign-off run of ``runs/eco1.rst`` (207.97 mW), and the partition's from
+the partition run of the same build, on release 1.0's partition layout
+(8.58 mW, equal to that of ``runs/release-1.0.rst``).
+
+========================================== ====== ========== =========
+Group                                       Count Power (mW) Share (%)
+========================================== ====== ========== =========
+Fixed figure, banks (5 mW each)                 8      40.00      19.2
+Fixed figure, links (1.5 mW each)               8      12.00       5.8
+Fixed figure, free lists (1.5 mW each)          4       6.00       2.9
+Macro clock pins, banks                         8      24.23      11.7
+Macro clock pins, links                        16      48.47      23.3
+Macro clock pins, free lists                    8      24.23      11.7
+Macro data pins, output switching, leakage     20       3.18       1.5
+Partitions, ``tool_port`` (8.58 mW each)        4      34.32      16.5
+Standard cells, clock network                 634       3.14       1.5
+Standard cells, registers                   7,463       4.18       2.0
+Standard cells, other logic                36,753       8.22       4.0
+Top total                                             207.97     100.0
+Partition: fixed figure, FIFO                   1       1.50      17.5
+Partition: FIFO clock pins                      2       4.08      47.5
+Partition: FIFO data pins, leakage              1       0.14       1.7
+Partition: clock network                      612       1.54      17.9
+Partition: registers                        4,666       0.98      11.4
+Partition: other logic                     15,140       0.34       4.0
+Partition total                                         8.58     100.0
+========================================== ====== ========== =========
+
+The top's 32 memory clock pins drew 96.9 mW, nearly half of the total,
+and every one of them toggled on every core cycle. The fixed figures
+(58.0 mW) cannot be recovered. In the partition the FIFO's write clock
+pin on ``core_clk`` (3.03 mW) was the largest single item.
+
+9.2 Memory access duty
+----------------------
+
+The duty of an enable is the share of its clock's cycles in which it is
+asserted over the workload run. The workload simulation has no cell
+delays, so this is its share of time high in the run's activity. The
+duties of release 1.1's memory ports are listed below, with the power
+that each clock pin would draw if its clock were gated on that enable.
+The dequeue grant's valid bit, the other candidate enable of the link
+read clocks, is listed with them.
+
+=============================== ============== ========= ============ ============
+Ports                           Enable         Duty (%)  Clock (mW)   Gated (mW)
+=============================== ============== ========= ============ ============
+8 banks                         ``ce_in``      6.5-7.4   3.03 each    0.20-0.23 each
+8 link macros, write            ``wen_in``     3.1-3.6   3.03 each    0.09-0.11 each
+8 link macros, read             ``ren_in``     3.3-3.7   3.03 each    0.10-0.11 each
+8 link macros, read, together   grant valid    27.7      24.23        6.71
+4 free-list macros, write       ``wen_in``     6.4-6.7   3.03 each    0.19-0.20 each
+4 free-list macros, read        ``ren_in``     5.2-5.5   3.03 each    0.16-0.17 each
+FIFO (``u_port0``), write       ``wen_in``     25.3      3.03         0.77
+FIFO (``u_port0``), read        ``ren_in``     72.8      1.05         0.77
+=============================== ============== ========= ============ ============
+
+No memory port of the top is accessed on more than 7.4% of the cycles.
+The FIFO's read enable rises once when its port starts sending and then
+stays asserted, so gating its read clock saves little.
+
+9.3 Release 2.0 goals
+---------------------
+
+Release 2.0 must draw at most 150 mW at the top and 7.5 mW in the
+partition on the same workload run and power settings. The goals stand
+in the project's own sign-off configurations, where the whole run's
+``goals`` check judges them, not in the locked limits. They follow from
+the split above with gating applied to the groups it can reduce: each
+memory clock on its own access (the link read clocks on each macro's
+own read enable, section 14), the FIFO's clocks on their enables, and
+the ingress data and bank address registers under their valid bits. A
+gated pin is expected to draw its clock pin power times its enable's
+duty. The ingress and address registers drew 1.91 mW and are expected
+at 0.54 mW, and the 34 new gates add about 0.05 mW. The estimate is
+listed below.
+
+========================================== ============ ============
+Group                                      Release 1.1  Release 2.0
+                                           (mW)         estimate (mW)
+========================================== ============ ============
+Fixed figures                                     58.00        58.00
+Bank clock pins                                   24.23         1.68
+Free-list clock pins                              24.23         1.44
+Link write clock pins                             24.23         0.81
+Link read clock pins                              24.23         0.84
+Macro data pins, output switching, leakage         3.18         3.18
+Partitions (4 x 8.58, then 4 x 6.32)              34.32        25.26
+Standard cells                                    15.54        14.22
+Top total                                        207.97       105.4
+Partition total                                    8.58         6.32
+========================================== ============ ============
+
+The partition's 6.32 mW is its 8.58 mW less 2.26 mW on the FIFO's write
+clock, and its read gate takes it to about 6.03 mW. The top leaves more
+than 40 mW to its goal. If every top memory port were accessed on a
+quarter of the cycles, the 32 gated pins would draw 24.2 mW in place of
+4.8 mW and the top about 125 mW, and if the partition's gate did not
+take effect the top would rise by about 9 mW. Both stay within the
+goal. The estimate leaves out the skew buffers between each gate and
+its memory, which toggle only on gated cycles, and glitch power, which
+sign-off does not count.
+
+9.4 Clock gating
+----------------
+
+Clock gates come from the RTL alone (``clock_gate``, one ICG cell each,
+with its test enable on ``scan_en``), and synthesis infers none. Every
+memory clock pin sits behind a gate of its own, in the unit that owns
+the memory, on the enables listed below.
+
+========================= ====== ============================ ======================
+Memory clock              Gates  Enable                       Unit
+========================= ====== ============================ ======================
+Bank ``clk``              8      registered ``bank_ce``       ``asp_cell_buffer``
+Link ``wclk``             8      ``port_wen``                 ``asp_link_store``
+Link ``rclk``             8      ``read_here``                ``asp_link_store``
+Free-list ``wclk``        4      ``wen``                      ``asp_free_lists``
+Free-list ``rclk``        4      ``ren``                      ``asp_free_lists``
+FIFO ``wclk``             1/port ``wr_valid``                 ``tp_fifo``
+FIFO ``rclk``             1/port ``fetch``                    ``tp_fifo``
+========================= ====== ============================ ======================
+
+The bank-row write data (``bank_wdata``, 8 x 256 flops) is gated on its
+bank's write select, the read tree register (``data_r4``) and the cell
+register towards the ports (``cell_data``) on ``valid_r3`` and
+``valid_r4``, and the three 256-bit ingress pipeline registers under
+their valid bits: ``i0_data`` on ``ing_valid`` alone, because
+``ing_ready`` carries the raw core reset, which must not reach a clock
+gate, ``i1_data`` on ``i0_valid`` and ``adm_data`` on ``i1_valid``. Each
+bank address loads on the select that its chip enable takes. Every
+reader of these registers reads them only under the matching valid bit.
+In the release 2.0 layout 6,682 of the top's 7,463 flops (89.5%) and
+3,980 of the partition's 4,666 (85.3%) take their clock through a gate,
+and the own target check fails below those counts or when a memory
+clock pin is not driven through a gate.
 
 10 Size
 =======
@@ -551,8 +702,20 @@ every mutant bar was met. A later RTL change needs a reason from a report,
 a review or a failing test, and is made as an ECO patch with its own
 sign-off configuration.
 
+Release 2.0 changes the RTL after the freeze, for the reason that the
+release 1.1 power report gives (section 9.1): 96.9 mW of its 208.0 mW
+went to memory clock pins that toggled on every cycle while serving an
+access on at most 7.4% of them. The change plan had one review before
+the change (design review, section 5). Release 2.0 is a new
+implementation of both levels from RTL, not an ECO (section 14).
+
 13 Release 1.1: MIN_FREE ECO
 ============================
+
+Release 2.0 folds this change into the RTL and the bench, and its ECO
+flow (``flow/eco1``, ``eco/``, ``signoff/aspidiske_eco1.toml``) stands
+at release 1.1's commit ``94a1251``, where it is rebuilt. The section
+describes release 1.1 as built there.
 
 Release 1.1 adds one top-level register, ``MIN_FREE`` at offset 0x018, a
 read-clear low watermark of the free-cell count (interface, section 3.4).
@@ -652,3 +815,54 @@ and the clock tree, and the M8 and M9 layers; the fill taken out and the
 The bench changes are a patch too (``eco/tb.patch``), applied with the
 RTL patch to the copies under the build folder. The review of the ECO plan
 and its findings are in the design review, section 4.
+
+14 Release 2.0: Clock Gating
+============================
+
+Release 2.0 recovers the power that release 1.1 spent on memory clocks
+and ungated registers (section 9), on a new implementation of both
+levels from RTL. It keeps the function, the floorplan, outline, pin
+order and power grid, the limits and every own target of release 1.1.
+
+14.1 Changes
+------------
+
+* ``MIN_FREE`` is part of the RTL (``asp_regs``), and the top-level bench
+  and reference model are release 1.1's patched ones. The register unit
+  bench probes 0x01C for an unmapped read and reads ``MIN_FREE``.
+* Every memory clock pin sits behind a clock gate (section 9.4). The
+  link and free-list wrappers take separate read and write clocks, and
+  no unit's port list changes.
+* The ingress data registers and the bank addresses load only under
+  their valid bits, through clock gates (section 9.4).
+* Both clock scripts take the gate's clock pin off the tree in place of
+  the memory's, and land the memory behind its gate (section 8.3). The
+  scheduled offsets stay at -60, +35 and +50 ps for the banks, links and
+  free lists.
+* The own target check requires every memory clock pin to be driven
+  through a gate and at least 6,682 gated flops at the top (release
+  1.1's 5,850 and the 832 ingress and address flops) and 3,980 in the
+  partition.
+
+14.2 Link read clocks
+---------------------
+
+A link macro's read enable (``read_here``) follows the previous read's
+data, because that data selects the next read's bank, so a gate on it
+closes the pointer chase some 65 to 90 ps before the macro's own read
+enable. The plan gated the eight link read clocks on the dequeue grant
+unless the placed enable slack showed that the read enable closes. The
+placed trials (``runs/release-2.0-trials.rst``, section 4) gave the
+grant-gated enables 184.3 ps at SS and the read-enable-gated ones
+51.0 ps, so the link read clocks are gated on ``read_here``, at a duty
+of about 3.5% in place of the grant's 27.7%.
+
+14.3 Results
+------------
+
+The first whole sign-off run of each level on the release 2.0 layouts
+printed SIGNOFF PASS: the partition with 28 checks at 5.85 mW (release
+1.1: 8.58 mW) and the top with 29 checks at 99.4 mW (release 1.1:
+208.0 mW), against the goals of 7.5 and 150 mW. The split by group of
+both runs is in ``runs/release-2.0.rst``.
+

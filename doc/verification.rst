@@ -123,9 +123,9 @@ free-list word on one edge (Aspidiske-TM Block Specification, section 3.4).
 ======
 
 The runs are listed below. Each is an entry of ``plusargs`` in both design
-descriptions, and together they took 16.2 s of simulation in the bench
-check of ``signoff run signoff/aspidiske.toml --only bench,mutants``
-(``tool_release`` 0.8 s of it).
+descriptions. Release 1.0's eleven runs, without ``min_free``, took 16.2 s
+of simulation in the bench check of ``signoff run signoff/aspidiske.toml
+--only bench,mutants`` (``tool_release`` 0.8 s of it).
 
 ============== ==================================================================== ==============
 Run            Stimulus and checks                                                  Covers
@@ -185,6 +185,7 @@ random         Every queue shaper at 0.199 bytes a cycle, then every port shaper
                cycles first. Then random packets of 1 to 10 cells to all 32 queues
                with both shapers on at their reset rates, random ``tready`` on
                every port, a positive and a negative exponent.
+min_free       Fills, reads and resets around ``MIN_FREE`` (section 9).             E1, E3, E5
 tool_release   Each idle port reset ten times: three resets held over many tool     --
                edges and released at three phases, three pulses that span no tool
                edge, each after a pulse with nothing waiting that leaves the FIFO
@@ -201,12 +202,12 @@ port, and must lie within 0.15 to 0.27 and 0.8 to 1.25 bytes a cycle. Two
 requests can be open before a charge lands, so a bucket lets up to two
 frames through ahead of its rate, which sets the margins.
 
-The unmapped offsets read in ``registers`` are 0x018 (0x01C in release
-1.1, section 9), 0x0FC, 0x180, 0x1FC,
-0x280, 0x2FC, 0x300, 0x3FC, 0x800 and 0xFFC of the top block, and 0x010,
-0x0FC, 0x180, 0x18C, 0x1FC, 0x200, 0x3FC, 0x418, 0x4FC, 0x500, 0x7FC,
-0x800, 0xC00 and 0xFFC of the port blocks (half of them on each port),
-which follow from Q = 8. Each must end with ``pslverr`` and read data 0.
+The unmapped offsets read in ``registers`` are 0x01C (0x018 in release
+1.0, which has no ``MIN_FREE``), 0x0FC, 0x180, 0x1FC, 0x280, 0x2FC, 0x300,
+0x3FC, 0x800 and 0xFFC of the top block, and 0x010, 0x0FC, 0x180, 0x18C,
+0x1FC, 0x200, 0x3FC, 0x418, 0x4FC, 0x500, 0x7FC, 0x800, 0xC00 and 0xFFC of
+the port blocks (half of them on each port), which follow from Q = 8. Each
+must end with ``pslverr`` and read data 0.
 
 In the ``FLOW_CLEAR`` stream, 96 one-cell packets of new flows are dropped
 one a cycle in a full queue while ``CONTROL`` is written with 0x3. The
@@ -437,16 +438,18 @@ below.
 9 Release 1.1: MIN_FREE
 =======================
 
-Release 1.1's bench is release 1.0's with ``eco/tb.patch`` applied to a
-copy (``make eco1-sources``); release 1.0's bench is unchanged. Its design
-description, ``designs/aspidiske_eco1.json``, adds one run, ``min_free``,
-so the bench has 12 runs. ``registers`` reads 0x01C in place of 0x018 as
-its unmapped top offset, since 0x018 now holds ``MIN_FREE``; it also
-checks the register's reset value and that a write is ignored without an
-error. ``core_reset`` reads ``MIN_FREE`` with a read in flight across the
-reset (``pslverr`` and data 0), in the first ``apb_clk`` cycle after the
-release (``pslverr``), and then requires the first read to return the
-model's lowest count since the free lists became ready.
+Release 1.1's bench was release 1.0's with ``eco/tb.patch`` applied to a
+copy (``make eco1-sources`` at ``94a1251``). Its design description,
+``designs/aspidiske_eco1.json``, added one run, ``min_free``, so the bench
+has 12 runs. From release 2.0 on the patch is part of ``tb/`` and
+``min_free`` is a run of both design descriptions (section 10).
+``registers`` reads 0x01C in place of 0x018 as its unmapped top offset,
+since 0x018 now holds ``MIN_FREE``; it also checks the register's reset
+value and that a write is ignored without an error. ``core_reset`` reads
+``MIN_FREE`` with a read in flight across the reset (``pslverr`` and data
+0), in the first ``apb_clk`` cycle after the release (``pslverr``), and
+then requires the first read to return the model's lowest count since the
+free lists became ready.
 
 ``min_free`` holds the tool ports in reset while it fills, so that cells
 only arrive and the reference model's lowest free count is exact. It
@@ -472,12 +475,13 @@ reads:
   ``apb_pready`` is high, after which the read must end on the next edge
   with the model's value.
 
-Figures of the configuration ``signoff/aspidiske_eco1.toml`` (sign-off
-runs with ``--only design,bench`` and ``--only mutants,coverage`` on the
-bench patch with the three APB reset cases above): bench 12 runs in 13.3 s
-of its 40 s budget on a loaded machine (12.3 s before those cases), with write, read and tool figures unchanged (288, 288 and
-25 Gb/s); mutants 29 of 30 and 19 of 20; coverage 888 of 888 lines and
-384 of 389 branches. The one mutant drawn in the new logic (99, the
+Figures of the configuration ``signoff/aspidiske_eco1.toml`` at release
+1.1 (sign-off runs with ``--only design,bench`` and ``--only
+mutants,coverage`` on the bench patch with the three APB reset cases
+above): bench 12 runs in 13.3 s of its 40 s budget on a loaded machine
+(12.3 s before those cases), with write, read and tool figures unchanged
+(288, 288 and 25 Gb/s); mutants 29 of 30 and 19 of 20; coverage 888 of
+888 lines and 384 of 389 branches. The one mutant drawn in the new logic (99, the
 comparator held at 0) is caught by ``min_free``; the survivors are
 release 1.0's 25 and 90 (section 7). Each new check was seen to fail on a
 copy of the patched RTL with one fault: the read returning the new low,
@@ -492,3 +496,180 @@ before the free lists are ready cannot be read over APB, so the first read
 after a core reset stands for it; a port whose ``tready`` is low still
 dequeues about 24 cells into its buffers, so a fill that must be exact
 holds the ports in tool reset instead.
+
+10 Release 2.0: Clock Gating
+============================
+
+Release 2.0 keeps the function of release 1.1. It clocks every SRAM macro
+only on the cycles that access it, loads the ingress data and bank
+address registers only under their valid bits, and carries ``MIN_FREE``
+in the RTL. Every new gate is a ``clock_gate`` with its test enable on
+``scan_en``. A gate that fails to open loses a write or a read and shows
+at the ports as wrong or missing data. A gate that stays open changes
+only the power, so no bench can see it, and the own target check and
+sign-off power judge it instead.
+
+10.1 Fold-in
+------------
+
+From ``5dbe458`` on, ``asp_regs`` holds release 1.1's ``MIN_FREE``
+change, and ``tb/`` holds release 1.1's patched top-level bench and
+reference model, which the sign-off lock now lists (LOCK PASS, 15 files).
+``+test=min_free`` is a run of both design descriptions. On the folded
+RTL the bench passed 20 of 20 items at the top and 16 of 16 in the
+partition, with the workload figures at 288, 288 and 25 Gb/s.
+
+The register unit bench (``tb/unit/asp_apb_tb.sv``) is not locked. Its
+unmapped top probe moves from 0x018 to 0x01C, and it adds the
+``MIN_FREE`` cases below, in which the bench drives the free count
+directly.
+
+========================= =========================================== ==================================
+Case                      Stimulus                                    Expected reads
+========================= =========================================== ==================================
+First watch               Count at 1,234 since the core reset         1,234
+Read-clear                A low of 1,000 for five cycles, then 1,500  1,000, then 1,500
+Write                     A low of 1,300, then a write to 0x018       No ``pslverr``; the next read
+                                                                      returns 1,300
+New low on the read       A low of 700 in the cycle the read is taken 1,500, then 700
+Core reset                Count at 2,048 through a core reset         2,048, then the count (1,234)
+========================= =========================================== ==================================
+
+Each case was seen to fail on at least one of three copies of
+``asp_regs`` with a fault: the read-clear removed, a reset value of 0,
+and a read decode that also takes writes.
+
+10.2 Gated Macro Clocks
+-----------------------
+
+The unit bench ``tb/unit/asp_macro_clock_tb.sv`` (``f62f09a``) drives
+``asp_cell_buffer`` and ``asp_link_store`` and counts the rising edges at
+every bank ``clk`` and link ``rclk`` and ``wclk`` pin. It requires no edge
+in 20 idle cycles, one edge on the written bank for a cell write and one
+on the same bank for its read, one write-clock edge on the written link
+macro alone, one read-clock edge on the read link macro alone, and an edge
+on every pin in every cycle while ``scan_en`` is high. It was seen to fail
+on three copies: one with the bank gate's enable tied high, one with the
+link write gate's, and the grant-gated RTL, where one read gave a
+read-clock edge on all eight link macros. ``make unit-benches`` runs six benches.
+
+With its clock gated, a macro model no longer drives X between reads.
+Its read data keeps the last word read, and every reader masks it with
+its own valid bit: ``bank_read_r3`` in ``asp_cell_buffer``, ``pending``
+in ``asp_free_lists``, ``deq_valid`` in ``asp_llm``, and ``in_flight``
+and the skid register in ``tp_fifo``. A reader that used the data outside
+its read cycle would now take a stale word instead of X, which the bench
+sees only as wrong data at a port.
+
+The gates and the checks that judge them are listed below. Every group
+is also covered by the top-level bench through the function of the unit
+behind it.
+
+====================================== ==================================== ====================================
+Gate                                   Enable                               Judged by
+====================================== ==================================== ====================================
+Bank ``clk`` (8)                       ``bank_ce``, registered              ``asp_macro_clock_tb``, target check
+Link ``wclk`` (8)                      ``port_wen``                         ``asp_macro_clock_tb``, target check
+Link ``rclk`` (8)                      ``read_here`` of the macro           ``asp_macro_clock_tb``, target check
+Free-list ``rclk`` and ``wclk`` (4)    ``ren`` and ``wen``                  target check
+FIFO ``wclk`` and ``rclk`` (4)         ``wr_valid`` and ``fetch``           target check
+``i0_data``                            ``ing_valid``                        gated-flop floor, crossings
+``i1_data``, ``adm_data``              ``i0_valid``, ``i1_valid``           gated-flop floor
+Bank addresses (8)                     ``write_select | read_select``       gated-flop floor
+====================================== ==================================== ====================================
+
+The counts in brackets are for the whole block, with one FIFO in each
+partition. ``i0_data`` is gated on ``ing_valid`` alone, because
+``ing_ready`` carries the raw core reset, which must reach no clock gate.
+The data is read only under ``i0_valid``, so a load without ready is
+harmless. The enable slack of every group is reported by ``make
+gate-enables-LEVEL`` (section 10.4).
+
+10.3 Mutants and Coverage
+-------------------------
+
+The figures below were measured by sign-off's mutant and coverage checks
+over every run, first on the RTL with the link read clocks gated on the
+dequeue grant (``e761be1``) and then on the release RTL, with each link
+read clock gated on its own macro's read enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 44
+
+   * - Configuration
+     - RTL
+     - Mutants, all and control
+     - Lines and branches
+   * - ``aspidiske``
+     - ``e761be1``
+     - 29 of 30, 19 of 20
+     - 891 of 891 (100%), 384 of 389 (98.7%)
+   * - ``tool_port``
+     - ``e761be1``
+     - 29 of 30, 17 of 20
+     - 370 of 370 (100%), 159 of 159 (100%)
+   * - ``aspidiske``
+     - release 2.0
+     - 29 of 30, 19 of 20
+     - 891 of 891 (100%), 384 of 389 (98.7%)
+   * - ``tool_port``
+     - release 2.0
+     - 29 of 30, 17 of 20
+     - 370 of 370 (100%), 159 of 159 (100%)
+
+The survivors are those of release 1.1: top 25 and 90, and partition 10,
+94, 95 and 102, with the reasons of section 7. Top 25
+(``u_port3.u_fifo.u_ram.ren`` stuck at 1) changes nothing at a port,
+because the FIFO's read clock is now gated on ``fetch`` as well, and the
+read data is used only in the cycle after a fetch. No drawn mutant landed
+on the enable of a new gate.
+
+10.4 Own Checks
+---------------
+
+``make check-targets-LEVEL`` fails when fewer flops than the level's
+floor take their clock through a gate (``clock_gating``), and when any
+memory clock pin is not driven through a gate (``memory_clock_gates``).
+The top's floor is release 1.1's 5,850 gated flops and the 832 newly
+gated ones. ``make check-targets-cases`` requires two bad cases on the placed
+partition to fail on those lines: ``tests/cases/targets_gated_floor.tcl``
+moves the flops of one gate to its input clock (``clock_gating``), and
+``tests/cases/targets_memory_ungated.tcl`` moves the FIFO's write clock
+off its gate (``memory_clock_gates``). The floors and the routed release 2.0 layouts are listed
+below.
+
+============== ============ ===================== =====================
+Level          Floor        Gated flops, routed   Memory clock pins
+============== ============ ===================== =====================
+``aspidiske``  6,682        6,682 of 7,463        32 of 32
+``tool_port``  3,980        3,980 of 4,666        2 of 2
+============== ============ ===================== =====================
+
+``make gate-enables-LEVEL`` reports the worst enable slack of each gate
+group at SS and FF in both modes, and fails where a functional enable is
+untimed. ``make check-gate-enables-cases`` requires that failure on
+``tests/cases/gate_enables_false_path.sdc``. The placed trial's figures
+are in ``runs/release-2.0-trials.rst``, section 4.
+
+Sign-off's crossing check would find the raw core reset if it reached a
+clock gate. In the release 2.0 record runs it gave 6 of 6 in the partition
+and 10 of 10 at the top. Power is judged by sign-off on the workload
+run at TT in functional mode, against the goals of release 2.0 (at most
+150 mW at the top and 7.5 mW in the partition).
+
+10.5 Not Checked
+----------------
+
+* No bench measures power. A gate held open, or a macro clocked more
+  often than it is accessed, shows only in sign-off's power figure.
+* Gate enables are judged by static timing (the placed trial and
+  sign-off slack), not by a simulation with delays. The RTL simulation
+  runs every gate without delay.
+* No mutant landed on a new gate enable, so the mutant figures say
+  nothing of the gates.
+* ``asp_macro_clock_tb`` covers the bank and link gates only. The
+  free-list, FIFO and ingress register gates are judged by the function
+  of their units in the top-level bench and by the target check.
+* The gated-flop floor counts flops. It would pass a build in which one
+  register group lost its gate while another of the same size gained one.

@@ -13,88 +13,60 @@ hardened partition `tool_port` and 24 SRAM macros.
 
 ## Status
 
-Both levels are **signed off**, in releases 1.0 and 1.1. At commit `812c668` one `make signoff`
-printed SIGNOFF PASS for the partition `tool_port` (28 checks) and for
-the top level `aspidiske` (29 checks), and the project's own checks
-passed: scan shift through every chain, X after reset, flat timing at SS
-and FF in both modes, and the clock, hold-buffer, SLVT, utilization and
-channel targets. The run was made in the working build folder, not from
-an empty one. `signoff/pending` is empty. The weaknesses that stay open
-(six surviving mutants, each with the reason that no port shows it,
-ungated ingress pipeline registers, a +4.6 ps partition hold margin at
-FF) are listed in the
-release notes.
+**Release 2.0 is implemented and both levels passed their first whole
+sign-off runs; its release run from a fresh clone has not been made.**
+Release 2.0 gates every SRAM clock pin on the macro's own access and the
+ingress data and bank address registers on their valid bits, folds
+release 1.1's `MIN_FREE` into the RTL, and rebuilds both levels from RTL
+on release 1.1's outlines, pin order and power grid
+([doc/release.rst](doc/release.rst), specification sections 9 and 14).
+The first whole runs, with `--record`, printed SIGNOFF PASS for
+`tool_port` (28 checks, layout of `f68b33e`) and `aspidiske` (29 checks)
+(layout of `3364eb8`), and the project's own checks passed on the same
+layouts. Power on the workload fell from 208.0 mW to 99.4 mW at the
+top and from 8.58 mW to 5.85 mW in the partition. What stays open is
+listed in the release notes: the release run itself, the top's
+hold-buffer share of 9.0% against 10%, and how closely the flat reading
+of the scheduled offsets follows the placed estimate.
 
-**Release 1.1 is signed off** at commit `94a1251`. It adds the register
-`MIN_FREE` (0x018, the lowest free-cell count since the last read) as an
-ECO on release 1.0's routed top: 116 cells placed with every other cell
-locked, with their own sign-off configuration
-`signoff/aspidiske_eco1.toml` and a `[frozen]` table whose start is
-release 1.0's final layout. One `make signoff THREADS=8` in a fresh clone
-beside the checkout, with `build/` linked to an empty folder, rebuilt
-release 1.0 bit for bit (recorded DEF and GDS digests of both levels),
-built the ECO, and printed SIGNOFF PASS for `tool_port` (29 checks),
-`aspidiske` (30) and `aspidiske_eco1` (31), each with `lock` passed and
-`record` compared; the own checks passed on both tops
-([runs/release-1.1.rst](runs/release-1.1.rst), ECO record
-[runs/eco1.rst](runs/eco1.rst)).
+![Routed partition](doc/images/tool_port_routed.png)
 
-![Cells of the release 1.1 ECO, in red, around the register block](doc/images/aspidiske_eco1_cells.png)
-
-**Release 2.0 is in progress.** Its first step folds release 1.1's
-`MIN_FREE` change into `rtl/` and `tb/`, and the sign-off lock now holds
-release 1.1's patched top-level bench and reference model. The ECO flow,
-its configuration and release 1.0's digest check have left the head of
-`main`, because they start from release 1.0's database. Releases 1.0 and
-1.1 are rebuilt from their own commits (`812c668` and `94a1251`), where
-`make check-release-1.0` and `make final-aspidiske_eco1` compare their
-DEF and GDS digests. Their sign-off records stand at those commits, since
-the lock beside a newer checkout holds the folded bench.
-
-Release 1.0 is commit `812c668` ([doc/release.rst](doc/release.rst)).
-Every figure below comes from its one `make signoff` run
-(`runs/release-1.0.rst`) unless the row names another run. RTL freeze is
-declared from commit `2c8cf02`: later RTL changes need a reason from a
-report, a review or a failing test, and none was made.
+Releases 1.0 (`812c668`) and 1.1 (`94a1251`) are signed off at their own
+commits, where one `make signoff` rebuilds them and compares their
+recorded DEF and GDS digests (release 1.1's ECO flow,
+`make final-aspidiske_eco1`, and `make check-release-1.0` stand there).
+Their sign-off records ([runs/release-1.0.rst](runs/release-1.0.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst)) stand at those commits,
+since the lock beside a newer checkout holds release 1.1's patched
+bench. Their figures are in the release notes.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of the design it
-was made from.
+Each figure names the run that made it and the commit of the layout it
+was made from. The sign-off figures come from the record runs of
+[runs/release-2.0.rst](runs/release-2.0.rst), the own-check figures from
+`make own-checks` on the same layouts.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/release-1.0.rst` | `812c668` |
-| `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/release-1.0.rst` | `812c668` |
-| Cells written / read | 288 Gb/s | 288 / 288 Gb/s | whole sign-off, `goals` | `812c668` |
-| Slowest tool port | 25 Gb/s | 25 Gb/s | whole sign-off, `goals` | `812c668` |
-| Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 19/20 and 29/30, 17/20 | whole sign-off, `mutants` | `812c668` |
-| Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | whole sign-off, `coverage` | `812c668` |
-| `tool_port` setup at SS / hold at FF | met | +39.4 ps / +4.6 ps | whole sign-off, `slack` | `812c668` |
-| `aspidiske` setup at SS / hold at FF | met | +33.9 ps (SRAM paths estimated on typical views) / +9.4 ps | whole sign-off, `slack` | `812c668` |
-| `tool_port` IR drop | 0.5% | 0.323% | whole sign-off, `ir` | `812c668` |
-| `aspidiske` IR drop | 1.5% | 1.00% (VSS; VDD 0.83%) | whole sign-off, `ir` | `812c668` |
-| Power, workload at TT | none | 207.9 mW top, 8.58 mW partition | whole sign-off, `power` | `812c668` |
-| `tool_port` die area | at most 7,300 um2 | 6,987 um2 | whole sign-off, `goals` | `812c668` |
-| `aspidiske` die area | at most 118,500 um2 | 116,332 um2 | whole sign-off, `goals` | `812c668` |
-| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 389.9 ps / 62.7 ps | `make own-checks` (targets) | `812c668` |
-| Scheduled offsets against target | within 15 ps | all five within 8.8 ps | `make own-checks` (targets) | `812c668` |
-| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 127.5 ps / 13.9 ps at most | `make own-checks` (targets) | `812c668` |
-| Port register clock windows, SS / TT / FF | integration notes, section 2.1 | ingress mean 312.0 / 245.1 / 210.3 ps, all in window | `make own-checks` (targets) | `812c668` |
-| Hold buffers, partition / top, every corner and mode | 8% / 10% | 2.6% / 7.7% | `make own-checks` (targets) | `812c668` |
-| SLVT share, partition / top | 28% | 8.4% / 13.8% | `make own-checks` (targets) | `812c668` |
-| Utilization, partition / top (routed) | 55% / 52% | 57.4% / 52.9% | `make own-checks` (targets) | `812c668` |
-| Channel between partitions | at most 12 um | 4.104 um | `make own-checks` (targets) | `812c668` |
-| Flat timing, setup at SS / hold at FF, both modes | met | top +26.3 ps / +7.5 ps, partition +35.0 ps / +4.4 ps | `make own-checks` (flat) | `812c668` |
-| Scan shift through every chain / X after reset | pass | 10 chains, 0 mismatches / pass | `make own-checks` | `812c668` |
-| Release 1.1 release run: `tool_port` / `aspidiske` / `aspidiske_eco1` | SIGNOFF PASS, `lock` and `record` | SIGNOFF PASS, 29 / 30 / 31 checks | `runs/release-1.1.rst` | `94a1251` |
-| Release 1.1 ECO'd top whole sign-off (`--record`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `runs/eco1.rst` | `1721bed` |
-| ECO frozen: cells added / removed / resized / moved | at most 128 / 0 / 0 / 0 | 116 / 0 / 0 / 0 (205 nets rerouted) | ECO whole sign-off, `frozen`, `goals` | `1721bed` |
-| ECO'd top setup at SS / hold at FF | met | +33.7 ps / +9.4 ps | ECO whole sign-off, `slack` | `1721bed` |
-| ECO'd top IR drop | 1.5% | 1.00% (VSS; VDD 0.83%) | ECO whole sign-off, `ir` | `1721bed` |
-| ECO'd top mutants / coverage | as release 1.0 | 29/30, 19/20 / 100%, 98.7% | ECO whole sign-off | `1721bed` |
-| ECO'd top scan chain 0 / hold-buffer share | 7,354 + 12 / 10% | 7,366 flops / 7.71% | `make own-checks` | `1721bed` |
-| Release 1.0 rebuilt bit for bit | recorded digests | DEF and GDS of both levels equal | `make check-release-1.0` in the release run | `94a1251` |
+| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record run | `f68b33e` |
+| `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | record run | `3364eb8` |
+| Power, top / partition, workload at TT | goals 150 / 7.5 mW | 99.4 mW / 5.85 mW | record runs, `power`, `goals` | `3364eb8`, `f68b33e` |
+| Cells written / read, slowest tool port | 288 / 25 Gb/s | 288 / 288 / 25 Gb/s | record runs, `bench` | both |
+| Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 19/20 and 29/30, 17/20 | record runs, `mutants` | both |
+| Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | record runs, `coverage` | both |
+| `tool_port` setup at SS / hold at FF | met | +36.4 ps / +5.5 ps | record run, `slack` | `f68b33e` |
+| `aspidiske` setup at SS / hold at FF | met | +27.7 ps / +8.5 ps | record run, `slack` | `3364eb8` |
+| IR drop, top / partition | 1.5% / 0.5% | 0.42% (VSS; VDD 0.40%) / 0.18% | record runs, `ir` | both |
+| Die area, top / partition | 118,500 / 7,300 um2 | 116,332 / 6,987 um2 (release 1.1's outlines) | record runs, `goals` | both |
+| Memory clock pins behind a gate | every pin | 32 of 32 / 2 of 2 | `make own-checks` (targets) | both |
+| Flops behind a clock gate, top / partition | 6,682 / 3,980 | 6,682 of 7,463 / 3,980 of 4,666 | `make own-checks` (targets) | both |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 386.2 ps / 53.8 ps | `make own-checks` (flat) | `3364eb8` |
+| Scheduled offsets against target | within 15 ps | within 7.9 ps flat, 9.6 ps against the top's own sinks | `make own-checks`, skew schedule document | `3364eb8` |
+| Hold buffers, partition / top, every corner and mode | 8% / 10% | 1.97% / 9.03% | `make own-checks` (targets) | both |
+| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 57.0% / 52.9% | `make own-checks` (targets) | both |
+| Flat timing, setup at SS / hold at FF, top | met | +20.0 ps / +7.8 ps | `make own-checks` (flat) | `3364eb8` |
+| Scan shift through every chain / X after reset | pass | pass, chain ends off the synchronizers | `make own-checks` | both |
 
 ## Using the repository
 
@@ -143,6 +115,6 @@ are OpenROAD (pictures), KLayout (GDS merge), Verilator, Yosys and rumur.
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutant and coverage figures |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | every scheduled clock offset with its target and routed value |
-| [doc/release.rst](doc/release.rst) | releases 1.1 and 1.0: what each adds, what is signed off, what stays open |
+| [doc/release.rst](doc/release.rst) | releases 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, port timing reference, resets, scan, power |
 | [runs/README.rst](runs/README.rst) | the run table and the run records |
