@@ -152,12 +152,14 @@ The block has ten scan chains, one for each clock domain at each level.
 A chain stays in its clock domain and never ends on a synchronizer's first
 stage. Each flop's ``QN`` drives the next scan input, so the data inverts
 at every stage. The chains are listed below with their lengths in release
-1.0's routed layouts (``runs/handoff.rst``).
+2.0's routed layouts, as the scan shift check traced them (``make
+own-checks``). Release 1.0's chain 0 held 7,354 flops, 12 fewer, without
+``MIN_FREE``.
 
 ====== ================================== =========== ============= ======
 Chain  Ports                              Level       Clock         Flops
 ====== ================================== =========== ============= ======
-0      ``scan_in[0]``, ``scan_out[0]``    top         ``core_clk``  7,354
+0      ``scan_in[0]``, ``scan_out[0]``    top         ``core_clk``  7,366
 1      ``scan_in[1]``, ``scan_out[1]``    top         ``apb_clk``   91
 2+2p   ``scan_in[2+2p]``,                 tool port p ``core_clk``  4,467
        ``scan_out[2+2p]``

@@ -79,7 +79,10 @@ the floorplan and scan target check, proves that netlist equal to the RTL
 Beside these layout checks it runs the sign-off command's lock, design,
 bench, mutant and coverage checks of both levels. The three parts run
 side by side on 15 threads, and each prints its output in one piece when
-it ends.
+it ends. On a clean clone with an empty home folder, `.ci/run` passed at
+`588f09a` in 7 min 4 s, at low priority beside a sign-off run; the later
+commits change documents, run records and `scripts/power_split.py`,
+which CI does not run.
 
 The other entry points are listed below.
 
