@@ -55,9 +55,20 @@ Level         Verdict                          Commit of the layout   Run time
 The project's own checks (scan shift through every chain, X after reset,
 clock, port-window, hold-buffer, gated-flop and memory-gate targets, and
 flat timing at SS and FF in both modes) passed on the same layouts
-(``make own-checks``). The release run, one ``make signoff`` from a
-fresh clone with ``build/`` linked to an empty folder, which compares
-both levels with these records, has not been run yet.
+(``make own-checks``).
+
+Release 2.0 is commit ``5409b04``. In a fresh clone at that commit,
+beside the working checkout and with ``build/`` linked to an empty
+folder, one ``make signoff THREADS=14`` (1 h 17 min) rebuilt both levels
+from RTL with the same DEF and GDS as the record runs' layouts
+(``runs/release-2.0.sha256``) and printed::
+
+    SIGNOFF PASS tool_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aspidiske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``lock`` passed and ``record`` compared (18 of 18 items) in each,
+and the own checks passed on both levels (``runs/release-2.0.rst``,
+section 5). Later commits change documents and run records only.
 
 The figures of release 2.0 against release 1.1 are listed below.
 
@@ -81,8 +92,6 @@ Mutants, top / partition           29/30, 19/20 /    29/30, 19/20 /
 
 ``signoff/pending`` is empty.
 
-- The release run has not been made. Until it passes, release 2.0 is
-  signed off by its record runs only, in the working build folder.
 - The top's hold buffers stand at 9.0% against the 10% target. The
   setup repair after global routing sped up paths that the hold repair
   then padded, mostly scan shift paths, and the share moved between

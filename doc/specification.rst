@@ -863,6 +863,7 @@ of about 3.5% in place of the grant's 27.7%.
 The first whole sign-off run of each level on the release 2.0 layouts
 printed SIGNOFF PASS: the partition with 28 checks at 5.85 mW (release
 1.1: 8.58 mW) and the top with 29 checks at 99.4 mW (release 1.1:
-208.0 mW), against the goals of 7.5 and 150 mW. The split by group of
-both runs is in ``runs/release-2.0.rst``.
+208.0 mW), against the goals of 7.5 and 150 mW, and the release run at ``5409b04``
+repeated both from a fresh clone with the same figures. The split by
+group of both runs is in ``runs/release-2.0.rst``.
 

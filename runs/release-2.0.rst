@@ -27,9 +27,8 @@ left no record: the partition's first passed on a layout whose outline
 had grown by one step and was set aside, its second failed ``crossings``
 (its ``tool_clk`` chain ended on the write pointer's first synchronizer
 stage), and three runs of the top were stopped when its layout was
-rebuilt under them. The release run, one
-``make signoff`` from a fresh clone that compares both levels with these
-figures, has not been made.
+rebuilt under them. The release run that compared both levels with these
+figures is in section 5.
 
 2 Before and After
 ==================
@@ -112,11 +111,38 @@ is gated on ``ing_valid`` alone.
 4 Not Checked
 =============
 
-- The release run from a fresh clone has not been made, so these
-  figures were not yet compared by ``record``.
-- Both runs were made in the working build folder, whose top layout was
+- Both record runs were made in the working build folder, whose top layout was
   built in a second checkout with the same files and copied in; a later
   ``make`` rebuilt its last stages at another thread count and gave the
   same DEF digest.
 - Power rests on the memories' Liberty views and sign-off's fixed macro
   figures, and leaves out glitch power.
+
+5 Release Run
+=============
+
+Release 2.0 is commit ``5409b04``. It was cloned to ``/work/release-2.0``,
+beside the working checkout so that ``lock`` reads the lock, with
+``build/`` linked to an empty folder, and ``make signoff THREADS=14`` ran
+once, from 22:16 to 23:33 UTC (4,650 s), with status 0. It rebuilt both
+levels from RTL: the partition's sign-off started 12 minutes in, the
+top's ended 71 minutes in, and the own checks followed. Both levels' DEF
+and GDS equal those of the record runs' layouts, byte for byte
+(``runs/release-2.0.sha256``, the digests of
+``build/LEVEL/final/LEVEL.def`` and ``.gds``). The last lines of the two
+sign-off runs::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tool_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS aspidiske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each level's figures equal its record's (power 5.852 and 99.407 mW, setup
++36.4 and +27.7 ps, hold +5.5 and +8.5 ps). The own checks that followed
+printed no failure: scan shift through all ten chains, X after reset on
+RTL and netlists, the targets of both levels and flat timing in both
+modes (top +20.0 ps setup at SS, +7.8 ps hold at FF; partition shift
+hold +6.0 ps at FF).
+

@@ -13,21 +13,23 @@ hardened partition `tool_port` and 24 SRAM macros.
 
 ## Status
 
-**Release 2.0 is implemented and both levels passed their first whole
-sign-off runs; its release run from a fresh clone has not been made.**
+**Release 2.0 is signed off** at commit `5409b04`. One `make signoff
+THREADS=14` in a fresh clone beside the checkout, with `build/` linked to
+an empty folder, rebuilt both levels from RTL (DEF and GDS digests equal
+to the record runs' layouts, `runs/release-2.0.sha256`) and printed
+SIGNOFF PASS for `tool_port` (29 checks) and `aspidiske` (30 checks),
+each with `lock` passed and `record` compared, and the project's own
+checks passed, in 1 h 17 min ([runs/release-2.0.rst](runs/release-2.0.rst)).
 Release 2.0 gates every SRAM clock pin on the macro's own access and the
 ingress data and bank address registers on their valid bits, folds
 release 1.1's `MIN_FREE` into the RTL, and rebuilds both levels from RTL
 on release 1.1's outlines, pin order and power grid
 ([doc/release.rst](doc/release.rst), specification sections 9 and 14).
-The first whole runs, with `--record`, printed SIGNOFF PASS for
-`tool_port` (28 checks, layout of `f68b33e`) and `aspidiske` (29 checks)
-(layout of `3364eb8`), and the project's own checks passed on the same
-layouts. Power on the workload fell from 208.0 mW to 99.4 mW at the
-top and from 8.58 mW to 5.85 mW in the partition. What stays open is
-listed in the release notes: the release run itself, the top's
-hold-buffer share of 9.0% against 10%, and how closely the flat reading
-of the scheduled offsets follows the placed estimate.
+Power on the workload fell from 208.0 mW to 99.4 mW at the top and from
+8.58 mW to 5.85 mW in the partition. What stays open is listed in the
+release notes, among it the top's hold-buffer share of 9.0% against 10%
+and how closely the flat reading of the scheduled offsets follows the
+placed estimate.
 
 ![Routed partition](doc/images/tool_port_routed.png)
 
@@ -44,13 +46,16 @@ bench. Their figures are in the release notes.
 
 Each figure names the run that made it and the commit of the layout it
 was made from. The sign-off figures come from the record runs of
-[runs/release-2.0.rst](runs/release-2.0.rst), the own-check figures from
-`make own-checks` on the same layouts.
+[runs/release-2.0.rst](runs/release-2.0.rst), which the release run at
+`5409b04` compared within 2% (`record`, 18 of 18 items a level) on the
+same layouts, and the own-check figures from `make own-checks`, which
+passed in both.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record run | `f68b33e` |
 | `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | record run | `3364eb8` |
+| Release 2.0 release run: `tool_port` / `aspidiske` | SIGNOFF PASS, `lock` and `record` | SIGNOFF PASS, 29 / 30 checks | `make signoff` from a fresh clone | `5409b04` |
 | Power, top / partition, workload at TT | goals 150 / 7.5 mW | 99.4 mW / 5.85 mW | record runs, `power`, `goals` | `3364eb8`, `f68b33e` |
 | Cells written / read, slowest tool port | 288 / 25 Gb/s | 288 / 288 / 25 Gb/s | record runs, `bench` | both |
 | Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 19/20 and 29/30, 17/20 | record runs, `mutants` | both |
