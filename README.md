@@ -85,9 +85,8 @@ Beside these layout checks it runs the sign-off command's lock, design,
 bench, mutant and coverage checks of both levels. The three parts run
 side by side on 15 threads, and each prints its output in one piece when
 it ends. On a clean clone with an empty home folder, `.ci/run` passed at
-`588f09a` in 7 min 4 s, at low priority beside a sign-off run; the later
-commits change documents, run records and `scripts/power_split.py`,
-which CI does not run.
+`6c54cc2` (release 2.0 and its records) in 6 min 51 s; the later commit
+redraws the pictures only.
 
 The other entry points are listed below.
 
