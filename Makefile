@@ -232,6 +232,17 @@ check-floorplan-cases:
 	    echo "$$case: rejected by $$expect as expected"; grep "^FAIL $$expect " $$log; \
 	done
 
+# Hold buffers of a level's final layout by the stage that added them,
+# the endpoints they serve and the sink groups of their worst hold path,
+# with the cells that the global-route stage swapped. A report, read
+# for the run records.
+hold-split-%:
+	@mkdir -p $(BUILD)/reports
+	@echo "hold split: $*"
+	@SPLIT_LEVEL=$* SPLIT_BUILD=$(BUILD) SPLIT_REPORT=$(BUILD)/reports/hold-split-$*.txt \
+	$(call pnr_command,scripts/hold_split.tcl,$(BUILD)/reports/hold-split-$*.log)
+	@cat $(BUILD)/reports/hold-split-$*.txt
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
