@@ -109,11 +109,8 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
     set hold_folders [list $build/$level/* $build/$design/*]
     if {$folder ne ""} { lappend hold_folders $folder }
     lassign [listed_hold_buffers $hold_folders] hold_lists hold_names
-    set shares [level_hold_buffers $level $hold_buffer_pattern $hold_names]
-    if {[llength [dict get $shares odd]]} {
-        result FAIL hold_buffer_names "[llength [dict get $shares odd]] cells named as hold buffers are no buffers, first [lindex [dict get $shares odd] 0]"
-    }
-    set hold_share [expr {100.0 * [dict get $shares hold_area] / [dict get $shares area]}]
+    set shares [hold_cell_shares $hold_buffer_pattern $hold_names $partitions]
+    set hold_share [read_hold_share $shares]
     set with {}
     foreach corner $check_corners {
         dict set with $corner [worst_slack -min -scene $corner]
@@ -181,8 +178,9 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
 
     set limit [dict get $hold_limits $level]
     foreach corner $check_corners {
-        set text [format "%.2f %% of %.1f um2, %d buffers (limit %.1f), the same in every corner and mode; worst hold slack %+.1f ps in this one" \
-            $hold_share [dict get $shares area] [dict get $shares hold] $limit [dict get $with $corner]]
+        if {$hold_share eq ""} break
+        set text [format "%s (limit %.1f), the same in every corner and mode; worst hold slack %+.1f ps in this one" \
+            [hold_share_text $hold_share $shares] $limit [dict get $with $corner]]
         result [expr {$hold_share <= $limit ? "PASS" : "FAIL"}] hold_buffer_area/$mode/$corner $text
     }
 
@@ -281,31 +279,25 @@ set hold_pattern [expr {[info exists hold_buffer_pattern] ? $hold_buffer_pattern
 
 set cells 0
 set slvt 0
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
     if {[regexp {^(TAPCELL|FILLER|FILL|DECAP)} $name]} continue
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     incr cells
-    set cell_area [expr {$cell_area + $area}]
     if {[string match *_SL $name]} { incr slvt }
-    set inst_name [$inst getName]
-    if {[dict exists $hold_names $inst_name] || [regexp $hold_pattern $inst_name]} {
-        incr hold_count
-        set hold_area [expr {$hold_area + $area}]
-    }
 }
 
 set slvt_share [expr {100.0 * $slvt / $cells}]
 limit_result slvt_share $slvt_share 28.0 "% of $cells cells ($slvt SLVT)"
 
-set hold_share [expr {100.0 * $hold_area / $cell_area}]
-limit_result hold_buffer_area $hold_share [dict get $hold_limits $level] \
-    [format "%% of %.1f um2, %d buffers %s, one figure for every corner and mode" $cell_area $hold_count $hold_source]
+set shares [hold_cell_shares $hold_pattern $hold_names $partitions]
+set hold_share [read_hold_share $shares]
+if {$hold_share ne ""} {
+    set limit [dict get $hold_limits $level]
+    result [expr {$hold_share <= $limit ? "PASS" : "FAIL"}] hold_buffer_area \
+        [format "%s, %s, one figure for every corner and mode (limit %.1f)" [hold_share_text $hold_share $shares] $hold_source $limit]
+}
 
 # ----------------------------------------------------------------------
 # Clock gating

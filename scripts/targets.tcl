@@ -156,35 +156,77 @@ proc listed_hold_buffers {folders} {
     return [list $lists $names]
 }
 
-# Standard cells of a level and the hold buffers among them, by
-# Liberty area. At a level with partitions, their cells are left out.
-# A hold buffer carries the flow's name or stands in a list. Cells that
-# carry a hold buffer's name without being buffers are counted apart,
-# because the name would then no longer tell them.
-proc level_hold_buffers {level pattern {listed {}}} {
-    set shares [dict create cells 0 area 0.0 hold 0 hold_area 0.0 odd {} names {}]
-    set areas {}
+# Standard cells of a level and the hold cells among them, by Liberty
+# area. At a level with partitions, their cells are left out. A hold cell
+# carries the flow's name or stands in a list, and counts when its
+# Liberty function is a buffer, which takes in the kit's delay cells.
+# Named cells of any other function are kept apart, because the name
+# would then no longer tell them. Both sessions call this on the same
+# netlist, so they print the same share.
+proc hold_cell_shares {pattern listed partitions} {
+    set shares [dict create cells 0 area 0.0 hold 0 hold_area 0.0 delay 0 odd {} unknown {}]
+    set masters {}
     foreach cell [get_cells *] {
         set name [get_full_name $cell]
         if {[string first / $name] >= 0} continue
         set master [get_property $cell ref_name]
-        if {[regexp {^(TAPCELL|FILL|DECAP|fake)} $master] || $master eq "tool_port"} continue
-        if {![dict exists $areas $master]} {
-            dict set areas $master [get_property [lindex [get_lib_cells */$master] 0] area]
+        if {[regexp {^(TAPCELL|FILL|DECAP|fake)} $master] || $master in $partitions} continue
+        if {![dict exists $masters $master]} {
+            set library_cell [lindex [get_lib_cells -quiet */$master] 0]
+            if {$library_cell eq ""} {
+                dict set masters $master {}
+            } else {
+                dict set masters $master [list [get_property $library_cell area] [get_property $library_cell is_buffer]]
+            }
         }
-        set area [dict get $areas $master]
+        set entry [dict get $masters $master]
+        if {![llength $entry]} {
+            if {$master ni [dict get $shares unknown]} { dict lappend shares unknown $master }
+            continue
+        }
+        lassign $entry area buffer
         dict incr shares cells
         dict set shares area [expr {[dict get $shares area] + $area}]
         if {![regexp $pattern $name] && ![dict exists $listed $name]} continue
-        if {![string match BUF* $master]} {
+        if {!$buffer} {
             dict lappend shares odd $name
             continue
         }
         dict incr shares hold
         dict set shares hold_area [expr {[dict get $shares hold_area] + $area}]
-        dict lappend shares names $name
+
+        # The kit's Liberty has no footprints, so the split between delay
+        # cells and plain buffers goes by the HB name, for the text only.
+        if {[string match HB* $master]} { dict incr shares delay }
     }
     return $shares
+}
+
+# Hold cell names and the figures behind the share. Returns the share
+# in percent of standard-cell area, or an empty string where it cannot
+# be read.
+proc read_hold_share {shares} {
+    set odd [dict get $shares odd]
+    if {[llength $odd]} {
+        result FAIL hold_buffer_names "[llength $odd] cells named as hold cells are no buffers by Liberty function, first [lindex $odd 0]"
+    } else {
+        result PASS hold_buffer_names "[dict get $shares hold] named cells, each a buffer by Liberty function"
+    }
+    set unknown [dict get $shares unknown]
+    if {[llength $unknown]} {
+        result FAIL hold_buffer_area "no Liberty cell for [llength $unknown] masters, first [lindex $unknown 0]"
+        return ""
+    }
+    if {![dict get $shares cells]} {
+        result FAIL hold_buffer_area "no standard cell found"
+        return ""
+    }
+    return [expr {100.0 * [dict get $shares hold_area] / [dict get $shares area]}]
+}
+
+proc hold_share_text {share shares} {
+    return [format "%.2f %% of %.1f um2, %d hold cells, of which %d delay cells" \
+        $share [dict get $shares area] [dict get $shares hold] [dict get $shares delay]]
 }
 
 # ----------------------------------------------------------------------
