@@ -176,12 +176,10 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
         }
     }
 
-    set limit [dict get $hold_limits $level]
     foreach corner $check_corners {
         if {$hold_share eq ""} break
-        set text [format "%s (limit %.1f), the same in every corner and mode; worst hold slack %+.1f ps in this one" \
-            [hold_share_text $hold_share $shares] $limit [dict get $with $corner]]
-        result [expr {$hold_share <= $limit ? "PASS" : "FAIL"}] hold_buffer_area/$mode/$corner $text
+        hold_share_results $hold_share $shares $level /$mode/$corner \
+            [format ", the same in every corner and mode, worst hold slack %+.1f ps in this one" [dict get $with $corner]]
     }
 
     # schedule document, from the routed figures
@@ -294,9 +292,7 @@ limit_result slvt_share $slvt_share 28.0 "% of $cells cells ($slvt SLVT)"
 set shares [hold_cell_shares $hold_pattern $hold_names $partitions]
 set hold_share [read_hold_share $shares]
 if {$hold_share ne ""} {
-    set limit [dict get $hold_limits $level]
-    result [expr {$hold_share <= $limit ? "PASS" : "FAIL"}] hold_buffer_area \
-        [format "%s, %s, one figure for every corner and mode (limit %.1f)" [hold_share_text $hold_share $shares] $hold_source $limit]
+    hold_share_results $hold_share $shares $level "" ", $hold_source, one figure for every corner and mode"
 }
 
 # ----------------------------------------------------------------------

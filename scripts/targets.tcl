@@ -134,7 +134,9 @@ proc check_clock {clock insertion_limit skew_limit schedule {partitions {}}} {
 # Hold buffers by corner and mode
 # ----------------------------------------------------------------------
 
-set hold_limits  {tool_port 8.0 aspidiske 10.0}
+set hold_limits   {tool_port 8.0 aspidiske 10.0}
+# This release's goals, in percent of standard-cell area as the limits
+set hold_goals    {tool_port 2.6 aspidiske 6.0}
 set check_corners {ss tt ff}
 
 # Hold buffers named in the lists under the given folders, which may
@@ -213,20 +215,28 @@ proc read_hold_share {shares} {
         result PASS hold_buffer_names "[dict get $shares hold] named cells, each a buffer by Liberty function"
     }
     set unknown [dict get $shares unknown]
+    set problem ""
     if {[llength $unknown]} {
-        result FAIL hold_buffer_area "no Liberty cell for [llength $unknown] masters, first [lindex $unknown 0]"
-        return ""
+        set problem "no Liberty cell for [llength $unknown] masters, first [lindex $unknown 0]"
+    } elseif {![dict get $shares cells]} {
+        set problem "no standard cell found"
     }
-    if {![dict get $shares cells]} {
-        result FAIL hold_buffer_area "no standard cell found"
+    if {$problem ne ""} {
+        foreach item {hold_buffer_area hold_buffer_goal} { result FAIL $item $problem }
         return ""
     }
     return [expr {100.0 * [dict get $shares hold_area] / [dict get $shares area]}]
 }
 
-proc hold_share_text {share shares} {
-    return [format "%.2f %% of %.1f um2, %d hold cells, of which %d delay cells" \
+# The share against the level's limit, with the session's own detail,
+# and against its goal. Item names take the suffix.
+proc hold_share_results {share shares level suffix detail} {
+    set text [format "%.2f %% of %.1f um2, %d hold cells, of which %d delay cells" \
         $share [dict get $shares area] [dict get $shares hold] [dict get $shares delay]]
+    set limit [dict get $::hold_limits $level]
+    set goal [dict get $::hold_goals $level]
+    result [expr {$share <= $limit ? "PASS" : "FAIL"}] hold_buffer_area$suffix [format "%s%s (limit %.1f)" $text $detail $limit]
+    result [expr {$share <= $goal ? "PASS" : "FAIL"}] hold_buffer_goal$suffix [format "%s (goal %.1f)" $text $goal]
 }
 
 # ----------------------------------------------------------------------
