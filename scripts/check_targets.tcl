@@ -182,6 +182,16 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
             [format ", the same in every corner and mode, worst hold slack %+.1f ps in this one" [dict get $with $corner]]
     }
 
+    # A session without a timed hold path reads an infinite slack.
+    set slack [dict get $with ff]
+    set floor [dict get $hold_floors $level]
+    if {![string is double -strict $slack] || abs($slack) >= 1e29} {
+        result FAIL hold_floor/$mode/ff "no hold path timed at ff"
+    } else {
+        result [expr {$slack >= $floor ? "PASS" : "FAIL"}] hold_floor/$mode/ff \
+            [format "worst hold slack %+.1f ps (at least %+.1f)" $slack $floor]
+    }
+
     # schedule document, from the routed figures
     if {$document ne "" && [catch {
         set figures {}

@@ -137,6 +137,8 @@ proc check_clock {clock insertion_limit skew_limit schedule {partitions {}}} {
 set hold_limits   {tool_port 8.0 aspidiske 10.0}
 # This release's goals, in percent of standard-cell area as the limits
 set hold_goals    {tool_port 2.6 aspidiske 6.0}
+# Worst hold slack at FF, in ps
+set hold_floors   {tool_port 4.5 aspidiske 5.0}
 set check_corners {ss tt ff}
 
 # Hold buffers named in the lists under the given folders, which may
