@@ -69,17 +69,22 @@ proc scheduled_group {name schedule} {
 }
 
 # Insertion and skew of one clock, with scheduled sinks left out of
-# the skew, and the offset of each scheduled group from the mean of the
-# unscheduled sinks. Returns an empty dict when the clock has no sink.
+# the skew, the unscheduled sinks that bound the skew, and the offset of
+# each scheduled group from the mean of the unscheduled sinks. Returns
+# an empty dict when the clock has no sink.
 proc clock_figures {clock schedule {partitions {}}} {
     set arrivals [clock_arrivals $clock $partitions]
     if {![dict size $arrivals]} { return {} }
     set plain {}
     set groups {}
+    set earliest {}
+    set latest {}
     dict for {name arrival} $arrivals {
         set group [scheduled_group $name $schedule]
         if {$group eq ""} {
             lappend plain $arrival
+            if {![llength $earliest] || $arrival < [lindex $earliest 1]} { set earliest [list $name $arrival] }
+            if {![llength $latest] || $arrival > [lindex $latest 1]} { set latest [list $name $arrival] }
         } else {
             dict lappend groups $group $arrival
         }
@@ -91,6 +96,8 @@ proc clock_figures {clock schedule {partitions {}}} {
     set mean [expr {[tcl::mathop::+ {*}$plain] / [llength $plain]}]
     dict set figures skew [expr {[tcl::mathfunc::max {*}$plain] - [tcl::mathfunc::min {*}$plain]}]
     dict set figures mean $mean
+    dict set figures earliest $earliest
+    dict set figures latest $latest
     foreach entry $schedule {
         lassign $entry group target
         if {![dict exists $groups $group]} continue
@@ -116,6 +123,9 @@ proc check_clock {clock insertion_limit skew_limit schedule {partitions {}}} {
     }
     limit_result $clock/skew [dict get $figures skew] $skew_limit \
         "ps over [dict get $figures plain] unscheduled sinks"
+    lassign [dict get $figures earliest] early_pin early_arrival
+    lassign [dict get $figures latest] late_pin late_arrival
+    note $clock/sinks [format "earliest %s %.1f ps, latest %s %.1f ps" $early_pin $early_arrival $late_pin $late_arrival]
 
     foreach entry $schedule {
         lassign $entry group target
