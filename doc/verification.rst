@@ -673,3 +673,103 @@ run at TT in functional mode, against the goals of release 2.0 (at most
   of their units in the top-level bench and by the target check.
 * The gated-flop floor counts flops. It would pass a build in which one
   register group lost its gate while another of the same size gained one.
+
+11 Hold Cells and Clock Sinks
+=============================
+
+11.1 Hold Cells
+---------------
+
+From the next layout release, hold repair may place the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``) as well as buffers. A cell is a hold
+cell when its name matches the flow's pattern (``^hold``) or it is
+listed in a stage's ``hold_buffers.txt``. ``make check-targets-LEVEL``
+counts a hold cell toward the share when its Liberty cell is a buffer
+by function (one input, and an output equal to it), which takes in the
+delay cells. A hold cell of any other function fails
+``hold_buffer_names``. The database session and each timing session
+read the share through the same procedure, so they print the same area
+and count for the same layout. Each share line also gives the number of
+delay cells among the hold cells. The kit's Liberty carries no cell
+footprints, so that split goes by the ``HB`` name and serves the text
+only.
+
+The share is taken of the standard-cell Liberty area, without taps,
+fill, decap, macros and partitions. The bounds are listed below.
+
+====================== ========== ========================= =========== ===========
+Item                   Session    Bound                     tool_port   aspidiske
+====================== ========== ========================= =========== ===========
+``hold_buffer_area``   both       specification's limit     8.0%        10.0%
+``hold_buffer_goal``   both       goal of this release      2.6%        6.0%
+``hold_floor``         timing     worst hold slack at FF    +4.5 ps     +5.0 ps
+====================== ========== ========================= =========== ===========
+
+The timing sessions give the share items once for each mode and corner
+(``hold_buffer_goal/shift/tt``), and the floor once for each mode
+(``hold_floor/func/ff``).
+
+11.2 Bad Cases
+--------------
+
+``make check-targets-cases`` requires each case below to fail on its
+item. Every case starts from the routed database of its level.
+
+=================================== ======================== ===============================================
+Case                                Item                     Change
+=================================== ======================== ===============================================
+``targets_hold_share.tcl``          ``hold_buffer_area``     partition hold buffers made BUFx24
+``targets_hold_delay_cells.tcl``    ``hold_buffer_goal``     partition hold buffers made HB4xp67, 128 more
+                                                             delay cells named as hold cells
+``targets_hold_goal.tcl``           ``hold_buffer_goal``     top hold buffers made BUFx2
+``targets_hold_names.tcl``          ``hold_buffer_names``    ten partition hold buffers made INVx2
+``targets_hold_floor.tcl``          ``hold_floor/func/ff``   partition input buffers made SLVT
+=================================== ======================== ===============================================
+
+The delay cell case reads 2.71% of 3,337.4 um2 with 886 hold cells, all
+of them delay cells. Without the delay cells its share would be zero.
+The case adds no more than 128 cells, because each also raises
+utilization, which must stay within 2.5 points of the 55% target. The
+top case reads 7.93%, between the goal and the limit. The floor case
+takes the partition's worst hold slack at FF from +6.0 to +1.0 ps,
+because its worst hold paths run from an input port through an input
+buffer. ``targets_hold_share.tcl`` also fails ``utilization`` and
+``hold_buffer_goal``, because BUFx24 cells are five times the size of
+the buffers that they replace. The top-level timing case
+``targets_port_clock.tcl`` also fails ``hold_buffer_goal``, as the
+release 2.0 top does, and ``hold_floor/func/ff`` at -15.2 ps, because
+its slowed ingress clock leaves delay the capture of the paths into
+those registers.
+
+11.3 Release 2.0 Layouts
+------------------------
+
+The routed release 2.0 layouts read as below. Neither contains a
+delay cell. The top fails its goal, because its layout was built
+against the 10% limit alone (its share varied between 6.2% and 9.4%
+across equal builds, see ``doc/release.rst``).
+
+============== ========= =========== ============= ====================================
+Level          Share     Hold cells  Delay cells   Worst hold slack at FF, func / shift
+============== ========= =========== ============= ====================================
+``tool_port``  1.97%     758         0             +6.0 / +6.0 ps
+``aspidiske``  9.03%     6,486       0             +7.8 / +7.8 ps
+============== ========= =========== ============= ====================================
+
+11.4 Clock Sinks
+----------------
+
+For each clock that it checks, the database session notes the earliest
+and the latest unscheduled sink with their arrivals (``NOTE
+CLOCK/sinks``), which are the two pins that bound the skew. The
+partition's ``tool_clk`` skew of 47.4 ps runs from
+``u_axis.tx_tdata[47]`` (66.7 ps) to the FIFO macro's read clock pin
+``u_fifo.u_ram.u_macro/rclk`` (114.1 ps). The latest sink is the macro
+pin, whose branch sets the skew against the register leaves.
+
+11.5 Not Checked
+----------------
+
+* Hold slack at SS and TT is printed with the share, not judged.
+* A delay cell that is named neither by the pattern nor in a list is
+  counted as an ordinary standard cell.
