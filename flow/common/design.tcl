@@ -71,6 +71,29 @@ proc read_tree_constraints {sdc parasitics} {
     {*}$parasitics
 }
 
+# Hold repair with the delay cells, which every other repair leaves out
+proc repair_hold {margin percent} {
+    set cells [get_lib_cells [lmap cell $::hold_delay_cells { string cat */ $cell }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    set_dont_use $cells
+}
+
+# Global routes with the routing stage's layer adjustments, for timing
+# the repairs of the stages before it on the parasitics that routing
+# will give
+proc route_for_timing {} {
+    if {[info exists ::route_adjustments]} {
+        foreach {layer adjustment} $::route_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    } else {
+        set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
+    }
+    global_route
+    estimate_parasitics -global_routing
+}
+
 # Steps and options that only one tool has stand in its hook file. A
 # stage calls them by name, and a tool without the hook skips the step.
 proc hook {name} {

@@ -59,6 +59,11 @@ set scan_area_step 0.0729
 set rc_script      $platform_dir/setRC.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# The kit's delay cells fall under *xp* with the weak logic cells. Hold
+# repair alone takes them back, in RVT, which gives the most delay for
+# the area and leakage.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------

@@ -172,44 +172,63 @@ proc mean_register_arrival {port} {
 }
 
 # An ICGx1 alone takes about 190 ps at SS into the macro's 25 fF clock
-# pin, so a buffer beside the macro drives it.
+# pin, so a buffer beside the macro drives it, in the size that lands
+# best. The gate and that buffer take longer than the shallow tool_clk
+# tree: from its root net the FIFO read pin landed 51.5 ps late and set
+# the clock's skew, so the clock port's own net is tried as well.
 set landing_lines {}
 foreach entry $macro_gates {
     lassign $entry iterm port
     set gate [get_cells [[$iterm getInst] getName]]
     set output [get_pins -of_objects $gate -filter "direction == output"]
     set macro_pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    insert_buffer -buffer_cell $gate_drive_cell -load_pins $macro_pin -buffer_name gate_drive -net_name gate_drive
-    set best_net [$iterm getNet]
-    set best_score ""
+    set drive [insert_buffer -buffer_cell [lindex $gate_drive_cells 0] -load_pins $macro_pin -buffer_name gate_drive -net_name gate_drive]
+    set candidates [list [[[block] findBTerm $port] getNet]]
     foreach candidate [lrange [tree_nets_near $port $iterm $gate_landing_reach] 0 [expr {$gate_landing_trials - 1}]] {
-        set net [lindex $candidate 0]
+        lappend candidates [lindex $candidate 0]
+    }
+    set best_score ""
+    foreach net $candidates {
         $iterm disconnect
         $iterm connect $net
-        estimate_parasitics -placement
-        set offset [expr {[get_property $macro_pin arrival_max_rise] - [mean_register_arrival $port]}]
-        set score [expr {$offset <= 0.0 ? -$offset : 3.0 * $offset}]
-        if {$best_score eq "" || $score < $best_score} {
-            set best_score $score
-            set best_net $net
-            set best_offset $offset
+        foreach cell $gate_drive_cells {
+            replace_cell $drive $cell
+            estimate_parasitics -placement
+            set offset [expr {[get_property $macro_pin arrival_max_rise] - [mean_register_arrival $port]}]
+            set score [expr {$offset <= 0.0 ? -$offset : 3.0 * $offset}]
+            if {$best_score eq "" || $score < $best_score} {
+                set best_score $score
+                set best_net $net
+                set best_cell $cell
+                set best_offset $offset
+            }
         }
     }
     $iterm disconnect
     $iterm connect $best_net
-    lappend landing_lines [format "clock: %s/%s on %s, macro pin %+.1f ps from the mean register arrival" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best_net getName] $best_offset]
+    replace_cell $drive $best_cell
+    lappend landing_lines [format "clock: %s/%s on %s, driven by %s, macro pin %+.1f ps from the mean register arrival" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best_net getName] $best_cell $best_offset]
 }
 puts [join $landing_lines "\n"]
 set_dont_touch [get_cells gate_drive*]
 
 # ----------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+write_report $folder/scan_chains.rpt [join [restitch_scan_chains $scan_chains $scan_leaf_band] "\n"]
+
+# ----------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------
 # Port delays count from the mean register arrival once the tree is
-# built, so the constraints are read again here.
+# built, so the constraints are read again here. The repairs time on
+# global routes, as the routing stage will.
 
-read_tree_constraints $sdc {estimate_parasitics -placement}
+detailed_placement
+read_tree_constraints $sdc route_for_timing
 
 report_clock_trees $folder/tree_before_repair.rpt
 
@@ -217,10 +236,13 @@ report_clock_trees $folder/tree_before_repair.rpt
 # Repair
 # ----------------------------------------------------------------------
 
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 check_placement -verbose
 
 connect_supplies

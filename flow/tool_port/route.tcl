@@ -23,7 +23,7 @@ if {$stage eq "groute"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_hold $hold_margin $hold_buffer_percent
     detailed_placement
     global_route -end_incremental -congestion_report_file $folder/congestion_after_repair.rpt
     estimate_parasitics -global_routing

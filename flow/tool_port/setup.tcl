@@ -89,6 +89,7 @@ set scan_chains {
     tool_clk {scan_in[1] scan_out[1]}
 }
 set scan_band      10.0
+set scan_leaf_band 10.0
 
 # ----------------------------------------------------------------------
 # Clock trees and repair
@@ -98,7 +99,7 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew         40
 set port_register_offset   -25
-set gate_drive_cell        BUFx8_ASAP7_75t_SL
+set gate_drive_cells       {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set gate_landing_reach     60
 set gate_landing_trials    10
 
