@@ -68,7 +68,10 @@ $(BUILD)/aspidiske/groute/inputs.sha: $(BUILD)/aspidiske/clock/aspidiske.def FOR
 $(BUILD)/aspidiske/route/inputs.sha: $(BUILD)/aspidiske/groute/aspidiske.def FORCE
 	$(call digest,$< $(TOP_LAYOUT) flow/aspidiske/route.tcl,)
 
-$(BUILD)/aspidiske/final/inputs.sha: $(BUILD)/aspidiske/route/aspidiske.def FORCE
+$(BUILD)/aspidiske/trim/inputs.sha: $(BUILD)/aspidiske/route/aspidiske.def FORCE
+	$(call digest,$< $(TOP_LAYOUT) flow/aspidiske/route.tcl flow/aspidiske/trim.tcl,)
+
+$(BUILD)/aspidiske/final/inputs.sha: $(BUILD)/aspidiske/trim/aspidiske.def FORCE
 	$(call digest,$< $(TOP_LAYOUT) flow/aspidiske/finish.tcl,)
 
 $(BUILD)/aspidiske/clock/aspidiske.def: $(BUILD)/aspidiske/clock/inputs.sha
@@ -80,8 +83,22 @@ $(BUILD)/aspidiske/groute/aspidiske.def: $(BUILD)/aspidiske/groute/inputs.sha
 $(BUILD)/aspidiske/route/aspidiske.def: $(BUILD)/aspidiske/route/inputs.sha
 	$(call stage_recipe,aspidiske,route,groute)
 
+# The trim runs its passes one session each, the first from the routed
+# database and each later one from the pass before.
+TRIM_PASSES := $(shell sed -n 's/^set trim_passes *//p' flow/aspidiske/setup.tcl)
+
+$(BUILD)/aspidiske/trim/aspidiske.def: $(BUILD)/aspidiske/trim/inputs.sha
+	@for pass in $$(seq 1 $(TRIM_PASSES)); do \
+	    echo "trim: aspidiske, pass $$pass"; \
+	    previous=$$([ $$pass = 1 ] && echo route || echo trim); \
+	    FLOW_LEVEL=aspidiske FLOW_STAGE=trim FLOW_PREVIOUS=$$previous FLOW_BUILD=$(BUILD) TRIM_PASS=$$pass \
+	    $(call pnr_command,flow/common/run.tcl,$(BUILD)/aspidiske/trim/trim-$$pass.log); \
+	    $(call log_check,$(BUILD)/aspidiske/trim/trim-$$pass.log); \
+	    sed -n '/^partitions outside/p' $(BUILD)/aspidiske/trim/trim-$$pass.log; \
+	done
+
 $(BUILD)/aspidiske/final/aspidiske.def: $(BUILD)/aspidiske/final/inputs.sha
-	$(call stage_recipe,aspidiske,final,route)
+	$(call stage_recipe,aspidiske,final,trim)
 
 # The partitions come from their own routed GDS. The kit's memories
 # have no layout and stay empty cells.
@@ -99,9 +116,10 @@ $(BUILD)/aspidiske/final/aspidiske.gds: $(BUILD)/aspidiske/final/aspidiske.def \
 clock-aspidiske: $(BUILD)/aspidiske/clock/aspidiske.def
 groute-aspidiske: $(BUILD)/aspidiske/groute/aspidiske.def
 route-aspidiske: $(BUILD)/aspidiske/route/aspidiske.def
+trim-aspidiske: $(BUILD)/aspidiske/trim/aspidiske.def
 final-aspidiske: $(BUILD)/aspidiske/final/aspidiske.def $(BUILD)/aspidiske/final/aspidiske.gds
 
-.PHONY: clock-aspidiske groute-aspidiske route-aspidiske final-aspidiske
+.PHONY: clock-aspidiske groute-aspidiske route-aspidiske trim-aspidiske final-aspidiske
 
 # ----------------------------------------------------------------------
 # Pictures

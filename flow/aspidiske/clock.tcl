@@ -206,6 +206,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == core_clk"]
 
 proc plain_mean {} {
+    if {$::partition_align} { return [top_mean] }
     set total 0.0
     foreach pin $::plain_pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -259,8 +260,9 @@ proc tune_buffer {buffer pins target} {
 # trial takes the untried net that the last measured branch delay says
 # is nearest the target, and the best trial is kept. An early landing
 # scores better than a late one, because delay can still be added.
-proc branch_unit {label pins target {feed {}}} {
+proc branch_unit {label pins target {feed {}} {reach 0}} {
     if {![llength $feed]} { set feed $pins }
+    if {!$reach} { set reach $::skew_branch_reach }
     set buffer [skew_buffer $label $feed [lindex $::skew_cells end]]
     set input [[odb_inst $buffer] findITerm A]
     set mean [plain_mean]
@@ -268,7 +270,7 @@ proc branch_unit {label pins target {feed {}}} {
     foreach entry $::core_tree_nets {
         lassign $entry net driver
         set length [microns [distance $input [$driver getInst]]]
-        if {$length > $::skew_branch_reach} continue
+        if {$length > $reach} continue
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         lappend candidates [list $net [expr {$arrival - $mean}]]
     }
@@ -358,16 +360,18 @@ foreach cell [get_cells -filter "ref_name == $partition"] {
     set target [expr {-$partition_clock_delay + $top_shift}]
     set before [unit_offset $pins]
 
-    # A partition pin already within 5 ps of its target stays on its
-    # leaf. A branch of its own costs a buffer delay, and three of four
-    # partitions landed 10 to 13 ps late with one.
-    if {abs($before - $target) <= 5.0} {
-        set after $before
-    } else {
-        set buffer [branch_unit partition $pins $target]
-        set buffer [delay_unit partition $pins $target $buffer]
-        set after [tune_buffer $buffer $pins $target]
-    }
+    # Every partition pin gets a branch of its own, whose last buffer the
+    # trim stage resizes once the top is routed. A pin left on a shared
+    # leaf could not be moved without the leaf's other sinks. The routed
+    # pins read up to 14 ps later than placed, and the trim can slow a
+    # branch more easily than speed it up, so each branch is aimed early
+    # by twice the trim window, from tree nets as far as the partition
+    # reach. It takes no delay chain: a chain buffer in front of the
+    # branch buffer left one partition 15 ps late with no faster size
+    # for the trim.
+    set aim [expr {$target - 2.0 * $trim_window}]
+    set buffer [branch_unit partition $pins $aim {} $partition_branch_reach]
+    set after [tune_buffer $buffer $pins $aim]
     lappend schedule_lines [format "%-12s %-56s %9.1f %9.1f %9.1f" partition [get_full_name $cell] $before $target $after]
 }
 
@@ -399,10 +403,21 @@ write_report $folder/schedule_placed.rpt [join $schedule_lines "\n"]
 puts [join $schedule_lines "\n"]
 
 # ----------------------------------------------------------------------
-# Constraints on the built tree
+# Scan chains by clock leaf
 # ----------------------------------------------------------------------
 
-read_tree_constraints $sdc {estimate_parasitics -placement}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_report $folder/scan_chains.rpt [join [restitch_scan_chains $scan_chains $scan_leaf_band] "\n"]
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
+# From here on the stage times on global routes, as the routing stage
+# will.
+
+detailed_placement
+read_tree_constraints $sdc route_for_timing
 report_clock_trees $folder/tree_before_repair.rpt
 
 # ----------------------------------------------------------------------
@@ -451,10 +466,13 @@ puts [join $slack_lines "\n"]
 # Repair
 # ----------------------------------------------------------------------
 
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 check_placement -verbose
 
 connect_supplies

@@ -27,10 +27,17 @@ if {$stage eq "global"} {
     # Sign-off wants a buffer or pad between every switching port and
     # logic, and 363 ports met logic directly.
     buffer_ports -inputs -outputs
-    estimate_parasitics -placement
+
+    # Repairs timed on placement estimates left the global-route stage
+    # 61 ps short, and its setup repair then made paths fast that hold
+    # repair padded again. They are timed on global routes instead.
+    detailed_placement
+    route_for_timing
+    global_route -start_incremental
     repair_design
     repair_timing -setup
     detailed_placement
+    global_route -end_incremental
     optimize_mirroring
     check_placement -verbose
 

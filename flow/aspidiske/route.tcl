@@ -28,7 +28,7 @@ if {$stage eq "groute"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_hold $hold_margin $hold_buffer_percent
     detailed_placement
     global_route -end_incremental -congestion_report_file $folder/congestion_after_repair.rpt
     estimate_parasitics -global_routing
@@ -61,5 +61,6 @@ if {$stage eq "groute"} {
     save_stage $folder $level
 
     extract_parasitics -for_timing -ext_model_file $rcx_rules
+    write_spef $folder/$level.spef
     report_schedule $folder/schedule.rpt
 }

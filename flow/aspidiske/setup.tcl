@@ -135,6 +135,7 @@ set scan_chains {
     apb_clk  {scan_in[1] scan_out[1]}
 }
 set scan_band      10.0
+set scan_leaf_band 20.0
 
 # ----------------------------------------------------------------------
 # Clock trees and repair
@@ -163,9 +164,36 @@ set skew_branch_trials     12
 set partition_clock_delay  167
 set partition_clock_sinks  4471
 
-# Partition pins are aimed at the mean of the top's own unscheduled
-# sinks less the partition's tree delay (1), or at the flat mean (0).
+# Partition pins and scheduled groups are aimed at the mean of the
+# top's own unscheduled sinks (1), or at the flat mean with the
+# partition registers counted (0). The trim brings the partitions to
+# the top's own mean, which the groups must then be set against.
 set partition_align        1
+
+# Once routed, each partition's branch buffer is resized until its
+# registers lie within the window of the top's own sinks, in a fixed
+# number of passes, each routed and extracted anew.
+set trim_window            5.0
+set trim_passes            3
+
+# The scheduled groups moved up to 18.6 ps from their placed offsets
+# once routed. A group outside this window has the last skew buffer of
+# each of its units outside the trim window resized the same way.
+set trim_group_window      7.5
+
+# Every buffer size and flavour, so that neighbouring delays lie closer
+# than the window. With the six skew cells alone, one partition had
+# 12.5 ps between its two nearest choices.
+set trim_cells {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+    foreach flavor {L R SL} {
+        lappend trim_cells BUFx${size}_ASAP7_75t_$flavor
+    }
+}
+
+# Near the partitions the tree offers only late leaves: aimed from
+# within 150 um, two of four partitions landed 16 and 19 ps late.
+set partition_branch_reach 300
 
 set setup_margin           10
 set hold_margin            5

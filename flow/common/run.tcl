@@ -21,7 +21,7 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 # Load
 # ----------------------------------------------------------------------
 
-if {$stage in {clock groute route final}} {
+if {$stage in {clock groute route trim final}} {
     read_corner_views $macros
 } else {
     read_views $macros
@@ -66,6 +66,10 @@ switch $stage {
         # The script saves the routed design before extraction, which
         # drops the router's patches from the database.
         source $flow_dir/$level/route.tcl
+        report_tree_timing $folder
+    }
+    trim {
+        source $flow_dir/$level/trim.tcl
         report_tree_timing $folder
     }
     final {

@@ -1,0 +1,262 @@
+# ----------------------------------------------------------------------
+# trim.tcl  Clock trim of partitions and groups on the routed top
+# ----------------------------------------------------------------------
+
+source $flow_dir/aspidiske/schedule.tcl
+
+set pass $::env(TRIM_PASS)
+read_tree_constraints $sdc [list read_spef $previous.spef]
+
+# ----------------------------------------------------------------------
+# Offsets
+# ----------------------------------------------------------------------
+# Offsets count from the mean of the top's own unscheduled sinks. A
+# partition's registers sit at its core_clk pin arrival plus the delay
+# of its own tree. Arrivals are the mean of early and late at SS, as the
+# schedule report reads them.
+
+proc nominal_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(core_clk \^\) r (-?\d+\.\d+):(-?\d+\.\d+)} $text match early late]} {
+        fail "no core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set plain_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $partition} continue
+    if {[schedule_group [get_full_name $pin]] ne ""} continue
+    lappend plain_pins $pin
+}
+
+proc top_mean {} {
+    set times [lmap pin $::plain_pins { nominal_arrival $pin }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc unit_offset {pins mean} {
+    set total 0.0
+    foreach pin $pins {
+        set time [nominal_arrival $pin]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
+            set time [expr {$time + $::partition_clock_delay}]
+        }
+        set total [expr {$total + $time}]
+    }
+    return [expr {$total / [llength $pins] - $mean}]
+}
+
+# The skew buffer that drives a unit's pins and nothing else
+proc unit_buffer {pins} {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $loads] != [llength $pins] || [llength $drivers] != 1} {
+        fail "[get_full_name [lindex $pins 0]] has no skew buffer of its own"
+    }
+    set cell [get_cells -of_objects $drivers]
+    if {![string match skew_* [get_full_name $cell]]} {
+        fail "[get_full_name [lindex $pins 0]] is driven by [get_full_name $cell], not by a skew buffer"
+    }
+    return $cell
+}
+
+# Skew buffers in front of a unit's own buffer, through a memory's
+# clock gate, up to the tree
+proc unit_chain {buffer} {
+    set chain [list $buffer]
+    set cell $buffer
+    for {set step 0} {$step < 16} {incr step} {
+        set input [get_pins -of_objects $cell -filter "direction == input && name != ENA && name != SE"]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[string match skew_* $name]} {
+            set chain [linsert $chain 0 $cell]
+        } elseif {![string match ICG* [get_property $cell ref_name]]} {
+            break
+        }
+    }
+    return $chain
+}
+
+# ----------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------
+# Each partition pin, aimed at the top's mean, and the pins of each
+# scheduled group by the skew buffer that drives them, aimed at the
+# group's target
+
+set units {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == core_clk"] {
+    lappend units [list partition [get_full_name [get_cells -of_objects $pin]] [list $pin] 0.0]
+}
+set group_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set group [schedule_group [get_full_name $pin]]
+    if {$group ne ""} { dict lappend group_pins $group $pin }
+}
+foreach entry $skew_schedule {
+    lassign $entry group target
+    if {![dict exists $group_pins $group]} { fail "no clock pin of group $group" }
+    set by_net {}
+    foreach pin [dict get $group_pins $group] {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $by_net {
+        lappend units [list $group $net $pins $target]
+    }
+}
+
+proc group_errors {mean} {
+    set offsets {}
+    foreach unit $::units {
+        lassign $unit group label pins target
+        if {$group ne "partition"} { dict lappend offsets $group [unit_offset $pins $mean] }
+    }
+    set errors {}
+    foreach entry $::skew_schedule {
+        lassign $entry group target
+        set values [dict get $offsets $group]
+        dict set errors $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+    }
+    return $errors
+}
+
+set mean [top_mean]
+set errors [group_errors $mean]
+set lines [list [format "pass %d, top's own sink mean %.1f ps at SS, partition tree %.1f ps" $pass $mean $partition_clock_delay] ""]
+dict for {group error} $errors {
+    lappend lines [format "group %-12s %+7.1f ps from its target" $group $error]
+}
+lappend lines "" [format "%-11s %-48s %-22s %-22s %9s %9s %9s" group unit buffer cell target_ps before_ps after_ps]
+
+# ----------------------------------------------------------------------
+# Skew buffer sizes
+# ----------------------------------------------------------------------
+# A partition outside the window, and each unit outside it in a group
+# outside the group window, tries every trim size on the routed
+# parasitics for each skew buffer of its own, from the tree down, and
+# keeps the nearest. The buffer after a memory's clock gate drives one
+# pin nearby and moved the free lists by 2 ps at most, so the branch in
+# front of the gate is sized too. Other units stay as they are, so that
+# the routed top changes no more than it must.
+
+set locations {}
+foreach inst [[block] getInsts] {
+    dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set changed {}
+foreach unit $units {
+    lassign $unit group label pins target
+    set buffer [unit_buffer $pins]
+    set before [unit_offset $pins $mean]
+    set after $before
+    set trim [expr {abs($before - $target) > $trim_window}]
+    if {$group ne "partition" && abs([dict get $errors $group]) <= $trim_group_window} { set trim 0 }
+    set chain [expr {$trim ? [unit_chain $buffer] : [list $buffer]}]
+    foreach member $chain {
+        set start_cell [get_property $member ref_name]
+        set best_cell $start_cell
+        if {$trim} {
+            unset_dont_touch $member
+            foreach cell $trim_cells {
+                replace_cell $member $cell
+                set offset [unit_offset $pins $mean]
+                if {abs($offset - $target) < abs($after - $target)} {
+                    set after $offset
+                    set best_cell $cell
+                }
+            }
+            replace_cell $member $best_cell
+            set_dont_touch $member
+            if {$best_cell ne $start_cell} { lappend changed [get_full_name $member] }
+        }
+        lappend lines [format "%-11s %-48s %-22s %-22s %9.1f %9.1f %9.1f" $group $label \
+            [get_full_name $member] $best_cell $target $before $after]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Hold after the trim
+# ----------------------------------------------------------------------
+# Both corners are timed again with the new sizes, on the shift paths
+# too, and hold is repaired where the trim broke it.
+
+set hold_before [worst_slack -min]
+set setup_before [worst_slack -max]
+set cells_before [llength [[block] getInsts]]
+if {[llength $changed] || $hold_before < $hold_margin} {
+    global_route -start_incremental
+    if {$hold_before < $hold_margin} {
+        repair_hold $hold_margin $hold_buffer_percent
+    }
+
+    # Only new and resized cells move.
+    set held {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $locations $name] || [lindex [dict get $locations $name] 2] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of every net on a new, resized or moved cell are routed again.
+    set nets {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $locations $name] && [dict get $locations $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $folder/drc-$pass.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    lappend lines "" [format "%d skew buffers resized, %d cells added, %d nets routed again; before it hold %+.1f ps, setup %+.1f ps" \
+        [llength $changed] [expr {[llength [[block] getInsts]] - $cells_before}] [dict size $nets] $hold_before $setup_before]
+} else {
+    lappend lines "" [format "nothing to trim or repair; hold %+.1f ps, setup %+.1f ps" $hold_before $setup_before]
+}
+
+connect_supplies
+check_supply_pins
+check_hold_share $hold_area_limit
+save_stage $folder $level
+
+# ----------------------------------------------------------------------
+# Routed reading
+# ----------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+write_spef $folder/$level.spef
+set mean [top_mean]
+lappend lines "" [format "after pass %d, top's own sink mean %.1f ps" $pass $mean]
+set outside 0
+foreach unit $units {
+    lassign $unit group label pins target
+    if {$group ne "partition"} continue
+    set offset [unit_offset $pins $mean]
+    if {abs($offset) > $trim_window} { incr outside }
+    lappend lines [format "partition %-12s %+7.1f ps" $label $offset]
+}
+dict for {group error} [group_errors $mean] {
+    lappend lines [format "group %-16s %+7.1f ps from its target" $group $error]
+}
+lappend lines [format "partitions outside %.1f ps: %d" $trim_window $outside]
+write_report $folder/trim-$pass.rpt [join $lines "\n"]
+puts [join $lines "\n"]
+report_schedule $folder/schedule.rpt
