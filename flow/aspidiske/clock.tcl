@@ -241,9 +241,10 @@ proc skew_buffer {label pins cell} {
 
 # The last buffer of a unit takes the size that brings the unit nearest
 # its target.
-proc tune_buffer {buffer pins target} {
+proc tune_buffer {buffer pins target {cells {}}} {
+    if {![llength $cells]} { set cells $::skew_cells }
     set best_error ""
-    foreach cell $::skew_cells {
+    foreach cell $cells {
         replace_cell $buffer $cell
         set error [expr {abs([measured_offset $pins] - $target)}]
         if {$best_error eq "" || $error < $best_error} {
@@ -260,9 +261,8 @@ proc tune_buffer {buffer pins target} {
 # trial takes the untried net that the last measured branch delay says
 # is nearest the target, and the best trial is kept. An early landing
 # scores better than a late one, because delay can still be added.
-proc branch_unit {label pins target {feed {}} {reach 0}} {
+proc branch_unit {label pins target {feed {}}} {
     if {![llength $feed]} { set feed $pins }
-    if {!$reach} { set reach $::skew_branch_reach }
     set buffer [skew_buffer $label $feed [lindex $::skew_cells end]]
     set input [[odb_inst $buffer] findITerm A]
     set mean [plain_mean]
@@ -270,7 +270,7 @@ proc branch_unit {label pins target {feed {}} {reach 0}} {
     foreach entry $::core_tree_nets {
         lassign $entry net driver
         set length [microns [distance $input [$driver getInst]]]
-        if {$length > $reach} continue
+        if {$length > $::skew_branch_reach} continue
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         lappend candidates [list $net [expr {$arrival - $mean}]]
     }
@@ -360,18 +360,61 @@ foreach cell [get_cells -filter "ref_name == $partition"] {
     set target [expr {-$partition_clock_delay + $top_shift}]
     set before [unit_offset $pins]
 
-    # Every partition pin gets a branch of its own, whose last buffer the
-    # trim stage resizes once the top is routed. A pin left on a shared
-    # leaf could not be moved without the leaf's other sinks. The routed
-    # pins read up to 14 ps later than placed, and the trim can slow a
-    # branch more easily than speed it up, so each branch is aimed early
-    # by twice the trim window, from tree nets as far as the partition
-    # reach. It takes no delay chain: a chain buffer in front of the
-    # branch buffer left one partition 15 ps late with no faster size
-    # for the trim.
+    # Every partition pin gets a buffer of its own, which the trim stage
+    # resizes once the top is routed, since a pin on a shared leaf could
+    # not be moved without the leaf's other sinks. A tap buffer on a tree
+    # net, beside that net's load nearest the partition, feeds it over a
+    # net of its own, so that the tree carries no long branch and the
+    # trim routes no tree net again: branches hung straight on nets high
+    # in the tree made the whole tree 12 to 55 ps later. The tree nets
+    # with a load within the tap reach are tried with the largest skew
+    # buffer,
+    # and the three that land nearest the aim are tuned over every trim
+    # size. The routed pins read later than placed, and the trim can
+    # slow a buffer more easily than speed it up, so each is aimed early
+    # by twice the trim window.
     set aim [expr {$target - 2.0 * $trim_window}]
-    set buffer [branch_unit partition $pins $aim {} $partition_branch_reach]
-    set after [tune_buffer $buffer $pins $aim]
+    set buffer [skew_buffer partition $pins [lindex $::skew_cells end]]
+    set tap [odb_inst [skew_buffer partition_tap [get_pins [get_full_name $buffer]/A] $clock_root_buffer]]
+    set input [$tap findITerm A]
+    set feeds {}
+    foreach entry $core_tree_nets {
+        set net [lindex $entry 0]
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getInst] eq $tap} continue
+            set length [distance $iterm [odb_inst $buffer]]
+            if {$nearest eq "" || $length < $nearest_length} {
+                set nearest [$iterm getInst]
+                set nearest_length $length
+            }
+        }
+        if {$nearest eq "" || [microns $nearest_length] > $partition_tap_reach} continue
+        $tap setLocation {*}[$nearest getLocation]
+        $input disconnect
+        $input connect $net
+        lappend feeds [list $net $nearest [expr {abs([measured_offset $pins] - $aim)}]]
+    }
+    if {![llength $feeds]} { fail "no tree net within reach of [get_full_name $cell]" }
+    set best_error ""
+    foreach feed [lrange [lsort -real -index 2 $feeds] 0 2] {
+        lassign $feed net nearest
+        $tap setLocation {*}[$nearest getLocation]
+        $input disconnect
+        $input connect $net
+        set error [expr {abs([tune_buffer $buffer $pins $aim $trim_cells] - $aim)}]
+        if {$best_error eq "" || $error < $best_error} {
+            set best_error $error
+            set best_feed $feed
+            set best_cell [get_property [get_cells [get_full_name $buffer]] ref_name]
+        }
+    }
+    lassign $best_feed net nearest
+    $tap setLocation {*}[$nearest getLocation]
+    $input disconnect
+    $input connect $net
+    replace_cell $buffer $best_cell
+    set after [measured_offset $pins]
     lappend schedule_lines [format "%-12s %-56s %9.1f %9.1f %9.1f" partition [get_full_name $cell] $before $target $after]
 }
 

@@ -176,6 +176,12 @@ set partition_align        1
 set trim_window            5.0
 set trim_passes            3
 
+# Near the partitions at the die's ends no tree net within 150 or 300 um
+# comes early enough: two of four partition pins landed 18 and 28 ps
+# late. The taps may stand anywhere on the die, and drive their long
+# wire with the root buffer's cell.
+set partition_tap_reach    600
+
 # The scheduled groups moved up to 18.6 ps from their placed offsets
 # once routed. A group outside this window has the last skew buffer of
 # each of its units outside the trim window resized the same way.
@@ -190,10 +196,6 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
         lappend trim_cells BUFx${size}_ASAP7_75t_$flavor
     }
 }
-
-# Near the partitions the tree offers only late leaves: aimed from
-# within 150 um, two of four partitions landed 16 and 19 ps late.
-set partition_branch_reach 300
 
 set setup_margin           10
 set hold_margin            5

@@ -136,13 +136,14 @@ lappend lines "" [format "%-11s %-48s %-22s %-22s %9s %9s %9s" group unit buffer
 # ----------------------------------------------------------------------
 # Skew buffer sizes
 # ----------------------------------------------------------------------
-# A partition outside the window, and each unit outside it in a group
-# outside the group window, tries every trim size on the routed
-# parasitics for each skew buffer of its own, from the tree down, and
-# keeps the nearest. The buffer after a memory's clock gate drives one
-# pin nearby and moved the free lists by 2 ps at most, so the branch in
-# front of the gate is sized too. Other units stay as they are, so that
-# the routed top changes no more than it must.
+# A partition outside the window tries every trim size for the buffer
+# that drives its pin, on the routed parasitics, and keeps the nearest.
+# Each unit outside the window in a group outside the group window does
+# the same for each skew buffer of its own, from the tree down: the
+# buffer after a memory's clock gate drives one pin nearby and moved
+# the free lists by 2 ps at most, so the branch in front of the gate is
+# sized too. Other units stay as they are, so that the routed top
+# changes no more than it must.
 
 set locations {}
 foreach inst [[block] getInsts] {
@@ -156,7 +157,7 @@ foreach unit $units {
     set after $before
     set trim [expr {abs($before - $target) > $trim_window}]
     if {$group ne "partition" && abs([dict get $errors $group]) <= $trim_group_window} { set trim 0 }
-    set chain [expr {$trim ? [unit_chain $buffer] : [list $buffer]}]
+    set chain [expr {$trim && $group ne "partition" ? [unit_chain $buffer] : [list $buffer]}]
     foreach member $chain {
         set start_cell [get_property $member ref_name]
         set best_cell $start_cell
