@@ -90,10 +90,12 @@ Link reads on their own enables    +32.9     +9.2     4,280 (6.2%)  within 12.0 
 ================================== ========= ======== ============= ================
 
 The last row's hold buffers fell with the setup repair that the groute
-stage needed: the grant-gated
-runs started global routing 132 ps short and their repair swapped 2,590
-cells to faster flavors, which the hold repair then paid for with 2,780
-buffers, mostly on scan shift paths. Global routing left 4 gcell edges
+stage needed. Rebuilt from its commit (``5a52073``) for release 2.1, the
+grant-gated build of the row "Partitions kept on their leaves" started
+global routing 155.2 ps short, its repair moved 2,800 cells to faster
+flavors, and the hold repair then added 2,753 buffers, 900 of them on
+scan shift paths (``runs/release-2.1.rst``, section 1). This record first
+gave 132 ps, 2,590 cells and 2,780 buffers, which no kept log holds. Global routing left 4 gcell edges
 over the adjusted capacity, all with free tracks, and detailed routing
 0 markers.
 
@@ -124,9 +126,11 @@ Top's own sinks                    +29.3     +9.5     5,330 (7.4%)  banks 7.6   
 Top's own sinks, new partition     +20.0     +8.9     6,486 (9.0%)  flow flag 9.6  flow flag 7.9
 ================================== ========= ======== ============= ============== ==============
 
-The first stopped in its global-route stage on the hold-buffer limit:
-delay chains in front of two partitions drifted some 45 ps late once
-globally routed, and the repair that followed added 2,780 hold buffers.
+The first stopped in its global-route stage on the hold-buffer limit
+with 7,604 buffers: delay chains in front of two partitions drifted some
+45 ps late once globally routed. No split of that stage's buffers was
+kept, and the 2,780 that this record first gave it belong to the
+grant-gated build above.
 The second failed the own check on the ingress port window at SS
 (341.0 ps against 340) and missed the flat reading for the free lists
 (+68.5 ps). The third passed every own target, with every offset
