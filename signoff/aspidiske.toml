@@ -151,9 +151,18 @@ reason = "the packet start is the first cell after reset or after ing_eop, as th
 # ----------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------
-# Release 2.0's power goal on the workload run at TT, derived in the
-# specification's power section.
+# Release 2.1's goals: power on the workload at TT at most 2% over
+# release 2.0's 99.4 mW, and hold at FF of at least 5 ps in both modes
+# (specification, section 15).
 
 [[goal]]
 figure = "power_mw"
-max    = 150
+max    = 101.4
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005

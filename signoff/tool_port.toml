@@ -115,9 +115,18 @@ reason = "the register bus carries the APB's full word; port registers are word 
 # ----------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------
-# Release 2.0's power goal on the workload run at TT, derived in the
-# specification's power section.
+# Release 2.1's goals: power on the workload at TT at most 2% over
+# release 2.0's 5.85 mW, and hold at FF of at least 4.5 ps in both modes
+# (specification, section 15).
 
 [[goal]]
 figure = "power_mw"
-max    = 7.5
+max    = 5.97
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.0045
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.0045
