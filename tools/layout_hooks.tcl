@@ -28,3 +28,9 @@ proc hook_check_routing {} {
 proc hook_flat_timing_options {} {
     set_joint_inputs 0
 }
+
+# Setup repair at global route changes the cells of failing paths alone.
+# Without the option it sizes every cell for slack and area.
+proc hook_global_route_setup_options {} {
+    return {-few_cells}
+}
