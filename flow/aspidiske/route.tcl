@@ -24,10 +24,13 @@ if {$stage eq "groute"} {
     # ------------------------------------------------------------------
     # Repair on global routes
     # ------------------------------------------------------------------
+    # The stages before time on global routes too, so only the paths that
+    # fail here are repaired: resizing every cell for slack and area
+    # changed 2,693 cells and cost 626 hold buffers.
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}[hook global_route_setup_options]
     repair_hold $hold_margin $hold_buffer_percent
     detailed_placement
     global_route -end_incremental -congestion_report_file $folder/congestion_after_repair.rpt
