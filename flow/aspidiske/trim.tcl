@@ -12,15 +12,23 @@ read_tree_constraints $sdc [list read_spef $previous.spef]
 # ----------------------------------------------------------------------
 # Offsets count from the mean of the top's own unscheduled sinks. A
 # partition's registers sit at its core_clk pin arrival plus the delay
-# of its own tree. Arrivals are the mean of early and late at SS, as the
-# schedule report reads them.
+# of its own tree. Arrivals are nominal at SS, derates lifted, as the
+# clock stage set them and as the own target check and the skew
+# schedule document read them. The mean of early and late arrival, which
+# the schedule report gives, read the top's sinks 9.4 ps early and the
+# partition pins 2.8 ps early, so partitions trimmed on it sat 6 to 12 ps
+# ahead of the top's own sinks read flat.
 
 proc nominal_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    if {![regexp {\(core_clk \^\) r (-?\d+\.\d+):(-?\d+\.\d+)} $text match early late]} {
-        fail "no core_clk arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} { fail "no core_clk arrival at [get_full_name $pin]" }
+    return $arrival
+}
+
+# Derates back for timing and repair
+proc timed_again {} {
+    read_constraints $::sdc
+    set_propagated_clock [all_clocks]
 }
 
 set plain_pins {}
@@ -125,6 +133,7 @@ proc group_errors {mean} {
     return $errors
 }
 
+unset_timing_derate
 set mean [top_mean]
 set errors [group_errors $mean]
 set lines [list [format "pass %d, top's own sink mean %.1f ps at SS, partition tree %.1f ps" $pass $mean $partition_clock_delay] ""]
@@ -186,6 +195,7 @@ foreach unit $units {
 # Both corners are timed again with the new sizes, on the shift paths
 # too, and hold is repaired where the trim broke it.
 
+timed_again
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
 set cells_before [llength [[block] getInsts]]
@@ -244,6 +254,7 @@ save_stage $folder $level
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_spef $folder/$level.spef
+unset_timing_derate
 set mean [top_mean]
 lappend lines "" [format "after pass %d, top's own sink mean %.1f ps" $pass $mean]
 set outside 0
@@ -260,4 +271,5 @@ dict for {group error} [group_errors $mean] {
 lappend lines [format "partitions outside %.1f ps: %d" $trim_window $outside]
 write_report $folder/trim-$pass.rpt [join $lines "\n"]
 puts [join $lines "\n"]
+timed_again
 report_schedule $folder/schedule.rpt
