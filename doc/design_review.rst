@@ -411,3 +411,89 @@ described in the verification plan, section 10.
        partition. The plan's premise is corrected.
      - ``make check-targets-LEVEL`` (``clock_gating``) with the bad case
        ``tests/cases/targets_gated_floor.tcl``
+
+6 Release 2.1 Hold-Buffer Review
+================================
+
+Release 2.1 recovers the top's hold-buffer area at its causes on a new
+implementation of both levels, with release 2.0's RTL, constraints and
+benches. The change plan (implementation plan, section 10) had one review
+before the change. Its findings are listed below with their fixes and the
+test or run that judges each. The checks are described in the
+verification plan, section 11, and the runs in ``runs/release-2.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The target check's timing session counted a ``hold*`` cell only
+       when its master started with ``BUF``. A delay cell placed by the
+       repair went on the odd list, so ``hold_buffer_names`` failed in
+       both modes, and the share left those cells out while the database
+       session counted them by name, so the two sessions gave different
+       shares.
+     - High
+     - Both sessions call one procedure, which counts a named cell when
+       its Liberty cell is a buffer by function (the timer's
+       ``is_buffer``), and print the same share with the count of delay
+       cells among the hold cells.
+     - ``make check-targets-LEVEL`` with the bad cases
+       ``tests/cases/targets_hold_delay_cells.tcl`` (886 delay cells
+       counted, 2.71% against the 2.6% goal) and
+       ``tests/cases/targets_hold_names.tcl``
+   * - H2
+     - The 6.0% goal rested on a build of another outline, and the run
+       record gave the same 2,780 buffers to two trials.
+     - Medium
+     - The buffers of release 2.0 were counted by stage, endpoint and
+       sink group before any change, and the grant-gated trial was
+       rebuilt from its commit: its global-route stage added 2,753 hold
+       buffers, and the other trial's figure is withdrawn. The goal
+       stands in the target check beside the limit.
+     - Hold-buffer split (``make hold-split-LEVEL``,
+       ``runs/release-2.1.rst``, section 1); ``hold_buffer_goal`` with the
+       bad case ``tests/cases/targets_hold_goal.tcl``
+   * - H3
+     - A +5 ps hold floor with the 5 ps repair margin and a 2.0%
+       partition cap cannot both hold, since partition hold at FF read
+       +2.2 to +6.0 ps in the trials.
+     - Medium
+     - The partition's cap is release 1.1's 2.6%, the floors are +5 ps
+       at the top and +4.5 ps in the partition, and the repair margin
+       stays at 5 ps.
+     - Sign-off ``goals`` on ``hold_slack_func_FF_ns`` and
+       ``hold_slack_shift_FF_ns`` in both whole runs; ``hold_floor`` in
+       the target check with the bad case
+       ``tests/cases/targets_hold_floor.tcl``
+   * - H4
+     - A partition pin within 5 ps at placement stayed on a shared leaf,
+       whose buffer also clocks top registers, and one inserted cell adds
+       at least 16 ps, so a trim could not land a partition found 5 to
+       11 ps off once routed.
+     - Medium
+     - Every partition pin gets a buffer of its own, fed by a tap buffer
+       on a tree net, and the trim stage resizes only that buffer for a
+       partition, in three passes on the routed and extracted top, with
+       hold timed again and repaired after each. A partition left outside
+       5 ps is a pending row.
+     - Trim stage reports (``build/aspidiske/trim/trim-N.rpt``); skew
+       schedule document; offsets in the target check
+   * - H5
+     - The premise on ``tool_clk`` skew was wrong: the FIFO read gate
+       already drives its macro through a buffer, and no record said
+       which sinks bound the 47.4 ps.
+     - Low
+     - The target check names the earliest and latest sink of each
+       clock. The latest was the FIFO macro's ``rclk`` pin, 51.5 ps after
+       the mean register arrival from the tree's root net, so the read
+       gate may now take the ``tool_clk`` port's own net and its drive
+       buffer is sized.
+     - ``NOTE tool_clk/sinks`` in ``make check-targets-tool_port``;
+       ``tool_clk`` skew in the target check and the skew schedule
+       document

@@ -151,21 +151,26 @@ every synchronized reset inactive.
 The block has ten scan chains, one for each clock domain at each level.
 A chain stays in its clock domain and never ends on a synchronizer's first
 stage. Each flop's ``QN`` drives the next scan input, so the data inverts
-at every stage. The chains are listed below with their lengths in release
-2.0's routed layouts, as the scan shift check traced them (``make
-own-checks``). Release 1.0's chain 0 held 7,354 flops, 12 fewer, without
-``MIN_FREE``.
+at every stage. From release 2.1 on the chains are stitched again once the
+clock tree stands, in clock leaf order: the flops of one leaf net follow
+each other, nearest first, the leaves follow bands of rows from the
+south edge, west to east and back, and leaves near each other in a band
+are taken latest first. A pattern therefore enters the chain at the south
+of the die and leaves it at the north. The chains are listed below with
+their lengths and last flops in release 2.1's routed layouts, as the scan
+shift check traced them (``make own-checks``). Release 1.0's chain 0 held
+7,354 flops, 12 fewer, without ``MIN_FREE``.
 
-====== ================================== =========== ============= ======
-Chain  Ports                              Level       Clock         Flops
-====== ================================== =========== ============= ======
-0      ``scan_in[0]``, ``scan_out[0]``    top         ``core_clk``  7,366
-1      ``scan_in[1]``, ``scan_out[1]``    top         ``apb_clk``   91
-2+2p   ``scan_in[2+2p]``,                 tool port p ``core_clk``  4,467
+====== ================================== =========== ============= ====== ====== =====================================
+Chain  Ports                              Level       Clock         Flops  Leaves Last flop
+====== ================================== =========== ============= ====== ====== =====================================
+0      ``scan_in[0]``, ``scan_out[0]``    top         ``core_clk``  7,366  353    ``u_cell_buffer.data_r4[164]``
+1      ``scan_in[1]``, ``scan_out[1]``    top         ``apb_clk``   91     3      ``u_apb_bridge.hold_write``
+2+2p   ``scan_in[2+2p]``,                 tool port p ``core_clk``  4,467  292    ``u_portp/u_inbuf.r6_cell[202]``
        ``scan_out[2+2p]``
-3+2p   ``scan_in[3+2p]``,                 tool port p ``tool_clkp`` 191
+3+2p   ``scan_in[3+2p]``,                 tool port p ``tool_clkp`` 191    7      ``u_portp/u_fifo.fetch_ptr[5]``
        ``scan_out[3+2p]``
-====== ================================== =========== ============= ======
+====== ================================== =========== ============= ====== ====== =====================================
 
 In shift mode (``constraints/aspidiske.shift.sdc``) ``scan_mode`` and
 ``scan_en`` are held at 1, the synchronized resets are held inactive and

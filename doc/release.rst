@@ -94,9 +94,10 @@ Mutants, top / partition           29/30, 19/20 /    29/30, 19/20 /
 
 - The top's hold buffers stand at 9.0% against the 10% target. The
   setup repair after global routing sped up paths that the hold repair
-  then padded, mostly scan shift paths, and the share moved between
-  6.2% and 9.4% across otherwise equal builds
-  (``runs/release-2.0-trials.rst``).
+  then padded, and the share moved between 6.2% and 9.4% across the
+  trial builds (``runs/release-2.0-trials.rst``), which differed in the
+  placement of the memory clock gates, the link read enables, the
+  outline and the aim of the partition pins.
 - The flat reading of the scheduled offsets depends on where the routed
   partition pins land against the top's own registers, which the placed
   estimate follows only loosely. On the signed-off layout every group

@@ -455,11 +455,43 @@ alone takes about 190 ps into a macro's 25 fF clock pin. At the top the
 gate stands beside its memory's clock pin, and the skew buffers go
 between the gate and the memory, so that the memory lands at its
 scheduled offset on its gated clock. The gate's enable is timed at the
-gate's clock pin, 65 to 90 ps before the memory's.
+gate's clock pin, 65 to 90 ps before the memory's. In the partition the
+FIFO read gate may hang on the ``tool_clk`` port's own net, because the
+gate and its drive buffer take longer than the shallow ``tool_clk``
+tree, and its drive buffer takes the size that lands the macro pin
+nearest the mean register arrival.
+
+At the top each partition's ``core_clk`` pin is driven by a buffer of its
+own, which a tap buffer on a tree net feeds over a net of its own. The
+partitions and the scheduled groups are aimed at the mean of the top's
+own unscheduled sinks, a partition's registers counting at its pin
+arrival plus 167 ps for its own tree. Once the top is routed, a trim
+stage reads every partition and group on the extracted parasitics at SS
+and resizes the buffer that drives a partition pin, in three passes,
+until each partition lies within 5 ps of that mean. A scheduled group
+more than 7.5 ps from its target has the skew buffers of its units
+resized the same way. After each pass both corners are timed again and
+hold is repaired where needed.
+
+The scan chains are stitched by location at placement and again after
+the tree is built, by clock leaf: the flops of one leaf net follow each
+other, the leaves go in 20 um bands of rows at the top and 10 um bands in
+the partition, and leaves within one band width in a band are taken
+latest first, so that a hop between leaves goes from the later leaf to
+the earlier. Each chain keeps its clock, ports and flop count and ends
+off a first synchronizer stage.
+
+Hold is repaired with a 5 ps margin, after each repair of setup, from
+the clock stage on. The hold repair alone may use the RVT delay cells
+``HB1xp67`` to ``HB4xp67``, which the stock dont-use list removes with
+the weak logic cells. The repairs of the placement and clock stages are
+timed on global routes with the routing stage's layer adjustments, and
+the global-route stage repairs only the paths that fail there.
 
 Hold buffers stay under 10% of standard-cell area at the top and 8% in
-the partition, at every corner and in both modes. SLVT cells stay at or
-under 28%.
+the partition, at every corner and in both modes, a hold cell being one
+that the repair named whose Liberty function is a buffer. SLVT cells stay
+at or under 28%.
 
 9 Power
 =======
@@ -867,3 +899,64 @@ printed SIGNOFF PASS: the partition with 28 checks at 5.85 mW (release
 repeated both from a fresh clone with the same figures. The split by
 group of both runs is in ``runs/release-2.0.rst``.
 
+
+15 Release 2.1: Hold-Buffer Recovery
+====================================
+
+Release 2.1 recovers the top's hold-buffer area at its causes, on a new
+implementation of both levels with release 2.0's RTL, constraints,
+benches, floorplan, outlines, pins, power grid and skew schedule
+targets. Release 2.0's top held 6,486 hold buffers, 9.03% of its
+standard-cell area against the 10% limit. Counted before any change,
+1,512 of them padded scan shift hops between clock leaves, 2,458 were
+added at global route after its setup repair had moved 3,551 cells, and
+the functional ones were chains of BUFx2 and BUFx4 for one delay each
+(``runs/release-2.1.rst``, section 1).
+
+15.1 Changes
+------------
+
+* The scan chains are stitched again after the tree is built, by clock
+  leaf (section 8.3, integration notes section 4).
+* Hold repair alone may use the RVT delay cells ``HB1xp67`` to
+  ``HB4xp67``.
+* The placement and clock stages time their repairs on global routes,
+  and the global-route stage repairs only the paths that fail there.
+* Every partition ``core_clk`` pin has a buffer of its own, fed by a tap
+  buffer on a tree net, and a trim stage on the routed top resizes it
+  until the partition lies within 5 ps of the top's own sinks
+  (section 8.3).
+* The partition's FIFO read gate may hang on the ``tool_clk`` port's own
+  net, which took the clock's skew from 47.4 ps to 21.2 ps.
+* The own target check counts a hold cell by its Liberty function and
+  holds this release's goals beside the limits, as listed below. The
+  sign-off configurations hold the power and hold goals.
+
+=============================== ================ ===================
+Goal                            Top              Partition
+=============================== ================ ===================
+Hold cells, share of area       at most 6.0%     at most 2.6%
+Hold at FF, both modes          at least +5 ps   at least +4.5 ps
+Power, workload at TT           at most 101.4 mW at most 5.97 mW
+=============================== ================ ===================
+
+The power goals are release 2.0's figures with 2% added. The hold
+repair keeps its 5 ps margin, so the partition's floor leaves half a
+picosecond for the difference between the flow's timing and sign-off's.
+
+15.2 Results
+------------
+
+The release 2.1 layouts hold the figures below (flow and own target
+check; the sign-off figures are in ``runs/release-2.1.rst``).
+
+=============================== ==================== ====================
+Figure                          Top                  Partition
+=============================== ==================== ====================
+Hold cells                      3,514 (3.91%)        428 (0.75%)
+Of them delay cells             3,472                427
+Scan inputs padded              61 (1,011 before)    51 (354 before)
+Partitions against own sinks    within 4.1 ps        n/a
+Scheduled groups, flat          within 6.4 ps        n/a
+``tool_clk`` skew               n/a                  21.2 ps
+=============================== ==================== ====================

@@ -680,7 +680,7 @@ run at TT in functional mode, against the goals of release 2.0 (at most
 11.1 Hold Cells
 ---------------
 
-From the next layout release, hold repair may place the kit's delay
+From release 2.1 on, hold repair may place the kit's delay
 cells (``HB1xp67`` to ``HB4xp67``) as well as buffers. A cell is a hold
 cell when its name matches the flow's pattern (``^hold``) or it is
 listed in a stage's ``hold_buffers.txt``. ``make check-targets-LEVEL``
@@ -747,7 +747,8 @@ those registers.
 The routed release 2.0 layouts read as below. Neither contains a
 delay cell. The top fails its goal, because its layout was built
 against the 10% limit alone (its share varied between 6.2% and 9.4%
-across equal builds, see ``doc/release.rst``).
+across trial builds that differed in gate placement, link read enables,
+outline and partition pin aim, see ``doc/release.rst``).
 
 ============== ========= =========== ============= ====================================
 Level          Share     Hold cells  Delay cells   Worst hold slack at FF, func / shift
@@ -767,7 +768,29 @@ partition's ``tool_clk`` skew of 47.4 ps runs from
 ``u_fifo.u_ram.u_macro/rclk`` (114.1 ps). The latest sink is the macro
 pin, whose branch sets the skew against the register leaves.
 
-11.5 Not Checked
+11.5 Release 2.1 Layouts
+------------------------
+
+In release 2.1 the hold repair uses the delay cells, and the scan chains
+are stitched again by clock leaf after the tree is built. The scan shift
+check (``make check-scan-LEVEL``) traced every chain of the new order from
+its port to its last flop and shifted 128 bits through it with no
+mismatch, and the chain table of the integration notes follows it. The
+target check reads the routed layouts as below, the same in every
+corner and mode.
+
+============== ========= =========== ============= ====================================
+Level          Share     Hold cells  Delay cells   Worst hold slack at FF, func / shift
+============== ========= =========== ============= ====================================
+``tool_port``  0.75%     428         427           +10.2 / +10.2 ps
+``aspidiske``  3.91%     3,514       3,472         +10.8 / +10.8 ps
+============== ========= =========== ============= ====================================
+
+The partition's ``tool_clk`` skew is now 21.3 ps, from
+``u_fifo.skid_data[54]`` (80.6 ps) to the FIFO macro's ``rclk`` pin
+(101.9 ps), which is still the latest sink.
+
+11.6 Not Checked
 ----------------
 
 * Hold slack at SS and TT is printed with the share, not judged.
