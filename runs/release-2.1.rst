@@ -118,6 +118,7 @@ Run Change                                         Setup SS Hold FF Hold    Part
 8   tap buffers on tree nets within 150 um         n/a      n/a     n/a     2 at 15 to 20  placed, not routed
 9   tap buffers on any tree net, root buffer cell  +43.3    +10.6   3.93%   within 2.8     free lists +6.6
 10  global-route setup repair on failing paths     +25.3    +10.8   3.91%   within 3.9     free lists +7.1
+11  trim reads nominal arrivals                    +25.3    +10.8   3.91%   within 4.1     free lists +5.9
 === ============================================== ======== ======= ======= ============== ==========================
 
 Run 1 met the 6.0% goal at its first attempt, so no further attempt at
@@ -139,7 +140,21 @@ partition's own buffer, so the tree carries only its input pin, and the
 trim routes no tree net again. Within 150 um or four levels no tree net
 came early enough for the two end partitions (runs 8 and the trial
 before it), so any tree net may be tapped, with the root buffer's cell
-to drive the long wire (run 9). Run 10 is the release layout.
+to drive the long wire (run 9).
+
+Run 10's skew schedule document read every group 6.5 ps later flat
+than the target check did against the top's own sinks, the free lists
+at +62.4 ps, where a trimmed top should read both within about 3.5 ps.
+A session on that layout showed why. The trim read each arrival as the
+mean of early and late, and even with the derates lifted the top's own
+sinks read 9.4 ps earlier so than nominal (304.6 and 323.3 ps early and
+late on a sample of 200), the partition pins only 2.8 ps, so the
+partitions trimmed to within 3.9 ps sat 6 to 12 ps ahead of the top's
+own sinks read flat. The clock stage, the target check and the
+document all read the nominal late arrival with the derates lifted, and
+the trim now does too (run 11, the release layout): it resized four
+partition buffers in its first pass and nothing after, and the document
+then read every group within 6.4 ps flat.
 
 The global-route stage's work before and after is listed below. In
 run 9 the repair still resized 4,363 cells for slack and area on a top
