@@ -196,11 +196,40 @@ optimistic on that scan output or does not hold it. In shift mode, at
 the 10 ns shift period, both have more than 4 ns. This was not traced
 further.
 
-7 Open Items
+7 Release 2.1
+=============
+
+``make handoff THREADS=2`` wrote the views of both levels from the
+release 2.1 databases and read them back. The LEFs keep their sizes,
+460 and 711 signal pins, none without a shape, and the top's LEF
+(45.5 MB) has 49 VDD and 50 VSS shapes on M9 and 48.8%, 42.1%, 60.9%,
+48.5%, 73.2% and 63.7% of the track length free on M3 to M8. The
+read-back is compared below with the port paths of the full layout, in
+ps.
+
+============= ===== ============= ============ ==========
+Level         Mode  Check         Full, port   Read-back
+                                  paths
+============= ===== ============= ============ ==========
+``tool_port`` func  setup, SS     +84.9        +85.3
+``tool_port`` func  hold, FF      +10.2        +9.4
+``tool_port`` shift setup, SS     --           +6658.6
+``aspidiske`` func  setup, SS     +54.2        +55.9
+``aspidiske`` func  hold, FF      +12.0        +11.9
+``aspidiske`` shift setup, SS     --           +4177.5
+============= ===== ============= ============ ==========
+
+The partition agrees within 0.8 ps, its model reading hold 0.8 ps
+pessimistic. The top's worst output path in the full layout is now
++54.2 ps against +55.9 ps read back, 1.7 ps optimistic, where release
+2.0's model read ``scan_out[8]`` 18 ps optimistic. The cause of either
+figure was not traced.
+
+8 Open Items
 ============
 
-- The partition's read-back hold at FF is 1.7 ps pessimistic and was not
-  traced.
+- The partition's read-back hold at FF is 0.8 ps pessimistic (release
+  2.0: 1.7 ps) and was not traced.
 - The handed-off constraints are exact for setup at SS and hold at FF
   only. Setup at FF and TT and hold at SS and TT were not compared.
 - The SPEF files and the netlists were not read back. No timing of the
@@ -210,5 +239,7 @@ further.
 - The SPEF holds no via resistance, which sign-off's own extraction adds.
 - The top's abstract blocks M1 to M6 over the partitions, as its flow
   view of the partition does.
-- Release 2.0's top model is 18 ps optimistic on, or leaves out, the
-  functional-mode timing of ``scan_out[8]`` (section 6).
+- Release 2.0's top model was 18 ps optimistic on, or left out, the
+  functional-mode timing of ``scan_out[8]`` (section 6); release 2.1's
+  is 1.7 ps optimistic on its worst output path (section 7). Neither was
+  traced.
