@@ -121,8 +121,8 @@ is gated on ``ing_valid`` alone.
 5 Release Run
 =============
 
-Release 2.0 is commit ``5409b04``. It was cloned to ``/work/release-2.0``,
-beside the working checkout so that ``lock`` reads the lock, with
+Release 2.0 is commit ``5409b04``. It was cloned fresh beside the
+working checkout, so that ``lock`` reads the lock, with
 ``build/`` linked to an empty folder, and ``make signoff THREADS=14`` ran
 once, from 22:16 to 23:33 UTC (4,650 s), with status 0. It rebuilt both
 levels from RTL: the partition's sign-off started 12 minutes in, the
@@ -144,5 +144,7 @@ Each level's figures equal its record's (power 5.852 and 99.407 mW, setup
 printed no failure: scan shift through all ten chains, X after reset on
 RTL and netlists, the targets of both levels and flat timing in both
 modes (top +20.0 ps setup at SS, +7.8 ps hold at FF; partition shift
-hold +6.0 ps at FF).
+hold +6.0 ps at FF). The SLVT share, which no other record gives, was
+16.1% of the top's 44,575 cells (7,175) and 10.1% of the partition's
+20,153 (2,035), as the release run's own target check printed it.
 
