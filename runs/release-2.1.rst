@@ -198,3 +198,29 @@ skew is 21.3 ps, from ``u_fifo.skid_data[54]`` at 80.6 ps to the macro's
 
 The macro pin still binds, by the delay of the gate and its buffer over
 the shallow ``tool_clk`` tree.
+
+4 Where the Trim Runs
+=====================
+
+The trim was to run on global-route parasitics where those showed the
+partitions' drift within about 2 ps of the routed reading. Release 2.0's
+schedule reports put each partition's registers against the top's own
+sinks as below (pin arrival plus 167 ps, mean of early and late at SS),
+after the global-route stage's repair and once routed.
+
+================ ============= =========== ===========
+Partition        Global route  Routed      Drift
+================ ============= =========== ===========
+``u_port0``      +6.2 ps       +5.9 ps     -0.3 ps
+``u_port1``      +1.3 ps       +12.5 ps    +11.2 ps
+``u_port2``      -10.1 ps      +4.2 ps     +14.3 ps
+``u_port3``      +19.0 ps      +20.8 ps    +1.8 ps
+================ ============= =========== ===========
+
+Two of four drifted by 11 and 14 ps, so the trim runs on the routed
+database: each pass reads the extracted parasitics, resizes, legalizes
+the changed cells with every other cell locked, routes the touched nets
+again globally and in detail, and extracts anew. A pass whose figures
+need no change only saves the database again. In the release layout the
+first pass resized four partition buffers and routed eight nets again,
+and the later passes changed nothing.
