@@ -15,9 +15,9 @@ read_tree_constraints $sdc [list read_spef $previous.spef]
 # of its own tree. Arrivals are nominal at SS, derates lifted, as the
 # clock stage set them and as the own target check and the skew
 # schedule document read them. The mean of early and late arrival, which
-# the schedule report gives, read the top's sinks 9.4 ps early and the
-# partition pins 2.8 ps early, so partitions trimmed on it sat 6 to 12 ps
-# ahead of the top's own sinks read flat.
+# the schedule report gives, read the top's sinks 9.4 ps and the
+# partition pins 2.8 ps earlier than that, so partitions trimmed on it
+# sat 6 to 12 ps ahead of the top's own sinks read flat.
 
 proc nominal_arrival {pin} {
     set arrival [get_property $pin arrival_max_rise]
