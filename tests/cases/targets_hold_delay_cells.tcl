@@ -24,23 +24,42 @@ foreach inst [[block] getInsts] {
     incr swapped
 }
 
-# Further delay cells, named as hold cells, go after the drivers of data
-# nets. Counted, the delay cells put the share near 2.7%, above the 2.6%
-# goal and below the 8.0% limit. Left out, they would leave it at zero.
-# No more than 128 are added because each also raises utilization,
-# which must stay inside its band (57.4% against at most 57.5%).
+# Data buffers of the layout then become the smallest delay cell and
+# take hold cell names, until the delay cells alone make 2.7% of the
+# standard-cell area, above the 2.6% goal and below the 8.0% limit.
+# Left out, they would leave the share at zero. The smaller cell keeps
+# every buffer inside its old site, so utilization stays in its band.
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set area 0.0
+set hold_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} continue
+    set area [expr {$area + [cell_area $inst]}]
+    if {[regexp $hold_buffer_pattern [$inst getName]]} { set hold_area [expr {$hold_area + [cell_area $inst]}] }
+}
+set small [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 set added 0
 foreach inst [[block] getInsts] {
-    if {$added >= 128} break
-    if {![regexp {^(AND|OR|NAND|NOR)[0-9]} [[$inst getMaster] getName]]} continue
+    if {$hold_area >= 0.027 * $area} break
+    if {![string match BUFx* [[$inst getMaster] getName]] || [regexp {^(clk|skew|gate_drive|hold)} [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $delay_cell \
-        -buffer_name hold_case -net_name hold_case_net
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set area [expr {$area - [cell_area $inst]}]
+    $inst swapMaster $small
+    $inst rename hold_case_$added
+    set area [expr {$area + [cell_area $inst]}]
+    set hold_area [expr {$hold_area + [cell_area $inst]}]
     incr added
 }
-if {!$swapped || $added < 128} { error "targets_hold_delay_cells: $swapped hold buffers, $added delay cells added" }
-puts "case: $swapped hold buffers made $delay_cell, $added more added on data nets"
+if {!$swapped || $hold_area < 0.027 * $area} {
+    error "targets_hold_delay_cells: $swapped hold buffers, $added data buffers made delay cells, [format %.2f [expr {100.0 * $hold_area / $area}]]% of the area"
+}
+puts [format "case: %d hold buffers made %s, %d data buffers made HB1xp67 hold cells, %.2f%% of %.1f um2" \
+    $swapped $delay_cell $added [expr {100.0 * $hold_area / $area}] $area]
 
 file mkdir $folder
 write_db $folder/tool_port.odb
