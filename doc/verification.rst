@@ -713,31 +713,37 @@ The timing sessions give the share items once for each mode and corner
 --------------
 
 ``make check-targets-cases`` requires each case below to fail on its
-item. Every case starts from the routed database of its level.
+item. Every case starts from the routed database of its level. A case
+that must raise the share names data buffers of the layout as hold
+cells until its share is reached, so that it does not rest on the
+layout's own hold-cell count.
 
 =================================== ======================== ===============================================
 Case                                Item                     Change
 =================================== ======================== ===============================================
-``targets_hold_share.tcl``          ``hold_buffer_area``     partition hold buffers made BUFx24
-``targets_hold_delay_cells.tcl``    ``hold_buffer_goal``     partition hold buffers made HB4xp67, 128 more
-                                                             delay cells named as hold cells
-``targets_hold_goal.tcl``           ``hold_buffer_goal``     top hold buffers made BUFx2
+``targets_hold_share.tcl``          ``hold_buffer_area``     partition hold cells and data buffers made
+                                                             BUFx24 under hold names, to 9%
+``targets_hold_delay_cells.tcl``    ``hold_buffer_goal``     partition hold cells made HB4xp67, data buffers
+                                                             made HB1xp67 under hold names, to 2.7%
+``targets_hold_goal.tcl``           ``hold_buffer_goal``     top hold cells made BUFx2, data buffers named
+                                                             as hold cells, to 7.0%
 ``targets_hold_names.tcl``          ``hold_buffer_names``    ten partition hold buffers made INVx2
-``targets_hold_floor.tcl``          ``hold_floor/func/ff``   partition input buffers made SLVT
+``targets_hold_floor.tcl``          ``hold_floor/func/ff``   partition hold cells taken out, their loads
+                                                             joined to their inputs
 =================================== ======================== ===============================================
 
-The delay cell case reads 2.71% of 3,337.4 um2 with 886 hold cells, all
-of them delay cells. Without the delay cells its share would be zero.
-The case adds no more than 128 cells, because each also raises
-utilization, which must stay within 2.5 points of the 55% target. The
-top case reads 7.93%, between the goal and the limit. The floor case
-takes the partition's worst hold slack at FF from +6.0 to +1.0 ps,
-because its worst hold paths run from an input port through an input
-buffer. ``targets_hold_share.tcl`` also fails ``utilization`` and
-``hold_buffer_goal``, because BUFx24 cells are five times the size of
-the buffers that they replace. The top-level timing case
-``targets_port_clock.tcl`` also fails ``hold_buffer_goal``, as the
-release 2.0 top does, and ``hold_floor/func/ff`` at -15.2 ps, because
+On the release 2.1 layouts the delay cell case reads 2.70% of
+3,298.2 um2 with 1,206 hold cells, all of them delay cells; without the
+delay cells its share would be zero. Each of its data buffers takes the
+smaller HB1xp67, so utilization stays in its band. The top case reads
+7.00%, between the goal and the limit, and the floor case takes the
+partition's worst hold slack at FF from +10.2 to -13.0 ps. The cases
+were first written against the release 2.0 layouts, where fixed counts
+sufficed; on the release 2.1 layouts, with fewer and smaller hold cells,
+three of them passed, and they were rewritten as above.
+``targets_hold_share.tcl`` also fails ``utilization`` and
+``hold_buffer_goal``, and the top-level timing case
+``targets_port_clock.tcl`` also fails ``hold_floor/func/ff``, because
 its slowed ingress clock leaves delay the capture of the paths into
 those registers.
 
