@@ -127,7 +127,7 @@ expect=$$(sed -n 's/^.*expect: //p' $(1)); \
 if ! grep -Eq "^FAIL +([^ ]*/)?$$expect " $(2); then \
     echo "$(1): did not fail on $$expect"; tail -n 20 $(2); exit 1; \
 fi; \
-echo "$(1): rejected on $$expect as expected"; grep -E "^FAIL +([^ ]*/)?$$expect " $(2) | head -n 1
+echo "$(1): rejected on $$expect as expected"; grep -m 1 -E "^FAIL +([^ ]*/)?$$expect " $(2)
 endef
 
 # A scan case may give further options, such as a reference netlist.
@@ -217,7 +217,7 @@ check-gate-enables-cases:
 	        echo "$$case: passed, but must fail"; exit 1; \
 	    fi; \
 	    if ! grep -Eq "^FAIL +enable/" $$log; then echo "$$case: did not fail on enable/"; tail -n 20 $$log; exit 1; fi; \
-	    echo "$$case: rejected on enable/ as expected"; grep -E "^FAIL +enable/" $$log | head -n 1; \
+	    echo "$$case: rejected on enable/ as expected"; grep -m 1 -E "^FAIL +enable/" $$log; \
 	done
 
 .PHONY: check-gate-enables-cases
