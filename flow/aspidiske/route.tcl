@@ -29,7 +29,16 @@ if {$stage eq "groute"} {
     # changed 2,693 cells and cost 626 hold buffers.
 
     global_route -start_incremental
+
+    # The functional constraints hold scan_mode low, and the timer gives
+    # the static test nets behind it no slew, so electrical repair passed
+    # an INVx1 on scan_mode that drove 126 um to a partition: sign-off
+    # read 514 ps against 320. The repair sees those nets with scan_mode
+    # free, and the pin is held low again after it.
+    unset_case_analysis [get_ports scan_mode]
     repair_design
+    set_case_analysis 0 [get_ports scan_mode]
+
     repair_timing -setup -setup_margin $setup_margin {*}[hook global_route_setup_options]
     repair_hold $hold_margin $hold_buffer_percent
     detailed_placement
