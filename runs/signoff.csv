@@ -34,16 +34,16 @@ aspidiske_eco1,wire_length_um,999250
 tool_port,bench_read_gbps,288
 tool_port,bench_tool_min_gbps,25
 tool_port,bench_write_gbps,288
-tool_port,cell_area_um2,3312.26
+tool_port,cell_area_um2,3323.41
 tool_port,core_area_um2,6262.87
 tool_port,die_area_um2,6986.97
 tool_port,excepted_endpoints,121
 tool_port,exceptions,17
-tool_port,hold_slack_ns,0.005485
+tool_port,hold_slack_ns,0.01116
 tool_port,max_delays_ns,13.4488
 tool_port,period_ns,0.8888
-tool_port,power_mw,5.85235
-tool_port,setup_slack_ns,0.03636
+tool_port,power_mw,5.81768
+tool_port,setup_slack_ns,0.040354
 tool_port,synth_cells,17738
 tool_port,timed_endpoints,19406
-tool_port,wire_length_um,112208
+tool_port,wire_length_um,113010
