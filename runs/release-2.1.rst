@@ -119,6 +119,7 @@ Run Change                                         Setup SS Hold FF Hold    Part
 9   tap buffers on any tree net, root buffer cell  +43.3    +10.6   3.93%   within 2.8     free lists +6.6
 10  global-route setup repair on failing paths     +25.3    +10.8   3.91%   within 3.9     free lists +7.1
 11  trim reads nominal arrivals                    +25.3    +10.8   3.91%   within 4.1     free lists +5.9
+12  electrical repair with scan_mode free          +24.7    +10.8   3.91%   within 3.4     free lists +6.0
 === ============================================== ======== ======= ======= ============== ==========================
 
 Run 1 met the 6.0% goal at its first attempt, so no further attempt at
@@ -152,9 +153,24 @@ late on a sample of 200), the partition pins only 2.8 ps, so the
 partitions trimmed to within 3.9 ps sat 6 to 12 ps ahead of the top's
 own sinks read flat. The clock stage, the target check and the
 document all read the nominal late arrival with the derates lifted, and
-the trim now does too (run 11, the release layout): it resized four
-partition buffers in its first pass and nothing after, and the document
-then read every group within 6.4 ps flat.
+the trim now does too (run 11): it resized four partition buffers in
+its first pass and nothing after, and the document then read every
+group within 6.4 ps flat.
+
+The first whole sign-off of run 11's top failed ``electrical`` on two
+pins in both modes at SS and TT::
+
+    fail slew/func/SS: 2 pins over; worst rebuffer6/A 0.5136 ns (at most 0.32), _36839_/Y 0.4661 ns (at most 0.32)
+
+``_36839_`` is an INVx1 on ``scan_mode`` that drives 126 um of wire along
+the partitions' north edge to a buffer for partition 1. The functional
+constraints hold ``scan_mode`` low, and the flow's timer then gives the
+nets behind it no slew (0 ps at ``_36839_/Y``), so no repair saw them.
+With the case analysis lifted, the flow read 591.8 ps at ``rebuffer6/A``,
+and these two pins were its only slew violations. The global-route
+stage's electrical repair now runs with ``scan_mode`` free and holds it
+low again after it; it found 8 slew violations, and in the rebuilt top
+(run 12, the release layout) the pin reads 167.9 ps.
 
 The global-route stage's work before and after is listed below. In
 run 9 the repair still resized 4,363 cells for slack and area on a top
