@@ -486,7 +486,9 @@ the clock stage on. The hold repair alone may use the RVT delay cells
 ``HB1xp67`` to ``HB4xp67``, which the stock dont-use list removes with
 the weak logic cells. The repairs of the placement and clock stages are
 timed on global routes with the routing stage's layer adjustments, and
-the global-route stage repairs only the paths that fail there.
+the global-route stage repairs only the paths that fail there. Its
+electrical repair runs with ``scan_mode`` free, because with the pin
+held low the timer gives the static test nets behind it no slew.
 
 Hold buffers stay under 10% of standard-cell area at the top and 8% in
 the partition, at every corner and in both modes, a hold cell being one
@@ -921,7 +923,8 @@ the functional ones were chains of BUFx2 and BUFx4 for one delay each
 * Hold repair alone may use the RVT delay cells ``HB1xp67`` to
   ``HB4xp67``.
 * The placement and clock stages time their repairs on global routes,
-  and the global-route stage repairs only the paths that fail there.
+  and the global-route stage repairs only the paths that fail there,
+  and the slew of the static test nets as well.
 * Every partition ``core_clk`` pin has a buffer of its own, fed by a tap
   buffer on a tree net, and a trim stage on the routed top resizes it
   until the partition lies within 5 ps of the top's own sinks
