@@ -88,10 +88,10 @@ offsets leave.
 ==========
 
 The routed schedule is listed below. The figures come from the final
-netlists and SPEF of the top (written 2026-12-21 21:02 UTC) and of the
-partition (2026-12-21 20:59 UTC), read flat with the SS, TT and FF
+netlists and SPEF of the top (written 2026-12-22 02:58 UTC) and of the
+partition (2026-12-22 02:00 UTC), read flat with the SS, TT and FF
 libraries by the run ``make skew-schedule-doc`` at commit
-``f68b33e``. Offsets are nominal at SS, and Pins counts the clock pins
+``0c6e14b``. Offsets are nominal at SS, and Pins counts the clock pins
 of each group. Each lies within 15 ps of its target. The own target check reads the same offsets
 against the mean of the top's own unscheduled sinks (``make
 check-targets-aspidiske``), where the partition registers do not count.
@@ -99,11 +99,11 @@ check-targets-aspidiske``), where the partition registers do not count.
 =========== ======================================================= ==== =========== =============== ========== ===================================================
 Group       Sinks                                                   Pins Target (ps) Routed, SS (ps) Error (ps) Path served
 =========== ======================================================= ==== =========== =============== ========== ===================================================
-banks       ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``            8    -60.0       -65.3           5.3        R3 bank read to R4, and hold at ``wd_in``
-links       ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro/?clk``  8    +35.0       +34.9           0.1        pointer chase: link write in and link read out
-free_lists  ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk`` 4    +50.0       +54.2           4.2        I3 bank choice to ``raddr_in``
-bank_choice ``u_llm.u_free_lists.best_bank*/CLK``                   3    -30.0       -27.6           2.4        best bank to the write pointer and free-list update
-flow_flag   ``u_ingress.i1_flag*/CLK``                              1    +40.0       +47.9           7.9        I1 hash lookup to the flow flag
+banks       ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``            8    -60.0       -60.4           0.4        R3 bank read to R4, and hold at ``wd_in``
+links       ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro/?clk``  8    +35.0       +33.7           1.3        pointer chase: link write in and link read out
+free_lists  ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk`` 4    +50.0       +56.2           6.2        I3 bank choice to ``raddr_in``
+bank_choice ``u_llm.u_free_lists.best_bank*/CLK``                   3    -30.0       -30.8           0.8        best bank to the write pointer and free-list update
+flow_flag   ``u_ingress.i1_flag*/CLK``                              1    +40.0       +38.7           1.3        I1 hash lookup to the flow flag
 =========== ======================================================= ==== =========== =============== ========== ===================================================
 
 4 Tree
@@ -112,17 +112,17 @@ flow_flag   ``u_ingress.i1_flag*/CLK``                              1    +40.0  
 The routed tree figures of the same run are listed below. Insertion
 is the latest sink and skew the spread of the unscheduled sinks, both
 nominal at SS and flat, partition registers included. The ``core_clk``
-insertion is 386.2 ps against 595 ps, and its skew outside the
-scheduled sinks 53.8 ps against 100 ps.
+insertion is 388.5 ps against 595 ps, and its skew outside the
+scheduled sinks 51.4 ps against 100 ps.
 
 ============= ===== ============== ========= ===========
 Clock         Sinks Insertion (ps) Skew (ps) Limit (ps)
 ============= ===== ============== ========= ===========
-``core_clk``  25272 386.2          53.8      595 and 100
-``tool_clk0`` 196   159.1          47.4      350 and 80
-``tool_clk1`` 196   159.2          47.4      350 and 80
-``tool_clk2`` 196   151.9          47.4      350 and 80
-``tool_clk3`` 196   159.9          47.4      350 and 80
+``core_clk``  25272 388.5          51.4      595 and 100
+``tool_clk0`` 196   141.5          21.2      350 and 80
+``tool_clk1`` 196   143.0          21.2      350 and 80
+``tool_clk2`` 196   131.6          20.9      350 and 80
+``tool_clk3`` 196   142.2          21.2      350 and 80
 ============= ===== ============== ========= ===========
 
 5 Hold at FF
@@ -135,17 +135,17 @@ paths out of it and a late group on the paths into it. A path that ends
 at an ``SI`` pin is a scan shift path, whose hold check the functional
 constraints keep.
 
-=========== ====== ========== ============================================================== =================================================================
-Group       Side   Slack (ps) Startpoint                                                     Endpoint pin
-=========== ====== ========== ============================================================== =================================================================
-banks       into   +13.4      ``u_cell_buffer.bank_wdata[834]$_DFF_P_``                      ``u_cell_buffer.g_bank[3].u_bank.u_macro/wd_in[66]``
-banks       out of +144.6     ``u_cell_buffer.g_bank[5].u_bank.u_macro``                     ``u_cell_buffer.data_r4[137]$_DFF_P_/D``
-links       into   +33.8      ``u_llm.u_link_store.g_bank[6].buffer_half[0]$_DFFE_PP_``      ``u_llm.u_link_store.g_bank[6].u_link_ram.u_macro/wmask_in[5]``
-links       out of +220.2     ``u_llm.u_link_store.g_bank[0].u_link_ram.u_macro``            ``u_llm.u_link_store.g_bank[7].u_link_ram.u_macro/ren_in``
-free_lists  into   +33.6      ``u_llm.release_ptr[1][0]$_DFF_P_``                            ``u_llm.u_free_lists.g_macro[2].u_free_ram.u_macro/wdata_in[40]``
-free_lists  out of +260.3     ``u_llm.u_free_lists.g_macro[1].u_free_ram.u_macro``           ``u_llm.u_free_lists.g_bank[3].entry[0][7]$_DFFE_PP_/D``
-bank_choice into   +27.4      ``u_llm.u_free_lists.best_bank[0]$_SDFF_PP0_``                 ``u_llm.u_free_lists.best_bank[1]$_SDFF_PP0_/SI``
-bank_choice out of +27.4      ``u_llm.u_free_lists.best_bank[0]$_SDFF_PP0_``                 ``u_llm.u_free_lists.best_bank[1]$_SDFF_PP0_/SI``
-flow_flag   into   +44.4      ``u_ingress.u_flow_table.g_row[0].row_flags[29]$_SDFFE_PP0P_`` ``u_ingress.i1_flag$_DFF_P_/SI``
-flow_flag   out of +49.4      ``u_ingress.i1_flag$_DFF_P_``                                  ``u_ingress.i1_same_hash$_DFF_P_/SI``
-=========== ====== ========== ============================================================== =================================================================
+=========== ====== ========== ========================================================= =================================================================
+Group       Side   Slack (ps) Startpoint                                                Endpoint pin
+=========== ====== ========== ========================================================= =================================================================
+banks       into   +16.9      ``u_cell_buffer.bank_wdata[690]$_DFF_P_``                 ``u_cell_buffer.g_bank[2].u_bank.u_macro/wd_in[178]``
+banks       out of +153.5     ``u_cell_buffer.g_bank[5].u_bank.u_macro``                ``u_cell_buffer.data_r4[121]$_DFF_P_/D``
+links       into   +27.5      ``u_llm.u_link_store.g_bank[4].buffer_half[1]$_DFFE_PP_`` ``u_llm.u_link_store.g_bank[4].u_link_ram.u_macro/wmask_in[35]``
+links       out of +209.8     ``u_llm.u_link_store.g_bank[3].u_link_ram.u_macro``       ``u_llm.u_link_store.g_bank[6].u_link_ram.u_macro/ren_in``
+free_lists  into   +36.8      ``u_llm.release_ptr[1][3]$_DFF_P_``                       ``u_llm.u_free_lists.g_macro[2].u_free_ram.u_macro/wdata_in[27]``
+free_lists  out of +265.5     ``u_llm.u_free_lists.g_macro[1].u_free_ram.u_macro``      ``u_llm.u_free_lists.g_bank[3].entry[0][7]$_DFFE_PP_/D``
+bank_choice into   +11.8      ``u_llm.deq_ptr[10]$_DFF_P_``                             ``u_llm.u_free_lists.best_bank[1]$_SDFF_PP0_/SI``
+bank_choice out of +12.4      ``u_llm.u_free_lists.best_bank[1]$_SDFF_PP0_``            ``u_llm.u_free_lists.best_bank[2]$_SDFF_PP0_/SI``
+flow_flag   into   +30.9      ``u_regs.flow_enable$_SDFFE_PP1P_``                       ``u_ingress.i1_flag$_DFF_P_/D``
+flow_flag   out of +49.8      ``u_ingress.i1_flag$_DFF_P_``                             ``u_ingress.u_flow_table.g_row[17].row_flags[1]$_SDFFE_PP0P_/SI``
+=========== ====== ========== ========================================================= =================================================================
