@@ -203,7 +203,7 @@ further.
 release 2.1 databases and read them back. The LEFs keep their sizes,
 460 and 711 signal pins, none without a shape, and the top's LEF
 (45.5 MB) has 49 VDD and 50 VSS shapes on M9 and 48.8%, 42.1%, 60.9%,
-48.5%, 73.2% and 63.7% of the track length free on M3 to M8. The
+48.6%, 73.2% and 63.7% of the track length free on M3 to M8. The
 read-back is compared below with the port paths of the full layout, in
 ps.
 
@@ -214,16 +214,17 @@ Level         Mode  Check         Full, port   Read-back
 ``tool_port`` func  setup, SS     +84.9        +85.3
 ``tool_port`` func  hold, FF      +10.2        +9.4
 ``tool_port`` shift setup, SS     --           +6658.6
-``aspidiske`` func  setup, SS     +54.2        +55.9
-``aspidiske`` func  hold, FF      +12.0        +11.9
-``aspidiske`` shift setup, SS     --           +4177.5
+``aspidiske`` func  setup, SS     +57.9        +57.9
+``aspidiske`` func  hold, FF      +13.2        +13.2
+``aspidiske`` shift setup, SS     --           +4183.5
 ============= ===== ============= ============ ==========
 
 The partition agrees within 0.8 ps, its model reading hold 0.8 ps
-pessimistic. The top's worst output path in the full layout is now
-+54.2 ps against +55.9 ps read back, 1.7 ps optimistic, where release
-2.0's model read ``scan_out[8]`` 18 ps optimistic. The cause of either
-figure was not traced.
+pessimistic, and the top's model gives the full layout's port figures.
+Release 2.0's top model read ``scan_out[8]`` 18 ps optimistic; in
+release 2.1 the worst output path (+58.6 ps) lies above the worst input
+path (+57.9 ps), and whether the model still reads the output paths
+optimistic was not traced.
 
 8 Open Items
 ============
@@ -240,6 +241,6 @@ figure was not traced.
 - The top's abstract blocks M1 to M6 over the partitions, as its flow
   view of the partition does.
 - Release 2.0's top model was 18 ps optimistic on, or left out, the
-  functional-mode timing of ``scan_out[8]`` (section 6); release 2.1's
-  is 1.7 ps optimistic on its worst output path (section 7). Neither was
-  traced.
+  functional-mode timing of ``scan_out[8]`` (section 6). In release 2.1
+  the worst port path is an input path, which the model reads exactly;
+  the output paths were not compared one by one.
