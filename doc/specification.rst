@@ -959,7 +959,7 @@ Figure                          Top                  Partition
 Hold cells                      3,514 (3.91%)        428 (0.75%)
 Of them delay cells             3,472                427
 Scan inputs padded              61 (1,011 before)    51 (354 before)
-Partitions against own sinks    within 4.1 ps        n/a
-Scheduled groups, flat          within 6.4 ps        n/a
+Partitions against own sinks    within 3.4 ps        n/a
+Scheduled groups, flat          within 6.2 ps        n/a
 ``tool_clk`` skew               n/a                  21.2 ps
 =============================== ==================== ====================
