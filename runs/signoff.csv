@@ -2,19 +2,19 @@ name,figure,value
 aspidiske,bench_read_gbps,288
 aspidiske,bench_tool_min_gbps,25
 aspidiske,bench_write_gbps,288
-aspidiske,cell_area_um2,6037.99
+aspidiske,cell_area_um2,5822.61
 aspidiske,core_area_um2,113098
 aspidiske,die_area_um2,116332
 aspidiske,excepted_endpoints,1316
 aspidiske,exceptions,19
-aspidiske,hold_slack_ns,0.008466
+aspidiske,hold_slack_ns,0.010394
 aspidiske,max_delays_ns,13.4488
 aspidiske,period_ns,0.8888
-aspidiske,power_mw,99.4074
-aspidiske,setup_slack_ns,0.027652
+aspidiske,power_mw,98.919
+aspidiske,setup_slack_ns,0.030547
 aspidiske,synth_cells,28232
 aspidiske,timed_endpoints,40837
-aspidiske,wire_length_um,986852
+aspidiske,wire_length_um,1.01008e+06
 aspidiske_eco1,bench_read_gbps,288
 aspidiske_eco1,bench_tool_min_gbps,25
 aspidiske_eco1,bench_write_gbps,288
