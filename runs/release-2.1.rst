@@ -240,3 +240,96 @@ again globally and in detail, and extracts anew. A pass whose figures
 need no change only saves the database again. In the release layout the
 first pass resized four partition buffers and routed eight nets again,
 and the later passes changed nothing.
+
+5 Record Runs
+=============
+
+The first passing whole sign-off run of each level after the change was
+made with ``--record`` in the working build folder, the partition first,
+since the top's ``levels`` check reads its verdict.
+
+=============== ======================================================= =============== ==========
+Level           Command                                                 Layout commit   Run time
+=============== ======================================================= =============== ==========
+``tool_port``   ``signoff run signoff/tool_port.toml -j 5 --record``    ``ca1f0af``     22 min
+``aspidiske``   ``signoff run signoff/aspidiske.toml -j 12 --record``   ``5346ba0``     1 h 5 min
+=============== ======================================================= =============== ==========
+
+Their last lines::
+
+    SIGNOFF PASS tool_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS aspidiske: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's layout is the same, byte for byte, in every later build
+of this release (its flow files did not change after ``ca1f0af``). One
+earlier whole run of the top, on run 11's layout, failed ``electrical``
+(section 2); its figures were not recorded. Each run wrote its 16 figures
+to ``runs/signoff.csv``, and the goals passed: power 5.82 and 98.92 mW
+against 5.97 and 101.4 mW, and hold at FF in both modes +11.2 and
++10.4 ps against +4.5 and +5 ps.
+
+6 Before and After
+==================
+
+The figures of release 2.0's record runs and of these runs are listed
+below. Sign-off figures come from the record runs, the others from the
+flow and ``make own-checks`` on the same layouts.
+
+=========================================== ================= =================
+Figure                                      Release 2.0       Release 2.1
+=========================================== ================= =================
+Hold cells, top, share of standard cells    6,486, 9.03%      3,514, 3.91%
+Hold cells, top, added at the clock stage   4,028             2,930
+Hold cells, top, added at global route      2,458             584
+Hold cells, top, on scan inputs             1,486             85
+Hold cells, top, delay cells                0                 3,472
+Hold cells, partition                       758, 1.97%        428, 0.75%
+Hold cells, partition, on scan inputs       400               59
+Cells changed at the top's global route     3,551             160
+Setup at SS, top / partition (sign-off)     +27.7 / +36.4 ps  +30.5 / +40.4 ps
+Hold at FF, top / partition (sign-off)      +8.5 / +5.5 ps    +10.4 / +11.2 ps
+Power, top / partition, workload at TT      99.41 / 5.85 mW   98.92 / 5.82 mW
+IR drop, top, VDD / VSS                     0.40% / 0.42%     0.36% / 0.32%
+IR drop, partition                          0.18%             0.18%
+Offsets, worst error, flat                  7.9 ps            6.2 ps
+Offsets, worst error, against own sinks     9.6 ps            6.0 ps
+Partitions against the top's own sinks      not read          within 3.4 ps
+``core_clk`` insertion / skew, flat         386.2 / 53.8 ps   388.5 / 51.4 ps
+``tool_clk`` insertion / skew, flat         159.9 / 47.4 ps   143.0 / 21.2 ps
+SLVT share, top / partition                 16.1% / 10.1%     21.9% / 10.9%
+Utilization, top / partition, routed        52.9% / 57.0%     52.7% / 57.2%
+Standard-cell area, top / partition (um2)   6,038.0 / 3,312.3 5,822.6 / 3,323.4
+Mutants, top / partition                    29/30, 19/20;     29/30, 19/20;
+                                            29/30, 17/20      29/30, 17/20
+Coverage, top / partition, lines, branches  100%, 98.7% /     100%, 98.7% /
+                                            100%, 100%        100%, 100%
+=========================================== ================= =================
+
+The top's SLVT share rose from 16.1% to 21.9% of its cells, because its
+placement stage now repairs setup on global routes, where it started
+88 ps short on 865 endpoints and swapped 1,897 cells to another flavour.
+It stays under the 28% limit, and the workload power fell by 0.5 mW.
+
+8 Not Checked
+=============
+
+- The partition's electrical repair still runs with ``scan_mode`` held
+  by case analysis. Its static nets passed sign-off's ``electrical``, but
+  no flow step judges them.
+- The schedule reports of the clock, route and final stages read the
+  mean of early and late arrival, which lies up to 9.4 ps from the
+  nominal reading that the trim, the target check and the document use.
+- Two free-list units land about 15 ps late with every trim size. The
+  group's mean stays within 6.2 ps of its target.
+- The restitched top chain 0 starts at the south band, while
+  ``scan_in[0]`` stands on the north edge, so its first hop is long; the
+  clock stage's repair closes its setup, but the order was not chosen
+  for wire length.
+- The trim routes the input net of a resized group buffer again, a tree
+  net whose other sinks can move by a few ps; in the release layout it
+  resized partition buffers only.
+- The global-route stage still adds 584 hold cells, 484 of them on the
+  bank macros' inputs, which that stage's global routes read a little
+  faster than the clock stage's did.
+- ``tool_clk`` skew is still bound by the FIFO macro's ``rclk`` pin,
+  21 ps after the earliest register.
