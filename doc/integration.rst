@@ -82,24 +82,24 @@ that drive the other ``txp_*`` outputs, inside the partition. The APB port
 registers are found in the same way. Each arrival is nominal (the mean of
 early and late arrival), read on the routed top and partition netlists,
 flat with their own parasitics, by ``make check-targets-aspidiske`` at
-commit ``814c9d7`` on the release 2.1 final databases. Each cell gives
+commit ``5346ba0`` on the release 2.1 final databases. Each cell gives
 the mean arrival with the window that the registers must stay in, which
 is release 1.0's routed spread with 10 ps of margin on either side.
 
 =========== ============= ========= ==================== ==================== ====================
 Interface   Clock         Registers SS (ps)              TT (ps)              FF (ps)
 =========== ============= ========= ==================== ==================== ====================
-``ing_*``   ``core_clk``  281       303.2 (285 to 340)   234.2 (220 to 270)   198.7 (185 to 230)
-``tx0_*``   ``tool_clk0`` 173       117.9 (95 to 130)    92.2 (70 to 105)     79.0 (60 to 90)
+``ing_*``   ``core_clk``  281       303.3 (285 to 340)   234.2 (220 to 270)   198.7 (185 to 230)
+``tx0_*``   ``tool_clk0`` 173       117.9 (95 to 130)    92.2 (70 to 105)     78.9 (60 to 90)
 ``tx1_*``   ``tool_clk1`` 173       119.6 (95 to 135)    93.1 (70 to 105)     79.3 (60 to 90)
 ``tx2_*``   ``tool_clk2`` 173       108.6 (90 to 125)    84.0 (65 to 100)     71.5 (55 to 85)
-``tx3_*``   ``tool_clk3`` 173       118.7 (95 to 130)    92.8 (70 to 105)     79.3 (55 to 90)
-``apb_p*``  ``apb_clk``   88        83.5 (70 to 100)     65.6 (55 to 80)      56.5 (45 to 70)
+``tx3_*``   ``tool_clk3`` 173       118.7 (95 to 130)    92.7 (70 to 105)     79.3 (55 to 90)
+``apb_p*``  ``apb_clk``   88        83.1 (70 to 100)     65.3 (55 to 80)      56.2 (45 to 70)
 =========== ============= ========= ==================== ==================== ====================
 
 In release 2.1 the stream port registers arrive 5 to 9 ps later than in
 release 2.0 at SS (``tx0_*`` 108.8 ps then) and the ingress registers
-2.8 ps earlier, all within their windows. The cause of the later stream
+2.7 ps earlier, all within their windows. The cause of the later stream
 registers was not traced.
 
 The ingress and APB budgets count from the register nearest the mean

@@ -2,6 +2,102 @@
 Aspidiske-TM Releases
 =======================
 
+Release 2.1
+===========
+
+1 Changes
+---------
+
+Release 2.1 recovers the top's hold-buffer area at its causes, on a new
+implementation of both levels with release 2.0's RTL, constraints and
+benches (specification, section 15). It keeps release 2.0's function,
+pins and pin order, floorplan and outlines, power grid, skew schedule
+targets, limits and own targets.
+
+- The scan chains are stitched again after the clock tree is built, by
+  clock leaf, at both levels. Chain lengths, ports and ends stay within
+  the rules, and the integration notes give the new order.
+- Hold repair alone may use the kit's RVT delay cells ``HB1xp67`` to
+  ``HB4xp67``; 3,472 of the top's 3,514 hold cells are delay cells.
+- The placement and clock stages time their repairs on global routes,
+  and the global-route stage repairs only failing paths (a hook of the
+  layout tool).
+- Every partition ``core_clk`` pin has a buffer of its own, fed by a tap
+  buffer, and a new trim stage on the routed top resizes it until each
+  partition lies within 5 ps of the top's own sinks, and resizes the
+  skew buffers of any scheduled group more than 7.5 ps off. It is part
+  of ``make signoff`` through ``make final-aspidiske``.
+- The partition's FIFO read gate may hang on the ``tool_clk`` port's own
+  net: ``tool_clk`` skew falls from 47.4 to 21.2 ps.
+- The own target check counts hold cells by Liberty function, holds the
+  goals of 6.0% (top) and 2.6% (partition) beside the limits and a hold
+  floor at FF, and names the sinks that bound each clock's skew. The
+  sign-off configurations hold the power goals (101.4 and 5.97 mW) and
+  the hold goals at FF (+5 and +4.5 ps).
+- ``make hold-split-LEVEL`` reports where a level's hold buffers come
+  from.
+
+2 Signed Off
+------------
+
+The first whole run of each level on the release 2.1 layouts was run
+with ``--record`` in the working build folder, and each printed SIGNOFF
+PASS. Their figures are in ``runs/signoff.csv`` and the record
+``runs/release-2.1.rst``.
+
+============= ================================ ====================== ==========
+Level         Verdict                          Commit of the layout   Run time
+============= ================================ ====================== ==========
+``tool_port`` SIGNOFF PASS, 28 checks          ``ca1f0af``            22 min
+``aspidiske`` SIGNOFF PASS, 29 checks          ``5346ba0``            1 h 5 min
+============= ================================ ====================== ==========
+
+The project's own checks (scan shift through every chain, X after reset,
+clock, port-window, hold-cell, gated-flop and memory-gate targets, and
+flat timing at SS and FF in both modes) passed on the same layouts
+(``make own-checks``).
+
+@@RELEASE_RUN@@
+
+The figures of release 2.1 against release 2.0 are listed below.
+
+================================== ================= =================
+Figure                             Release 2.0       Release 2.1
+================================== ================= =================
+Hold cells, top / partition        9.03% / 1.97%     3.91% / 0.75%
+Hold cells on scan inputs, top     1,486             85
+Power, top, workload at TT         99.4 mW           98.9 mW
+Power, partition                   5.85 mW           5.82 mW
+Setup at SS, top / partition       +27.7 / +36.4 ps  +30.5 / +40.4 ps
+Hold at FF, top / partition        +8.5 / +5.5 ps    +10.4 / +11.2 ps
+Offsets, worst error, flat / own   7.9 / 9.6 ps      6.2 / 6.0 ps
+``tool_clk`` skew                  47.4 ps           21.2 ps
+SLVT share, top / partition        16.1% / 10.1%     21.9% / 10.9%
+IR drop, top (limit 1.5%)          0.42%             0.36%
+================================== ================= =================
+
+3 Open Items
+------------
+
+``signoff/pending`` is empty: the top's hold cells meet the 6.0% goal
+at the first attempt, and every partition lies within 5 ps of the top's
+own sinks after the trim.
+
+- The partition's electrical repair still runs with ``scan_mode`` held
+  low; its static test nets passed sign-off, but no flow step judges
+  them.
+- The stage schedule reports read the mean of early and late arrival,
+  up to 9.4 ps from the nominal reading of the trim, the target check
+  and the skew schedule document.
+- Two free-list units land about 15 ps late at every trim size, with
+  the group within 6.2 ps of its target.
+- The top's SLVT share rose to 21.9% (limit 28%), from the placement
+  stage's repair on global routes.
+- ``tool_clk`` skew is still bound by the FIFO macro's read clock pin.
+- Release 2.0's open items stand: surviving mutants (top 25 and 90,
+  partition 10, 94, 95 and 102), typical-only SRAM timing views, and a
+  hand-off SPEF without via resistance.
+
 Release 2.0
 ===========
 
