@@ -13,65 +13,76 @@ hardened partition `tool_port` and 24 SRAM macros.
 
 ## Status
 
-**Release 2.0 is signed off** at commit `5409b04`. One `make signoff
-THREADS=14` in a fresh clone beside the checkout, with `build/` linked to
-an empty folder, rebuilt both levels from RTL (DEF and GDS digests equal
-to the record runs' layouts, `runs/release-2.0.sha256`) and printed
-SIGNOFF PASS for `tool_port` (29 checks) and `aspidiske` (30 checks),
-each with `lock` passed and `record` compared, and the project's own
-checks passed, in 1 h 17 min ([runs/release-2.0.rst](runs/release-2.0.rst)).
-Release 2.0 gates every SRAM clock pin on the macro's own access and the
-ingress data and bank address registers on their valid bits, folds
-release 1.1's `MIN_FREE` into the RTL, and rebuilds both levels from RTL
-on release 1.1's outlines, pin order and power grid
-([doc/release.rst](doc/release.rst), specification sections 9 and 14).
-Power on the workload fell from 208.0 mW to 99.4 mW at the top and from
-8.58 mW to 5.85 mW in the partition. What stays open is listed in the
-release notes, among it the top's hold-buffer share of 9.0% against 10%
-and how closely the flat reading of the scheduled offsets follows the
-placed estimate.
+**Release 2.1 is commit `f88d320`.** It recovers the top's hold-buffer
+area at its causes on a new implementation of both levels, with release
+2.0's RTL, constraints and benches ([doc/release.rst](doc/release.rst),
+specification section 15, [runs/release-2.1.rst](runs/release-2.1.rst)):
+the scan chains are stitched again by clock leaf after the tree is
+built, hold repair may use the kit's delay cells, the placement and
+clock stages repair on global routes, and a trim stage on the routed top
+brings every partition within 5 ps of the top's own sinks. The top's
+hold cells fell from 9.03% to 3.91% of its standard-cell area (goal
+6.0%) and the partition's from 1.97% to 0.75%, with workload power at
+98.9 mW and 5.82 mW (release 2.0: 99.4 and 5.85 mW). The first whole
+sign-off run of each level on these layouts printed SIGNOFF PASS
+(`tool_port` 28 checks, `aspidiske` 29 checks), and the own checks
+passed. The release run, one `make signoff THREADS=14` in a fresh clone beside the checkout with `build/` linked to an empty folder, rebuilt both levels with the record runs' DEF and GDS (`runs/release-2.1.sha256`) and printed SIGNOFF PASS for `tool_port` (29 checks, `lock` passed, `record` compared 18 of 18); its top-level run had not ended when this was written. What stays open is listed in the release
+notes.
 
 ![Routed partition](doc/images/tool_port_routed.png)
 
-Releases 1.0 (`812c668`) and 1.1 (`94a1251`) are signed off at their own
-commits, where one `make signoff` rebuilds them and compares their
-recorded DEF and GDS digests (release 1.1's ECO flow,
-`make final-aspidiske_eco1`, and `make check-release-1.0` stand there).
-Their sign-off records ([runs/release-1.0.rst](runs/release-1.0.rst),
-[runs/release-1.1.rst](runs/release-1.1.rst)) stand at those commits,
-since the lock beside a newer checkout holds release 1.1's patched
-bench. Their figures are in the release notes.
+Earlier releases stay buildable at their own commits: release 1.0
+(`812c668`), 1.1 (`94a1251`) and 2.0 (`5409b04`). To rebuild one, clone
+the repository beside this checkout, check out the release commit, link
+`build/` to an empty folder and run `make signoff THREADS=N`; the run
+rebuilds both levels from RTL and compares the layout and figures with
+that commit's records (release 1.1's ECO flow, `make final-aspidiske_eco1`,
+and `make check-release-1.0` stand at `94a1251`). Sign-off's `lock`
+compares the checkout with the lock that stands beside it, which now
+holds release 2.0's RTL, constraints and benches. Release 2.0's commit
+holds the same files, but at `812c668` and `94a1251` that one check
+fails against the later lock; their records
+([runs/release-1.0.rst](runs/release-1.0.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst),
+[runs/release-2.0.rst](runs/release-2.0.rst)) stand at those commits, and
+their figures are in the release notes.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit of the layout it
 was made from. The sign-off figures come from the record runs of
-[runs/release-2.0.rst](runs/release-2.0.rst), which the release run at
-`5409b04` compared within 2% (`record`, 18 of 18 items a level) on the
-same layouts, and the own-check figures from `make own-checks`, which
-passed in both.
+[runs/release-2.1.rst](runs/release-2.1.rst) and the own-check figures
+from `make own-checks` on the same layouts. The partition's layout was
+made at `ca1f0af` and is unchanged, byte for byte, through the top's
+release layout at `5346ba0`.
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit or goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record run | `f68b33e` |
-| `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | record run | `3364eb8` |
-| Release 2.0 release run: `tool_port` / `aspidiske` | SIGNOFF PASS, `lock` and `record` | SIGNOFF PASS, 29 / 30 checks | `make signoff` from a fresh clone | `5409b04` |
-| Power, top / partition, workload at TT | goals 150 / 7.5 mW | 99.4 mW / 5.85 mW | record runs, `power`, `goals` | `3364eb8`, `f68b33e` |
+| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record run | `ca1f0af` |
+| `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | record run | `5346ba0` |
+| Release 2.1 release run: `tool_port` / `aspidiske` | SIGNOFF PASS, `lock` and `record` | `tool_port` SIGNOFF PASS, 29 checks; `aspidiske` running | `make signoff` from a fresh clone | `f88d320` |
+| Power, top / partition, workload at TT | goals 101.4 / 5.97 mW | 98.9 mW / 5.82 mW | record runs, `power`, `goals` | `5346ba0`, `ca1f0af` |
 | Cells written / read, slowest tool port | 288 / 25 Gb/s | 288 / 288 / 25 Gb/s | record runs, `bench` | both |
 | Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 19/20 and 29/30, 17/20 | record runs, `mutants` | both |
 | Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | record runs, `coverage` | both |
-| `tool_port` setup at SS / hold at FF | met | +36.4 ps / +5.5 ps | record run, `slack` | `f68b33e` |
-| `aspidiske` setup at SS / hold at FF | met | +27.7 ps / +8.5 ps | record run, `slack` | `3364eb8` |
-| IR drop, top / partition | 1.5% / 0.5% | 0.42% (VSS; VDD 0.40%) / 0.18% | record runs, `ir` | both |
+| `tool_port` setup at SS / hold at FF | met; hold goal +4.5 ps | +40.4 ps / +11.2 ps | record run, `slack`, `goals` | `ca1f0af` |
+| `aspidiske` setup at SS / hold at FF | met; hold goal +5 ps | +30.5 ps / +10.4 ps | record run, `slack`, `goals` | `5346ba0` |
+| IR drop, top / partition | 1.5% / 0.5% | 0.36% (VDD; VSS 0.32%) / 0.18% | record runs, `ir` | both |
 | Die area, top / partition | 118,500 / 7,300 um2 | 116,332 / 6,987 um2 (release 1.1's outlines) | record runs, `goals` | both |
+| Channel between partitions | at most 12 um | 4.10 um (both pairs) | `make own-checks` (targets) | `5346ba0` |
+| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 57.2% / 52.7% | `make own-checks` (targets) | both |
+| SLVT share, partition / top | at most 28% | 10.9% / 21.9% | `make own-checks` (targets) | both |
+| Hold cells, partition / top, every corner and mode | limits 8% / 10%, goals 2.6% / 6.0% | 0.75% / 3.91% | `make own-checks` (targets) | both |
+| Hold at FF, partition / top, flat, both modes | goals +4.5 / +5 ps | +10.1 / +10.8 ps | `make own-checks` (targets, flat) | both |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 388.5 ps / 51.4 ps | `make own-checks` (flat) | `5346ba0` |
+| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 143.0 ps / 21.2 ps (worst copy) | `make own-checks` (flat) | `5346ba0` |
+| Scheduled offsets against target | within 15 ps | within 6.2 ps flat, 6.0 ps against the top's own sinks | `make own-checks`, skew schedule document | `5346ba0` |
+| Partitions against the top's own sinks | within 5 ps | within 3.4 ps | trim stage report | `5346ba0` |
+| Port register clock arrival, every interface and corner | windows of the integration notes | inside every window (ingress 299.5 to 314.3 ps at SS) | `make own-checks` (targets) | `5346ba0` |
 | Memory clock pins behind a gate | every pin | 32 of 32 / 2 of 2 | `make own-checks` (targets) | both |
 | Flops behind a clock gate, top / partition | 6,682 / 3,980 | 6,682 of 7,463 / 3,980 of 4,666 | `make own-checks` (targets) | both |
-| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 386.2 ps / 53.8 ps | `make own-checks` (flat) | `3364eb8` |
-| Scheduled offsets against target | within 15 ps | within 7.9 ps flat, 9.6 ps against the top's own sinks | `make own-checks`, skew schedule document | `3364eb8` |
-| Hold buffers, partition / top, every corner and mode | 8% / 10% | 1.97% / 9.03% | `make own-checks` (targets) | both |
-| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 57.0% / 52.9% | `make own-checks` (targets) | both |
-| Flat timing, setup at SS / hold at FF, top | met | +20.0 ps / +7.8 ps | `make own-checks` (flat) | `3364eb8` |
-| Scan shift through every chain / X after reset | pass | pass, chain ends off the synchronizers | `make own-checks` | both |
+| Flat timing, setup at SS / hold at FF, top | met | +24.7 ps / +10.8 ps | `make own-checks` (flat) | `5346ba0` |
+| Scan shift through every chain / X after reset | pass | pass, ten chains in clock leaf order, ends off the synchronizers | `make own-checks` | both |
 
 ## Using the repository
 
@@ -84,19 +95,20 @@ the floorplan and scan target check, proves that netlist equal to the RTL
 Beside these layout checks it runs the sign-off command's lock, design,
 bench, mutant and coverage checks of both levels. The three parts run
 side by side on 15 threads, and each prints its output in one piece when
-it ends. On a clean clone with an empty home folder, `.ci/run` passed at
-`6c54cc2` (release 2.0 and its records) in 6 min 51 s; the later commit
-redraws the pictures only.
+it ends. On a clean clone with an empty home folder, `.ci/run` passed at `469d20f` in 8 min 51 s, beside the release run; the later commits change documents and run records only.
 
 The other entry points are listed below.
 
 | Command | What it does |
 |---|---|
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement |
-| `make final-LEVEL` | clock trees, routing, fill, final views and GDS |
+| `make final-LEVEL` | clock trees, routing, the top's clock trim, fill, final views and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the partition's whole sign-off, then the top's, then the own checks (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
-| `make own-checks` | scan shift through every chain, reset X check, clock, port window, hold-buffer and area targets, flat timing |
+| `make own-checks` | scan shift through every chain, reset X check, clock, port window, hold-cell and area targets, flat timing |
+| `make check-own-cases` | the bad cases under `tests/cases`, each of which an own check must reject |
+| `make hold-split-LEVEL` | where a level's hold buffers come from: stage, endpoint class, sink groups |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, section 7) |
+| `make skew-schedule-doc` | rewrites the skew schedule document from the final databases |
 | `make unit-benches` | the unit benches under `tb/unit` |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 
@@ -122,6 +134,6 @@ are OpenROAD (pictures), KLayout (GDS merge), Verilator, Yosys and rumur.
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutant and coverage figures |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | every scheduled clock offset with its target and routed value |
-| [doc/release.rst](doc/release.rst) | releases 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
+| [doc/release.rst](doc/release.rst) | releases 2.1, 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, port timing reference, resets, scan, power |
 | [runs/README.rst](runs/README.rst) | the run table and the run records |
