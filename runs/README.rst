@@ -53,7 +53,7 @@ tool_port    final     32.0       0.0      10.1      n/a          0     3,323.4 
 aspidiske    final     27.9       0.0      9.1       n/a          0     5,882.4     ``release-2.1.rst``
 aspidiske    final     50.8       0.0      9.2       n/a          0     5,920.0     ``release-2.1.rst``
 aspidiske    final     43.3       0.0      10.6      n/a          0     5,889.1     ``release-2.1.rst``
-aspidiske    final     25.3       0.0      10.8      64 adjusted  0     5,822.7     ``release-2.1.rst``
+aspidiske    final     24.7       0.0      10.8      64 adjusted  0     5,822.6     ``release-2.1.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -75,7 +75,7 @@ final stage over the whole top. The rows marked
 memory clock gates, in the order of that record; the last of each level
 went to sign-off, and the top's groute row stopped on the hold-buffer
 limit. The rows marked ``release-2.1.rst`` are release 2.1's partition
-and its runs 1, 4, 9 and the release layout of the top, in the order of
+and its runs 1, 4, 9 and 12 (the release layout) of the top, in the order of
 that record; "64 adjusted" is 64 gcell edges one track over the
 adjusted capacity, each with free tracks. Overflow "1 (adjusted)" is one track on one
 gcell edge over the capacity left by the 0.25 layer adjustment, with no
