@@ -45,9 +45,18 @@ clock leaf to another, and none lies within a leaf. Their capture clock
 arrives from 30 ps before to 50 ps after the launch clock at FF, and
 even hops with the capture 10 ps early were padded, because between
 leaves the derates of both branches count and the common path is short.
-Of the 2,520 functional endpoints, 1,081 took three or more buffers in a
-chain, mostly on the link macros' inputs (scheduled 35 ps late) and the
-input ports, where the repair had only BUFx2 and BUFx4 to give delay.
+The repaired endpoints are listed below by the hold buffers on the path
+into each. Of the 2,520 functional endpoints, 1,081 took three or more
+buffers in a chain, mostly on the link macros' inputs (scheduled 35 ps
+late) and the input ports, where the repair had only BUFx2 and BUFx4 to
+give delay.
+
+=========== ====== ====== ====== ====== ====== ==========
+Endpoints   1      2      3      4      5 to 8 Total
+=========== ====== ====== ====== ====== ====== ==========
+Scan        641    231    79     35     25     1,011
+Functional  1,039  400    462    249    370    2,520
+=========== ====== ====== ====== ====== ====== ==========
 
 The global-route stage began 61.4 ps short on 225 endpoints. Its setup
 repair changed 3,551 cells (1,575 in size only, 1,327 in flavour only,
