@@ -57,7 +57,18 @@ clock, port-window, hold-cell, gated-flop and memory-gate targets, and
 flat timing at SS and FF in both modes) passed on the same layouts
 (``make own-checks``).
 
-@@RELEASE_RUN@@
+Release 2.1 is commit ``f88d320``. In a fresh clone at that commit,
+beside the working checkout and with ``build/`` linked to an empty
+folder, one ``make signoff THREADS=14`` (1 h 25 min) rebuilt both levels
+from RTL with the same DEF and GDS as the record runs' layouts
+(``runs/release-2.1.sha256``) and printed::
+
+    SIGNOFF PASS tool_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aspidiske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``lock`` passed and ``record`` compared (18 of 18 items) in each,
+and the own checks passed on both levels (``runs/release-2.1.rst``,
+section 7). Later commits change documents and run records only.
 
 The figures of release 2.1 against release 2.0 are listed below.
 

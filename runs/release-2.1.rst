@@ -319,6 +319,33 @@ placement stage now repairs setup on global routes, where it started
 88 ps short on 865 endpoints and swapped 1,897 cells to another flavour.
 It stays under the 28% limit, and the workload power fell by 0.5 mW.
 
+7 Release Run
+=============
+
+Release 2.1 is commit ``f88d320``. It was cloned fresh beside the
+working checkout, so that ``lock`` reads the lock, with ``build/``
+linked to an empty folder, and ``make signoff THREADS=14`` ran once,
+from 04:05 to 05:30 UTC (5,072 s), with status 0. It rebuilt both levels
+from RTL, and both levels' DEF and GDS equal those of the record runs'
+layouts, byte for byte (``runs/release-2.1.sha256``). CI ran beside it
+for nine minutes. The last lines of the two sign-off runs::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tool_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS aspidiske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each level's figures equal its record's (power 5.818 and 98.919 mW,
+setup +40.4 and +30.5 ps, hold +11.2 and +10.4 ps). The own checks that
+followed printed no failure: scan shift through all ten chains, X after
+reset on RTL and netlists, the targets of both levels and flat timing
+in both modes (top +24.7 ps setup at SS and +10.8 ps hold at FF,
+partition +33.0 ps and +10.1 ps).
+
 8 Not Checked
 =============
 

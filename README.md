@@ -13,21 +13,25 @@ hardened partition `tool_port` and 24 SRAM macros.
 
 ## Status
 
-**Release 2.1 is commit `f88d320`.** It recovers the top's hold-buffer
-area at its causes on a new implementation of both levels, with release
-2.0's RTL, constraints and benches ([doc/release.rst](doc/release.rst),
-specification section 15, [runs/release-2.1.rst](runs/release-2.1.rst)):
+**Release 2.1 is signed off** at commit `f88d320`. One `make signoff
+THREADS=14` in a fresh clone beside the checkout, with `build/` linked to
+an empty folder, rebuilt both levels from RTL with the record runs' DEF
+and GDS (`runs/release-2.1.sha256`) and printed SIGNOFF PASS for
+`tool_port` (29 checks) and `aspidiske` (30 checks), each with `lock`
+passed and `record` compared (18 of 18), and the own checks passed, in
+1 h 25 min ([runs/release-2.1.rst](runs/release-2.1.rst), section 7).
+
+Release 2.1 recovers the top's hold-buffer area at its causes on a new
+implementation of both levels, with release 2.0's RTL, constraints and
+benches ([doc/release.rst](doc/release.rst), specification section 15):
 the scan chains are stitched again by clock leaf after the tree is
 built, hold repair may use the kit's delay cells, the placement and
 clock stages repair on global routes, and a trim stage on the routed top
 brings every partition within 5 ps of the top's own sinks. The top's
 hold cells fell from 9.03% to 3.91% of its standard-cell area (goal
 6.0%) and the partition's from 1.97% to 0.75%, with workload power at
-98.9 mW and 5.82 mW (release 2.0: 99.4 and 5.85 mW). The first whole
-sign-off run of each level on these layouts printed SIGNOFF PASS
-(`tool_port` 28 checks, `aspidiske` 29 checks), and the own checks
-passed. The release run, one `make signoff THREADS=14` in a fresh clone beside the checkout with `build/` linked to an empty folder, rebuilt both levels with the record runs' DEF and GDS (`runs/release-2.1.sha256`) and printed SIGNOFF PASS for `tool_port` (29 checks, `lock` passed, `record` compared 18 of 18); its top-level run had not ended when this was written. What stays open is listed in the release
-notes.
+98.9 mW and 5.82 mW (release 2.0: 99.4 and 5.85 mW). What stays open is
+listed in the release notes; `signoff/pending` is empty.
 
 ![Routed partition](doc/images/tool_port_routed.png)
 
@@ -60,7 +64,7 @@ release layout at `5346ba0`.
 |---|---|---|---|---|
 | `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record run | `ca1f0af` |
 | `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | record run | `5346ba0` |
-| Release 2.1 release run: `tool_port` / `aspidiske` | SIGNOFF PASS, `lock` and `record` | `tool_port` SIGNOFF PASS, 29 checks; `aspidiske` running | `make signoff` from a fresh clone | `f88d320` |
+| Release 2.1 release run: `tool_port` / `aspidiske` | SIGNOFF PASS, `lock` and `record` | SIGNOFF PASS, 29 / 30 checks, `record` 18 of 18 each | `make signoff` from a fresh clone | `f88d320` |
 | Power, top / partition, workload at TT | goals 101.4 / 5.97 mW | 98.9 mW / 5.82 mW | record runs, `power`, `goals` | `5346ba0`, `ca1f0af` |
 | Cells written / read, slowest tool port | 288 / 25 Gb/s | 288 / 288 / 25 Gb/s | record runs, `bench` | both |
 | Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 19/20 and 29/30, 17/20 | record runs, `mutants` | both |
