@@ -133,7 +133,7 @@
   "flow": {
     "config": "flow/aspidiske/setup.tcl",
     "sdc": [
-      "constraints/aspidiske.func.sdc"
+      "constraints/aspidiske_1200.func.sdc"
     ]
   },
   "goal": {

@@ -93,7 +93,7 @@
   "flow": {
     "config": "flow/tool_port/setup.tcl",
     "sdc": [
-      "constraints/tool_port.func.sdc"
+      "constraints/tool_port_1200.func.sdc"
     ]
   },
   "goal": {
