@@ -87,6 +87,7 @@ module asp_link_store
     logic               bypass;
     logic [63:0]        macro_rdata;
     logic               read_clock_enable;
+    logic               write_clock_enable;
     logic               read_clk;
     logic               write_clk;
     logic [ENTRY_W-1:0] macro_entry  [2];
@@ -141,9 +142,11 @@ module asp_link_store
     for (genvar h = 0; h < 2; h++) begin : g_store
       assign half_load[h] = buffer_load && write_half[h];
 
+      // The gate opens for every write of this half, so that the pointer
+      // chase, which decides buffer_load, never reaches the gate enable.
       clock_gate u_half_gate (
         .clk         (clk),
-        .enable      (half_load[h]),
+        .enable      (write_here && write_half[h]),
         .test_enable (scan_en),
         .gated_clk   (half_clk[h])
       );
@@ -151,16 +154,21 @@ module asp_link_store
       logic [ENTRY_W-1:0] stored;
 
       always_ff @(posedge half_clk[h]) begin
-        stored <= write_entry;
+        if (half_load[h]) begin
+          stored <= write_entry;
+        end
       end
 
       assign buffer_entry[h] = stored;
     end
 
-    // read_here follows the previous read's data, so this gate's enable
-    // closes the pointer chase about 65 ps before the macro's own read
-    // enable. The placed layout keeps 51 ps of slack there at SS.
-    assign read_clock_enable = read_here;
+    // read_here follows the previous read's data, so the read gate's
+    // enable closes the pointer chase 65 to 90 ps before the macro's own
+    // read enable. The write gate opens on any write or held entry of this
+    // bank, so that the chase, which decides port_wen, stays off its
+    // enable. The macro's wen pin still selects the access.
+    assign read_clock_enable  = read_here;
+    assign write_clock_enable = write_here || buffer_valid;
 
     clock_gate u_read_clock_gate (
       .clk         (clk),
@@ -171,7 +179,7 @@ module asp_link_store
 
     clock_gate u_write_clock_gate (
       .clk         (clk),
-      .enable      (port_wen),
+      .enable      (write_clock_enable),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
