@@ -54,7 +54,7 @@ if {$view eq "lef"} {
     # A driving cell on core_clk would be counted into every arc of the
     # model (about 25 ps on this kit), and the top adds its own driver.
 
-    set channel [open constraints/tool_port.func.sdc]
+    set channel [open $::env(ABSTRACT_SDC)]
     set lines [split [read $channel] "\n"]
     close $channel
     set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}]

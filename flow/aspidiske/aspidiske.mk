@@ -17,7 +17,7 @@ ABSTRACT_VIEWS   := $(ABSTRACT_DIR)/tool_port.lef \
                     $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/tool_port_$(corner).lib)
 
 $(ABSTRACT_DIR)/inputs.sha: $(BUILD)/tool_port/$(ABSTRACT_STAGE)/tool_port.def FORCE
-	$(call digest,$< flow/aspidiske/abstract.tcl flow/common/settings.tcl flow/common/design.tcl constraints/tool_port.func.sdc,$(ABSTRACT_STAGE))
+	$(call digest,$< flow/aspidiske/abstract.tcl flow/common/settings.tcl flow/common/design.tcl $(FLOW_SDC_tool_port),$(ABSTRACT_STAGE))
 
 $(ABSTRACT_DIR)/tool_port.lef: $(ABSTRACT_DIR)/inputs.sha
 	@echo "abstract: tool_port LEF from $(ABSTRACT_STAGE)"
@@ -26,7 +26,7 @@ $(ABSTRACT_DIR)/tool_port.lef: $(ABSTRACT_DIR)/inputs.sha
 
 $(ABSTRACT_DIR)/tool_port_%.lib: $(ABSTRACT_DIR)/inputs.sha
 	@echo "abstract: tool_port timing view $* from $(ABSTRACT_STAGE)"
-	@FLOW_BUILD=$(BUILD) ABSTRACT_VIEW=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	@FLOW_BUILD=$(BUILD) ABSTRACT_VIEW=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(FLOW_SDC_tool_port) \
 	$(call pnr_command,flow/aspidiske/abstract.tcl,$(ABSTRACT_DIR)/$*.log)
 
 abstract-tool_port: $(ABSTRACT_VIEWS)
@@ -56,7 +56,7 @@ $(BUILD)/aspidiske/timing/summary.txt:      $(TOP_VIEWS_SHA)
 # views and the skew schedule feed every stage.
 
 TOP_LAYOUT     := flow/common/*.tcl flow/aspidiske/setup.tcl flow/aspidiske/schedule.tcl \
-                  flow/aspidiske/skew_schedule.tcl constraints/aspidiske.func.sdc $(PNR_HOOKS)
+                  flow/aspidiske/skew_schedule.tcl $(FLOW_SDC_aspidiske) $(PNR_HOOKS)
 TOP_MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
 $(BUILD)/aspidiske/clock/inputs.sha: $(BUILD)/aspidiske/detail/aspidiske.def $(TOP_VIEWS_SHA) FORCE

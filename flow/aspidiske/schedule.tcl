@@ -20,31 +20,35 @@ proc schedule_group {name} {
 }
 
 # Offset of each group from the mean of the unscheduled core_clk sinks,
-# nominal at SS (the mean of early and late arrival), with the spread
-# of the top's unscheduled sinks. The mean is taken flat, with each
+# with the spread of the top's unscheduled sinks. Arrivals are nominal at
+# SS, derates lifted, as the trim, the own target check and the skew
+# schedule document read them. The mean is taken flat, with each
 # partition's registers at its pin arrival plus its own tree's delay.
 proc report_schedule {file} {
     set plain {}
     set groups {}
     set partitions {}
-    dict for {key entries} [clock_arrivals] {
-        lassign $key clock corner kind
-        if {$clock ne "core_clk" || $corner ne "slow"} continue
-        foreach entry $entries {
-            lassign $entry time name
-            set master [get_property [get_cells -of_objects [get_pins $name]] ref_name]
-            if {$master eq $::partition} {
-                lappend partitions [list $name $time]
-                continue
-            }
-            set group [schedule_group $name]
-            if {$group eq ""} {
-                lappend plain $time
-            } else {
-                dict lappend groups $group $time
-            }
+    unset_timing_derate
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq "" || $time eq "INF"} continue
+        set name [get_full_name $pin]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
+            lappend partitions [list $name $time]
+            continue
+        }
+        set group [schedule_group $name]
+        if {$group eq ""} {
+            lappend plain $time
+        } else {
+            dict lappend groups $group $time
         }
     }
+
+    # derates back for the timing that follows
+    read_constraints $::sdc
+    set_propagated_clock [all_clocks]
+
     set times [lsort -real $plain]
     set total [tcl::mathop::+ {*}$times]
     foreach entry $partitions {

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 set macros         {fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64 tool_port}
-set sdc            constraints/aspidiske.func.sdc
+set sdc            constraints/aspidiske_1200.func.sdc
 
 # ----------------------------------------------------------------------
 # Partition views

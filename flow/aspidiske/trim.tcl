@@ -190,18 +190,23 @@ foreach unit $units {
 }
 
 # ----------------------------------------------------------------------
-# Hold after the trim
+# Setup and hold after the trim
 # ----------------------------------------------------------------------
 # Both corners are timed again with the new sizes, on the shift paths
-# too, and hold is repaired where the trim broke it.
+# too. A partition brought up to the top's sinks launches later, and at
+# 833.3 ps its scan outputs to the die pins lost up to 20 ps, so the
+# paths that fail are repaired, then hold where the trim broke it.
 
 timed_again
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
 set cells_before [llength [[block] getInsts]]
-if {[llength $changed] || $hold_before < $hold_margin} {
+if {[llength $changed] || $hold_before < $hold_margin || $setup_before < $setup_margin} {
     global_route -start_incremental
-    if {$hold_before < $hold_margin} {
+    if {$setup_before < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin {*}[hook global_route_setup_options]
+    }
+    if {[worst_slack -min] < $hold_margin} {
         repair_hold $hold_margin $hold_buffer_percent
     }
 

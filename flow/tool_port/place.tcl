@@ -8,7 +8,13 @@ if {$stage eq "global"} {
     # Global placement
     # ------------------------------------------------------------------
 
-    global_placement -timing_driven -density $place_density
+    # The timing-driven passes keep their buffering only below this
+    # overflow. At the 1.2 GHz clock they kept 136 um2 (+4.5%, 964 more
+    # inverters than release 2.1) and took the partition over its
+    # utilization band, so their repair stays virtual and the later stages
+    # repair what fails.
+    global_placement -timing_driven -density $place_density \
+        -keep_resize_below_overflow $place_keep_resize_overflow
 
     # Chains follow the placed flops. The detailed stage legalizes them.
     stitch_scan_chains $scan_chains $scan_band

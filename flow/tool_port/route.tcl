@@ -21,7 +21,14 @@ if {$stage eq "groute"} {
     # ------------------------------------------------------------------
 
     global_route -start_incremental
+
+    # The functional constraints hold scan_mode low, and the timer gives
+    # the static test nets behind it no slew, so the electrical repair
+    # judges them with the pin free, as at the top.
+    unset_case_analysis [get_ports scan_mode]
     repair_design
+    set_case_analysis 0 [get_ports scan_mode]
+
     repair_timing -setup -setup_margin $setup_margin
     repair_hold $hold_margin $hold_buffer_percent
     detailed_placement

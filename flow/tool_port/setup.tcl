@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 set macros         {fakeregfile_64x64}
-set sdc            constraints/tool_port.func.sdc
+set sdc            constraints/tool_port_1200.func.sdc
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -84,6 +84,7 @@ set route_adjustment 0.25
 # ----------------------------------------------------------------------
 
 set place_density  0.65
+set place_keep_resize_overflow 0
 set scan_chains {
     core_clk {scan_in[0] scan_out[0]}
     tool_clk {scan_in[1] scan_out[1]}
