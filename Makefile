@@ -38,6 +38,11 @@ BLACKBOXES_aspidiske := tool_port
 LEVELS        := tool_port aspidiske
 DESIGNS       ?= designs
 
+# The layout is implemented against the constraints of the 1.2 GHz grade
+# and signed off at both grades.
+FLOW_SDC_tool_port := constraints/tool_port_1200.func.sdc
+FLOW_SDC_aspidiske := constraints/aspidiske_1200.func.sdc
+
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGNS)/$(1).json"))["files"]))')
 
 # ----------------------------------------------------------------------
@@ -81,28 +86,28 @@ define level_rules
 
 # Synthesis
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call digest,$(call rtl_files,$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_$(1)) $(BLACKBOXES_$(1)))
+	$$(call digest,$(call rtl_files,$(1)) $(FLOW_SDC_$(1)) $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_$(1)) $(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "synthesis: $(1)"
 	@printf '%s\n' $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth/files.txt
-	@$$(call synth_command,$(1),$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth/files.txt,constraints/$(1).func.sdc,$(MACRO_LIBS_$(1)),$(BLACKBOXES_$(1)),$(BUILD)/$(1)/synth/synth.log)
+	@$$(call synth_command,$(1),$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth/files.txt,$(FLOW_SDC_$(1)),$(MACRO_LIBS_$(1)),$(BLACKBOXES_$(1)),$(BUILD)/$(1)/synth/synth.log)
 	@cat $(BUILD)/$(1)/synth/cells.txt
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # Layout stages, each from the DEF and netlist of the one before
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc tools/tools.mk,$(MACRO_LIBS_$(1)))
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_SDC_$(1)) tools/tools.mk,$(MACRO_LIBS_$(1)))
 
 $(BUILD)/$(1)/global/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc,)
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_SDC_$(1)),)
 
 $(BUILD)/$(1)/detail/inputs.sha: $(BUILD)/$(1)/global/$(1).def FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc,)
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_SDC_$(1)),)
 
 $(BUILD)/$(1)/timing/inputs.sha: $(BUILD)/$(1)/detail/$(1).def FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc,)
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl $(FLOW_SDC_$(1)),)
 
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$$(call stage_recipe,$(1),floorplan,synth)
@@ -152,16 +157,16 @@ GDS_EMPTY     := fake.*
 define tree_rules
 
 $(BUILD)/$(1)/clock/inputs.sha: $(BUILD)/$(1)/detail/$(1).def FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $(PNR_HOOKS),$(MACRO_LIBS_$(1)))
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_SDC_$(1)) $(PNR_HOOKS),$(MACRO_LIBS_$(1)))
 
 $(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/clock/$(1).def FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $(PNR_HOOKS),)
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_SDC_$(1)) $(PNR_HOOKS),)
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/groute/$(1).def FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $(PNR_HOOKS),)
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_SDC_$(1)) $(PNR_HOOKS),)
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).def FORCE
-	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/finish.tcl constraints/$(1).func.sdc $(PNR_HOOKS),)
+	$$(call digest,$$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_SDC_$(1)) $(PNR_HOOKS),)
 
 $(BUILD)/$(1)/clock/$(1).def: $(BUILD)/$(1)/clock/inputs.sha
 	$$(call stage_recipe,$(1),clock,detail)
@@ -243,6 +248,21 @@ hold-split-%:
 	$(call pnr_command,scripts/hold_split.tcl,$(BUILD)/reports/hold-split-$*.log)
 	@cat $(BUILD)/reports/hold-split-$*.txt
 
+# Setup endpoints of a level's final layout below SPLIT_SLACK ps at SS,
+# by path class, against the constraints of the grade named by SPLIT_GRADE
+# (empty for 1.125 GHz, _1200 for 1.2 GHz). A report, read for the run
+# records.
+SPLIT_GRADE   ?= _1200
+SPLIT_SLACK   ?= 0
+
+slack-split-%:
+	@mkdir -p $(BUILD)/reports
+	@echo "slack split: $*$(SPLIT_GRADE)"
+	@SPLIT_LEVEL=$* SPLIT_BUILD=$(BUILD) SPLIT_SDC=constraints/$*$(SPLIT_GRADE).func.sdc SPLIT_SLACK=$(SPLIT_SLACK) \
+	SPLIT_REPORT=$(BUILD)/reports/slack-split-$*$(SPLIT_GRADE).txt \
+	$(call pnr_command,scripts/slack_split.tcl,$(BUILD)/reports/slack-split-$*$(SPLIT_GRADE).log)
+	@cat $(BUILD)/reports/slack-split-$*$(SPLIT_GRADE).txt
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
@@ -300,13 +320,20 @@ ci-equivalence: $(LEC_DIR)/job.yaml
 # The layout checks and the function runs go side by side, and their
 # thread counts add up to the 15 cores of the CI machine.
 
-CI_LAYOUT_THREADS    := 1
-CI_THREADS_tool_port := 6
-CI_THREADS_aspidiske := 8
+CI_LAYOUT_THREADS         := 1
+CI_THREADS_tool_port      := 5
+CI_THREADS_aspidiske      := 5
+CI_THREADS_tool_port_1200 := 2
+CI_THREADS_aspidiske_1200 := 2
 
-CI_DESIGNS    := tool_port aspidiske
+# The 1.2 GHz grade runs the same RTL and bench, so mutants and coverage
+# run once, at 1.125 GHz.
+CI_DESIGNS    := tool_port aspidiske tool_port_1200 aspidiske_1200
 CI_FUNCTION   := $(addprefix ci-function-,$(CI_DESIGNS))
-CI_CHECKS     := lock,design,bench,mutants,coverage
+CI_CHECKS_tool_port      := lock,design,bench,mutants,coverage
+CI_CHECKS_aspidiske      := lock,design,bench,mutants,coverage
+CI_CHECKS_tool_port_1200 := lock,design,bench
+CI_CHECKS_aspidiske_1200 := lock,design,bench
 
 # Layout checks
 ci-flow: check-floorplan-tool_port check-floorplan-cases
@@ -316,7 +343,7 @@ ci-layout: ci-flow ci-equivalence signoff-early
 # Function checks: the partition is tested where it stands in the
 # top-level bench, and mutants and coverage run on each design's RTL.
 $(CI_FUNCTION): ci-function-%:
-	signoff run signoff/$*.toml -j $(CI_THREADS_$*) --out $(BUILD)/$*/function --only $(CI_CHECKS)
+	signoff run signoff/$*.toml -j $(CI_THREADS_$*) --out $(BUILD)/function/$* --only $(CI_CHECKS_$*)
 
 ci-function: $(CI_FUNCTION)
 
@@ -332,19 +359,33 @@ ci:
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Both levels from the checkout to GDS, then one whole run a level, the
-# partition first because the top's levels check reads its verdict from
-# build/signoff/tool_port. The project's own checks follow. Every step
-# runs even when an earlier one fails, and the target fails at the end
-# if any did. After a change that moves the figures, SIGNOFF_FLAGS=--record
-# writes them to runs/signoff.csv in place of comparing them.
+# Both levels from the checkout to GDS, then one whole run a level at
+# each grade, the partition's first because each top's levels check reads
+# the verdict of the partition's run at its grade. The project's own
+# checks follow. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did. After a change that moves the
+# figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv in place
+# of comparing them.
 
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_LOGS  := $(BUILD)/signoff-logs
+GRADE_THREADS  = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+# Both grades of one level side by side, each on half the threads.
+# $(1) level
+define signoff_grades
+mkdir -p $(SIGNOFF_LOGS); \
+signoff run signoff/$(1).toml -j $(GRADE_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & first=$$!; \
+signoff run signoff/$(1)_1200.toml -j $(GRADE_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1)_1200.log 2>&1 & second=$$!; \
+wait $$first || status=1; wait $$second || status=1; \
+tail -n 3 $(SIGNOFF_LOGS)/$(1).log $(SIGNOFF_LOGS)/$(1)_1200.log
+endef
+
 signoff: final-tool_port final-aspidiske
 	@status=0; \
-	signoff run signoff/tool_port.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/aspidiske.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_grades,tool_port); \
+	$(call signoff_grades,aspidiske); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

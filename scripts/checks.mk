@@ -94,7 +94,22 @@ check-flat:
 check-flat-tool_port:
 	$(call flat_recipe,tool_port,tool_port)
 
-.PHONY: check-flat check-flat-tool_port
+# The 1.2 GHz grade differs in functional mode only: scan shift runs at
+# 100 MHz at both grades, so the runs above cover its shift mode.
+# $(1) design, $(2) level
+define flat_grade_recipe
+@mkdir -p $(CHECK_DIR)
+@echo "flat timing: $(1), func at 1.2 GHz"
+@$(call check_session,scripts/flat_timing.tcl,$(CHECK_DIR)/flat-$(1)-func_1200.log,FLAT_LEVEL=$(2) FLAT_DESIGN=$(1) FLAT_MODE=func FLAT_GRADE=_1200 FLAT_BUILD=$(BUILD))
+endef
+
+check-flat-1200:
+	$(call flat_grade_recipe,aspidiske,aspidiske)
+
+check-flat-tool_port-1200:
+	$(call flat_grade_recipe,tool_port,tool_port)
+
+.PHONY: check-flat check-flat-tool_port check-flat-1200 check-flat-tool_port-1200
 
 # ----------------------------------------------------------------------
 # Every check whose inputs exist
@@ -103,8 +118,8 @@ check-flat-tool_port:
 OWN_CHECKS := $(foreach design,$(CHECK_DESIGNS),check-xprop-$(design))
 OWN_CHECKS += $(foreach design,$(CHECK_DESIGNS),$(if $(call latest_stage_file,$(design),v),check-scan-$(design) check-xprop-netlist-$(design)))
 OWN_CHECKS += $(foreach design,$(CHECK_DESIGNS),$(if $(call latest_stage_file,$(design),odb),check-targets-$(design)))
-OWN_CHECKS += $(if $(wildcard $(BUILD)/aspidiske/final/aspidiske.spef),check-flat)
-OWN_CHECKS += $(if $(wildcard $(BUILD)/tool_port/final/tool_port.spef),check-flat-tool_port)
+OWN_CHECKS += $(if $(wildcard $(BUILD)/aspidiske/final/aspidiske.spef),check-flat check-flat-1200)
+OWN_CHECKS += $(if $(wildcard $(BUILD)/tool_port/final/tool_port.spef),check-flat-tool_port check-flat-tool_port-1200)
 
 # Runs them all and fails at the end if any failed.
 own-checks:

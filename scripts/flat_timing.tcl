@@ -44,7 +44,10 @@ foreach name [concat $partitions $level] {
         }
     }
 }
-set sdc constraints/$level.$mode.sdc
+# The functional mode has a file for each grade (FLAT_GRADE empty for
+# 1.125 GHz, _1200 for 1.2 GHz). Scan shift is the same at both.
+set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
+set sdc constraints/$level[expr {$mode eq "func" ? $grade : ""}].$mode.sdc
 if {![file exists $sdc]} {
     result FAIL input "no constraints $sdc"
     incr missing
@@ -53,7 +56,7 @@ if {![file exists $sdc]} {
 # own clocks, since the flat netlist holds the partitions' crossings.
 set flat_sdc {}
 if {[llength $partitions]} {
-    set flat_sdc constraints/$level.flat.sdc
+    set flat_sdc constraints/$level$grade.flat.sdc
     if {![file exists $flat_sdc]} {
         result FAIL input "no partition crossing constraints $flat_sdc"
         incr missing
@@ -99,7 +102,7 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 }
 if {[info procs hook_flat_timing_options] ne ""} {
     hook_flat_timing_options
-    puts "NOTE $mode/options                 hook_flat_timing_options applied"
+    puts "NOTE $mode$grade/options                 hook_flat_timing_options applied"
 }
 read_sdc $sdc
 if {$flat_sdc ne ""} { read_sdc $flat_sdc }
@@ -135,9 +138,9 @@ foreach line [split $annotation "\n"] {
     if {[llength $loads]} { lappend bare $name }
 }
 if {[llength $bare]} {
-    result FAIL $mode/parasitics "[llength $bare] loaded nets without parasitics, first [lindex $bare 0]"
+    result FAIL $mode$grade/parasitics "[llength $bare] loaded nets without parasitics, first [lindex $bare 0]"
 } else {
-    result PASS $mode/parasitics "every loaded net annotated"
+    result PASS $mode$grade/parasitics "every loaded net annotated"
 }
 
 # ----------------------------------------------------------------------
@@ -148,7 +151,7 @@ foreach corner {ss ff} {
     foreach {check path_delay} {setup max hold min} {
         set slack [worst_slack -$path_delay -corner $corner]
         set status [expr {$slack >= 0 ? "PASS" : "FAIL"}]
-        result $status $mode/$corner/$check [format "worst slack %.1f ps" $slack]
+        result $status $mode$grade/$corner/$check [format "worst slack %.1f ps" $slack]
         if {$slack < 0} {
             with_output_to_variable paths {report_checks -path_delay $path_delay -corner $corner -group_path_count 3 -digits 1}
             puts $paths
