@@ -87,12 +87,14 @@ set_output_delay -min 0    {*}[at_mean_arrival tool_clk] [get_ports {tx_tdata* t
 # Chain 0 is on core_clk and chain 1 on tool_clk. scan_en reaches both
 # domains and is launched from the core side of the tester interface.
 
-set_input_delay  -max 530 {*}[at_mean_arrival core_clk] [get_ports {scan_en scan_in[0]}]
+# scan_in[0] and scan_out[0] meet the top's scan pins at its north edge,
+# about 350 um from a partition's north edge, behind the top's 400 ps
+# input and 450 ps output budgets. At 833.3 ps the buffered route takes
+# 170 ps, so the top keeps 600 ps in and 650 ps out.
+set_input_delay  -max 530 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+set_input_delay  -max 600 {*}[at_mean_arrival core_clk] [get_ports {scan_in[0]}]
 set_input_delay  -min 0   {*}[at_mean_arrival core_clk] [get_ports {scan_en scan_in[0]}]
-# scan_out[0] leaves the top at its north scan pins, about 350 um from a
-# partition's north edge, behind the top's 450 ps output budget. At
-# 833.3 ps that route and budget take 600 ps, which is this pin's share.
-set_output_delay -max 600 {*}[at_mean_arrival core_clk] [get_ports {scan_out[0]}]
+set_output_delay -max 650 {*}[at_mean_arrival core_clk] [get_ports {scan_out[0]}]
 set_output_delay -min 0   {*}[at_mean_arrival core_clk] [get_ports {scan_out[0]}]
 
 set_input_delay  -max 1200 {*}[at_mean_arrival tool_clk] [get_ports {scan_in[1]}]

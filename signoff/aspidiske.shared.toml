@@ -7,10 +7,6 @@ synth = "build/aspidiske/synth/aspidiske.v"
 def   = "build/aspidiske/final/aspidiske.def"
 gds   = "build/aspidiske/final/aspidiske.gds"
 
-[[mode]]
-name = "shift"
-sdc  = ["constraints/aspidiske.shift.sdc"]
-
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]

@@ -5,9 +5,15 @@
 include = ["signoff/aspidiske.limits.toml", "signoff/aspidiske.shared.toml"]
 design  = "designs/aspidiske.json"
 
+# The functional mode comes first, as the main mode for power. Scan
+# shift is the same at both grades.
 [[mode]]
 name = "func"
 sdc  = ["constraints/aspidiske.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/aspidiske.shift.sdc"]
 
 # Partition views: the abstract's LEF and a timing view a corner, the
 # partition's own GDS and the verdict of its run at this grade

@@ -5,9 +5,15 @@
 include = ["signoff/tool_port.limits.toml", "signoff/tool_port.shared.toml"]
 design  = "designs/tool_port.json"
 
+# The functional mode comes first, as the main mode for power. Scan
+# shift is the same at both grades.
 [[mode]]
 name = "func"
 sdc  = ["constraints/tool_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tool_port.shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Goals

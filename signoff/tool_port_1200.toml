@@ -5,16 +5,28 @@
 include = ["signoff/tool_port_1200.limits.toml", "signoff/tool_port.shared.toml"]
 design  = "designs/tool_port_1200.json"
 
+# The functional mode comes first, as the main mode for power. Scan
+# shift is the same at both grades.
 [[mode]]
 name = "func"
 sdc  = ["constraints/tool_port_1200.func.sdc"]
 
-# scan_out[0] crosses the top to its north scan pins behind their 450 ps
-# budget, which leaves the partition 233.3 ps of the 833.3 ps cycle.
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tool_port.shift.sdc"]
+
+# scan_in[0] and scan_out[0] cross the top to its north scan pins behind
+# their 400 and 450 ps budgets, which leaves the partition 233.3 ps of the
+# 833.3 ps cycle in and 183.3 ps out.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
 
 # ----------------------------------------------------------------------
 # Goals
