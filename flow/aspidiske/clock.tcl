@@ -256,6 +256,27 @@ proc tune_buffer {buffer pins target {cells {}}} {
     return [measured_offset $pins]
 }
 
+# The same over every size and flavour, but kept among those with
+# others on either side, so that the trim can move the unit both ways.
+proc tune_with_reserve {buffer pins target cells reserve} {
+    set offsets {}
+    foreach cell $cells {
+        replace_cell $buffer $cell
+        lappend offsets [list $cell [measured_offset $pins]]
+    }
+    set best_error ""
+    foreach entry [lrange [lsort -real -index 1 $offsets] $reserve end-$reserve] {
+        lassign $entry cell offset
+        set error [expr {abs($offset - $target)}]
+        if {$best_error eq "" || $error < $best_error} {
+            set best_error $error
+            set best_cell $cell
+        }
+    }
+    replace_cell $buffer $best_cell
+    return [measured_offset $pins]
+}
+
 # A buffer of the unit's own, fed from a tree net within reach, in
 # front of the feed pins (a memory's gate) or else the unit's pins. Each
 # trial takes the untried net that the last measured branch delay says
@@ -370,9 +391,9 @@ foreach cell [get_cells -filter "ref_name == $partition"] {
     # with a load within the tap reach are tried with the largest skew
     # buffer,
     # and the three that land nearest the aim are tuned over every trim
-    # size. The routed pins read later than placed, and the trim can
-    # slow a buffer more easily than speed it up, so each is aimed early
-    # by twice the trim window.
+    # size, keeping trim sizes on either side. The routed pins read later
+    # than placed, and the trim can slow a buffer more easily than speed
+    # it up, so each is aimed early by twice the trim window.
     set aim [expr {$target - 2.0 * $trim_window}]
     set buffer [skew_buffer partition $pins [lindex $::skew_cells end]]
     set tap [odb_inst [skew_buffer partition_tap [get_pins [get_full_name $buffer]/A] $clock_root_buffer]]
@@ -402,7 +423,7 @@ foreach cell [get_cells -filter "ref_name == $partition"] {
         $tap setLocation {*}[$nearest getLocation]
         $input disconnect
         $input connect $net
-        set error [expr {abs([tune_buffer $buffer $pins $aim $trim_cells] - $aim)}]
+        set error [expr {abs([tune_with_reserve $buffer $pins $aim $trim_cells $trim_reserve] - $aim)}]
         if {$best_error eq "" || $error < $best_error} {
             set best_error $error
             set best_feed $feed

@@ -34,7 +34,7 @@ proc report_schedule {file} {
         if {$time eq "" || $time eq "INF"} continue
         set name [get_full_name $pin]
         if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
-            lappend partitions [list $name $time]
+            if {[string match */core_clk $name]} { lappend partitions [list $name $time] }
             continue
         }
         set group [schedule_group $name]

@@ -176,6 +176,11 @@ set partition_align        1
 set trim_window            5.0
 set trim_passes            3
 
+# The clock stage keeps this many faster and slower trim sizes beyond the
+# one it picks for a partition. With the slowest already picked, one
+# partition that routed 6 ps earlier than placed stayed 11.4 ps early.
+set trim_reserve           4
+
 # Near the partitions at the die's ends no tree net within 150 or 300 um
 # comes early enough: two of four partition pins landed 18 and 28 ps
 # late. The taps may stand anywhere on the die, and drive their long

@@ -7,7 +7,7 @@
 set skew_schedule {
     {banks       -60 {u_cell_buffer.g_bank*.u_bank.u_macro/clk}}
     {links        35 {u_llm.u_link_store.g_bank*.u_link_ram.u_macro/?clk}}
-    {free_lists   50 {u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk}}
+    {free_lists   60 {u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk}}
     {bank_choice -30 {u_llm.u_free_lists.best_bank*/CLK}}
     {flow_flag    40 {u_ingress.i1_flag*/CLK}}
 }

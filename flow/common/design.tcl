@@ -67,13 +67,6 @@ proc read_tree_constraints {sdc parasitics} {
     set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 
-    # The scan inputs reach only scan flops' SI pins, which functional mode
-    # never selects, and sign-off times them in shift mode at 100 MHz. With
-    # scan_en free they would be timed at the core period here, where the
-    # 400 ps input budget and the route to a partition left the top's repair
-    # stuck at -22.6 ps on u_port3/scan_in[0]. Only their hold is repaired.
-    set_false_path -setup -from [get_ports scan_in*]
-
     set_wire_rc -clock -layer $::clock_wire_layer
     {*}$parasitics
 }

@@ -29,7 +29,10 @@ if {$stage eq "groute"} {
     repair_design
     set_case_analysis 0 [get_ports scan_mode]
 
-    repair_timing -setup -setup_margin $setup_margin
+    # Only the paths that fail here are repaired, as at the top: sizing
+    # every cell for slack and area at 833.3 ps grew the partition by 7 um2
+    # and 0.3 points of hold cells, to the top of its utilization band.
+    repair_timing -setup -setup_margin $setup_margin {*}[hook global_route_setup_options]
     repair_hold $hold_margin $hold_buffer_percent
     detailed_placement
     global_route -end_incremental -congestion_report_file $folder/congestion_after_repair.rpt

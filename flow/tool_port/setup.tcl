@@ -104,7 +104,11 @@ set gate_drive_cells       {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP
 set gate_landing_reach     60
 set gate_landing_trials    10
 
-set setup_margin           10
+# The repair aims 8 to 12 ps past this margin on placed wires, and the
+# routed partition timed 6 to 8 ps better than its clock stage. At
+# 833.3 ps a 10 ps margin took the last 1.1% of the area for the final
+# 7 ps, and the partition to the top of its utilization band.
+set setup_margin           0
 set hold_margin            5
 set hold_buffer_percent    20
 
