@@ -488,13 +488,16 @@ clock gate of its own. The gates are taken off the clock net before the
 tree is built and placed beside their memories. Afterwards each gate
 gets a branch buffer of its own, fed from the tree net that lands its
 memory nearest the target, and a buffer after the gate drives the
-memory, with any delay buffers between the gate and the memory. A
-partition ``core_clk`` pin that the tree lands more than 5 ps from the
-mean arrival of the top's own unscheduled sinks less the delay of the
-partition's own tree gets a branch of its own in the same way, so that
-the partition registers line up with the top's. Register groups with an offset get a chain of buffers
-on their leaf nets. Every skew buffer is named ``skew_<group>`` and is
-held against later resizing.
+memory, with any delay buffers between the gate and the memory. Every
+partition ``core_clk`` pin has a buffer of its own, fed over a net of its
+own by a tap buffer on a tree net, and aimed at the mean arrival of the
+top's own unscheduled sinks less the delay of the partition's own tree.
+Once the top is routed, a trim stage resizes that buffer until the
+partition registers lie within 5 ps of the top's own sinks, and resizes
+the skew buffers of a group more than 7.5 ps off its target. Register
+groups with an offset get a chain of buffers on their leaf nets. Every
+skew buffer is named ``skew_<group>`` and is held against later
+resizing.
 
 An offset is the mean arrival of a group's clock pins less the mean
 arrival of all unscheduled ``core_clk`` sinks, nominal at SS, with the
@@ -519,37 +522,37 @@ Skew of ``tool_clk``, flat                      at most 80 ps
 2 Derivation
 ============
 
-The targets follow from the slack into and out of each group on a
-trial tree in which every memory had a branch of its own and only the
-banks were scheduled (about -31 ps reached). A late offset adds its
-value to the setup slack into a group and takes it from the slack out
-of it, and does the opposite to hold. The figures below are before
-repair, setup at SS and hold at FF, with the offset that the trial
-reached.
+The targets were first set from the slack into and out of each group on
+a trial tree at 888.8 ps, in which every memory had a branch of its own
+and only the banks were scheduled. A late offset adds its value to the
+setup slack into a group and takes it from the slack out of it, and does
+the opposite to hold. The banks had setup to spare on both sides, but
+their data inputs missed hold, so an early clock of -60 ps clears that
+hold without buffers. The link macros close the pointer chase, whose
+write into the macro and read out of it balance near +33 ps, so they run
+35 ps late. The free-list bank choice was short on its output and runs
+30 ps early, and the flow flag register takes +40 ps for the I1 lookup.
 
-============ ====== ======== ========= ========= ========= =========
-Group        Sinks  Trial    Setup in  Setup out Hold in   Hold out
-                    (ps)     (ps)      (ps)      (ps)      (ps)
-============ ====== ======== ========= ========= ========= =========
-banks        8      -31      330.1     104.5     -28.4     173.5
-links        8      +42      3.6       -14.8     -38.7     223.7
-free_lists   4      +26      31.4      134.8     -16.4     273.5
-bank_choice  3      0        4.7       -69.5     14.7      15.5
-flow_flag    1      0        6.1       221.0     25.9      27.6
-queue_state  992    0        96.2      119.5     -1.2      -1.6
-============ ====== ======== ========= ========= ========= =========
+For the 1.2 GHz grade the schedule was derived again from release 2.1's
+routed top timed at 833.3 ps, listed below with setup at SS. A uniform
+loss of 55.5 ps on both sides leaves a group's balance point where it
+was, so only the free lists moved: the paths into them were the worst
+class of the top, and the paths out kept 62.5 ps, so they run at +60 ps
+instead of +50 ps, at the cost of their input hold. No new group was
+added, because every other failing class ends and starts in one group
+or on unscheduled registers. The paths out of the bank choice end at the
+free-list macros and are counted into the free lists.
 
-The banks have setup slack to spare on both sides, but their 256 data
-inputs each missed hold. An early bank clock of -60 ps clears that hold
-without buffers and gives the bank read (R3 to R4) 30 ps more. The
-link macros close the pointer chase, whose write into the macro and
-read out of it balance near +33 ps, so they run 35 ps late. The free
-lists would balance near +78 ps, but their inputs lose hold with every
-picosecond, and +50 ps is taken. The free-list bank choice is short on
-its output, and runs 30 ps early. The flow flag register has 221 ps to
-spare after it and takes +40 ps for the I1 lookup. The queue state
-registers are balanced and keep no offset. Repair closes what the
-offsets leave.
+============ ======== ========== ========== ===========================
+Group        Offset   Setup in   Setup out  Decision at 833.3 ps
+             (ps)     (ps)       (ps)
+============ ======== ========== ========== ===========================
+banks        -60      +215.5     +129.1     kept
+links        +35      -3.4       -1.7       kept; the chase is within
+free_lists   +50      -30.8      +62.5      moved to +60
+bank_choice  -30      -21.7      see below  kept
+flow_flag    +40      +105.1     +580.5     kept
+============ ======== ========== ========== ===========================
 
 3 Schedule
 ==========
