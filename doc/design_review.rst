@@ -497,3 +497,73 @@ verification plan, section 11, and the runs in ``runs/release-2.1.rst``.
      - ``NOTE tool_clk/sinks`` in ``make check-targets-tool_port``;
        ``tool_clk`` skew in the target check and the skew schedule
        document
+
+7 Release 3.0 Speed-Grade Review
+================================
+
+Release 3.0 closes the same layouts at 1.2 GHz and signs them off at both
+grades. The change plan (implementation plan, section 11) had one review
+before it was issued. Its findings are listed below with their fixes and
+the test or run that judges each. The runs are in
+``runs/release-3.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - An early clock for the ingress port registers gains nothing,
+       because the port budgets count from the mean arrival at those
+       registers, and any shift above about 14 ps takes them out of the
+       integration notes' arrival windows and loses hold from I0 to I1.
+     - High
+     - No ingress group. The port registers keep their clock and
+       windows, and ``ing_ready`` is budgeted from the mean arrival.
+     - Own target check ``ports/*`` windows on the release layout;
+       ``slack`` of ``aspidiske`` and ``aspidiske_1200``
+   * - S2
+     - The pointer chase ends at the link clock gates, timed 65 to 90 ps
+       before the macros' pins, and offsets cannot help inside one group.
+       Gating the link reads on the grant costs about 5.9 mW and fails
+       both power goals.
+     - Medium
+     - The gate enables were a class of the first measurement: on
+       release 2.1's routed top at 833.3 ps the read gates kept +71.1 ps
+       and the write gates failed by 2.8 ps, the half-buffer gates by
+       1.7 ps. The write and half-buffer gates now open on the write
+       (specification, section 3.4). The read gates stay on
+       ``read_here``, which the locked unit benches also require of the
+       link store.
+     - ``make slack-split-aspidiske`` before and after; unit benches
+       ``asp_macro_clock_tb`` and ``asp_llm_tb``; ``slack`` and
+       ``power`` of all four configurations
+   * - S3
+     - The shaper rates are in bytes per core cycle, so the faster part
+       shapes 6.7% fast, and the locked bench cannot see it.
+     - Medium
+     - The register stays. The interface document gives the conversion
+       to Gb/s for each grade, and the integration notes list it among
+       the differences between the grades.
+     - Interface document, section 3.3; integration notes, section 9
+       (documents, read, not tested)
+   * - S4
+     - Re-deriving the offsets at 833.3 ps recovers nothing, since a
+       uniform loss leaves each balance point.
+     - Low
+     - The schedule moved only the free lists (+50 to +60 ps), where the
+       measured paths into them were the worst class and the paths out
+       kept 62.5 ps. No group was added.
+     - Skew schedule document, derivation at 833.3 ps; own target check
+       ``offset/*`` within 15 ps
+   * - S5
+     - The 1.2 GHz top power goal scaled part of the macros' fixed power.
+     - Low
+     - The goal is 64 mW fixed plus the rest of the 1.125 GHz goal times
+       1.2/1.125: 106.6 mW at the top and 6.42 mW in the partition.
+     - ``power`` and ``goals`` of ``aspidiske_1200`` and
+       ``tool_port_1200``

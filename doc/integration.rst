@@ -142,9 +142,10 @@ Reset            Synchronized on                Falls at once    Clears
 ================ ============================== ================ ==============================
 
 The raw reset pins reach only the synchronizers and the handshake gates.
-They are timed with one core period (888.8 ps) to the synchronizers,
-without clock latency and without a hold check. The gated outputs must
-settle within one period of their clock: 888.8 ps from ``core_rst_n`` to
+They are timed with one core period (888.8 ps, or 833.3 ps on the 1.2 GHz
+grade) to the synchronizers, without clock latency and without a hold
+check. The gated outputs must settle within one period of their clock:
+one core period from ``core_rst_n`` to
 ``ing_ready``, 10 ns from ``apb_rst_n`` to ``apb_pready`` and 2,560 ps
 from ``tool_rst_np`` to ``txp_tvalid``, of which 1,510 ps are inside the
 partition. In the timing models the synchronizers' checks on the reset
@@ -346,3 +347,36 @@ leave out the following:
   ground pins.
 - Memory layout. The kit's ``fakeram7`` and ``fakeregfile`` macros have no
   layout and stay empty cells in the GDS.
+
+9 Speed Grades
+==============
+
+The same layout of each level serves two speed grades, one core clock of
+888.8 ps (1.125 GHz) and one of 833.3 ps (1.2 GHz). Each grade has
+sign-off configurations and functional constraints of its own
+(``aspidiske`` and ``tool_port``, ``aspidiske_1200`` and
+``tool_port_1200``), and the shift mode is the same at both. What differs
+between the grades is listed below.
+
+=============================== ====================== ======================
+Item                            1.125 GHz grade        1.2 GHz grade
+=============================== ====================== ======================
+``core_clk`` period             888.8 ps               833.3 ps
+Throughput each way             288 Gb/s               307.2 Gb/s
+Shaper rate of one byte a cycle 9.0 Gb/s               9.6 Gb/s
+Crossing and raw reset bounds   888.8 ps               833.3 ps
+``core_rst_n`` to ``ing_ready`` 888.8 ps               833.3 ps
+Partition pins, top / inside    530 / 358.8 ps         530 / 303.3 ps
+Partition scan pins at the top  530 ps                 600 ps in, 650 ps out
+Constraints                     ``LEVEL.func.sdc``     ``LEVEL_1200.func.sdc``
+=============================== ====================== ======================
+
+The port budgets of the ingress, egress and APB interfaces, the port
+timing reference of section 2.1 and the ``tool_clk`` and ``apb_clk``
+budgets are the same at both grades, because they are absolute times.
+The shaper rates are programmed in bytes per core cycle, so software must
+program them for the grade of the part (interface document, section
+3.3); a rate set for the 1.125 GHz grade shapes 6.7% fast on the faster
+part, and no bench can see it, since the benches measure rates per core
+cycle. The layout is implemented against the 1.2 GHz constraints and
+meets both.

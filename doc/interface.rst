@@ -33,7 +33,7 @@ block.
 =================== ===== ========= ==================================================
 Port                Dir   Width     Description
 =================== ===== ========= ==================================================
-``core_clk``        in    1         Core clock, 1.125 GHz (888.8 ps)
+``core_clk``        in    1         Core clock, 1.125 GHz (888.8 ps) or 1.2 GHz (833.3 ps) by grade
 ``core_rst_n``      in    1         Core reset, active low
 ``apb_clk``         in    1         APB clock, 100 MHz
 ``apb_rst_n``       in    1         APB bridge reset, active low
@@ -200,8 +200,7 @@ that edge is lost, because the clear wins.
 -----------------------
 
 Each tool port block holds the registers below. Rates are in bytes per core
-cycle with eight fraction bits (0x0300 is 3.0 bytes, 27 Gb/s), bursts and
-quanta in bytes.
+cycle with eight fraction bits, bursts and quanta in bytes.
 
 ============= ================== ==== ========== ====================================================
 Offset        Name               Type Reset      Fields
@@ -231,6 +230,24 @@ One holding register per port serves ``TX_BYTES_HI`` of every queue, and
 one serves ``DROP_BYTES_HI``. Each returns bits [47:32] captured by the
 last read of the matching LO word of any queue. The counter words at
 0x418 + 32i and 0x41C + 32i are unmapped.
+
+A rate of R bytes per cycle is 8R times the core clock in Gb/s, so one
+register value shapes 6.7% faster on the 1.2 GHz grade, as listed below.
+
+================ ============== ================= ===============
+Register value   Bytes a cycle  1.125 GHz grade   1.2 GHz grade
+================ ============== ================= ===============
+0x0100           1.0            9.0 Gb/s          9.6 Gb/s
+0x029A           2.602          23.4 Gb/s         25.0 Gb/s
+0x02C7           2.777          25.0 Gb/s         26.7 Gb/s
+0x0300 (reset)   3.0            27.0 Gb/s         28.8 Gb/s
+================ ============== ================= ===============
+
+A rate in Gb/s is programmed as its value times 256 divided by 9 on the
+1.125 GHz grade and by 9.6 on the 1.2 GHz grade, rounded down. A port
+held to its tool's 25 Gb/s takes 0x02C7 on the 1.125 GHz grade and
+0x029A on the 1.2 GHz grade, and a port left at the 1.125 GHz value on
+the faster part sends 26.7 Gb/s into its tool.
 
 3.4 Free-cell low watermark (release 1.1)
 -----------------------------------------

@@ -14,8 +14,9 @@ broker. It absorbs microbursts from aggregated taps into one shared buffer
 of 2,048 cells of 32 bytes and paces the traffic out to four 25 Gb/s tool
 ports. Cells are assigned to queues as packets arrive, which is the case
 for a shared buffer made in the burst-assembly paper (OBS edge node, on
-sharing buffer memory). The block is built in ASAP7 at 1.125 GHz as a top
-level with four copies of one hardened partition. The ports and registers
+sharing buffer memory). The block is built in ASAP7 as a top level with
+four copies of one hardened partition, and one layout of each level is
+signed off in two speed grades, 1.125 GHz and 1.2 GHz (section 16). The ports and registers
 are specified in the interface document.
 
 The two levels are listed below.
@@ -151,6 +152,14 @@ a bank's refill read and its spill never fall on one edge, and the two
 banks of a macro use separate words. The simulation models flag any
 same-word read and write as an error.
 
+The pointer chase also reaches the link macros' clock gates, whose
+enables are timed 65 to 90 ps before the macros' own pins. The read gates
+open on ``read_here``, which follows the read address, and kept 71 ps at
+833.3 ps. The write gate opens on any write to its bank or a held entry,
+and each half of the write buffer on any write of that half, so that
+neither waits on the collision test against the read address. The
+macro's ``wen`` and the buffer's load enable still select the access.
+
 Each bank's free list is a stack whose top three entries sit in a prefetch
 register, with the rest in its ``free_ram``. A bank refills when its
 prefetch and the refill in flight hold fewer than three entries, and a
@@ -283,17 +292,19 @@ hold uncertainty is 10 ps.
 Clock             Source            Functional  Shift       Setup unc.  Sinks
 ================= ================= =========== =========== =========== ===================================
 ``core_clk``      chip PLL, north   888.8 ps    10 ns       25 ps       top, partitions, macros but the
-                                                                        FIFO read side
+                                    or 833.3 ps                         FIFO read side
 ``tool_clk0..3``  tool MAC, south   2.56 ns     10 ns       60 ps       partition tool side, FIFO read
 ``apb_clk``       control fabric    10 ns       10 ns       300 ps      APB bridge
 ================= ================= =========== =========== =========== ===================================
 
-All clocks are asynchronous to each other. The crossings are the APB bridge
-(request and acknowledge through two-stage synchronizers, data held stable),
-the crossing FIFO (Gray pointers both ways, sideband flops indexed by the
+The functional ``core_clk`` period is 888.8 ps on the 1.125 GHz grade and
+833.3 ps on the 1.2 GHz grade. All clocks are asynchronous to each other.
+The crossings are the APB bridge (request and acknowledge through
+two-stage synchronizers, data held stable), the crossing FIFO (Gray pointers both ways, sideband flops indexed by the
 same pointers) and the resets. Gray pointer buses are bounded by a
 ``set_max_delay -ignore_clock_latency`` of one period of the faster clock
-(888.8 ps), since the write pointer can step every core cycle.
+(888.8 ps, or 833.3 ps on the 1.2 GHz grade), since the write pointer can
+step every core cycle.
 
 Resets are asserted asynchronously and released through a synchronizer in
 each domain at each level. Other flops use the synchronized reset
@@ -415,6 +426,18 @@ behind them and the APB bridge's toggles and held data. The raw resets are
 bounded by 888.8 ps, and the paths from a reset pin through a handshake
 output's gate by one destination period less the output budget.
 
+On the 1.2 GHz grade the cycle is 833.3 ps, and every figure above that
+follows from it is taken from the shorter period. The partition pins keep
+530 ps at the top and 303.3 ps inside, where release 2.1's routed
+partition used at most 261 ps. The partition's scan pins meet the top's
+scan pins at its north edge, about 350 um away, behind their 400 ps and
+450 ps budgets, so the top keeps 600 ps of ``scan_in[0]`` and 650 ps of
+``scan_out[0]``. The crossing and raw reset bounds are 833.3 ps. The port
+budgets are absolute times from the mean clock arrival at the port
+registers, the same at both grades, and so are the egress and APB
+budgets, which are on their own clocks. The layout is implemented against
+the 1.2 GHz constraints and meets the 1.125 GHz ones as well.
+
 8.2 Skew schedule
 -----------------
 
@@ -431,6 +454,12 @@ free-list macros    +60 ps    43 and 180                   bank choice to the fr
 ``best_bank`` flops +15 ps    16 and 48                    free-list depths to the chosen bank
 ``i1_flag`` flops   +40 ps    50 and 219                   flow flag lookup
 =================== ========= ============================ ==========================================
+
+The targets in force are -60 ps for the banks, +35 ps for the link
+macros, +60 ps for the free-list macros, -30 ps for ``best_bank`` and
++40 ps for ``i1_flag``. Release 3.0 moved the free lists from +50 ps,
+because at 833.3 ps the paths into them were the worst class and the
+paths out kept 62.5 ps (``runs/release-3.0.rst``, section 1).
 
 The link macros and the queue state balance within 12 ps and get no
 offset. An early macro clock eases hold at the macro's inputs and tightens
@@ -661,7 +690,7 @@ the memory, on the enables listed below.
 Memory clock              Gates  Enable                       Unit
 ========================= ====== ============================ ======================
 Bank ``clk``              8      registered ``bank_ce``       ``asp_cell_buffer``
-Link ``wclk``             8      ``port_wen``                 ``asp_link_store``
+Link ``wclk``             8      write or held entry          ``asp_link_store``
 Link ``rclk``             8      ``read_here``                ``asp_link_store``
 Free-list ``wclk``        4      ``wen``                      ``asp_free_lists``
 Free-list ``rclk``        4      ``ren``                      ``asp_free_lists``
@@ -963,3 +992,63 @@ Partitions against own sinks    within 3.4 ps        n/a
 Scheduled groups, flat          within 6.2 ps        n/a
 ``tool_clk`` skew               n/a                  21.2 ps
 =============================== ==================== ====================
+
+16 Release 3.0: 1.2 GHz Speed Grade
+===================================
+
+Release 3.0 closes the block at 1.2 GHz (833.3 ps), which is 307.2 Gb/s
+each way at one cell a cycle, on release 2.1's outlines, pins and pin
+order, macros and their placement, power grid and partition footprint.
+One layout of each level serves both grades. It is implemented against
+the 1.2 GHz constraints and signed off under ``tool_port`` and
+``aspidiske`` at 1.125 GHz, whose limits and constraints are unchanged,
+and under ``tool_port_1200`` and ``aspidiske_1200`` at 1.2 GHz, whose
+locked limits differ only in the ``core_clk`` period and two throughput
+goals at the new clock. Every other limit and the release 2.1 goals stay.
+
+16.1 Changes
+------------
+
+Release 2.1's routed layouts, timed at 833.3 ps, failed on 83 endpoints
+of the top and 102 of the partition, each within 31 ps, with the free
+lists' inputs worst (``runs/release-3.0.rst``, section 1). The changes
+follow from that split.
+
+* The link write gates and the write-buffer gates open on the write
+  rather than on the collision test, which follows the pointer chase
+  (section 3.4). They had failed by 2.8 and 1.7 ps. This is the only RTL
+  change. No latency moves, and the two loops stay at one cycle.
+* The grade's constraints differ from the 1.125 GHz files in the period
+  and the figures that follow from it, and the partition's scan pins are
+  budgeted for the route to the top's scan pins (section 8.1).
+* The free-list macros run at +60 ps instead of +50 ps (section 8.2).
+* The layout flow repairs at the new clock. The partition keeps no
+  buffering from timing-driven placement and no setup margin beyond the
+  repair's own, which keeps it within its utilization band. The trim
+  repairs setup where it moves a partition's clock, and the clock stage
+  leaves trim sizes on both sides of each partition buffer.
+
+16.2 Shaper rates
+-----------------
+
+The shaper rates are programmed in bytes per core cycle, so one register
+value gives 9.0 Gb/s per byte on the 1.125 GHz grade and 9.6 Gb/s per
+byte on the 1.2 GHz grade. The reset rate 0x0300 is 27.0 and 28.8 Gb/s.
+The interface document gives the conversion.
+
+16.3 Goals
+----------
+
+The goals of the release stand in the project's configurations, as
+listed below. The 1.2 GHz power goals are the macros' fixed figures
+(64 mW at the top, which counts the four FIFOs, and 1.5 mW in the
+partition) plus the rest of the 1.125 GHz goal scaled by the clock.
+
+=============================== ================ ===================
+Goal                            Top              Partition
+=============================== ================ ===================
+Power at 1.125 GHz, workload    at most 103.9 mW at most 6.11 mW
+Power at 1.2 GHz, workload      at most 106.6 mW at most 6.42 mW
+Hold at FF, both modes          at least +5 ps   at least +4.5 ps
+Hold cells, share of area       at most 6.0%     at most 2.6%
+=============================== ================ ===================
