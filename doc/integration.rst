@@ -295,6 +295,8 @@ Parasitics          ``LEVEL_ss.spef``,               SS, TT, FF  ``extract_paras
                     ``LEVEL_ff.spef``
 Constraints         ``LEVEL.func.sdc``,              func, shift ``flow/handoff/constraints.tcl`` from
                     ``LEVEL.shift.sdc``                          ``constraints/LEVEL.MODE.sdc``
+Constraints, 1.2    ``LEVEL_1200.func.sdc``          func        ``flow/handoff/constraints.tcl`` from
+GHz grade                                                        ``constraints/LEVEL_1200.func.sdc``
 =================== ================================ =========== ==========================================
 
 The timing models are written from the functional constraints without
@@ -302,7 +304,9 @@ their input drivers, with propagated clocks on the extracted wires, so
 that they hold the port timing and the clock tree delay to the port
 registers. ``scan_en`` is released as in the layout flow, so one model
 holds both the functional and the shift arcs of the scan ports. The top's
-models are built on the partition's models of the same corner.
+models are built on the partition's models of the same corner. The
+models serve both speed grades, since their arcs do not depend on the
+clock period; each grade has its own functional constraints.
 
 The handed-off constraints are the committed ones with propagated clocks.
 Their port budgets count from the clock arrival at the register that the
@@ -315,8 +319,9 @@ arrivals.
 ``make handoff`` also checks each abstract (``lef_check.txt``: every pin
 has a shape, the supply pins are on the level's top supply layer, and no
 routing layer is closed) and reads each level's abstract, models and
-constraints back into a fresh session (``readback.txt``). The figures of
-that reading are in ``runs/handoff.rst``.
+constraints back into a fresh session (``readback.txt``), in the
+functional mode of each grade and in the shift mode. The figures of that
+reading are in ``runs/handoff.rst``.
 
 8 What the Abstracts Leave Out
 ==============================
@@ -380,3 +385,9 @@ program them for the grade of the part (interface document, section
 part, and no bench can see it, since the benches measure rates per core
 cycle. The layout is implemented against the 1.2 GHz constraints and
 meets both.
+
+The hand-off views are one set for both grades but for the functional
+constraints: ``make handoff`` writes ``LEVEL.func.sdc`` for the
+1.125 GHz grade and ``LEVEL_1200.func.sdc`` for the 1.2 GHz grade beside
+the one ``LEVEL.shift.sdc``, and reads the views back in all three
+(section 7).

@@ -89,10 +89,21 @@ $(HANDOFF_DIR)/$(1)/$(2).%.sdc: $(HANDOFF_DIR)/$(1)/sdc_%.sha
 	@tclsh flow/handoff/constraints.tcl $(2) $$* constraints/$(2).$$*.sdc \
 	    $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt $$@ > /dev/null
 
+# The functional constraints of the 1.2 GHz grade, from the grade's
+# committed file, beside the 1.125 GHz grade's
+$(HANDOFF_DIR)/$(1)/sdc_1200.sha: $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt FORCE
+	$$(call digest,constraints/$(2)_1200.func.sdc flow/handoff/constraints.tcl $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt,)
+
+$(HANDOFF_DIR)/$(1)/$(2)_1200.func.sdc: $(HANDOFF_DIR)/$(1)/sdc_1200.sha
+	@echo "handoff: $(1) constraints func, 1.2 GHz grade"
+	@tclsh flow/handoff/constraints.tcl $(2)_1200 func constraints/$(2)_1200.func.sdc \
+	    $(HANDOFF_DIR)/$(1)/full_ss.txt $(HANDOFF_DIR)/$(1)/full_ff.txt $$@ > /dev/null
+
 HANDOFF_FILES_$(1) := $(HANDOFF_DIR)/$(1)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2).gds \
     $(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)_physical.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2).$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2).$(mode).sdc) \
+    $(HANDOFF_DIR)/$(1)/$(2)_1200.func.sdc
 
 # ----------------------------------------------------------------------
 # Checks of the views

@@ -100,8 +100,15 @@ read_def $def
 # Modes and scenes
 # ----------------------------------------------------------------------
 
-foreach mode {func shift} {
-    read_sdc -mode $mode $folder/$level.$mode.sdc
+# The functional mode of each grade and the shift mode, which is the same
+# at both grades. The models serve both grades: their arcs do not depend
+# on the period.
+set modes [dict create \
+    func       $folder/$level.func.sdc \
+    func_1200  $folder/${level}_1200.func.sdc \
+    shift      $folder/$level.shift.sdc]
+dict for {mode file} $modes {
+    read_sdc -mode $mode $file
     note sdc_${mode}_clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
     foreach corner $corners {
         define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
@@ -114,7 +121,7 @@ foreach mode {func shift} {
 
 # Late budgets hold the arrival at SS and early ones that at FF, so
 # setup is read at SS and hold at FF.
-foreach mode {func shift} {
+foreach mode [dict keys $modes] {
     note setup_ps_${mode}_ss [format %.1f [worst_slack -max -scene ${mode}_ss]]
     note hold_ps_${mode}_ff [format %.1f [worst_slack -min -scene ${mode}_ff]]
     foreach {side corner} {max ss min ff} {
