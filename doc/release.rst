@@ -2,6 +2,71 @@
 Aspidiske-TM Releases
 =======================
 
+Release 3.0 (in progress)
+=========================
+
+1 Changes
+---------
+
+Release 3.0 adds a 1.2 GHz speed grade (833.3 ps, 307.2 Gb/s each way)
+on release 2.1's outlines, pins and pin order, macros and their
+placement, power grid and partition footprint (specification, section
+16). One layout of each level is implemented against the 1.2 GHz
+constraints and signed off at both grades.
+
+- Constraints and sign-off configurations of the grade:
+  ``constraints/LEVEL_1200.func.sdc``, ``constraints/aspidiske_1200.flat.sdc``
+  and ``signoff/LEVEL_1200.toml``. The partition pins keep 530 ps at the
+  top and 303.3 ps inside; the partition's scan pins keep 600 ps in and
+  650 ps out at the top.
+- RTL: the link write gates and the write-buffer half gates open on the
+  write instead of the collision test (specification, section 3.4). No
+  latency moved.
+- Skew schedule: the free-list macros at +60 ps (was +50 ps).
+- Layout flow: the partition keeps no buffering from timing-driven
+  placement and no setup margin past its repair, and its global-route
+  repair runs with ``scan_mode`` free; the trim repairs setup, and the
+  clock stage leaves trim sizes both ways; the schedule reports read the
+  nominal arrival, as the trim and the target check do.
+- ``make signoff`` runs both grades of each level side by side, the
+  partition's before the top's, then the own checks, which add flat
+  timing at 833.3 ps. CI adds ``lock``, ``design`` and ``bench`` of the
+  grade's configurations. ``make handoff`` writes
+  ``LEVEL_1200.func.sdc`` and reads the views back at both grades.
+  ``make slack-split-LEVEL`` reports setup endpoints by class.
+- Documents: the rate registers' conversion to Gb/s per grade (interface
+  document, section 3.3), the grades in the integration notes
+  (section 9), review findings S1 to S5 (design review, section 7) and
+  the skew schedule at 833.3 ps.
+
+2 Signed Off
+------------
+
+The record runs (``runs/release-3.0.rst``, section 3), one ``make
+signoff THREADS=14 SIGNOFF_FLAGS=--record`` at ``a923054`` from an
+empty build folder, printed SIGNOFF PASS in all four configurations,
+with ``lock`` passed, and the own checks passed.
+
+==================== ================================ ======== ========= ===========
+Configuration        Verdict                          Setup SS Hold FF   Power
+==================== ================================ ======== ========= ===========
+``tool_port``        SIGNOFF PASS, 28 checks          +82.5 ps +6.2 ps   5.805 mW
+``tool_port_1200``   SIGNOFF PASS, 28 checks          +27.0 ps +6.2 ps   5.918 mW
+``aspidiske``        SIGNOFF PASS, 29 checks          +80.2 ps +10.1 ps  98.970 mW
+``aspidiske_1200``   SIGNOFF PASS, 29 checks          +24.7 ps +10.1 ps  99.839 mW
+==================== ================================ ======== ========= ===========
+
+The release run, one ``make signoff`` in a fresh clone that compares
+``record`` in all four, has not been run yet, so release 3.0 is not yet
+released.
+
+3 Open Items
+------------
+
+- The release run and its DEF and GDS digests.
+- The items listed in ``runs/release-3.0.rst``, section 7, and
+  ``runs/handoff.rst``, section 9.
+
 Release 2.1
 ===========
 

@@ -1052,3 +1052,17 @@ Power at 1.2 GHz, workload      at most 106.6 mW at most 6.42 mW
 Hold at FF, both modes          at least +5 ps   at least +4.5 ps
 Hold cells, share of area       at most 6.0%     at most 2.6%
 =============================== ================ ===================
+
+16.4 Results
+------------
+
+On the record runs' layouts (``runs/release-3.0.rst``, sections 3 to 5),
+all four configurations print SIGNOFF PASS. Setup at SS is +80.2 ps at
+the top and +82.5 ps in the partition at 888.8 ps, and +24.7 and
++27.0 ps at 833.3 ps; hold at FF is +10.1 and +6.2 ps. Workload power
+is 98.97 and 5.80 mW at 1.125 GHz and 99.84 and 5.92 mW at 1.2 GHz.
+Flat timing at SS gives +75.3 ps at the top at 888.8 ps and +19.8 ps at
+833.3 ps. The routed offsets lie within 4.2 ps of their targets, the
+partitions within 2.9 ps of the top's own sinks, and the top's hold
+cells are 3.74% of its standard-cell area.
+

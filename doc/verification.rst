@@ -802,3 +802,27 @@ The partition's ``tool_clk`` skew is now 21.3 ps, from
 * Hold slack at SS and TT is printed with the share, not judged.
 * A delay cell that is named neither by the pattern nor in a list is
   counted as an ordinary standard cell.
+
+12 The 1.2 GHz Grade
+====================
+
+Release 3.0 signs one layout of each level off at two clocks. The plan
+adds the following. The sign-off runs and own checks named below ran in
+the record runs' make (``runs/release-3.0.rst``, section 3).
+
+- The grade's configurations ``tool_port_1200`` and ``aspidiske_1200``
+  run every whole sign-off check, the top bench with ``core_clk`` at
+  833.3 ps among them, and CI runs their ``lock``, ``design`` and
+  ``bench`` beside the 1.125 GHz function runs.
+- The own checks add flat timing in functional mode at 833.3 ps for
+  each level (``make check-flat-1200``, ``make check-flat-tool_port-1200``):
+  +19.8 ps at the top and +17.7 ps in the partition at SS. Shift is the
+  same at both grades and is timed once.
+- The unit benches under ``tb/unit`` ran unchanged on the changed link
+  store: ``make unit-benches`` at ``ce60b26`` passed all six
+  (``asp_llm_tb``, ``asp_ingress_tb``, ``asp_apb_tb``, ``tp_control_tb``,
+  ``tool_port_tb`` and ``asp_macro_clock_tb``).
+- The benches count cells per core cycle, so they read 288 Gb/s at both
+  grades; the grade's formula goals read 307.2 Gb/s. The shaper rates in
+  Gb/s per grade are documents only (interface document, section 3.3):
+  no bench measures time in ps.

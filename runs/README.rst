@@ -54,6 +54,21 @@ aspidiske    final     27.9       0.0      9.1       n/a          0     5,882.4 
 aspidiske    final     50.8       0.0      9.2       n/a          0     5,920.0     ``release-2.1.rst``
 aspidiske    final     43.3       0.0      10.6      n/a          0     5,889.1     ``release-2.1.rst``
 aspidiske    final     24.7       0.0      10.8      64 adjusted  0     5,822.6     ``release-2.1.rst``
+tool_port    final     32.4       0.0      7.3       n/r          n/r   3,374.3     ``release-3.0.rst``
+aspidiske    final     -5.2       -34.4    8.6       n/r          n/r   6,007.6     ``release-3.0.rst``
+tool_port    final     27.2       0.0      11.6      n/r          n/r   3,320.4     ``release-3.0.rst``
+aspidiske    trim      -14.2      n/r      n/r       n/r          n/r   n/r         ``release-3.0.rst``
+aspidiske    trim      -10.7      n/r      n/r       n/r          n/r   n/r         ``release-3.0.rst``
+tool_port    final     26.0       0.0      8.2       n/r          n/r   3,307.6     ``release-3.0.rst``
+aspidiske    final     1.5        0.0      11.3      n/r          n/r   5,950.4     ``release-3.0.rst``
+tool_port    final     24.1       0.0      5.1       n/r          n/r   3,344.1     ``release-3.0.rst``
+aspidiske    final     15.3       0.0      8.1       n/r          n/r   5,877.2     ``release-3.0.rst``
+tool_port    final     26.8       0.0      4.4       n/r          n/r   3,346.4     ``release-3.0.rst``
+tool_port    final     20.7       0.0      5.2       n/r          n/r   3,298.3     ``release-3.0.rst``
+aspidiske    final     3.1        0.0      10.4      n/r          n/r   6,038.7     ``release-3.0.rst``
+aspidiske    trim      -8.9       n/r      n/r       n/r          n/r   n/r         ``release-3.0.rst``
+tool_port    final     15.5       0.0      6.9       n/r          0     3,296.2     ``release-3.0.rst``
+aspidiske    final     12.6       0.0      10.2      n/r          0     5,894.0     ``release-3.0.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -80,4 +95,8 @@ that record; "64 adjusted" is 64 gcell edges one track over the
 adjusted capacity, each with free tracks. Overflow "1 (adjusted)" is one track on one
 gcell edge over the capacity left by the 0.25 layer adjustment, with no
 edge over its real track count; "6 (adjusted)" is six such edges after
-the router's last pass, again with none short of real tracks.
+the router's last pass, again with none short of real tracks. The rows marked
+``release-3.0.rst`` are release 3.0's builds 1 to 12 in the order of
+that record, timed against the 1.2 GHz constraints; the trim rows give
+the worst setup after the top's trim, and "n/r" is a figure that was not
+read off that build. The last two are the release layouts.

@@ -226,7 +226,42 @@ release 2.1 the worst output path (+58.6 ps) lies above the worst input
 path (+57.9 ps), and whether the model still reads the output paths
 optimistic was not traced.
 
-8 Open Items
+8 Release 3.0
+=============
+
+Release 3.0's views were written by ``make handoff THREADS=2`` at
+``ce60b26`` from the final databases of the record runs' make
+(``runs/release-3.0.rst``, section 3), from an empty ``build/handoff``,
+in 70 s for both levels. The target now writes the functional
+constraints of the 1.2 GHz grade, ``LEVEL_1200.func.sdc``, beside
+``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``, and the read-back times the
+views in all three modes. The two functional files differ in the
+``core_clk`` period, the crossing and raw reset bounds and, in the
+partition, the scan pin budgets (``scan_in[0]`` 600 ps and
+``scan_out[0]`` 650 ps at the top). The LEF checks passed with 460 and
+711 signal pins, none without a shape. The read-back, in ps, beside the
+record runs' sign-off figures, which time the whole layout:
+
+============= ========= ============= ========= ===============
+Level         Mode      Check         Read-back Sign-off, whole
+============= ========= ============= ========= ===============
+``tool_port`` func      setup, SS     +83.2     +82.5
+``tool_port`` func_1200 setup, SS     +27.7     +27.0
+``tool_port`` all       hold, FF      +5.0      +6.2
+``tool_port`` shift     setup, SS     +6717.9   --
+``aspidiske`` func      setup, SS     +99.9     +80.2
+``aspidiske`` func_1200 setup, SS     +44.4     +24.7
+``aspidiske`` all       hold, FF      +11.5     +10.1
+``aspidiske`` shift     setup, SS     +4293.7   --
+============= ========= ============= ========= ===============
+
+The models hold the port paths only, so the top's read-back lies above
+its whole-layout setup, whose worst paths are internal. The partition's
+read-back setup is 0.7 ps above and its hold 1.2 ps below the whole
+layout's; the whole-layout worst paths were not matched one by one to
+the model's. No constraint was left unconstrained in any mode.
+
+9 Open Items
 ============
 
 - The partition's read-back hold at FF is 0.8 ps pessimistic (release
@@ -244,3 +279,7 @@ optimistic was not traced.
   functional-mode timing of ``scan_out[8]`` (section 6). In release 2.1
   the worst port path is an input path, which the model reads exactly;
   the output paths were not compared one by one.
+- Release 3.0's models are written from the 1.125 GHz functional
+  constraints and serve both grades; their arcs do not depend on the
+  period, which the read-back at both grades agrees with but does not
+  prove for every arc.

@@ -2,50 +2,59 @@
 
 Aspidiske-TM is the tool-port egress shaping buffer of one slice of a
 network packet broker. It takes 256-bit cells from the fabric at one cell
-per 888.8 ps core cycle (288 Gb/s), admits them into a shared buffer of
+per core cycle (288 Gb/s at 888.8 ps, 307.2 Gb/s at 833.3 ps), admits them into a shared buffer of
 2,048 cells of 32 bytes by a dynamic per-queue threshold and a
 flow-consistent drop table, and paces them out to four 25 Gb/s tool ports
 through deficit round robin and token-bucket shapers. It is built in
-ASAP7 at 1.125 GHz as a top level `aspidiske` with four copies of the
-hardened partition `tool_port` and 24 SRAM macros.
+ASAP7 as a top level `aspidiske` with four copies of the hardened
+partition `tool_port` and 24 SRAM macros, and one layout of each level
+serves two speed grades, 1.125 GHz and 1.2 GHz.
 
 ![Routed top level](doc/images/aspidiske_routed.png)
 
 ## Status
 
-**Release 2.1 is signed off** at commit `f88d320`. One `make signoff
-THREADS=14` in a fresh clone beside the checkout, with `build/` linked to
-an empty folder, rebuilt both levels from RTL with the record runs' DEF
-and GDS (`runs/release-2.1.sha256`) and printed SIGNOFF PASS for
-`tool_port` (29 checks) and `aspidiske` (30 checks), each with `lock`
-passed and `record` compared (18 of 18), and the own checks passed, in
-1 h 25 min ([runs/release-2.1.rst](runs/release-2.1.rst), section 7).
+**Release 3.0, a 1.2 GHz speed grade, is in progress.** One layout of
+each level is implemented against the 1.2 GHz constraints (833.3 ps,
+307.2 Gb/s each way) and signed off at both grades. Its record runs,
+one `make signoff THREADS=14 SIGNOFF_FLAGS=--record` at `a923054` from
+an empty build folder, printed SIGNOFF PASS for `tool_port`,
+`tool_port_1200`, `aspidiske` and `aspidiske_1200`, each with `lock`
+passed, and the own checks passed at both grades, in 98 min
+([runs/release-3.0.rst](runs/release-3.0.rst), section 3). Closed: the
+measurement of release 2.1 at 833.3 ps, the grade's constraints and
+configurations, the link store's gate enables, the free lists at +60 ps,
+the flow changes, the record runs of all four configurations, the
+hand-off constraints of each grade with their read-back, the documents
+and the pictures. Open: the release run, one `make signoff` in a fresh
+clone that compares `record` in all four, and its DEF and GDS digests.
+Until it has passed, release 3.0 is not released; release 2.1 is the
+latest release. What else stays open is listed in the run record,
+section 7, and the release notes; `signoff/pending` is empty.
 
-Release 2.1 recovers the top's hold-buffer area at its causes on a new
-implementation of both levels, with release 2.0's RTL, constraints and
-benches ([doc/release.rst](doc/release.rst), specification section 15):
-the scan chains are stitched again by clock leaf after the tree is
-built, hold repair may use the kit's delay cells, the placement and
-clock stages repair on global routes, and a trim stage on the routed top
-brings every partition within 5 ps of the top's own sinks. The top's
-hold cells fell from 9.03% to 3.91% of its standard-cell area (goal
-6.0%) and the partition's from 1.97% to 0.75%, with workload power at
-98.9 mW and 5.82 mW (release 2.0: 99.4 and 5.85 mW). What stays open is
-listed in the release notes; `signoff/pending` is empty.
+**Release 2.1 is signed off** at commit `f88d320`, at 1.125 GHz only. One
+`make signoff THREADS=14` in a fresh clone beside the checkout, with
+`build/` linked to an empty folder, rebuilt both levels from RTL with the
+record runs' DEF and GDS (`runs/release-2.1.sha256`) and printed SIGNOFF
+PASS for `tool_port` (29 checks) and `aspidiske` (30 checks), each with
+`lock` passed and `record` compared (18 of 18), and the own checks
+passed, in 1 h 25 min ([runs/release-2.1.rst](runs/release-2.1.rst),
+section 7).
 
 ![Routed partition](doc/images/tool_port_routed.png)
 
 Earlier releases stay buildable at their own commits: release 1.0
-(`812c668`), 1.1 (`94a1251`) and 2.0 (`5409b04`). To rebuild one, clone
+(`812c668`), 1.1 (`94a1251`), 2.0 (`5409b04`) and 2.1 (`f88d320`). To rebuild one, clone
 the repository beside this checkout, check out the release commit, link
 `build/` to an empty folder and run `make signoff THREADS=N`; the run
 rebuilds both levels from RTL and compares the layout and figures with
 that commit's records (release 1.1's ECO flow, `make final-aspidiske_eco1`,
 and `make check-release-1.0` stand at `94a1251`). Sign-off's `lock`
 compares the checkout with the lock that stands beside it, which now
-holds release 2.0's RTL, constraints and benches. Release 2.0's commit
-holds the same files, but at `812c668` and `94a1251` that one check
-fails against the later lock; their records
+holds release 2.1's constraints and benches and the 1.2 GHz grade's
+limits, and no longer the RTL. At `812c668` and `94a1251` that one check
+fails against the later lock, and at `5409b04` and `f88d320` it was not
+run against the lock of release 3.0; their records
 ([runs/release-1.0.rst](runs/release-1.0.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst),
 [runs/release-2.0.rst](runs/release-2.0.rst)) stand at those commits, and
@@ -54,39 +63,41 @@ their figures are in the release notes.
 ## Targets and results
 
 Each figure names the run that made it and the commit of the layout it
-was made from. The sign-off figures come from the record runs of
-[runs/release-2.1.rst](runs/release-2.1.rst) and the own-check figures
-from `make own-checks` on the same layouts. The partition's layout was
-made at `ca1f0af` and is unchanged, byte for byte, through the top's
-release layout at `5346ba0`.
+was made from. Sign-off figures come from the record runs of
+[runs/release-3.0.rst](runs/release-3.0.rst) (section 3), made by
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record` at `a923054`, whose
+layouts the flow built from the files of `10bd3d4`; the own-check
+figures come from the `make own-checks` of the same make. "1.125" and
+"1.2" are the grades, with `core_clk` at 888.8 and 833.3 ps.
 
 | Target | Limit or goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| `tool_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record run | `ca1f0af` |
-| `aspidiske` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | record run | `5346ba0` |
-| Release 2.1 release run: `tool_port` / `aspidiske` | SIGNOFF PASS, `lock` and `record` | SIGNOFF PASS, 29 / 30 checks, `record` 18 of 18 each | `make signoff` from a fresh clone | `f88d320` |
-| Power, top / partition, workload at TT | goals 101.4 / 5.97 mW | 98.9 mW / 5.82 mW | record runs, `power`, `goals` | `5346ba0`, `ca1f0af` |
-| Cells written / read, slowest tool port | 288 / 25 Gb/s | 288 / 288 / 25 Gb/s | record runs, `bench` | both |
-| Mutants caught, top / partition | 26 of 30, 14 of 20 control | 29/30, 19/20 and 29/30, 17/20 | record runs, `mutants` | both |
-| Coverage, lines and branches | 90% | top 100% / 98.7%, partition 100% / 100% | record runs, `coverage` | both |
-| `tool_port` setup at SS / hold at FF | met; hold goal +4.5 ps | +40.4 ps / +11.2 ps | record run, `slack`, `goals` | `ca1f0af` |
-| `aspidiske` setup at SS / hold at FF | met; hold goal +5 ps | +30.5 ps / +10.4 ps | record run, `slack`, `goals` | `5346ba0` |
-| IR drop, top / partition | 1.5% / 0.5% | 0.36% (VDD; VSS 0.32%) / 0.18% | record runs, `ir` | both |
-| Die area, top / partition | 118,500 / 7,300 um2 | 116,332 / 6,987 um2 (release 1.1's outlines) | record runs, `goals` | both |
-| Channel between partitions | at most 12 um | 4.10 um (both pairs) | `make own-checks` (targets) | `5346ba0` |
-| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 57.2% / 52.7% | `make own-checks` (targets) | both |
-| SLVT share, partition / top | at most 28% | 10.9% / 21.9% | `make own-checks` (targets) | both |
-| Hold cells, partition / top, every corner and mode | limits 8% / 10%, goals 2.6% / 6.0% | 0.75% / 3.91% | `make own-checks` (targets) | both |
-| Hold at FF, partition / top, flat, both modes | goals +4.5 / +5 ps | +10.1 / +10.8 ps | `make own-checks` (targets, flat) | both |
-| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 388.5 ps / 51.4 ps | `make own-checks` (flat) | `5346ba0` |
-| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 143.0 ps / 21.2 ps (worst copy) | `make own-checks` (flat) | `5346ba0` |
-| Scheduled offsets against target | within 15 ps | within 6.2 ps flat, 6.0 ps against the top's own sinks | `make own-checks`, skew schedule document | `5346ba0` |
-| Partitions against the top's own sinks | within 5 ps | within 3.4 ps | trim stage report | `5346ba0` |
-| Port register clock arrival, every interface and corner | windows of the integration notes | inside every window (ingress 299.5 to 314.3 ps at SS) | `make own-checks` (targets) | `5346ba0` |
-| Memory clock pins behind a gate | every pin | 32 of 32 / 2 of 2 | `make own-checks` (targets) | both |
-| Flops behind a clock gate, top / partition | 6,682 / 3,980 | 6,682 of 7,463 / 3,980 of 4,666 | `make own-checks` (targets) | both |
-| Flat timing, setup at SS / hold at FF, top | met | +24.7 ps / +10.8 ps | `make own-checks` (flat) | `5346ba0` |
-| Scan shift through every chain / X after reset | pass | pass, ten chains in clock leaf order, ends off the synchronizers | `make own-checks` | both |
+| Whole sign-off, 1.125 GHz: `tool_port` / `aspidiske` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs | `a923054` |
+| Whole sign-off, 1.2 GHz: `tool_port_1200` / `aspidiske_1200` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs | `a923054` |
+| Release run, all four, `lock` and `record` | SIGNOFF PASS | not run yet | `make signoff` from a fresh clone | open |
+| Power, top, workload at TT, 1.125 / 1.2 | goals 103.9 / 106.6 mW | 98.97 / 99.84 mW | record runs, `power`, `goals` | `a923054` |
+| Power, partition, workload at TT, 1.125 / 1.2 | goals 6.11 / 6.42 mW | 5.80 / 5.92 mW | record runs, `power`, `goals` | `a923054` |
+| Throughput each way, bench / grade formula | 288 Gb/s / 307.2 Gb/s at 1.2 | 288 / 307.2 Gb/s; slowest tool port 25 Gb/s | record runs, `bench`, `goals` | `a923054` |
+| `tool_port` setup at SS, 1.125 / 1.2 | met | +82.5 / +27.0 ps | record runs, `slack` | `a923054` |
+| `aspidiske` setup at SS, 1.125 / 1.2 | met | +80.2 / +24.7 ps | record runs, `slack` | `a923054` |
+| Hold at FF, partition / top, all four | goals +4.5 / +5 ps | +6.2 / +10.1 ps | record runs, `slack`, `goals` | `a923054` |
+| Flat setup at SS, top, 888.8 / 833.3 ps | met | +75.3 / +19.8 ps | `make own-checks` (flat) | `a923054` |
+| Flat setup at SS, partition, 888.8 / 833.3 ps | met | +76.9 / +17.7 ps | `make own-checks` (flat) | `a923054` |
+| Flat hold at FF, partition / top, both modes | goals +4.5 / +5 ps | +6.9 / +10.2 ps | `make own-checks` (flat) | `a923054` |
+| Die area, top / partition | 118,500 / 7,300 um2 | 116,332 / 6,987 um2 (release 1.1's outlines) | record runs, `goals` | `a923054` |
+| Channel between partitions | at most 12 um | 4.10 um (both pairs) | `make own-checks` (targets) | `a923054` |
+| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 56.8% / 52.8% | `make own-checks` (targets) | `a923054` |
+| SLVT share, partition / top | at most 28% | 13.7% / 24.2% | `make own-checks` (targets) | `a923054` |
+| Hold cells, partition / top, every corner and mode | limits 8% / 10%, goals 2.6% / 6.0% | 0.86% / 3.74% | `make own-checks` (targets) | `a923054` |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 400.9 ps / 54.3 ps | `make own-checks` (flat) | `a923054` |
+| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 143.4 ps / 17.7 ps (worst copy) | `make own-checks` (flat) | `a923054` |
+| Scheduled offsets against their 833.3 ps targets | within 15 ps | within 4.2 ps flat, 2.6 ps against the top's own sinks | `make own-checks` | `a923054` |
+| Partitions against the top's own sinks | within 5 ps | within 2.9 ps | trim stage report | `a923054` |
+| Port register clock arrival, every interface and corner | windows of the integration notes | inside every window (ingress 312.1 to 334.2 ps at SS) | `make own-checks` (targets) | `a923054` |
+| Memory clock pins behind a gate | every pin | 32 of 32 / 2 of 2 | `make own-checks` (targets) | `a923054` |
+| Flops behind a clock gate, top / partition | 6,682 / 3,980 | 6,682 / 3,980 | `make own-checks` (targets) | `a923054` |
+| Scan shift through every chain / X after reset | pass | pass, ten chains | `make own-checks` | `a923054` |
+| Hand-off views read back, func 1.125 / 1.2, setup at SS | met | partition +83.2 / +27.7 ps, top +99.9 / +44.4 ps | `make handoff` | `ce60b26` |
 
 ## Using the repository
 
@@ -99,7 +110,9 @@ the floorplan and scan target check, proves that netlist equal to the RTL
 Beside these layout checks it runs the sign-off command's lock, design,
 bench, mutant and coverage checks of both levels. The three parts run
 side by side on 15 threads, and each prints its output in one piece when
-it ends. On a clean clone with an empty home folder, `.ci/run` passed at `469d20f` in 8 min 51 s, beside the release run; the later commits change documents and run records only.
+it ends. The function part also runs `lock`, `design` and `bench` of
+the 1.2 GHz configurations. On a clean clone with an empty home folder,
+`.ci/run` passed at `64b09f0` in 9 min 14 s, beside the record runs.
 
 The other entry points are listed below.
 
@@ -107,7 +120,8 @@ The other entry points are listed below.
 |---|---|
 | `make place-LEVEL` | synthesis, floorplan, global and detailed placement |
 | `make final-LEVEL` | clock trees, routing, the top's clock trim, fill, final views and GDS |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's whole sign-off, then the top's, then the own checks (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's whole sign-off at both grades side by side, then the top's, then the own checks at both grades (`SIGNOFF_FLAGS=--record` after a change that moves the figures) |
+| `make slack-split-LEVEL` | setup endpoints of a level's final layout by path class, at the grade given by `SPLIT_GRADE` |
 | `make own-checks` | scan shift through every chain, reset X check, clock, port window, hold-cell and area targets, flat timing |
 | `make check-own-cases` | the bad cases under `tests/cases`, each of which an own check must reject |
 | `make hold-split-LEVEL` | where a level's hold buffers come from: stage, endpoint class, sink groups |
@@ -138,6 +152,6 @@ are OpenROAD (pictures), KLayout (GDS merge), Verilator, Yosys and rumur.
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutant and coverage figures |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | every scheduled clock offset with its target and routed value |
-| [doc/release.rst](doc/release.rst) | releases 2.1, 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
+| [doc/release.rst](doc/release.rst) | releases 3.0 (in progress), 2.1, 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, port timing reference, resets, scan, power |
 | [runs/README.rst](runs/README.rst) | the run table and the run records |
