@@ -62,7 +62,7 @@ $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 # A run passes only on exit 0 with the verifier's own summary line.
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 	@rm -f $@
-	timeout $(MODEL_TIMEOUT) ./$< > $(MODEL_BUILD)/$*.log 2>&1
+	timeout $(MODEL_TIMEOUT) $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q "No error found" $(MODEL_BUILD)/$*.log
 	grep "states, " $(MODEL_BUILD)/$*.log | tee $@
 
@@ -85,7 +85,7 @@ $(MODEL_BUILD)/broken/$(1)-$(2).bin: $(MODEL_BUILD)/broken/$(1)-$(2).c
 
 $(MODEL_BUILD)/broken/$(1)-$(2).fail: $(MODEL_BUILD)/broken/$(1)-$(2).bin
 	@rm -f $$@
-	! timeout $(MODEL_TIMEOUT) ./$$< > $(MODEL_BUILD)/broken/$(1)-$(2).log 2>&1
+	! timeout $(MODEL_TIMEOUT) $$(abspath $$<) > $(MODEL_BUILD)/broken/$(1)-$(2).log 2>&1
 	grep -q -i "$(3)" $(MODEL_BUILD)/broken/$(1)-$(2).log
 	grep -i -m 1 "$(3)" $(MODEL_BUILD)/broken/$(1)-$(2).log | tee $$@
 endef
