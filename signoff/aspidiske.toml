@@ -22,6 +22,10 @@ name = "tool_port"
 lef  = "$views/tool_port.lef"
 gds  = "build/tool_port/final/tool_port.gds"
 lib  = { slow = "$views/tool_port_ss.lib", typical = "$views/tool_port_tt.lib", fast = "$views/tool_port_ff.lib" }
+# The partition's own run at this grade. Without this line the check
+# takes whichever run of the partition lies under build/signoff, which
+# may be the 1.2 GHz grade's, whose power is 0.11 mW higher a copy.
+report = "build/signoff/tool_port/report.json"
 
 # ----------------------------------------------------------------------
 # Goals
