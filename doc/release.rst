@@ -2,8 +2,8 @@
 Aspidiske-TM Releases
 =======================
 
-Release 3.0 (in progress)
-=========================
+Release 3.0
+===========
 
 1 Changes
 ---------
@@ -56,14 +56,26 @@ Configuration        Verdict                          Setup SS Hold FF   Power
 ``aspidiske_1200``   SIGNOFF PASS, 29 checks          +24.7 ps +10.1 ps  99.839 mW
 ==================== ================================ ======== ========= ===========
 
-The release run, one ``make signoff`` in a fresh clone that compares
-``record`` in all four, has not been run yet, so release 3.0 is not yet
-released.
+Release 3.0 is commit ``2b16a05``. Its release run
+(``runs/release-3.0.rst``, section 6), one ``make signoff THREADS=14``
+in a fresh clone beside the working checkout with ``build/`` linked to
+an empty folder, rebuilt both levels from RTL with DEF and GDS equal to
+the record runs' (``runs/release-3.0.sha256``) and printed SIGNOFF PASS
+in all four configurations (29, 29, 30 and 30 checks), each with
+``lock`` passed and ``record`` compared, and the own checks passed, in
+3 h 51 min. Every figure equalled the record's but one: the 1.125 GHz
+top read 99.425 mW of power, because its configuration named no
+partition run and the ``power`` check counted each partition with the
+``tool_port_1200`` run's 5.918 mW.
 
 3 Open Items
 ------------
 
-- The release run and its DEF and GDS digests.
+- ``signoff/aspidiske.toml`` now names the partition run of its grade
+  (``build/signoff/tool_port/report.json``). With it, ``levels`` and
+  ``power`` alone passed on the release build and read 98.970 mW, equal
+  to the record. A whole release run at the corrected configuration has
+  not been made.
 - The items listed in ``runs/release-3.0.rst``, section 7, and
   ``runs/handoff.rst``, section 9.
 

@@ -1064,5 +1064,9 @@ is 98.97 and 5.80 mW at 1.125 GHz and 99.84 and 5.92 mW at 1.2 GHz.
 Flat timing at SS gives +75.3 ps at the top at 888.8 ps and +19.8 ps at
 833.3 ps. The routed offsets lie within 4.2 ps of their targets, the
 partitions within 2.9 ps of the top's own sinks, and the top's hold
-cells are 3.74% of its standard-cell area.
+cells are 3.74% of its standard-cell area. The release run at ``2b16a05``
+(``runs/release-3.0.rst``, section 6) rebuilt both layouts byte for byte
+and gave the same figures, except the 1.125 GHz top power, which counted
+the 1.2 GHz partition run's power (99.425 mW) until the configuration
+named the partition run of its grade.
 

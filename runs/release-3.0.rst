@@ -282,14 +282,91 @@ within the 28% limit.
 6 Release Run
 =============
 
-Not yet run. Release 3.0's release run, one ``make signoff THREADS=14``
-in a fresh clone beside the working checkout with ``build/`` linked to
-an empty folder, comparing ``record`` in all four configurations, is
-open. The record runs' make took 98 min on this machine.
+Release 3.0 is commit ``2b16a05``. It was cloned fresh beside the
+working checkout, so that ``lock`` reads the lock, with ``build/``
+linked to an empty folder, and ``make signoff THREADS=14`` ran once,
+from 17:56 to 21:48 UTC on 2026-12-22 (13,883 s), with status 0. It
+rebuilt both levels from RTL, and both levels' DEF and GDS equal those
+of the record runs' layouts, byte for byte (``runs/release-3.0.sha256``).
+The layouts were written within the first 26 minutes; the four sign-off
+runs and the own checks took the rest, against 98 min for the whole
+record make. Single-process timing audits inside the top's runs took
+most of that time (the top's ``crossings`` ended at 3,364 s, its ``sdc``
+at 9,462 s); why they ran so much longer than in the record runs was not
+traced. The last lines of the four sign-off runs::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tool_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tool_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS aspidiske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS aspidiske_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record runs counted one check fewer in each configuration, since a
+``--record`` run writes the record instead of comparing it.
+
+=================== ========== =========== ========== ==========
+Configuration       Setup SS   Hold FF     Power      Record
+=================== ========== =========== ========== ==========
+``tool_port``       +82.5 ps   +6.2 ps     5.805 mW   equal
+``tool_port_1200``  +27.0 ps   +6.2 ps     5.918 mW   equal
+``aspidiske``       +80.2 ps   +10.1 ps    99.425 mW  see below
+``aspidiske_1200``  +24.7 ps   +10.1 ps    99.839 mW  equal
+=================== ========== =========== ========== ==========
+
+Every figure equals the record's but the power of ``aspidiske``: 99.425
+mW against 98.970 mW. Its ``power`` check noted that "each tool_port
+counts with the 5.918 mW of its own run", which is the figure of the
+``tool_port_1200`` run. ``signoff/aspidiske.toml`` at ``2b16a05`` named
+no report for the partition's run, so the check took a run of the
+partition from ``build/signoff``, and here it took the 1.2 GHz grade's
+(in the record runs it had taken ``tool_port``'s 5.805 mW). Four copies
+at 0.114 mW more give the 0.455 mW. The figure lies within the record's
+2% and under the 103.9 mW goal, so the run passed, but it is the wrong
+figure for the 1.125 GHz grade. The configuration now names
+``build/signoff/tool_port/report.json``, as ``aspidiske_1200`` names
+its own grade's run. With that line, ``signoff run signoff/aspidiske.toml
+--only levels,power,goals -j 8`` at the corrected configuration on the
+release run's build folder (its own ``--out``, 14 min 21 s) noted that
+"each tool_port counts with the 5.805 mW of its own run" and read
+98.970 mW, equal to the record. Its ``goals`` passed the power goal and
+failed the six others for want of figures from checks that it did not
+run, so that partial run prints SIGNOFF FAIL, as a run with ``--only``
+is no sign-off.
+
+The own checks that followed printed no failure, each figure equal to
+the record runs' (section 3): scan shift through all ten chains of the
+top and both of the partition (26,089 and 4,658 scan flops), no unknown
+control output after reset on RTL and netlists, and flat timing at SS
+of +75.3 ps at 888.8 ps and +19.8 ps at 833.3 ps at the top and +76.9
+and +17.7 ps in the partition, with hold at FF of +10.2 and +6.9 ps.
+The targets read 3.74% and 0.86% hold cells, 24.2% and 13.7% SLVT,
+52.8% and 56.8% utilization, ``core_clk`` insertion of 400.9 ps with
+54.3 ps of skew flat, offsets within 4.2 ps of their targets flat
+(banks -55.8, links +36.3, free lists +64.2, bank choice -28.7 and flow
+flag +40.8 ps), and the ingress port registers at 312.1 to 334.2 ps at
+SS, inside their window of 285 to 340 ps.
 
 7 Not Checked
 =============
 
+- The release run at ``2b16a05`` counted the 1.125 GHz top's partitions
+  with the 1.2 GHz partition run's power (section 6). The configuration
+  now names the run of its grade, and only ``levels``, ``power`` and
+  ``goals`` were run again with it; no whole run has been made at the
+  corrected configuration.
 - The link read gates still open on ``read_here``, which follows the
   pointer chase; the locked unit benches drive the link store by its
   read valid and pointer and expect only the read bank's ``rclk``. They

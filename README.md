@@ -14,25 +14,28 @@ serves two speed grades, 1.125 GHz and 1.2 GHz.
 
 ## Status
 
-**Release 3.0, a 1.2 GHz speed grade, is in progress.** One layout of
-each level is implemented against the 1.2 GHz constraints (833.3 ps,
-307.2 Gb/s each way) and signed off at both grades. Its record runs,
-one `make signoff THREADS=14 SIGNOFF_FLAGS=--record` at `a923054` from
-an empty build folder, printed SIGNOFF PASS for `tool_port`,
-`tool_port_1200`, `aspidiske` and `aspidiske_1200`, each with `lock`
-passed, and the own checks passed at both grades, in 98 min
-([runs/release-3.0.rst](runs/release-3.0.rst), section 3). Closed: the
-measurement of release 2.1 at 833.3 ps, the grade's constraints and
-configurations, the link store's gate enables, the free lists at +60 ps,
-the flow changes, the record runs of all four configurations, the
-hand-off constraints of each grade with their read-back, the documents
-and the pictures. Open: the release run, one `make signoff` in a fresh
-clone that compares `record` in all four, and its DEF and GDS digests.
-Until it has passed, release 3.0 is not released; release 2.1 is the
-latest release. What else stays open is listed in the run record,
-section 7, and the release notes; `signoff/pending` is empty.
+**Release 3.0, a 1.2 GHz speed grade, is signed off** at commit
+`2b16a05`. One layout of each level is implemented against the 1.2 GHz
+constraints (833.3 ps, 307.2 Gb/s each way) and signed off at both
+grades. One `make signoff THREADS=14` in a fresh clone beside the
+checkout, with `build/` linked to an empty folder, rebuilt both levels
+from RTL with the record runs' DEF and GDS (`runs/release-3.0.sha256`)
+and printed SIGNOFF PASS for `tool_port`, `tool_port_1200` (29 checks
+each), `aspidiske` and `aspidiske_1200` (30 checks each), each with
+`lock` passed and `record` compared, and the own checks passed at both
+grades, in 3 h 51 min ([runs/release-3.0.rst](runs/release-3.0.rst),
+section 6). In that run the 1.125 GHz top counted each partition with
+the 1.2 GHz partition run's power (99.425 mW against the record's
+98.970 mW, within the record's 2% and under the goal), because its
+configuration did not name the partition run that it reads; the
+configuration now names it, and `signoff run signoff/aspidiske.toml
+--only levels,power,goals` on the release build then read 98.970 mW,
+equal to the record. A whole run at the corrected configuration has
+not been made. What else stays open is
+listed in the run record, section 7, and the release notes;
+`signoff/pending` is empty.
 
-**Release 2.1 is signed off** at commit `f88d320`, at 1.125 GHz only. One
+Release 2.1 was signed off at commit `f88d320`, at 1.125 GHz only. One
 `make signoff THREADS=14` in a fresh clone beside the checkout, with
 `build/` linked to an empty folder, rebuilt both levels from RTL with the
 record runs' DEF and GDS (`runs/release-2.1.sha256`) and printed SIGNOFF
@@ -43,8 +46,9 @@ section 7).
 
 ![Routed partition](doc/images/tool_port_routed.png)
 
-Earlier releases stay buildable at their own commits: release 1.0
-(`812c668`), 1.1 (`94a1251`), 2.0 (`5409b04`) and 2.1 (`f88d320`). To rebuild one, clone
+Each release stays buildable at its own commit: release 1.0
+(`812c668`), 1.1 (`94a1251`), 2.0 (`5409b04`), 2.1 (`f88d320`) and 3.0
+(`2b16a05`). To rebuild one, clone
 the repository beside this checkout, check out the release commit, link
 `build/` to an empty folder and run `make signoff THREADS=N`; the run
 rebuilds both levels from RTL and compares the layout and figures with
@@ -68,13 +72,16 @@ was made from. Sign-off figures come from the record runs of
 `make signoff THREADS=14 SIGNOFF_FLAGS=--record` at `a923054`, whose
 layouts the flow built from the files of `10bd3d4`; the own-check
 figures come from the `make own-checks` of the same make. "1.125" and
-"1.2" are the grades, with `core_clk` at 888.8 and 833.3 ps.
+"1.2" are the grades, with `core_clk` at 888.8 and 833.3 ps. The release run at
+`2b16a05` ([runs/release-3.0.rst](runs/release-3.0.rst), section 6)
+gave the same figures, except the 1.125 GHz top power named in the
+status above.
 
 | Target | Limit or goal | Measured | Run | Commit |
 |---|---|---|---|---|
 | Whole sign-off, 1.125 GHz: `tool_port` / `aspidiske` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs | `a923054` |
 | Whole sign-off, 1.2 GHz: `tool_port_1200` / `aspidiske_1200` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs | `a923054` |
-| Release run, all four, `lock` and `record` | SIGNOFF PASS | not run yet | `make signoff` from a fresh clone | open |
+| Release run, all four, `lock` and `record` | SIGNOFF PASS | SIGNOFF PASS, 29 / 29 / 30 / 30 checks; DEF and GDS equal to the record runs' | `make signoff` from a fresh clone | `2b16a05` |
 | Power, top, workload at TT, 1.125 / 1.2 | goals 103.9 / 106.6 mW | 98.97 / 99.84 mW | record runs, `power`, `goals` | `a923054` |
 | Power, partition, workload at TT, 1.125 / 1.2 | goals 6.11 / 6.42 mW | 5.80 / 5.92 mW | record runs, `power`, `goals` | `a923054` |
 | Throughput each way, bench / grade formula | 288 Gb/s / 307.2 Gb/s at 1.2 | 288 / 307.2 Gb/s; slowest tool port 25 Gb/s | record runs, `bench`, `goals` | `a923054` |
@@ -152,6 +159,6 @@ are OpenROAD (pictures), KLayout (GDS merge), Verilator, Yosys and rumur.
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutant and coverage figures |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | every scheduled clock offset with its target and routed value |
-| [doc/release.rst](doc/release.rst) | releases 3.0 (in progress), 2.1, 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
+| [doc/release.rst](doc/release.rst) | releases 3.0, 2.1, 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, port timing reference, resets, scan, power |
 | [runs/README.rst](runs/README.rst) | the run table and the run records |
