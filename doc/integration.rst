@@ -113,7 +113,12 @@ reference in their constraints, as the late arrival at SS and the early
 arrival at FF of the register nearest the mean (338.8 and 188.4 ps on
 ``core_clk`` at the top in release 2.1, hand-off run record, sections 3
 and 7), and their
-nominal values lie inside the SS and FF windows. The windows are held
+nominal values lie inside the SS and FF windows. For outputs this is
+optimistic: the committed constraints time an output's setup from the
+reference register's early arrival at SS, less the path's reconvergence
+credit, so the handed-off constraints read output setup better than
+sign-off does, by up to 32.1 ps less that credit in the partition
+(25.2 ps on ``scan_out[0]``; hand-off run record, section 9). The windows are held
 in ``scripts/targets.tcl``, and the target check fails when a port
 register leaves its window. The windows are unchanged in releases 2.0
 and 2.1, and their routed layouts keep every port register inside them.

@@ -279,6 +279,17 @@ the model's. No constraint was left unconstrained in any mode.
   functional-mode timing of ``scan_out[8]`` (section 6). In release 2.1
   the worst port path is an input path, which the model reads exactly;
   the output paths were not compared one by one.
+- The handed-off constraints write each clock's reference arrival as
+  its late arrival at SS for every ``-max`` budget. The committed
+  constraints time an output's setup from the reference register's
+  early (capture) arrival, less the reconvergence credit of the path.
+  On the release 3.0 partition, ``scan_out[0]`` reads +42.6 ps on the
+  full netlist and +41.1 ps on the model with the handed-off
+  constraints, and +17.4 ps with the committed ones
+  (``runs/release-3.0.rst``, section 7). Output setup read with the
+  handed-off constraints is therefore optimistic by up to the spread of
+  early and late arrival at the reference register, 32.1 ps in the
+  partition and 54.0 ps at the top at SS, less that credit.
 - Release 3.0's models are written from the 1.125 GHz functional
   constraints and serve both grades; their arcs do not depend on the
   period, which the read-back at both grades agrees with but does not

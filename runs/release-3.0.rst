@@ -383,9 +383,23 @@ SS, inside their window of 285 to 340 ps.
 - The split's reading (section 4) differs from sign-off's by up to 12 ps
   at the top; the cause was not traced.
 - The scan output ``scan_out[0]`` of the partition reads +17.4 ps in the
-  split at 833.3 ps, while the partition's read-back of its hand-off
-  views gives +27.7 ps as its worst port path; whether the model reads
-  that port optimistic was not traced.
+  split at 833.3 ps and +41.1 ps in the read-back of its hand-off views
+  (``make handoff`` on the release run's build, where +27.7 ps is the
+  worst port path, an input). Traced on that build: the model is not
+  the cause. The full routed netlist with its SPEF at SS, timed with the
+  hand-off constraints ``tool_port_1200.func.sdc``, reads 308.1 ps of
+  arrival and +42.6 ps, and the model 309.6 ps and +41.1 ps. The
+  difference is in the constraints. The committed ones give the output
+  budget ``-reference_pin`` at the register nearest the mean arrival,
+  so sign-off and the split time its setup from that register's early
+  (capture) clock arrival at SS, 160.3 ps, with 6.9 ps of reconvergence
+  credit; the hand-off constraints write in its late arrival at SS,
+  192.4 ps. So the hand-off constraints read ``scan_out[0]`` 25.2 ps
+  more optimistic than sign-off, and any output of the partition up to
+  32.1 ps less its path's credit (the early and late arrivals at the
+  top's reference register are 299.9 and 353.9 ps).
+  A fixed figure cannot carry the reconvergence credit of each path;
+  the hand-off constraints are not changed in this release.
 - Release 2.1's open items stand: the surviving mutants (top 25 and 90,
   partition 10, 94, 95 and 102), the typical-only SRAM views and SPEF
   without via resistance.
