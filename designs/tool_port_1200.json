@@ -5,6 +5,7 @@
     "rtl/lib/fifo_ram.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/reset_data.sv",
     "rtl/lib/sync_bits.sv",
     "rtl/port/tp_shaper.sv",
     "rtl/port/tp_sched.sv",

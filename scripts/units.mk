@@ -23,17 +23,17 @@ UNIT_FILES_asp_llm_tb      := $(UNIT_COMMON) \
                               rtl/lib/link_ram.sv rtl/lib/free_ram.sv \
                               rtl/top/asp_link_store.sv rtl/top/asp_free_lists.sv rtl/top/asp_llm.sv
 
-UNIT_FILES_asp_ingress_tb  := $(UNIT_COMMON) rtl/lib/reset_sync.sv \
+UNIT_FILES_asp_ingress_tb  := $(UNIT_COMMON) rtl/lib/reset_sync.sv rtl/lib/reset_data.sv \
                               rtl/top/asp_flow_table.sv rtl/top/asp_ingress.sv
 
-UNIT_FILES_asp_apb_tb      := $(UNIT_COMMON) rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv \
+UNIT_FILES_asp_apb_tb      := $(UNIT_COMMON) rtl/lib/reset_sync.sv rtl/lib/reset_data.sv rtl/lib/sync_bits.sv \
                               rtl/top/asp_apb_bridge.sv rtl/top/asp_regs.sv
 
 UNIT_FILES_tp_control_tb   := $(UNIT_COMMON) \
                               rtl/port/tp_shaper.sv rtl/port/tp_sched.sv rtl/port/tp_counters.sv \
                               rtl/port/tp_regs.sv rtl/port/tp_control.sv
 
-UNIT_FILES_tool_port_tb    := $(UNIT_COMMON) rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv \
+UNIT_FILES_tool_port_tb    := $(UNIT_COMMON) rtl/lib/reset_sync.sv rtl/lib/reset_data.sv rtl/lib/sync_bits.sv \
                               models/fakeregfile_64x64.sv rtl/lib/fifo_ram.sv \
                               rtl/port/tp_shaper.sv rtl/port/tp_sched.sv rtl/port/tp_counters.sv \
                               rtl/port/tp_regs.sv rtl/port/tp_control.sv rtl/port/tp_inbuf.sv \

@@ -91,9 +91,8 @@ module tool_port
     .rst_n_out (tool_rst_core_n)
   );
 
-  // The tool side must stop taking words from the FIFO the moment a core
-  // reset asserts, so core_rst_n also gets a synchronizer on tool_clk,
-  // whose output falls asynchronously with the pin.
+  // The tool side closes its frame after a core reset, so core_rst_n also
+  // gets a synchronizer on tool_clk.
   logic core_rst_tool_n;
 
   reset_sync u_core_reset_tool (
@@ -101,6 +100,25 @@ module tool_port
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_tool_n)
+  );
+
+  // The synchronized resets assert with their pins, at any phase of the
+  // clock. Registers that take a reset as data, rather than being cleared
+  // by it, read these copies, which assert on an edge, so that no single
+  // edge can catch the reset in some of them and not in others.
+  logic core_rst_data_n;
+  logic core_rst_tool_data_n;
+
+  reset_data u_core_reset_data (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_sync_n),
+    .rst_n_out (core_rst_data_n)
+  );
+
+  reset_data u_core_reset_tool_data (
+    .clk       (tool_clk),
+    .rst_n_in  (core_rst_tool_n),
+    .rst_n_out (core_rst_tool_data_n)
   );
 
   // Chains are stitched in the layout
@@ -124,6 +142,7 @@ module tool_port
   logic                 head_eop;
   logic                 head_trunc;
   logic                 head_pop;
+  logic                 head_take;
   logic                 lost_busy;
   logic                 discard_valid;
   logic [LQ_W-1:0]      discard_queue;
@@ -154,6 +173,7 @@ module tool_port
     .head_eop    (head_eop),
     .head_trunc  (head_trunc),
     .head_pop    (head_pop),
+    .head_take   (head_take),
     .lost_busy   (lost_busy),
     .lost_valid  (discard_valid),
     .lost_queue  (discard_queue),
@@ -185,6 +205,7 @@ module tool_port
     .head_eop   (head_eop),
     .head_trunc (head_trunc),
     .head_pop   (head_pop),
+    .head_take  (head_take),
     .wr_ready   (wr_ready),
     .wr_valid   (wr_valid),
     .wr_data    (wr_data),
@@ -216,37 +237,38 @@ module tool_port
   logic                 closed;
 
   tp_fifo u_fifo (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_sync_n),
-    .tool_rst_core_n (tool_rst_core_n),
-    .scan_en         (scan_en),
-    .wr_valid        (wr_valid),
-    .wr_data         (wr_data),
-    .wr_keep         (wr_keep),
-    .wr_last         (wr_last),
-    .wr_user         (wr_user),
-    .wr_end          (wr_end),
-    .wr_queue        (wr_queue),
-    .wr_ready        (wr_ready),
-    .tool_ready      (tool_ready),
-    .lost_busy       (lost_busy),
-    .txc_valid       (txc_valid),
-    .lost_valid      (walk_lost_valid),
-    .event_queue     (event_queue),
-    .event_bytes     (event_bytes),
-    .event_last      (event_last),
-    .tool_clk        (tool_clk),
-    .tool_rst_n      (tool_rst_sync_n),
-    .core_rst_tool_n (core_rst_tool_n),
-    .word_valid      (word_valid),
-    .word_data       (word_data),
-    .word_keep       (word_keep),
-    .word_last       (word_last),
-    .word_user       (word_user),
-    .word_ready      (word_ready),
-    .beat_done       (beat_done),
-    .close           (close),
-    .closed          (closed)
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_sync_n),
+    .tool_rst_core_n      (tool_rst_core_n),
+    .core_rst_data_n      (core_rst_data_n),
+    .scan_en              (scan_en),
+    .wr_valid             (wr_valid),
+    .wr_data              (wr_data),
+    .wr_keep              (wr_keep),
+    .wr_last              (wr_last),
+    .wr_user              (wr_user),
+    .wr_end               (wr_end),
+    .wr_queue             (wr_queue),
+    .wr_ready             (wr_ready),
+    .tool_ready           (tool_ready),
+    .lost_busy            (lost_busy),
+    .txc_valid            (txc_valid),
+    .lost_valid           (walk_lost_valid),
+    .event_queue          (event_queue),
+    .event_bytes          (event_bytes),
+    .event_last           (event_last),
+    .tool_clk             (tool_clk),
+    .tool_rst_n           (tool_rst_sync_n),
+    .core_rst_tool_data_n (core_rst_tool_data_n),
+    .word_valid           (word_valid),
+    .word_data            (word_data),
+    .word_keep            (word_keep),
+    .word_last            (word_last),
+    .word_user            (word_user),
+    .word_ready           (word_ready),
+    .beat_done            (beat_done),
+    .close                (close),
+    .closed               (closed)
   );
 
   // ------------------------------------------------------------------

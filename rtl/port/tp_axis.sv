@@ -78,8 +78,11 @@ module tp_axis
     end
   end
 
-  // Drops with the raw reset pin so that no beat completes on the
-  // reset's first edge
-  assign tx_tvalid = beat_valid && rst_pin_n;
+  // Drops with the raw reset pin, so that no beat completes on the
+  // reset's first edge, and stays low with the synchronized reset, which
+  // falls with the pin and rises two edges after it. After a pulse that
+  // spans no edge the pin is high again before any edge has cleared
+  // beat_valid, while the synchronized reset still holds it.
+  assign tx_tvalid = beat_valid && rst_pin_n && rst_n;
 
 endmodule

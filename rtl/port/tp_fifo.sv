@@ -9,6 +9,7 @@ module tp_fifo
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   input  logic                 tool_rst_core_n,
+  input  logic                 core_rst_data_n,
   input  logic                 scan_en,
 
   input  logic                 wr_valid,
@@ -31,7 +32,7 @@ module tp_fifo
   // Tool side
   input  logic                 tool_clk,
   input  logic                 tool_rst_n,
-  input  logic                 core_rst_tool_n,
+  input  logic                 core_rst_tool_data_n,
 
   output logic                 word_valid,
   output logic [WORD_BITS-1:0] word_data,
@@ -180,7 +181,10 @@ module tp_fifo
   // off until the tool side has parked its pointers at zero. These flops
   // and the pointers below are outside the core reset, which only starts
   // a realignment, so the tool side never sees a pointer jump while it
-  // reads.
+  // reads. Where the core reset is data to them rather than their clear,
+  // they read its copy that asserts on an edge, so that all of them see it
+  // on the same edge. The realignment ends without regard to the tool
+  // reset, which holds align_req set while it lasts.
 
   ptr_t            report_ptr;
   ptr_t            read_ptr_core;
@@ -192,7 +196,7 @@ module tp_fifo
   logic            report_end;
   logic [LQ_W-1:0] report_queue;
 
-  assign leave_stop = tool_rst_core_n && align_req && align_ack_core
+  assign leave_stop = align_req && align_ack_core
                    && report_ptr == write_ptr && !wr_valid;
 
   always_ff @(posedge core_clk) begin
@@ -202,10 +206,10 @@ module tp_fifo
     end else if (align_req) begin
       align_req  <= !leave_stop;
     end else if (tool_ready) begin
-      align_req  <= !core_rst_n;
-      tool_ready <= core_rst_n;
+      align_req  <= !core_rst_data_n;
+      tool_ready <= core_rst_data_n;
     end else begin
-      tool_ready <= core_rst_n && !align_ack_core && read_gray_core == '0;
+      tool_ready <= core_rst_data_n && !align_ack_core && read_gray_core == '0;
     end
   end
 
@@ -260,7 +264,7 @@ module tp_fifo
     if ((!core_rst_n && !tool_rst_core_n) || leave_stop) begin
       report_ptr <= '0;
       cell_words <= '0;
-    end else if (!core_rst_n) begin
+    end else if (!core_rst_data_n) begin
       report_ptr <= write_ptr;
     end else if (report_step) begin
       report_ptr <= report_ptr + ptr_t'(1);
@@ -295,14 +299,15 @@ module tp_fifo
   // A tool reset parks the tool side at once. Leaving the park needs the
   // request withdrawn and the write pointer seen at zero, because the
   // core side zeroes it and drops the request on the same edge. A core
-  // reset stops fetching at once and starts the close, ahead of the
+  // reset stops fetching and starts the close one or two edges after it
+  // asserts, through the copy that asserts on an edge, ahead of the
   // realignment request that follows it through the synchronizers.
 
   logic running;
   ptr_t write_ptr_tool;
   ptr_t read_ptr;
 
-  assign running        = !align_ack && !close && core_rst_tool_n;
+  assign running        = !align_ack && !close && core_rst_tool_data_n;
   assign write_ptr_tool = from_gray(write_gray_tool);
 
   always_ff @(posedge tool_clk) begin
@@ -315,7 +320,7 @@ module tp_fifo
       align_ack <= closed;
       close     <= !closed;
     end else begin
-      close     <= align_req_tool || !core_rst_tool_n;
+      close     <= align_req_tool || !core_rst_tool_data_n;
     end
   end
 

@@ -17,6 +17,7 @@ module tp_gearbox
   input  logic                 head_eop,
   input  logic                 head_trunc,
   output logic                 head_pop,
+  output logic                 head_take,
 
   // FIFO write, registered
   input  logic                 wr_ready,
@@ -43,6 +44,7 @@ module tp_gearbox
   assign at_end     = word == final_word;
   assign issue      = head_valid && wr_ready;
   assign head_pop   = issue && at_end;
+  assign head_take  = issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !tool_rst_n) begin

@@ -36,6 +36,7 @@ module tp_inbuf
   output logic                 head_eop,
   output logic                 head_trunc,
   input  logic                 head_pop,
+  input  logic                 head_take,
 
   // Cells discarded after a tool reset
   input  logic                 lost_busy,
@@ -128,20 +129,36 @@ module tp_inbuf
   // Flush after a tool reset
   // ------------------------------------------------------------------
 
-  // From a tool reset on, head cells are discarded until a packet start
-  // reaches the head with the tool reset released. Discards wait while
-  // the FIFO reports its own lost cells, since both share one event port.
+  // From a tool reset on, head cells are discarded up to the next packet
+  // start that the gearbox has not begun to write into the FIFO. That
+  // cell is held at the head, neither popped nor credited, while the tool
+  // reset lasts, and the flush ends there once it is released. Discards
+  // wait while the FIFO reports its own lost cells, since both share one
+  // event port.
 
   logic flush;
   logic occupied;
+  logic started;
+  logic keep_head;
   logic discard;
   logic resume;
   logic pop;
 
-  assign occupied = count != '0;
-  assign resume   = flush && occupied && head.sop && tool_rst_n;
-  assign discard  = flush && occupied && !resume && !lost_busy;
-  assign pop      = head_pop || discard;
+  assign occupied  = count != '0;
+  assign keep_head = head.sop && !started;
+  assign resume    = flush && occupied && keep_head && tool_rst_n;
+  assign discard   = flush && occupied && !keep_head && !lost_busy;
+  assign pop       = head_pop || discard;
+
+  // The head cell is partly written once the gearbox has taken a word of
+  // it, until it leaves the buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n || pop) begin
+      started <= 1'b0;
+    end else if (head_take) begin
+      started <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -67,9 +67,12 @@ module tp_sched
   logic [QUEUES_PER_PORT-1:0] eligible;
   logic [QUEUES_PER_PORT-1:0] deficit_positive;
 
+  logic [QUEUES_PER_PORT-1:0] deficit_nonzero;
+
   logic request;
   logic advance;
   logic close;
+  logic settled;
 
   always_comb begin
     for (int i = 0; i < QUEUES_PER_PORT; i++) begin
@@ -79,9 +82,16 @@ module tp_sched
     end
   end
 
+  // A queue's deficit is cleared when the round leaves it empty, and
+  // also when its turn stays while it has no packet and no request of the
+  // port is open, so that a lone queue which empties keeps no credit.
+  // While a request is open its cells may still be arriving, and their
+  // charge is kept.
+  assign settled = open_requests == '0;
   assign req_hit = request ? turn : '0;
   assign gain    = advance ? next_turn : '0;
-  assign clear   = advance ? (turn & ~has_packet) : '0;
+  assign clear   = advance ? (turn & ~has_packet)
+                 : settled ? (turn & ~has_packet & deficit_nonzero) : '0;
 
   // ------------------------------------------------------------------
   // Pending cells and packets
@@ -163,6 +173,7 @@ module tp_sched
     end
 
     assign deficit_positive[i] = !deficit[DEFICIT_W-1] && (|deficit);
+    assign deficit_nonzero[i]  = |deficit;
   end
 
   // ------------------------------------------------------------------

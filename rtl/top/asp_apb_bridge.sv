@@ -55,6 +55,53 @@ module asp_apb_bridge
     .rst_n_out (core_alive)
   );
 
+  // Both resets above assert at any phase of apb_clk. The access state
+  // takes them as data through copies that assert on an edge, so that
+  // the toggle, the held request and the response registers all see a
+  // reset on the same edge.
+  logic apb_rst_data_n;
+  logic core_alive_data;
+
+  reset_data u_apb_reset_data (
+    .clk       (apb_clk),
+    .rst_n_in  (apb_rst_sync_n),
+    .rst_n_out (apb_rst_data_n)
+  );
+
+  reset_data u_core_alive_data (
+    .clk       (apb_clk),
+    .rst_n_in  (core_alive),
+    .rst_n_out (core_alive_data)
+  );
+
+  // Core side release: a synchronizer chain from core_rst_n, so that it
+  // falls with the pin and rises six apb_clk edges after it, two after
+  // the last edge on which core_alive_data clears the request toggle
+  logic release_1;
+  logic release_2;
+  logic release_3;
+
+  reset_sync u_release_1 (
+    .clk       (apb_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (release_1)
+  );
+
+  reset_sync u_release_2 (
+    .clk       (apb_clk),
+    .rst_n_in  (release_1),
+    .scan_mode (scan_mode),
+    .rst_n_out (release_2)
+  );
+
+  reset_sync u_release_3 (
+    .clk       (apb_clk),
+    .rst_n_in  (release_2),
+    .scan_mode (scan_mode),
+    .rst_n_out (release_3)
+  );
+
   // --------------------------------------------------------------------
   // APB side
   // --------------------------------------------------------------------
@@ -90,11 +137,13 @@ module asp_apb_bridge
   // A new access waits until the core has answered the last one, which
   // after an APB reset may still be in flight.
   assign core_idle = (request_toggle == ack_sync);
-  assign start     = apb_rst_sync_n && apb_psel && !busy && !pready_q && core_idle;
+  assign start     = apb_rst_data_n && apb_psel && !busy && !pready_q && core_idle;
 
-  // An access ends no earlier than its third access-phase cycle
-  assign done  = busy && aged && (core_idle || !core_alive);
-  assign error = failed || !core_alive || reg_err;
+  // An access ends no earlier than its third access-phase cycle. One that
+  // meets a core reset fails, since the reset also clears the toggle and
+  // so makes the core look idle.
+  assign done  = busy && aged && (core_idle || !core_alive_data);
+  assign error = failed || !core_alive_data || reg_err;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_sync_n) begin
@@ -109,11 +158,12 @@ module asp_apb_bridge
       if (start) begin
         busy   <= 1'b1;
         aged   <= 1'b0;
-        failed <= !core_alive;
+        failed <= !core_alive_data;
       end else if (done) begin
         busy <= 1'b0;
       end else begin
-        aged <= busy;
+        aged   <= busy;
+        failed <= failed || !core_alive_data;
       end
     end
   end
@@ -125,7 +175,7 @@ module asp_apb_bridge
   // The toggle belongs to the core handshake, so only a core reset clears
   // it. An APB reset leaves it alone and a core access in flight finishes.
   always_ff @(posedge apb_clk) begin
-    if (!core_alive) begin
+    if (!core_alive_data) begin
       request_toggle <= 1'b0;
     end else if (start) begin
       request_toggle <= !request_toggle;
@@ -162,7 +212,7 @@ module asp_apb_bridge
 
   sync_bits u_alive_sync (
     .clk (core_clk),
-    .d   (core_alive),
+    .d   (release_3),
     .q   (alive_seen)
   );
 

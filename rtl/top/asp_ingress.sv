@@ -86,8 +86,11 @@ module asp_ingress
   logic [HASH_W-1:0]    i0_hash;
 
   // The raw reset pin drops ready at once, so no cell is taken on the
-  // first edge of a reset while the synchronized reset clears I0.
-  assign ing_ready = ready_q & core_rst_n;
+  // first edge of a reset while the synchronized reset clears I0. The
+  // synchronized reset, which falls with the pin and rises two edges
+  // after it, keeps ready low after a pulse that spans no edge, until
+  // an edge has cleared ready_q.
+  assign ing_ready = ready_q & core_rst_n & rst_n;
   assign take      = ing_valid & ing_ready;
 
   always_ff @(posedge clk) begin
@@ -124,9 +127,12 @@ module asp_ingress
     i0_data <= ing_data;
   end
 
-  // Queue and hash of the packet, from its first cell only
+  // Queue and hash of the packet, from its first cell only. The load
+  // leaves out the reset gates of ing_ready, which are no data of these
+  // registers: a first cell offered in reset loads them, and is read
+  // only under i0_valid, which the reset clears.
   always_ff @(posedge clk) begin
-    if (take && expect_first) begin
+    if (ing_valid && ready_q && expect_first) begin
       i0_queue <= ing_queue;
       i0_hash  <= ing_hash;
     end
