@@ -54,10 +54,10 @@ set_load 10 [all_outputs]
 # core_clk: partition boundary
 # ----------------------------------------------------------------------
 # Every core_clk pin is registered in the partition and in the top, so
-# the 888.8 ps cycle is split between the two levels. The top keeps
+# the 833.3 ps cycle is split between the two levels. The top keeps
 # 530 ps for its launching register and up to 250 um of M7 route from
 # the read row or the notification registers to the north edge of the
-# partition. The partition keeps 358.8 ps, which holds its 25 ps of
+# partition. The partition keeps 303.3 ps, which holds its 25 ps of
 # uncertainty, the setup of the pin register and a short path from a
 # north-edge pin to a register placed beside it.
 

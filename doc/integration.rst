@@ -139,14 +139,16 @@ Reset            Synchronized on                Falls at once    Clears
                  each partition, ``tool_clkp``                   table, registers and the core
                  in each partition, and                          side of every port; APB
                  ``apb_clk`` as the bridge's                     accesses end with ``pslverr``
-                 core-alive flag
+                 core-alive flag and its core
+                 side release
 ``apb_rst_n``    ``apb_clk``                    ``apb_pready``   the APB bridge alone
 ``tool_rst_np``  ``tool_clkp`` and ``core_clk`` ``txp_tvalid``   both sides of port p's
                  in partition p                                  crossing FIFO; other ports
                                                                  run on
 ================ ============================== ================ ==============================
 
-The raw reset pins reach only the synchronizers and the handshake gates.
+A pulse of any width on a reset pin resets its domains. The raw reset pins
+reach only the synchronizers and the handshake gates.
 They are timed with one core period (888.8 ps, or 833.3 ps on the 1.2 GHz
 grade) to the synchronizers, without clock latency and without a hold
 check. The gated outputs must settle within one period of their clock:

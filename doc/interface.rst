@@ -77,12 +77,12 @@ Port                Dir   Width     Description
 =================== ===== ========= ==================================================
 
 ``ing_ready`` is low while the core domain is in reset and until the free
-lists are ready after it, in the seventh core cycle after ``core_rst_n``
-rises (the fifth after its reset synchronizer releases). It falls in the
-same instant as ``core_rst_n``, so
-no transfer completes on the reset's first edge. At every other time it is
-high: the ingress never applies back-pressure, and a cell that cannot be
-stored is dropped and counted.
+lists are ready after it. It falls in the same instant as ``core_rst_n``,
+so no transfer completes on the reset's first edge, and stays low after a
+pulse of any width. It rises after the seventh ``core_clk`` edge after
+``core_rst_n`` rises, so the first cell is taken on the eighth. At every
+other time it is high: the ingress never applies back-pressure, and a cell
+that cannot be stored is dropped and counted.
 
 A packet is the run of cells from its first cell to the cell with
 ``ing_eop``. Packets are not interleaved. The first cell after reset or
@@ -115,12 +115,16 @@ ceil(bytes / 8) beats for a packet's last cell, whose last beat has the low
 ``bytes mod 8`` lanes of ``tkeep`` set (all eight when that is 0). Every
 other beat has ``tkeep`` = 0xFF. Once ``tvalid`` is high it stays high, with
 the beat unchanged, until ``tready`` is high on a rising edge, except that a
-tool reset forces it low at once.
+tool reset forces it low at once and keeps it low until the first beat of
+the restart (section 6).
 
 A packet that was cut at the maximum length (section 4.2) ends with
 ``tlast`` and ``tuser`` both high on its last beat. A frame that a core
 reset interrupts is closed by one extra beat with ``tkeep`` = 0x00,
-``tlast`` = 1 and ``tuser`` = 1, after any beat already presented.
+``tlast`` = 1 and ``tuser`` = 1. The tool side takes words from its FIFO up
+to the second or third ``tool_clkp`` edge after ``core_rst_n`` falls, so up
+to three more beats can come first, and they can begin a frame that was
+waiting in the FIFO.
 
 2.4 APB4 slave
 --------------
@@ -146,7 +150,11 @@ Every access takes at least three and at most 12 ``apb_clk`` cycles in the
 access phase, because it crosses into the core domain and back. An access
 to an address that holds no register ends with ``pslverr`` and read data 0.
 An access while the core domain is in reset ends with ``pslverr``, read data
-0 and no effect. Writes to read-only registers and reserved bits are
+0 and no effect. The bridge sees a core reset one or two ``apb_clk`` edges
+after ``core_rst_n`` falls, so an access that ends on the first or second
+edge after the fall can still end with the core side's answer. An access
+that starts in the first four ``apb_clk`` cycles after ``core_rst_n`` rises
+ends with ``pslverr`` and no effect, and later ones are taken. Writes to read-only registers and reserved bits are
 ignored without an error. Byte strobes apply to every writable register.
 
 3 Registers
@@ -194,7 +202,9 @@ Offset        Name             Type Reset        Fields
 packet, because the reserve can then never be met. ``FLOW_CLEAR`` clears
 every flag on the edge after the write reaches the core side. A lookup in
 the cycle before that edge sees the flags as they were, and a flag write on
-that edge is lost, because the clear wins.
+that edge is lost, because the clear wins. The two packets looked up in
+the cycles just before that edge write their flags after it, so a flow
+that they drop stays flagged.
 
 3.3 Tool port registers
 -----------------------
@@ -246,8 +256,8 @@ Register value   Bytes a cycle  1.125 GHz grade   1.2 GHz grade
 A rate in Gb/s is programmed as its value times 256 divided by 9 on the
 1.125 GHz grade and by 9.6 on the 1.2 GHz grade, rounded down. A port
 held to its tool's 25 Gb/s takes 0x02C7 on the 1.125 GHz grade and
-0x029A on the 1.2 GHz grade, and a port left at the 1.125 GHz value on
-the faster part sends 26.7 Gb/s into its tool.
+0x029A on the 1.2 GHz grade. On the faster part the 1.125 GHz value
+allows 26.7 Gb/s, so the port runs at its tool's 25 Gb/s unshaped.
 
 3.4 Free-cell low watermark (release 1.1)
 -----------------------------------------
@@ -284,12 +294,14 @@ response, as stated below:
   unmapped, and a read there leaves the watch alone.
 * ``core_rst_n`` low with ``scan_mode`` low sets the register to 2,048 on
   the next ``core_clk`` edge, with every other register. A read in flight
-  when the core reset asserts ends with ``pslverr`` and no effect. A read
-  that starts in the first ``apb_clk`` cycle after ``core_rst_n`` rises
-  also ends with ``pslverr`` and no effect, because the APB side has not
-  yet seen the core domain leave reset (section 2.4), so the watch runs on;
-  the first read that the core side takes after a core reset returns the
-  lowest count since the free lists became ready.
+  when the core reset asserts ends with ``pslverr`` and no effect, unless
+  it ends on the first or second ``apb_clk`` edge after the fall with the
+  core side's answer (section 2.4). An access that starts in the first
+  four ``apb_clk`` cycles after ``core_rst_n`` rises ends with ``pslverr``
+  and no effect, because the APB side has not yet seen the core domain
+  leave reset, so the watch runs on; the first read that the core side
+  takes after a core reset returns the lowest count since the free lists
+  became ready.
 * ``apb_rst_n`` does not reach the register. A ``MIN_FREE`` read that the
   bridge has sent to the core side when ``apb_rst_n`` asserts is taken
   there, whether or not it already has been: its watch ends, a new one
@@ -358,10 +370,19 @@ started and not yet requested, so a request never waits for a packet that
 does not exist. With ``QUEUE_SHAPE`` set, a queue is requested only while
 its bucket is not negative; with ``PORT_SHAPE`` set, the port requests
 nothing while its bucket is negative. Buckets gain their rate each core
-cycle up to their size and lose each served cell's bytes. The DRR deficit
-gains the quantum when the round reaches the queue and loses each served
-cell's bytes. A quantum of 0 stops its queue, and a rate of 0 closes its
+cycle up to their size and lose each served cell's bytes. A bucket is held
+at its size while its shaper is not in use, so it starts full, and a
+bucket above a newly written size is cut to it on the next cycle. A rate
+is reached only with a bucket of at least 32 bytes. A rate of 0 closes its
 shaper.
+
+The DRR deficit gains the quantum when the round reaches the queue and
+loses each served cell's bytes. It is cleared when the round leaves its
+queue empty, and when its queue has the turn with no packet while no
+request of the port is open, so a queue that empties keeps no credit for
+its next packets. A quantum of 0 stops its queue. The scheduler gains
+about one quantum a core cycle, so a quantum below 4 bytes lowers the
+port's rate below its tool's.
 
 4.4 Counters
 ------------
@@ -421,22 +442,28 @@ Reset                        Effect
 ``core_rst_n``               Clears every queue, the buffer's free lists, the flow table,
                              every register and counter, and the core side of each port.
                              ``ing_ready`` falls at once and rises when the free lists are
-                             ready. Each tool side completes a beat already presented,
-                             closes a frame in progress with a beat of ``tkeep`` = 0,
-                             ``tlast`` and ``tuser``, answers the realignment only
-                             after that beat is accepted, discards the rest of its FIFO and waits
-                             for the core side before sending again.
+                             ready. Each tool side stops taking words from its FIFO on the
+                             second or third ``tool_clkP`` edge after the fall, completes
+                             the beats taken, closes a frame in progress with a beat of
+                             ``tkeep`` = 0, ``tlast`` and ``tuser``, answers the
+                             realignment only after that beat is accepted, discards the
+                             rest of its FIFO and waits for the core side before sending
+                             again.
 ``apb_rst_n``                Clears the APB bridge alone. ``apb_pready`` falls at once. A
                              core-side access in flight completes and its response is
                              discarded.
 ``tool_rst_nP``              Clears both sides of port p's crossing FIFO. ``txp_tvalid``
                              falls at once. Frames in the FIFO, and the frame in progress,
-                             count as dropped. The port's input buffer is flushed to the
-                             next packet start, the rest of a packet being served is
-                             dequeued and discarded, and no new packet is requested until
-                             the tool side is ready. Other ports are not affected.
+                             count as dropped. The rest of a packet being served is
+                             dequeued and discarded. The port's input buffer discards
+                             cells up to the next packet start that it has not begun to
+                             write into the FIFO, and holds that cell while the reset
+                             lasts. Packets of requests open at the reset are sent after
+                             the restart, and no new packet is requested until the tool
+                             side is ready. Other ports are not affected.
 ============================ =================================================================
 
+A pulse of any width on ``core_rst_n`` resets the core domain as above.
 After any reset ends, the first transfer is accepted normally: a cell in
 the first cycle that ``ing_ready`` is high, an APB access starting in the
 first ``apb_clk`` cycle after ``apb_rst_n`` rises, and a beat in the first
@@ -470,9 +497,7 @@ First beat accepted                              fifth ``tool_clkP`` edge after 
 
 A request that rises and falls between two ``tool_clkP`` edges, after a
 pulse too short to span one, is never sampled, and the third edge after the
-rise then sets the second row. At the functional clock periods the first
-beat is accepted on the 13th, 14th or 15th ``tool_clkP`` edge after the
-rise, depending on the phase between the two clocks.
+rise then sets the second row.
 
 7 Latency
 =========

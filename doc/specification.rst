@@ -168,9 +168,10 @@ the macro. With three entries no free cell is ever hidden from the
 prefetch, which an exhaustive check of two banks sharing one read port
 confirms (two entries are not enough). Stack slots below a low-water mark
 were never written and stand for their own index, so the lists need no
-initialization pass: ``free_ready``, and with it ``ing_ready``, rises in the
-fifth core cycle after the core reset synchronizer releases, which is the
-seventh after ``core_rst_n`` rises. The bank for a write is
+initialization pass: ``free_ready``, and with it ``ing_ready``, rises after
+the seventh ``core_clk`` edge after ``core_rst_n`` rises (the fifth after
+the core reset synchronizer releases), so the first cell is taken on the
+eighth. The bank for a write is
 the one with the most free cells, or the next allowed bank in rotation when
 that one is being read or its prefetch is empty.
 
@@ -211,7 +212,16 @@ The enqueue notification carries the packet's start. The port keeps, per
 queue, a count of packets started and not yet requested, and requests a
 queue only while that count is not zero. A request can therefore never wait
 for a packet that does not exist, and requests of other queues are never
-held behind it.
+held behind it. A queue's DRR deficit is cleared when the round leaves the
+queue empty, and also while the queue has the turn with no packet and the
+port has no request open. While a request is open its cells may still be
+arriving, and their charge must be kept.
+
+After a tool reset, ``tp_inbuf`` discards head cells up to the next packet
+start that the gearbox has not begun to write, and holds that cell, with
+no pop and so no credit, until the tool reset is released. The cells of
+the requests open at the reset then wait behind it in the input buffer and
+are sent after the restart.
 
 The top holds a credit counter per port, set to the port's 4-cell input
 buffer and returned one cell at a time by ``deq_credit``. The gearbox moves
@@ -310,8 +320,23 @@ Resets are asserted asynchronously and released through a synchronizer in
 each domain at each level. Other flops use the synchronized reset
 synchronously, because ASAP7 scan flops have no asynchronous reset. The
 handshake outputs (``ing_ready``, ``txp_tvalid``, ``apb_pready``) are gated
-by their domain's reset pin, so they fall as soon as the reset asserts. The
-effect of each reset alone is given in the interface document.
+by their domain's reset pin, so they fall as soon as the reset asserts.
+``ing_ready`` and ``txp_tvalid`` are also gated by the synchronized reset,
+which keeps them low after a pulse that spans no edge until an edge has
+cleared the registers behind them.
+
+A synchronized reset falls with its pin, at any phase of the clock. A
+register that it clears is cleared on the next edge whatever it caught,
+but registers that take it as data could each resolve on their own.
+These registers read a copy that follows the synchronized reset through
+two more flops (``reset_data``) and so asserts on an edge: the crossing
+FIFO's realignment request, ready flag and report pointer on the core
+side, its run enable and close on the tool side, and the APB bridge's
+start, response, failure flag and request toggle. The bridge releases its
+core side through a three-stage synchronizer chain from ``core_rst_n``,
+two ``apb_clk`` edges after the last edge on which the copy clears the
+request toggle. The effect of each reset alone is given in the interface
+document.
 
 In ``shift`` mode each clock port is driven at 100 MHz, ``scan_mode`` and
 ``scan_en`` are 1, the synchronized resets are held inactive by
