@@ -104,11 +104,13 @@ module tool_port_tb;
   // Checks and bookkeeping
   // ------------------------------------------------------------------
 
-  int errors = 0;
+  int errors  = 0;
+  int printed = 0;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 10) begin
+    if (printed < 10) begin
+      printed++;
       $display("ERROR %0t ps: %s", $time, message);
     end
   endfunction
@@ -478,6 +480,8 @@ module tool_port_tb;
   logic [7:0]  held_keep;
   logic        held_last;
   logic        held_user;
+  bit          any_accepted = 1'b0;
+  logic [63:0] last_accepted;
 
   function automatic logic [63:0] masked(logic [63:0] data, logic [7:0] keep);
     logic [63:0] result;
@@ -555,6 +559,13 @@ module tool_port_tb;
         closing_beats++;
         in_frame = 1'b0;
       end else begin
+        // Every data word is unique, so a repeat is a stray beat
+        if (any_accepted && tx_tdata === last_accepted) begin
+          fail($sformatf("beat %h of packet %0d accepted twice", tx_tdata, tx_tdata[63:48]));
+        end
+        any_accepted  = 1'b1;
+        last_accepted = tx_tdata;
+
         if (!in_frame) begin
           if (tx_tdata[47:32] != 16'h0000) begin
             fail($sformatf("frame starts inside packet %0d", tx_tdata[63:48]));
@@ -702,14 +713,18 @@ module tool_port_tb;
     ready_percent = 0;
   endtask
 
-  // The top model clears itself on the synchronized reset
-  task automatic core_reset();
-    #(137);
-    core_rst_n = 1'b0;
+  function automatic void note_core_reset();
     mark_droppable();
     close_allowed = 1'b1;
     segment++;
     clear_totals();
+  endfunction
+
+  // The top model clears itself on the synchronized reset
+  task automatic core_reset();
+    #(137);
+    core_rst_n = 1'b0;
+    note_core_reset();
     repeat (6) @(negedge core_clk);
     #(211);
     core_rst_n = 1'b1;
@@ -731,6 +746,128 @@ module tool_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Core reset inside a capture window
+  // ------------------------------------------------------------------
+
+  // The core reset falls a few ps before a clock edge, so every register
+  // sees it on that edge in zero-delay simulation. A flop whose capture
+  // window the reset falls in may still resolve to the value it would have
+  // taken without the reset, so one chosen register is forced to that
+  // value after the edge and released before the next. A register that
+  // takes the reset through a copy asserted on an edge already holds that
+  // value, and the force is then skipped. Verilator restores the driven
+  // value on a release where a continuous assignment reads the variable,
+  // so the value is also written before the release.
+
+  localparam int SPLIT_LEAD = 5;
+  localparam int READY_WAIT = 500;
+
+  typedef enum {ALIGN_REQ_MISSED, TOOL_READY_MISSED} core_split_t;
+
+  int splits_forced = 0;
+
+  // In the tool_ready state, align_req would stay low and tool_ready high
+  task automatic core_reset_on_core_edge(input core_split_t missed, input int reset_cycles);
+    do begin
+      @(posedge core_clk);
+      #(2 * CORE_HALF - SPLIT_LEAD);
+    end while (!(in_frame && dut.u_fifo.tool_ready && !dut.u_fifo.align_req && dut.tool_rst_core_n));
+    core_rst_n = 1'b0;
+    note_core_reset();
+
+    @(posedge core_clk);
+    #1;
+    if (missed == ALIGN_REQ_MISSED && dut.u_fifo.align_req !== 1'b0) begin
+      force dut.u_fifo.align_req = 1'b0;
+      #1;
+      dut.u_fifo.align_req = 1'b0;
+      release dut.u_fifo.align_req;
+      splits_forced++;
+    end
+    if (missed == TOOL_READY_MISSED && dut.u_fifo.tool_ready !== 1'b1) begin
+      force dut.u_fifo.tool_ready = 1'b1;
+      #1;
+      dut.u_fifo.tool_ready = 1'b1;
+      release dut.u_fifo.tool_ready;
+      splits_forced++;
+    end
+
+    repeat (reset_cycles) @(negedge core_clk);
+    #(211);
+    core_rst_n = 1'b1;
+  endtask
+
+  // On an edge that accepts a beat mid-frame and takes the next word,
+  // beat_valid would stay high while the beat registers load the word
+  task automatic core_reset_on_tool_edge(input int reset_cycles);
+    do begin
+      @(posedge tool_clk);
+      #(2 * TOOL_HALF - SPLIT_LEAD);
+    end while (!(in_frame && !tx_tlast && tx_tready && dut.u_axis.beat_valid && dut.u_axis.take));
+    core_rst_n = 1'b0;
+    note_core_reset();
+
+    @(posedge tool_clk);
+    #1;
+    if (dut.u_axis.beat_valid !== 1'b1) begin
+      force dut.u_axis.beat_valid = 1'b1;
+      #1;
+      dut.u_axis.beat_valid = 1'b1;
+      release dut.u_axis.beat_valid;
+      splits_forced++;
+    end
+
+    repeat (reset_cycles) @(negedge core_clk);
+    #(211);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The port must come back by itself and carry new frames
+  task automatic expect_restart(string label);
+    logic [31:0] value;
+    int          cycles;
+    int          delivered_before;
+
+    // tool_ready follows the reset one or two edges late
+    wait (dut.core_rst_sync_n === 1'b1);
+    repeat (4) @(posedge core_clk);
+    cycles = 0;
+    while (!dut.tool_ready && cycles < READY_WAIT) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!dut.tool_ready) begin
+      fail($sformatf("%s: tool side not ready %0d core cycles after the reset", label, READY_WAIT));
+    end
+    read_register(PREG_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("%s: PORT_STATUS.TOOL_READY is 0 after the reset", label));
+    end
+
+    delivered_before = frames_delivered;
+    ready_percent    = 80;
+    send_random(10, 2);
+    checkpoint(label);
+    if (frames_delivered - delivered_before != 10) begin
+      fail($sformatf("%s: %0d of 10 frames sent after the reset", label, frames_delivered - delivered_before));
+    end
+  endtask
+
+  // A port left stuck by a failed case is restarted with a tool reset,
+  // so that the cases after it still run
+  task automatic split_verdict(string label, int errors_before);
+    if (errors == errors_before) begin
+      $display("%s: passed", label);
+      return;
+    end
+    $display("%s: failed with %0d errors", label, errors - errors_before);
+    tool_reset();
+    ready_percent = 100;
+    checkpoint($sformatf("%s, after a tool reset", label));
+    clear_totals();
+  endtask
+
+  // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
 
@@ -742,6 +879,8 @@ module tool_port_tb;
   end
 
   int lost_before;
+  int errors_before;
+  int closes_before;
 
   initial begin
     clear_totals();
@@ -881,8 +1020,51 @@ module tool_port_tb;
     core_rst_n = 1'b1;
     repeat (20) @(negedge core_clk);
 
+    // Core reset on a core edge in traffic, align_req missing it. Held
+    // long enough for the tool side to close and park.
+    errors_before = errors;
+    printed       = 0;
+    ready_percent = 70;
+    fork
+      send_random(40, 2);
+      core_reset_on_core_edge(ALIGN_REQ_MISSED, 40);
+    join
+    expect_restart("split at a core edge, align_req");
+    split_verdict("split at a core edge, align_req", errors_before);
+
+    // Core reset of two cycles on a core edge, tool_ready missing it
+    errors_before = errors;
+    printed       = 0;
+    ready_percent = 70;
+    fork
+      send_random(40, 2);
+      core_reset_on_core_edge(TOOL_READY_MISSED, 2);
+    join
+    expect_restart("split at a core edge, tool_ready");
+    split_verdict("split at a core edge, tool_ready", errors_before);
+
+    // Core reset on a tool edge mid-frame, beat_valid missing it
+    errors_before = errors;
+    printed       = 0;
+    closes_before = closing_beats;
+    ready_percent = 100;
+    fork
+      for (int p = 0; p < 6; p++) begin
+        send_packet(8, 32, 1'b0, 1);
+      end
+      core_reset_on_tool_edge(6);
+    join
+    expect_restart("split at a tool edge, beat_valid");
+    if (closing_beats - closes_before != 1) begin
+      fail($sformatf("%0d closing beats after a core reset on a tool edge mid-frame",
+                     closing_beats - closes_before));
+    end
+    split_verdict("split at a tool edge, beat_valid", errors_before);
+    close_allowed = 1'b0;
+
     $display("frames delivered %0d, lost %0d, closing beats %0d, request cycles waiting for a cell %0d",
              frames_delivered, frames_lost, closing_beats, starved_cycles);
+    $display("reset splits forced %0d", splits_forced);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
