@@ -167,9 +167,19 @@ module asp_apb_tb;
     end
   end
 
+  typedef struct {
+    logic                  write;
+    logic [APB_ADDR_W-1:0] addr;
+    logic [31:0]           wdata;
+    logic [3:0]            strb;
+  } bus_request_t;
+
+  bus_request_t bus_log [$];
+
   always @(posedge core_clk) begin
     if (reg_req) begin
       core_requests++;
+      bus_log.push_back('{write: reg_write, addr: reg_addr, wdata: reg_wdata, strb: reg_strb});
     end
     if (flow_clear) begin
       flow_clears++;
@@ -250,6 +260,192 @@ module asp_apb_tb;
     if (!error || rdata !== '0) begin
       fail($sformatf("write to %h gave err %b data %h, expected an error", address, error, rdata));
     end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Resets inside a capture window
+  // --------------------------------------------------------------------
+
+  // A reset falls 3 ps before an apb_clk edge, so every register sees it
+  // on that edge in zero-delay simulation. A flop whose capture window the
+  // reset falls in may still resolve to the value it would have taken
+  // without the reset, so the chosen registers are forced to that value
+  // after the edge and released before the next. Registers that take the
+  // reset through a copy asserted on an edge already hold that value, and
+  // the force is then skipped. Verilator restores the driven value on a
+  // release where a continuous assignment reads the variable, so the
+  // value is also written before the release.
+
+  typedef enum {TOGGLE_MISSED, ADDRESS_CAUGHT} start_split_t;
+
+  logic        kept_toggle;
+  logic        kept_write;
+  logic [31:0] kept_wdata;
+  logic [3:0]  kept_strb;
+  logic        kept_pslverr;
+  int unsigned splits_forced;
+
+  // MAX_CELLS is read, then QUEUE_CFG of queue 3 is written with 0 while
+  // psel is held through an APB reset that falls on the write's start
+  // edge. TOGGLE_MISSED lets the request toggle alone miss the reset,
+  // ADDRESS_CAUGHT lets the held address alone see it.
+  task automatic apb_reset_on_start(input start_split_t split, input string label);
+    logic [31:0] value;
+    logic        failed;
+    int unsigned cycles;
+    int unsigned reads;
+    int unsigned writes;
+    int unsigned errors_before;
+
+    errors_before = errors;
+    bus_log.delete();
+    expect_read(16'h000C, 32'(MAX_CELLS_RESET), 1'b0);
+
+    @(negedge apb_clk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b1;
+    paddr   = 16'h010C;
+    pwdata  = 32'h0;
+    pstrb   = 4'hF;
+
+    #4.997;
+    if (!dut.start) begin
+      fail($sformatf("%s: no access starts on the chosen edge", label));
+    end
+    kept_toggle = !dut.request_toggle;
+    kept_write  = pwrite;
+    kept_wdata  = pwdata;
+    kept_strb   = pstrb;
+    apb_rst_n   = 1'b0;
+
+    @(posedge apb_clk);
+    #0.001;
+    if (dut.request_toggle !== kept_toggle) begin
+      force dut.request_toggle = kept_toggle;
+      splits_forced++;
+    end
+    if (split == ADDRESS_CAUGHT) begin
+      if (dut.hold_write !== kept_write) begin
+        force dut.hold_write = kept_write;
+        splits_forced++;
+      end
+      if (dut.hold_wdata !== kept_wdata) begin
+        force dut.hold_wdata = kept_wdata;
+        splits_forced++;
+      end
+      if (dut.hold_strb !== kept_strb) begin
+        force dut.hold_strb = kept_strb;
+        splits_forced++;
+      end
+    end
+    #0.001;
+    dut.request_toggle = kept_toggle;
+    release dut.request_toggle;
+    if (split == ADDRESS_CAUGHT) begin
+      dut.hold_write = kept_write;
+      dut.hold_wdata = kept_wdata;
+      dut.hold_strb  = kept_strb;
+      release dut.hold_write;
+      release dut.hold_wdata;
+      release dut.hold_strb;
+    end
+
+    // Access phase through the reset
+    @(negedge apb_clk);
+    penable = 1'b1;
+    repeat (2) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    cycles = 0;
+    while (!pready && cycles < 20) begin
+      @(negedge apb_clk);
+      cycles++;
+    end
+    if (!pready || pslverr) begin
+      fail($sformatf("%s: write held through the APB reset ended with pready %b pslverr %b", label, pready,
+                     pslverr));
+    end
+    @(negedge apb_clk);
+    psel    = 1'b0;
+    penable = 1'b0;
+
+    // Register bus: the read once, the write once or, taken again after
+    // the reset, twice (interface, section 3.4)
+    reads  = 0;
+    writes = 0;
+    foreach (bus_log[i]) begin
+      if (!bus_log[i].write && bus_log[i].addr == 16'h000C) begin
+        reads++;
+      end else if (bus_log[i].write && bus_log[i].addr == 16'h010C && bus_log[i].wdata == 32'h0
+                   && bus_log[i].strb == 4'hF) begin
+        writes++;
+      end else begin
+        fail($sformatf("%s: register bus %s of %h, data %h, strobes %b, belongs to no access", label,
+                       bus_log[i].write ? "write" : "read", bus_log[i].addr, bus_log[i].wdata, bus_log[i].strb));
+      end
+    end
+    if (reads != 1) begin
+      fail($sformatf("%s: read of MAX_CELLS requested %0d times", label, reads));
+    end
+    if (writes < 1 || writes > 2) begin
+      fail($sformatf("%s: write of QUEUE_CFG requested %0d times", label, writes));
+    end
+
+    access(1'b0, 16'h000C, '0, '0, value, failed);
+    if (value != 32'(MAX_CELLS_RESET) || failed) begin
+      fail($sformatf("%s: MAX_CELLS reads %0d after the APB reset, expected %0d", label, value, MAX_CELLS_RESET));
+      write_ok(16'h000C, 32'(MAX_CELLS_RESET), 4'hF);
+    end
+    expect_read(16'h010C, 32'h0, 1'b0);
+
+    $display("%s: %s", label, errors == errors_before ? "passed" : "failed");
+  endtask
+
+  // A slow port read waits on the core side when the core reset falls.
+  // apb_pslverr alone misses the reset, while pready_q and apb_prdata see
+  // it.
+  task automatic core_reset_while_waiting(input string label);
+    logic [31:0] value;
+    logic        failed;
+    int unsigned errors_before;
+
+    errors_before = errors;
+    port_delay    = 60;
+    fork
+      access(1'b0, 16'h1008, '0, '0, value, failed);
+      begin
+        wait (dut.busy);
+        @(posedge apb_clk);
+        #9.997;
+        if (!(dut.aged && dut.request_toggle != dut.ack_sync)) begin
+          fail($sformatf("%s: access not waiting on the core side", label));
+        end
+        kept_pslverr = dut.done && dut.error;
+        core_rst_n   = 1'b0;
+
+        @(posedge apb_clk);
+        #0.001;
+        if (dut.apb_pslverr !== kept_pslverr) begin
+          force dut.apb_pslverr = kept_pslverr;
+          splits_forced++;
+        end
+        #0.001;
+        dut.apb_pslverr = kept_pslverr;
+        release dut.apb_pslverr;
+
+        repeat (2) @(negedge apb_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (!failed || value !== '0) begin
+      fail($sformatf("%s: read not completed by the core ended with pslverr %b and data %h", label, failed,
+                     value));
+    end
+
+    port_delay = 2;
+    repeat (6) @(negedge apb_clk);
+    expect_read(16'h1008, 32'h0000_0008, 1'b0);
+    $display("%s: %s", label, errors == errors_before ? "passed" : "failed");
   endtask
 
   // --------------------------------------------------------------------
@@ -505,6 +701,12 @@ module asp_apb_tb;
     expect_read(16'h0018, 32'd2048, 1'b0);
     free_count = 12'd1234;
     expect_read(16'h0018, 32'd1234, 1'b0);
+
+    // Resets inside a capture window
+    apb_reset_on_start(TOGGLE_MISSED, "APB reset on a start edge, request_toggle");
+    apb_reset_on_start(ADDRESS_CAUGHT, "APB reset on a start edge, hold_addr");
+    core_reset_while_waiting("core reset while an access waits, apb_pslverr");
+    $display("reset splits forced %0d", splits_forced);
 
     if (errors == 0) begin
       $display("%0d accesses checked, the longest took %0d cycles", accesses, longest);
