@@ -822,6 +822,41 @@ the record runs' make (``runs/release-3.0.rst``, section 3).
   store: ``make unit-benches`` at ``ce60b26`` passed all six
   (``asp_llm_tb``, ``asp_ingress_tb``, ``asp_apb_tb``, ``tp_control_tb``,
   ``tool_port_tb`` and ``asp_macro_clock_tb``).
+- ``tool_port_tb`` and ``asp_apb_tb`` also check resets that fall inside
+  a capture window. The reset falls 5 ps (3 ps in the APB bench) before a
+  clock edge, and after that edge the registers named below are forced to
+  the values that they would have taken without the reset, as flops that
+  resolve late would, and released before the next edge. From ``8002305``
+  on these registers read copies of the resets that assert on an edge, so
+  they already hold those values and no force is applied. Each case
+  passed there for seeds 1 to 12, and each was seen to fail at
+  ``701cf4e``, whose registers take the resets directly, as the table
+  below shows.
+
+  ================ ========================= ==================== ============================== ==============================
+  Bench            Reset and edge            Registers missing it Required                       Result at ``701cf4e``
+  ================ ========================= ==================== ============================== ==============================
+  ``tool_port_tb`` ``core_rst_n`` for 40     ``align_req``        ``tool_ready`` and             port not ready 500 cycles
+                   cycles, core edge in the                       ``TOOL_READY`` back within     later, no frame sent
+                   ``tool_ready`` state                           500 cycles, 10 new frames sent
+  ``tool_port_tb`` the same, for 2 cycles    ``tool_ready``       the same, and transmit events  transmit events for beats
+                                                                  equal to accepted cells        never accepted, port stalled
+  ``tool_port_tb`` ``core_rst_n`` for 6      ``beat_valid``       no beat accepted twice, one    the accepted beat presented
+                   cycles, tool edge that                         closing beat, restart as above again
+                   accepts a beat mid-frame
+  ``asp_apb_tb``   ``apb_rst_n``, start edge ``request_toggle``   every bus request one access,  ``MAX_CELLS`` read requested
+                   of a write of 0 to                             the read once, the write once  twice
+                   ``QUEUE_CFG`` 3 with                           or twice (section 3.4 of the
+                   ``psel`` held, after a                         interface document),
+                   ``MAX_CELLS`` read                             ``MAX_CELLS`` still 282
+  ``asp_apb_tb``   the same                  ``request_toggle``,  the same                       a write of 0 to ``MAX_CELLS``,
+                                             ``hold_write``,                                     which then reads 0
+                                             ``hold_wdata``,
+                                             ``hold_strb``
+  ``asp_apb_tb``   ``core_rst_n``, a slow    ``apb_pslverr``      ``pslverr`` and read data 0    the read ends without
+                   port read waiting on the                                                      ``pslverr``
+                   core side
+  ================ ========================= ==================== ============================== ==============================
 - The benches count cells per core cycle, so they read 288 Gb/s at both
   grades; the grade's formula goals read 307.2 Gb/s. The shaper rates in
   Gb/s per grade are documents only (interface document, section 3.3):
