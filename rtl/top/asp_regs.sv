@@ -280,19 +280,23 @@ module asp_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_err <= 1'b0;
     end else begin
       reg_ack <= response;
-      if (response) begin
-        reg_err <= port_ack_q ? port_err_q : (unmapped_hit || top_error);
-      end
     end
   end
 
   // Read data and error stay until the next response, because the bridge
-  // samples them from the APB side after its acknowledge crosses back.
-  // The bridge returns 0 with an error, so an unmapped access leaves the
-  // read data as it was.
+  // samples them from the APB side after its acknowledge crosses back. A
+  // core reset leaves them alone: the bridge sees the reset one or two
+  // apb_clk edges late and may end an answered access in between. The
+  // bridge returns 0 with an error, so an unmapped access leaves the read
+  // data as it was.
+  always_ff @(posedge clk) begin
+    if (response) begin
+      reg_err <= port_ack_q ? port_err_q : (unmapped_hit || top_error);
+    end
+  end
+
   logic rdata_enable;
   logic rdata_clk;
 
