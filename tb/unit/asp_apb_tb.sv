@@ -708,6 +708,39 @@ module asp_apb_tb;
     core_reset_while_waiting("core reset while an access waits, apb_pslverr");
     $display("reset splits forced %0d", splits_forced);
 
+    // Core reset between the core's answer and the end of the access. The
+    // bridge sees the reset one or two apb_clk edges late, so the access
+    // may end with the answer, but never with one that the reset changed:
+    // an unmapped read fails, and a register read fails with data 0 or
+    // returns the register.
+    write_ok(16'h0010, 32'h0000_0ABC, 4'hF);
+    for (int lead = 100; lead <= 4900; lead += 400) begin
+      for (int mapped = 0; mapped < 2; mapped++) begin
+        fork
+          access(1'b0, mapped ? 16'h0010 : 16'h001C, '0, '0, rdata, error);
+          begin
+            wait (dut.busy);
+            @(negedge apb_clk iff dut.done);
+            #(5.0 - lead / 1000.0);
+            core_rst_n = 1'b0;
+            repeat (2) @(negedge apb_clk);
+            core_rst_n = 1'b1;
+          end
+        join
+        if (!mapped && (!error || rdata !== '0)) begin
+          fail($sformatf("unmapped read with a core reset %0d ps before its end gave err %b data %h",
+                         lead, error, rdata));
+        end
+        if (mapped && (error ? rdata !== '0 : rdata !== 32'h0000_0ABC)) begin
+          fail($sformatf("read of RESUME_MARK with a core reset %0d ps before its end gave err %b data %h",
+                         lead, error, rdata));
+        end
+        // The core reset set RESUME_MARK back to its reset value
+        repeat (8) @(negedge apb_clk);
+        write_ok(16'h0010, 32'h0000_0ABC, 4'hF);
+      end
+    end
+
     if (errors == 0) begin
       $display("%0d accesses checked, the longest took %0d cycles", accesses, longest);
       $display("BENCH PASS");
