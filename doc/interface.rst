@@ -451,7 +451,9 @@ Reset                        Effect
                              again.
 ``apb_rst_n``                Clears the APB bridge alone. ``apb_pready`` falls at once. A
                              core-side access in flight completes and its response is
-                             discarded.
+                             discarded. The bridge sees the reset one or two ``apb_clk``
+                             edges late, so an access that starts on those edges is sent
+                             to the core side too, and its response is discarded.
 ``tool_rst_nP``              Clears both sides of port p's crossing FIFO. ``txp_tvalid``
                              falls at once. Frames in the FIFO, and the frame in progress,
                              count as dropped. The rest of a packet being served is
