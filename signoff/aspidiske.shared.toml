@@ -79,8 +79,9 @@ reason = "request and acknowledge toggles of the APB bridge, one level change an
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_bridge.u_core_alive.stage1", "u_apb_bridge.u_core_alive.stage2"]
-reason = "outside pin, asserted asynchronously and released through a synchronizer in the core and APB domains"
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_bridge.u_core_alive.stage1", "u_apb_bridge.u_core_alive.stage2",
+          "u_apb_bridge.u_release_1.stage1", "u_apb_bridge.u_release_1.stage2"]
+reason = "outside pin, asserted asynchronously and released through a synchronizer in the core and APB domains; the bridge's core side release chain starts from it too"
 
 [[crossing]]
 scheme = "reset"
@@ -90,8 +91,8 @@ reason = "outside pin, asserted asynchronously and released through a synchroniz
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_apb_bridge.u_core_alive.stage2"]
-reason = "the core domain's reset state on apb_clk, asserted asynchronously with core_rst_n and released through its synchronizer"
+from   = ["u_apb_bridge.u_release_3.stage2"]
+reason = "release of the bridge's core side, asserted asynchronously with core_rst_n and released on apb_clk two edges after the last clear of the request toggle, then synchronized on core_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -112,8 +113,8 @@ reason = "each partition synchronizes its own tool reset; the partition's sign-o
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n"]
-to     = ["u_ingress.expect_first", "u_ingress.i0_hash", "u_ingress.i0_queue", "u_ingress.i0_valid", "u_port*.core_rst_n"]
-reason = "ing_ready is gated by the raw reset so that no cell is taken once the reset asserts; the I0 registers are cleared by the synchronized reset, which asserts with the pin, so a value caught at the assertion is cleared on the next edge. Each partition synchronizes its own core reset"
+to     = ["u_ingress.expect_first", "u_ingress.i0_valid", "u_port*.core_rst_n"]
+reason = "ing_ready is gated by the raw reset so that no cell is taken once the reset asserts; the two I0 registers that a transfer loads are cleared by the synchronized reset, which asserts with the pin, so a value caught at the assertion is cleared on the next edge. Each partition synchronizes its own core reset"
 
 # ----------------------------------------------------------------------
 # Structure
