@@ -2,6 +2,17 @@
 Aspidiske-TM Releases
 =======================
 
+Reset Repairs (not released)
+============================
+
+The RTL after release 3.0 repairs five faults in the reset handling, the
+tool-reset flush and the DRR deficit (``runs/reset-repairs.rst``,
+section 1). The interface document states the new behaviour in sections
+2.2 to 2.4, 4.3 and 6, and adds nine statements on flag clears, restart
+edges, bucket sizes, rates and quanta. The layouts were implemented
+again from RTL and checked in trial runs. No whole sign-off has been
+made, so these changes are not yet a release.
+
 Release 3.0
 ===========
 

@@ -418,15 +418,6 @@ figures.
 Where the interface document leaves a choice, the bench takes the reading
 below.
 
-* ``ing_ready`` rises in the fifth core cycle after the release counted
-  from the reset synchronizer's output, which follows ``core_rst_n`` by two
-  core edges. The bench therefore requires it high from the seventh
-  ``core_clk`` edge after ``core_rst_n`` rises, and not before.
-* A shaper bucket is limited to its size on the cycle after a size write.
-  The shaper runs program the size before they send traffic.
-* After a core reset, a port may complete the beat it presented at the
-  reset and must then send one closing beat if a frame was open. Any other
-  beat before new traffic is an error.
 * The counting window before a tool reset is measured from the tool edge
   on which the cell's last beat was accepted to the fall of
   ``tool_rst_np``, and is three periods of ``core_clk`` (2.67 ns) long.

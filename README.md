@@ -14,6 +14,21 @@ serves two speed grades, 1.125 GHz and 1.2 GHz.
 
 ## Status
 
+**The reset repairs are implemented and not yet signed off.** Commits
+`8002305` and `9804c4d` repair five faults of release 3.0 in the reset
+handling, the tool-reset flush and the DRR deficit (interface document,
+sections 2, 4.3 and 6). The repairs were taken through a new
+implementation run of both levels from RTL, with no ECO or metal patch.
+A trial build of that run from an empty folder at `717c642` passed every
+sign-off check but the function checks in the partition's two
+configurations, and every check that could run in the top's, with setup
+at SS of +28.3 / +17.7 ps (partition / top, 1.2 GHz) and hold at FF of
++9.3 / +7.4 ps ([runs/reset-repairs.rst](runs/reset-repairs.rst)). No
+whole sign-off, own checks or release run has been made at the repaired
+RTL, so the layouts and figures below remain release 3.0's, and the
+partition's workload power at 1.125 GHz on the trial layout, 6.108 mW,
+is 0.002 mW under its goal.
+
 **Release 3.0, a 1.2 GHz speed grade, is signed off** at commit
 `2b16a05`. One layout of each level is implemented against the 1.2 GHz
 constraints (833.3 ps, 307.2 Gb/s each way) and signed off at both
