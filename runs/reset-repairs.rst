@@ -51,20 +51,21 @@ should at ``9804c4d``.
 ``717c642`` with ``build/`` linked to an empty folder. The partition's
 layout equals, byte for byte, the one that an earlier build at
 ``8002305`` wrote, since only a comment of its constraints differed.
-The flow's own final figures are listed below, against release 3.0's
-record layouts.
+The sign-off figures below come from the trial sign-off (section 3) and
+the others from the flow's own final reports, against release 3.0's
+record runs.
 
-============================== ============== ============== ============== ==============
-Figure                         Partition 3.0  Partition      Top 3.0        Top
-============================== ============== ============== ============== ==============
-Sign-off setup at SS, 1.2 GHz  +27.0 ps       +28.3 ps       +24.7 ps       +17.7 ps
-Sign-off setup at SS, 1.125    +82.5 ps       +83.8 ps       +80.2 ps       +73.2 ps
-Sign-off hold at FF            +6.2 ps        +9.3 ps        +10.1 ps       +7.4 ps
-Workload power, 1.125 / 1.2    5.805 / 5.918  6.108 / 6.267  98.970 / 99.839 not measured
-Utilization (routed)           56.8%          56.7%          52.8%          52.8%
-SLVT share                     13.7%          12.6%          24.2%          25.6%
-Hold cells                     0.86%          0.77%          3.74%          3.81%
-============================== ============== ============== ============== ==============
+============================= ============= ============= =============== ============
+Figure                        Partition 3.0 Partition     Top 3.0         Top
+============================= ============= ============= =============== ============
+Sign-off setup at SS, 1.2 GHz +27.0 ps      +28.3 ps      +24.7 ps        +17.7 ps
+Sign-off setup at SS, 1.125   +82.5 ps      +83.8 ps      +80.2 ps        +73.2 ps
+Sign-off hold at FF           +6.2 ps       +9.3 ps       +10.1 ps        +7.4 ps
+Workload power, 1.125 / 1.2   5.805 / 5.918 6.108 / 6.267 98.970 / 99.839 not measured
+Utilization (routed, flow)    56.8%         56.7%         52.8%           52.8%
+SLVT share (flow)             13.7%         12.6%         24.2%           25.6%
+Hold cells (flow)             0.86%         0.77%         3.74%           3.81%
+============================= ============= ============= =============== ============
 
 3 Trial Sign-Off
 ================
