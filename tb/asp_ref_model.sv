@@ -27,6 +27,10 @@ package asp_ref_model;
   // tool reset may be counted as dropped instead of transmitted.
   localparam int COUNT_WINDOW_CYCLES = 3;
 
+  // Words a tool side can still take from its FIFO after a core reset
+  // falls, before it stops fetching and closes its frame
+  localparam int RESET_TAIL_WORDS = 3;
+
   // ------------------------------------------------------------------
   // Packet
   // ------------------------------------------------------------------
@@ -129,6 +133,14 @@ package asp_ref_model;
       return (sent_bytes(c) + 7) / 8;
     endfunction
 
+    function int words();
+      int sum = 0;
+      for (int c = 0; c < stored; c++) begin
+        sum += beats_of_cell(c);
+      end
+      return sum;
+    endfunction
+
     function logic [7:0] keep_of(int c, int b);
       int valid = sent_bytes(c) - 8 * b;
       if (valid >= 8) begin
@@ -216,9 +228,21 @@ package asp_ref_model;
     int          current_cell[PORTS];
     int          current_beat[PORTS];
     bit          skipping[PORTS];
+
+    // Tail of each port after a core reset: the beat presented at the
+    // reset, words still in the FIFO and the closing beat, checked against
+    // the frames and queues from before the reset
     bit          closing[PORTS];
     bit          presented_left[PORTS];
-    bit          closing_frame[PORTS];
+    int          tail_words[PORTS];
+    asp_packet   tail_frame[PORTS];
+    int          tail_cell[PORTS];
+    int          tail_beat[PORTS];
+    asp_packet   tail_queued[QUEUES][$];
+
+    // Packets lost to tool resets, and the beats of the cut frame not sent
+    asp_packet   reset_losses[PORTS][$];
+    int          cut_words[PORTS];
 
     bit          verbose;
 
@@ -248,7 +272,8 @@ package asp_ref_model;
         closing[p]        = 0;
         skipping[p]       = 0;
         presented_left[p] = 0;
-        closing_frame[p]  = 0;
+        tail_words[p]     = 0;
+        tail_frame[p]     = null;
         current_cell[p]   = 0;
         current_beat[p]   = 0;
       end
@@ -294,22 +319,35 @@ package asp_ref_model;
     endfunction
 
     // A core reset in traffic. Each port may complete the beat it presents
-    // at that instant and must then close a frame still open with a beat of
-    // no bytes. Nothing queued before the reset may follow.
-    function void core_reset(bit presented[PORTS], bit presented_last[PORTS]);
+    // at that instant and take a few more words from its FIFO, of the same
+    // frame or the next, and must then close a frame still open with a
+    // beat of no bytes. These beats are not counted, and nothing else
+    // queued before the reset may follow.
+    function void core_reset(bit presented[PORTS]);
       foreach (current[p]) begin
-        closing[p]        = presented[p] || current[p] != null;
+        closing[p]        = 1;
         presented_left[p] = presented[p];
-        closing_frame[p]  = (current[p] != null || presented[p]) && !(presented[p] && presented_last[p]);
+        tail_words[p]     = RESET_TAIL_WORDS + (presented[p] ? 1 : 0);
+        tail_frame[p]     = current[p];
+        tail_cell[p]      = current_cell[p];
+        tail_beat[p]      = current_beat[p];
+        skipping[p]       = 0;
+      end
+      foreach (queued[q]) begin
+        tail_queued[q] = queued[q];
       end
       reset_all();
     endfunction
 
     // Port p must have finished closing by the time the core side is back
     function void check_closed(int port);
-      if (closing[port]) begin
+      if (closing[port] && (presented_left[port] || tail_frame[port] != null)) begin
         error($sformatf("port %0d: frame cut by the core reset was not closed", port));
-        closing[port] = 0;
+      end
+      closing[port]    = 0;
+      tail_frame[port] = null;
+      for (int l = 0; l < QUEUES_PER_PORT; l++) begin
+        tail_queued[port * QUEUES_PER_PORT + l].delete();
       end
     endfunction
 
@@ -324,7 +362,13 @@ package asp_ref_model;
         end
       end
       recent_ends[port].delete();
+      cut_words[port] = 0;
       if (packet != null) begin
+        for (int c = current_cell[port]; c < packet.stored; c++) begin
+          cut_words[port] += packet.beats_of_cell(c);
+        end
+        cut_words[port] -= current_beat[port];
+        reset_losses[port].push_back(packet);
         for (int c = current_cell[port]; c < packet.stored; c++) begin
           drop_bytes[packet.queue] += packet.sent_bytes(c);
         end
@@ -520,6 +564,7 @@ package asp_ref_model;
         drop_bytes[q] += packet.total_bytes();
         admitted_high[q] -= packet.stored;
       end else begin
+        reset_losses[packet.port].push_back(packet);
         lost_packets++;
         drop_packets[q]++;
         drop_bytes[q] += packet.stored_bytes();
@@ -615,21 +660,8 @@ package asp_ref_model;
       logic [7:0]  want_keep;
       bit          want_last;
 
-      // Closing a frame cut by a core reset
-      if (closing[port]) begin
-        if (presented_left[port]) begin
-          presented_left[port] = 0;
-          if (last) begin
-            closing_frame[port] = 0;
-          end
-        end else if (closing_frame[port] && keep == 8'h00 && last && user) begin
-          closing_frame[port] = 0;
-        end else begin
-          error($sformatf("port %0d: beat %h/%h/%0d/%0d after a core reset, expected the closing beat",
-                          port, data, keep, last, user));
-          closing_frame[port] = 0;
-        end
-        closing[port] = presented_left[port] || closing_frame[port];
+      // Tail of a frame cut by a core reset
+      if (closing[port] && reset_tail(port, data, keep, last, user)) begin
         return last;
       end
 
@@ -705,6 +737,93 @@ package asp_ref_model;
         return 1;
       end
       return 0;
+    endfunction
+
+    // One beat of port p after a core reset. Returns 0 once the beat is
+    // the first of a frame queued after the reset, which ends the tail.
+    function bit reset_tail(int port, logic [63:0] data, logic [7:0] keep, bit last, bit user);
+      asp_packet   packet = tail_frame[port];
+      int          c;
+      int          b;
+      logic [7:0]  want_keep;
+      bit          want_last;
+
+      // Closing beat
+      presented_left[port] = 0;
+      if (keep == 8'h00) begin
+        if (packet == null || !last || !user) begin
+          error($sformatf("port %0d: beat %h/%h/%0d/%0d after a core reset, expected the closing beat",
+                          port, data, keep, last, user));
+        end
+        tail_frame[port] = null;
+        closing[port]    = 0;
+        return 1;
+      end
+
+      // New traffic can follow only a closed frame
+      if (packet == null) begin
+        for (int l = 0; l < QUEUES_PER_PORT; l++) begin
+          int q = port * QUEUES_PER_PORT + l;
+          if (queued[q].size() > 0 && first_beat_matches(queued[q][0], data, keep)) begin
+            closing[port] = 0;
+            return 0;
+          end
+        end
+      end
+
+      if (tail_words[port] == 0) begin
+        error($sformatf("port %0d: beat %h/%h/%0d/%0d after a core reset, expected the closing beat",
+                        port, data, keep, last, user));
+        return 1;
+      end
+      tail_words[port]--;
+
+      // A frame from words already in the FIFO starts at the head of a
+      // queue as it stood at the reset
+      if (packet == null) begin
+        for (int l = 0; l < QUEUES_PER_PORT && packet == null; l++) begin
+          int q = port * QUEUES_PER_PORT + l;
+          if (tail_queued[q].size() > 0 && first_beat_matches(tail_queued[q][0], data, keep)) begin
+            packet = tail_queued[q][0];
+          end
+        end
+        if (packet == null) begin
+          error($sformatf("port %0d: beat %h/%h/%0d/%0d after a core reset starts no frame queued before it",
+                          port, data, keep, last, user));
+          return 1;
+        end
+        tail_frame[port] = packet;
+        tail_cell[port]  = 0;
+        tail_beat[port]  = 0;
+      end
+
+      c         = tail_cell[port];
+      b         = tail_beat[port];
+      want_keep = packet.keep_of(c, b);
+      want_last = (c == packet.stored - 1) && (b == packet.beats_of_cell(c) - 1);
+      if (keep != want_keep || last != want_last || (last && user != packet.trunc)) begin
+        error($sformatf("port %0d: %s cell %0d beat %0d after a core reset: tkeep %h tlast %0d tuser %0d, expected %h %0d %0d",
+                        port, packet.describe(), c, b, keep, last, user, want_keep, want_last, packet.trunc));
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (want_keep[i] && data[8*i +: 8] !== packet.data[c * CELL_BYTES + 8 * b + i]) begin
+          error($sformatf("port %0d: %s cell %0d beat %0d after a core reset: tdata %h, expected %h",
+                          port, packet.describe(), c, b, data, packet.word_of(c, b)));
+          break;
+        end
+      end
+
+      if (b == packet.beats_of_cell(c) - 1) begin
+        tail_cell[port]++;
+        tail_beat[port] = 0;
+      end else begin
+        tail_beat[port]++;
+      end
+      if (last || tail_cell[port] == packet.stored) begin
+        void'(tail_queued[packet.queue].pop_front());
+        tail_frame[port] = null;
+      end
+      return 1;
     endfunction
 
     // Only the last few cell ends of a port can fall in the window

@@ -147,6 +147,9 @@ module aspidiske_tb;
   // packet (interface document, section 6)
   localparam int RESTART_WRITE_CYCLES = 13;
 
+  // Words of a port's crossing FIFO
+  localparam int FIFO_WORDS = 64;
+
   // Release 1.1 register
   localparam logic [11:0] REG_MIN_FREE = 12'h018;
 
@@ -1273,22 +1276,26 @@ module aspidiske_tb;
   // core_reset
   // ==================================================================
 
-  task automatic core_reset_pulse(real hold_ns);
-    bit         presented      [PORTS];
-    bit         presented_last [PORTS];
+  // Core reset pulses that span no core_clk edge at either grade, and
+  // the apb_clk cycles after a core reset in which an access still fails
+  localparam real SHORT_RESET_NS [2] = '{0.02, 0.75};
+  localparam real SHORT_FALL_NS  [2] = '{0.4, 0.05};
+  localparam int  APB_FAIL_CYCLES    = 4;
+
+  task automatic core_reset_pulse(real hold_ns, real fall_ns = 0.3);
+    bit         presented [PORTS];
     asp_packet  first;
 
     @(posedge core_clk);
-    #0.3;
+    #(fall_ns);
     foreach (presented[p]) begin
-      presented[p]      = tx_tvalid[p];
-      presented_last[p] = tx_tlast[p];
+      presented[p] = tx_tvalid[p];
     end
     core_rst_n = 0;
     if (model.verbose) begin
       $display("BENCH core reset at %0.2f", $realtime);
     end
-    model.core_reset(presented, presented_last);
+    model.core_reset(presented);
 
     // The cell offered through the reset is the first one taken after it
     send_list.delete();
@@ -1324,6 +1331,7 @@ module aspidiske_tb;
   task automatic test_core_reset();
     int          locals[$] = '{0, 1, 2};
     logic [31:0] data;
+    longint      low;
     asp_packet   long_packet;
 
     start_run();
@@ -1401,7 +1409,9 @@ module aspidiske_tb;
     set_resume_mark(RESUME_MARK_RESET);
 
     // Traffic again, then a second reset with port 2's FIFO full, a long
-    // packet at the ingress and a MIN_FREE read in flight
+    // packet at the ingress and a MIN_FREE read in flight. The reset falls
+    // just after the read's first access edge, before the core side can
+    // take the read, and lasts past its end.
     ready_mode[2] = READY_LOW;
     random_traffic(60, 6, locals, 2);
     repeat (350) @(posedge core_clk);
@@ -1414,14 +1424,14 @@ module aspidiske_tb;
           fail("the MIN_FREE read did not overlap the core reset");
         end
 
-        // First apb_clk cycle after the release
+        // Last apb_clk cycle after the release in which an access fails
         wait (core_rst_n);
-        apb_read(int'(REG_MIN_FREE), data, 1);
+        read_after_core_reset(APB_FAIL_CYCLES, 1, data);
       end
       begin
-        repeat (3) @(posedge apb_clk);
+        repeat (2) @(posedge apb_clk);
         fork
-          core_reset_pulse(20.0);
+          core_reset_pulse(40.0);
           begin
             repeat (3) @(posedge tool_clk[2]);
             ready_mode[2] = READY_HIGH;
@@ -1437,8 +1447,40 @@ module aspidiske_tb;
     // Both cells of the packet held through the reset are taken before
     // either can leave, so they set the first low
     check_read(int'(REG_MIN_FREE), 32'(model.take_min_free()), "first MIN_FREE read after a core reset");
+
+    // Pulses that span no core edge, with the held cell offered on the
+    // first edge after the rise and the ports idle. The first access taken
+    // after the second pulse is set up in the cycle after the last that
+    // fails.
+    for (int k = 0; k < 2; k++) begin
+      random_traffic(20, 5, locals);
+      wait_quiet(100);
+      fork
+        core_reset_pulse(SHORT_RESET_NS[k], SHORT_FALL_NS[k]);
+        if (k == 1) begin
+          @(posedge core_rst_n);
+          read_after_core_reset(APB_FAIL_CYCLES + 1, 0, data);
+          low = model.take_min_free();
+          if (data !== 32'(low)) begin
+            fail($sformatf("MIN_FREE read in apb_clk cycle %0d after a core reset gave %0d, expected %0d",
+                           APB_FAIL_CYCLES + 1, data, low));
+          end
+        end
+      join
+      repeat (60) @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        model.check_closed(p);
+      end
+    end
     random_traffic(30, 5, locals);
     drain_and_check();
+  endtask
+
+  // A MIN_FREE read set up in the given apb_clk cycle after core_rst_n
+  // rises, counting the cycle of the rise as the first
+  task automatic read_after_core_reset(int apb_cycle, bit expect_error, output logic [31:0] data);
+    repeat (apb_cycle - 2) @(posedge apb_clk);
+    apb_read(int'(REG_MIN_FREE), data, expect_error);
   endtask
 
   // ==================================================================
@@ -1561,8 +1603,107 @@ module aspidiske_tb;
       #0.9;
       tool_rst_n[p] = 1;
     end
+
+    // A long tool reset on a port that serves every queue
+    held_flush(1, 400, 1500.0);
     drain_and_check();
     check_unused_counters();
+  endtask
+
+  // Port p holds 14 to 24 packets in each queue, with quanta of 64 bytes,
+  // and is reset for hold_ns after some cycles of service. Only the frame
+  // in progress, the frames in the FIFO and the rest of the packet being
+  // written into it may be lost, so the lost words, less those of one
+  // packet, fit in the FIFO. Requests open at the reset are read during
+  // it, since none opens while the tool side is in reset, and at most one
+  // of them can have reached the FIFO. The others must be sent after the
+  // restart.
+  task automatic held_flush(int p, int service, real hold_ns);
+    asp_packet   packets[$];
+    asp_packet   cut;
+    int          requested [QUEUES_PER_PORT];
+    int          taken [QUEUES_PER_PORT] = '{default: 0};
+    logic [31:0] data;
+    int          open_requests;
+    int          sent_after = 0;
+    int          lost_words;
+    int          largest;
+    realtime     fall_time;
+
+    // Queues fill while the port is held in reset
+    wait_quiet();
+    tool_rst_n[p] = 0;
+    model.tool_reset(p, $realtime);
+    model.frozen[p] = 1;
+    for (int l = 0; l < QUEUES_PER_PORT; l++) begin
+      apb_write(queue_register(p * QUEUES_PER_PORT + l, 0), 64);
+    end
+    for (int l = 0; l < QUEUES_PER_PORT; l++) begin
+      int count = $urandom_range(14, 24);
+      for (int i = 0; i < count; i++) begin
+        packets.push_back(send(p * QUEUES_PER_PORT + l, $urandom_range(1, 8), $urandom_range(1, 32)));
+      end
+    end
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    model.frozen[p] = 0;
+    tool_rst_n[p]   = 1;
+
+    // Reset in service
+    repeat (service) @(posedge core_clk);
+    @(posedge tool_clk[p]);
+    #0.7;
+    cut = model.current[p];
+    model.reset_losses[p].delete();
+    tool_rst_n[p] = 0;
+    fall_time     = $realtime;
+    model.tool_reset(p, $realtime);
+
+    apb_read(port_address(p, int'(PREG_STATUS)), data);
+    open_requests = data[2:1];
+    foreach (requested[l]) begin
+      apb_read(queue_register(p * QUEUES_PER_PORT + l, 3), data);
+      requested[l] = -int'(data[27:16]);
+    end
+    foreach (packets[i]) begin
+      if (packets[i].verdict == VERDICT_KEEP) begin
+        requested[packets[i].local_queue]++;
+      end
+    end
+    #(hold_ns - ($realtime - fall_time));
+    tool_rst_n[p] = 1;
+    wait_quiet();
+    model.settle();
+
+    // Lost words against the FIFO
+    lost_words = 0;
+    largest    = 0;
+    foreach (model.reset_losses[p][i]) begin
+      int words = (model.reset_losses[p][i] == cut) ? model.cut_words[p] : model.reset_losses[p][i].words();
+      lost_words += words;
+      largest     = (words > largest) ? words : largest;
+    end
+    $display("BENCH port %0d: held tool reset lost %0d frames, %0d words, with %0d requests open",
+             p, model.reset_losses[p].size(), lost_words, open_requests);
+    if (lost_words - largest > FIFO_WORDS) begin
+      fail($sformatf("port %0d: %0d words of %0d frames lost to a held tool reset, less the largest, exceed the FIFO's %0d",
+                     p, lost_words - largest, model.reset_losses[p].size(), FIFO_WORDS));
+    end
+
+    // Requested packets sent after the restart
+    foreach (packets[i]) begin
+      int l = packets[i].local_queue;
+      if (packets[i].verdict == VERDICT_KEEP) begin
+        if (taken[l] < requested[l] && packets[i].first_beat_time > fall_time) begin
+          sent_after++;
+        end
+        taken[l]++;
+      end
+    end
+    if (sent_after < open_requests - 1) begin
+      fail($sformatf("port %0d: %0d packets requested before a held tool reset were sent after it, with %0d requests open",
+                     p, sent_after, open_requests));
+    end
   endtask
 
   // Counters of queues a run never used stay at zero
@@ -1990,18 +2131,57 @@ module aspidiske_tb;
     return -1.0;
   endfunction
 
-  // Pulses tool_rst_n[p], with or without a one-cell packet waiting in
-  // queue q. The packet's first beat must come on exactly the tool edge
-  // that the restart sequence gives, with tvalid low on every edge before.
-  task automatic release_case(int p, int q, real fall_delay, real low_ns, bit with_packet);
-    realtime   fall_time;
-    realtime   rise_time;
+  // Time of the first beat that the restart sequence gives after a tool
+  // reset from fall_time to rise_time, with a packet waiting and the FIFO
+  // pointers at zero. Pointers left elsewhere only delay it.
+  function automatic realtime restart_beat(int p, realtime fall_time, realtime rise_time);
     realtime   raised;
     realtime   withdraw;
     realtime   parked;
     realtime   leave;
     realtime   ready;
     realtime   written;
+
+    withdraw = edge_after(core_edges, rise_time, 3);
+    parked   = edge_after(core_edges, edge_after(tool_edges[p], fall_time, 1), 3);
+    if (parked > withdraw) begin
+      withdraw = parked;
+    end
+
+    // The tool side leaves its park two edges after an edge that sees the
+    // request low. A pulse short enough can raise and drop the request
+    // between two tool edges, and then the tool side's own reset sets the
+    // time.
+    raised = edge_after(core_edges, fall_time, 1);
+    leave  = -1.0;
+    for (int n = 3; n <= tool_edges[p].size() && leave < 0.0; n++) begin
+      realtime sampled = edge_after(tool_edges[p], rise_time, n - 2);
+      if (!(sampled > raised && sampled < withdraw)) begin
+        leave = edge_after(tool_edges[p], rise_time, n);
+      end
+    end
+    ready   = edge_after(core_edges, leave, 3);
+    written = edge_after(core_edges, ready, RESTART_WRITE_CYCLES);
+    return edge_after(tool_edges[p], written, 5);
+  endfunction
+
+  // Tool edges after rise_time up to and including a time
+  function automatic int tool_edges_to(int p, realtime rise_time, realtime last_time);
+    int count = 0;
+    foreach (tool_edges[p][i]) begin
+      if (tool_edges[p][i] > rise_time && tool_edges[p][i] <= last_time) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Pulses tool_rst_n[p], with or without a one-cell packet waiting in
+  // queue q. The packet's first beat must come on exactly the tool edge
+  // that the restart sequence gives, with tvalid low on every edge before.
+  task automatic release_case(int p, int q, real fall_delay, real low_ns, bit with_packet);
+    realtime   fall_time;
+    realtime   rise_time;
     realtime   beat;
     int        expected = -1;
     int        seen     = -1;
@@ -2031,31 +2211,9 @@ module aspidiske_tb;
     end
     edge_log_on = 0;
 
-    // Restart sequence
-    withdraw = edge_after(core_edges, rise_time, 3);
-    parked   = edge_after(core_edges, edge_after(tool_edges[p], fall_time, 1), 3);
-    if (parked > withdraw) begin
-      withdraw = parked;
-    end
-    // The tool side leaves its park two edges after an edge that sees the
-    // request low (the write pointer is zero in every case here). A pulse
-    // short enough can raise and drop the request between two tool edges,
-    // and then the tool side's own reset sets the time.
-    raised = edge_after(core_edges, fall_time, 1);
-    leave  = -1.0;
-    for (int n = 3; n <= tool_edges[p].size() && leave < 0.0; n++) begin
-      realtime sampled = edge_after(tool_edges[p], rise_time, n - 2);
-      if (!(sampled > raised && sampled < withdraw)) begin
-        leave = edge_after(tool_edges[p], rise_time, n);
-      end
-    end
-    ready   = edge_after(core_edges, leave, 3);
-    written = edge_after(core_edges, ready, RESTART_WRITE_CYCLES);
-    beat    = edge_after(tool_edges[p], written, 5);
-    foreach (tool_edges[p][i]) begin
-      if (tool_edges[p][i] > rise_time && tool_edges[p][i] <= beat) begin
-        expected = (expected < 0) ? 1 : expected + 1;
-      end
+    beat = restart_beat(p, fall_time, rise_time);
+    if (beat >= 0.0) begin
+      expected = tool_edges_to(p, rise_time, beat);
     end
 
     if (!with_packet) begin
@@ -2073,6 +2231,68 @@ module aspidiske_tb;
     repeat (60) @(posedge core_clk);
   endtask
 
+  // A pulse that spans no tool edge while port p sends a 16-cell frame
+  // with tready high. tvalid must stay low on every edge until the
+  // restart sequence can give a beat, and the first frame after the
+  // restart is the packet sent at the rise, from its first beat. The
+  // frame's words in the FIFO delay the restart, so only its earliest
+  // edge is known.
+  task automatic cut_frame_case(int p, int q, real fall_delay, real low_ns);
+    asp_packet long_packet;
+    asp_packet next;
+    realtime   fall_time;
+    realtime   rise_time;
+    realtime   beat;
+    realtime   seen_time = -1.0;
+    int        earliest;
+    int        seen      = -1;
+
+    long_packet = send(q, 16);
+    while (!(model.current[p] == long_packet && model.current_cell[p] >= 4)) begin
+      @(posedge tool_clk[p]);
+    end
+    core_edges.delete();
+    tool_edges[p].delete();
+    edge_log_on = 1;
+
+    @(posedge tool_clk[p]);
+    #(fall_delay);
+    tool_rst_n[p] = 0;
+    fall_time = $realtime;
+    model.tool_reset(p, $realtime);
+    #(low_ns);
+    tool_rst_n[p] = 1;
+    rise_time = $realtime;
+    next = send(q + 1, 2);
+
+    for (int edge_count = 1; edge_count <= 80; edge_count++) begin
+      @(posedge tool_clk[p]);
+      if (tx_tvalid[p] && seen < 0) begin
+        seen      = edge_count;
+        seen_time = $realtime;
+      end
+    end
+    edge_log_on = 0;
+
+    beat     = restart_beat(p, fall_time, rise_time);
+    earliest = tool_edges_to(p, rise_time, beat);
+    if (seen < 0) begin
+      fail($sformatf("port %0d: no beat within 80 tool edges of a reset pulse in a frame", p));
+    end else if (beat < 0.0 || seen < earliest) begin
+      fail($sformatf("port %0d: tvalid high at tool edge %0d after a %0.3f ns reset pulse in a frame, before the restart (edge %0d at the earliest)",
+                     p, seen, low_ns, earliest));
+    end
+    repeat (200) @(posedge core_clk);
+    if (next.first_beat_time != seen_time) begin
+      fail($sformatf("port %0d: the first frame after a reset pulse in a frame is not %s from its first beat",
+                     p, next.describe()));
+    end
+    repeat (60) @(posedge core_clk);
+  endtask
+
+  localparam real CUT_FALL_NS [3] = '{0.15, 0.3, 0.45};
+  localparam real CUT_LOW_NS  [3] = '{0.05, 1.0, 2.0};
+
   task automatic test_tool_release();
     start_run();
     for (int p = 0; p < PORTS; p++) begin
@@ -2089,6 +2309,12 @@ module aspidiske_tb;
 
       // A pulse over one tool edge
       release_case(p, q, 1.15, 4.2, 1);
+    end
+
+    // Pulses inside a frame, 150 to 450 ps after a tool edge and 50 to
+    // 2,000 ps long
+    for (int k = 0; k < 3; k++) begin
+      cut_frame_case(1, QUEUES_PER_PORT + 2, CUT_FALL_NS[k], CUT_LOW_NS[k]);
     end
     drain_and_check();
   endtask
