@@ -852,3 +852,39 @@ the record runs' make (``runs/release-3.0.rst``, section 3).
   grades; the grade's formula goals read 307.2 Gb/s. The shaper rates in
   Gb/s per grade are documents only (interface document, section 3.3):
   no bench measures time in ps.
+
+13 Reset Repairs
+================
+
+The repairs of the reset handling, the tool-reset flush and the DRR
+deficit (``runs/reset-repairs.rst``) add the checks below. Each was run
+on the repaired RTL, where it passes, and on the RTL of ``701cf4e``.
+
+============================ ================================================ =====================================
+Check                        Drives and requires                              At ``701cf4e``
+============================ ================================================ =====================================
+``core_reset``               ``core_rst_n`` pulses that span no ``core_clk``  fails: ``ing_ready`` high on the
+                             edge, a first cell offered at the first edge     first edge after the rise
+                             after the rise; ``ing_ready`` low until the
+                             seventh edge
+``tool_release``             ``tool_rst_n1`` pulses that span no              fails: ``tvalid`` high on the first
+                             ``tool_clk1`` edge inside a frame; ``tvalid``    edge after the pulse
+                             low until the restart, which starts at a packet
+``tool_reset``               a held tool reset on port 1 in traffic; the      fails: 76 words of lost frames
+                             words lost exceed the FIFO's 64 only by the      beyond the largest
+                             frame in progress
+``asp_apb_tb``               ``core_rst_n`` falling 0.1 to 4.9 ns before the  not run there; fails at ``8002305``,
+                             end of an unmapped read and of a register read;  whose bridge saw the reset late and
+                             the first fails, the second fails with data 0    whose ``reg_err`` was cleared by it
+                             or returns the register
+============================ ================================================ =====================================
+
+After a core reset the model accepts up to three data beats, of the
+current frame or of one waiting in the FIFO, before the closing beat.
+No bench check fails on the DRR fault of ``701cf4e`` (a lone queue that
+empties keeps its credit): ``drr_shaping`` passes there, and this is
+listed as open. The partition's mutants run on the bench of ``010962f``
+passed its bars with survivors in the new logic: the deficit clear's
+``settled`` term and ``deficit_nonzero`` (21, 26), the input buffer's
+``started`` flag (95) and the core-reset copy as the report pointer's
+condition (107).
