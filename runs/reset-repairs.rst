@@ -44,6 +44,16 @@ end of an access was found on the repaired bridge before the response
 error held: all 13 unmapped reads ended OKAY, and they fail as they
 should at ``9804c4d``.
 
+The top-level bench of ``010962f`` passes all 12 runs on the repaired
+RTL. On the RTL of ``701cf4e`` it fails in ``core_reset`` ("ing_ready
+rose at core edge 0 after core_rst_n rose"), ``tool_release`` ("tvalid
+high at tool edge 1 after a 0.050 ns reset pulse in a frame") and
+``tool_reset`` ("76 words of 5 frames lost to a held tool reset, less
+the largest, exceed the FIFO's 64"), so faults 1 and 2 are caught there.
+Fault 3 is not: ``drr_shaping`` passes on ``701cf4e``, and no check of
+the bench yet drives a lone queue that empties with its quantum then set
+to 0. The simulations of the repair did show it, but the bench does not.
+
 2 Trial Layouts
 ===============
 
@@ -107,4 +117,7 @@ run from a fresh clone remain to be made, and until then release 3.0
 stays the signed-off release. The own checks (``make own-checks``:
 flat timing, targets, scan shift, four-state reset) were not run on the
 trial layouts, and neither were ``bench``, ``gatesim``, ``mutants`` and
-``coverage`` of the sign-off command on them.
+``coverage`` of the sign-off command on them. ``mutants`` and
+``coverage`` passed on the RTL and bench of ``010962f`` for both levels,
+with survivors in the new logic of the partition (verification plan,
+section 13).
