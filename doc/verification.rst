@@ -883,8 +883,8 @@ After a core reset the model accepts up to three data beats, of the
 current frame or of one waiting in the FIFO, before the closing beat.
 No bench check fails on the DRR fault of ``701cf4e`` (a lone queue that
 empties keeps its credit): ``drr_shaping`` passes there, and this is
-listed as open. The partition's mutants run on the bench of ``010962f``
-passed its bars with survivors in the new logic: the deficit clear's
+listed as open. The partition's mutants run in CI at ``010962f`` passed its
+bars with survivors in the new logic: the deficit clear's
 ``settled`` term and ``deficit_nonzero`` (21, 26), the input buffer's
 ``started`` flag (95) and the core-reset copy as the report pointer's
 condition (107).

@@ -118,6 +118,6 @@ stays the signed-off release. The own checks (``make own-checks``:
 flat timing, targets, scan shift, four-state reset) were not run on the
 trial layouts, and neither were ``bench``, ``gatesim``, ``mutants`` and
 ``coverage`` of the sign-off command on them. ``mutants`` and
-``coverage`` passed on the RTL and bench of ``010962f`` for both levels,
-with survivors in the new logic of the partition (verification plan,
-section 13).
+``coverage`` of both levels passed in CI on a clean clone at
+``010962f``, with survivors in the new logic of the partition
+(verification plan, section 13).
