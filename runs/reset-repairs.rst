@@ -121,3 +121,19 @@ trial layouts, and neither were ``bench``, ``gatesim``, ``mutants`` and
 ``coverage`` of both levels passed in CI on a clean clone at
 ``010962f``, with survivors in the new logic of the partition
 (verification plan, section 13).
+
+5 Found After Landing
+=====================
+
+The finished bench work on the branch ``bench-tests`` (``b0b8cbc``, not
+merged) adds a ``drr_shaping`` check that fails on ``701cf4e`` ("queue
+22 sent 6 of six packets with a quantum of 0") and passes on the
+repaired RTL. It also found a possible fault of the repaired partition:
+with tool traffic running, a 750 ps ``core_rst_n`` pulse 0.18 ns after a
+frame's last beat made the frame count after the reset ("queue 16
+counters: tx 4 packets 361 bytes ... expected 3, 356"). In ``tp_fifo``,
+``txc_valid`` leaves reset on the synchronized core reset while
+``report_ptr`` still follows the edge-asserting copy, so on the edge
+between the two a report can fire while the pointer jumps. This is not
+mended, and the bench of ``010962f`` applies its short core pulses with
+the ports idle, so the case is unchecked there.
