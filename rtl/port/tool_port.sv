@@ -121,6 +121,20 @@ module tool_port
     .rst_n_out (core_rst_tool_data_n)
   );
 
+  // Events and flow control that read the FIFO's realignment state must
+  // not run before that state has taken core_rst_data_n, which can fall
+  // two or three edges after the synchronized reset. They are held by a
+  // second synchronizer behind it, low from the pin's fall until two
+  // edges after core_rst_sync_n rises, however core_rst_data_n caught it.
+  logic core_rst_held_n;
+
+  reset_sync u_core_reset_held (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_held_n)
+  );
+
   // Chains are stitched in the layout
   logic unused_scan_in;
 
@@ -241,6 +255,7 @@ module tool_port
     .core_rst_n           (core_rst_sync_n),
     .tool_rst_core_n      (tool_rst_core_n),
     .core_rst_data_n      (core_rst_data_n),
+    .core_rst_held_n      (core_rst_held_n),
     .scan_en              (scan_en),
     .wr_valid             (wr_valid),
     .wr_data              (wr_data),
@@ -250,7 +265,7 @@ module tool_port
     .wr_end               (wr_end),
     .wr_queue             (wr_queue),
     .wr_ready             (wr_ready),
-    .tool_ready           (tool_ready),
+    .port_ready           (tool_ready),
     .lost_busy            (lost_busy),
     .txc_valid            (txc_valid),
     .lost_valid           (walk_lost_valid),

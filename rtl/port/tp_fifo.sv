@@ -10,6 +10,7 @@ module tp_fifo
   input  logic                 core_rst_n,
   input  logic                 tool_rst_core_n,
   input  logic                 core_rst_data_n,
+  input  logic                 core_rst_held_n,
   input  logic                 scan_en,
 
   input  logic                 wr_valid,
@@ -21,7 +22,7 @@ module tp_fifo
   input  logic [LQ_W-1:0]      wr_queue,
   output logic                 wr_ready,
 
-  output logic                 tool_ready,
+  output logic                 port_ready,
   output logic                 lost_busy,
   output logic                 txc_valid,
   output logic                 lost_valid,
@@ -186,6 +187,7 @@ module tp_fifo
   // on the same edge. The realignment ends without regard to the tool
   // reset, which holds align_req set while it lasts.
 
+  logic            tool_ready;
   ptr_t            report_ptr;
   ptr_t            read_ptr_core;
   ptr_t            report_target;
@@ -230,9 +232,10 @@ module tp_fifo
   ptr_t              level;
   logic [ADDR_W+1:0] committed;
 
-  assign level     = write_ptr - report_ptr;
-  assign committed = {1'b0, level} + (ADDR_W+2)'(wr_valid);
-  assign wr_ready  = tool_ready && committed < (ADDR_W+2)'(DEPTH);
+  assign level      = write_ptr - report_ptr;
+  assign committed  = {1'b0, level} + (ADDR_W+2)'(wr_valid);
+  assign port_ready = tool_ready && core_rst_held_n;
+  assign wr_ready   = port_ready && committed < (ADDR_W+2)'(DEPTH);
 
   // ------------------------------------------------------------------
   // Frame events
@@ -253,7 +256,7 @@ module tp_fifo
   assign report_last   = side_word[report_ptr[ADDR_W-1:0]].last;
   assign report_end    = side_word[report_ptr[ADDR_W-1:0]].cell_end;
   assign report_queue  = side_word[report_ptr[ADDR_W-1:0]].queue_id;
-  assign lost_busy     = report_step && !tool_ready;
+  assign lost_busy     = (report_step && !tool_ready) || !core_rst_held_n;
 
   logic [1:0] cell_words;
   logic [3:0] last_bytes;
@@ -272,8 +275,11 @@ module tp_fifo
     end
   end
 
+  // The events report words from before a core reset until report_ptr
+  // and tool_ready have taken core_rst_data_n, so they are held off
+  // until then, or the cleared counters would count those words.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_held_n) begin
       txc_valid  <= 1'b0;
       lost_valid <= 1'b0;
     end else begin
