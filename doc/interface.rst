@@ -150,12 +150,14 @@ Every access takes at least three and at most 12 ``apb_clk`` cycles in the
 access phase, because it crosses into the core domain and back. An access
 to an address that holds no register ends with ``pslverr`` and read data 0.
 An access while the core domain is in reset ends with ``pslverr``, read data
-0 and no effect. The bridge sees a core reset one or two ``apb_clk`` edges
-after ``core_rst_n`` falls, so an access that ends on the first or second
-edge after the fall can still end with the core side's answer. An access
-that starts in the first four ``apb_clk`` cycles after ``core_rst_n`` rises
-ends with ``pslverr`` and no effect, and later ones are taken. Writes to read-only registers and reserved bits are
-ignored without an error. Byte strobes apply to every writable register.
+0 and no effect. The bridge sees a core reset on the third ``apb_clk`` edge
+after ``core_rst_n`` falls, or the fourth when the fall lies in the capture
+window of the first, so an access that ends by that edge can still end with
+the core side's answer, and later ones end with ``pslverr``. An access that
+starts in the first four ``apb_clk`` cycles after ``core_rst_n`` rises ends
+with ``pslverr`` and no effect, and later ones are taken. Writes to
+read-only registers and reserved bits are ignored without an error. Byte
+strobes apply to every writable register.
 
 3 Registers
 ===========
@@ -295,10 +297,9 @@ response, as stated below:
 * ``core_rst_n`` low with ``scan_mode`` low sets the register to 2,048 on
   the next ``core_clk`` edge, with every other register. A read in flight
   when the core reset asserts ends with ``pslverr`` and no effect, unless
-  it ends on the first or second ``apb_clk`` edge after the fall with the
-  core side's answer (section 2.4). An access that starts in the first
-  four ``apb_clk`` cycles after ``core_rst_n`` rises ends with ``pslverr``
-  and no effect, because the APB side has not yet seen the core domain
+  it ends early enough to carry the core side's answer (section 2.4). An
+  access that starts in the first four ``apb_clk`` cycles after
+  ``core_rst_n`` rises ends with ``pslverr`` and no effect, because the APB side has not yet seen the core domain
   leave reset, so the watch runs on; the first read that the core side
   takes after a core reset returns the lowest count since the free lists
   became ready.
