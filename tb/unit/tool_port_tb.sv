@@ -448,14 +448,16 @@ module tool_port_tb;
   // Frame events inside the partition
   // ------------------------------------------------------------------
 
-  // An event on the edge where the core reset asserts is not counted,
-  // because the counters are already in reset
+  // An event on an edge of the synchronized core reset is not counted,
+  // because the counters are in reset. That reset, not the pin, decides,
+  // since a pin pulse between two edges clears the counters on the two
+  // edges after it.
   always @(posedge core_clk) begin
-    if (core_rst_n && dut.txc_valid) begin
+    if (dut.core_rst_sync_n && dut.txc_valid) begin
       tx_bytes[dut.event_queue] += longint'(dut.event_bytes);
       tx_packets[dut.event_queue] += longint'(dut.event_last);
     end
-    if (core_rst_n && dut.lost_valid) begin
+    if (dut.core_rst_sync_n && dut.lost_valid) begin
       lost_bytes[dut.lost_queue] += longint'(full_bytes(int'(dut.lost_bytes)));
       lost_packets[dut.lost_queue] += longint'(dut.lost_packet);
       frames_lost += int'(dut.lost_packet);
@@ -822,11 +824,10 @@ module tool_port_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // The port must come back by itself and carry new frames
-  task automatic expect_restart(string label);
+  // The port must come back by itself
+  task automatic wait_port_ready(string label);
     logic [31:0] value;
     int          cycles;
-    int          delivered_before;
 
     // tool_ready follows the reset one or two edges late
     wait (dut.core_rst_sync_n === 1'b1);
@@ -843,6 +844,13 @@ module tool_port_tb;
     if (value[0] !== 1'b1) begin
       fail($sformatf("%s: PORT_STATUS.TOOL_READY is 0 after the reset", label));
     end
+  endtask
+
+  // The port must come back by itself and carry new frames
+  task automatic expect_restart(string label);
+    int delivered_before;
+
+    wait_port_ready(label);
 
     delivered_before = frames_delivered;
     ready_percent    = 80;
@@ -865,6 +873,119 @@ module tool_port_tb;
     ready_percent = 100;
     checkpoint($sformatf("%s, after a tool reset", label));
     clear_totals();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Short core reset after a frame
+  // ------------------------------------------------------------------
+
+  // A core_rst_n pulse between two core edges clears the counters on the
+  // two edges of the synchronized reset, and the report state takes the
+  // reset one or two edges later through core_rst_data_n. The last cell
+  // of a frame accepted just before the pulse must not be counted on the
+  // edges between. Where the fall lies in the capture window of the first
+  // edge, the first flop of core_rst_data_n can keep its 1, which delays
+  // that copy by one more edge, so that flop is forced as in the splits
+  // above.
+
+  typedef enum {PULSE_PLAIN, PULSE_COPY_MISSED} pulse_variant_t;
+
+  // Plain falls sit on an 8 ps grid from the last beat. Core edges lie
+  // 4 ps off that grid from tool edges, so no fall meets a core edge.
+  localparam int PULSE_OFFSET = 8;
+  localparam int PULSE_STEP   = 2 * CORE_HALF / 3;
+
+  int pulses_on_report [2] = '{0, 0};
+
+  function automatic longint core_edge_after(longint moment);
+    longint period;
+    period = longint'(2 * CORE_HALF);
+    return moment - (moment - longint'(CORE_HALF)) % period + period;
+  endfunction
+
+  // A plain pulse falls step thirds of a core cycle after the last beat,
+  // a split one SPLIT_LEAD ps before the step-th core edge after it
+  task automatic short_core_reset_after_frame(input pulse_variant_t variant, input int step);
+    string                 label;
+    string                 variant_name;
+    int                    errors_start;
+    int                    delivered_before;
+    int                    id;
+    int                    queue;
+    int                    offset;
+    longint                last_beat;
+    longint                fall;
+    longint                first_edge;
+    logic [REG_ADDR_W-1:0] base;
+    logic [31:0]           value;
+
+    errors_start = errors;
+    printed      = 0;
+
+    // One frame of three cells, 90 bytes
+    ready_percent    = 100;
+    delivered_before = frames_delivered;
+    id               = next_id;
+    send_packet(3, 26, 1'b0, 1);
+    queue = packet_queue[id];
+    wait (frames_delivered != delivered_before);
+    last_beat = $time;
+
+    if (variant == PULSE_PLAIN) begin
+      offset       = PULSE_OFFSET + step * PULSE_STEP;
+      fall         = last_beat + longint'(offset);
+      variant_name = "plain";
+    end else begin
+      offset       = (step - 1) * 2 * CORE_HALF - SPLIT_LEAD;
+      fall         = core_edge_after(last_beat) + longint'(offset);
+      variant_name = "core_rst_data_n first flop missed";
+    end
+    first_edge = core_edge_after(fall);
+    label      = $sformatf("core pulse %0d ps after the last beat, %s", fall - last_beat, variant_name);
+
+    // Pulse between two core edges
+    #(fall - $time);
+    core_rst_n = 1'b0;
+    note_core_reset();
+    #((first_edge - fall) / 2);
+    core_rst_n = 1'b1;
+
+    @(posedge core_clk);
+    #1;
+    if (variant == PULSE_COPY_MISSED && dut.u_core_reset_data.stage1 !== 1'b1) begin
+      force dut.u_core_reset_data.stage1 = 1'b1;
+      #1;
+      dut.u_core_reset_data.stage1 = 1'b1;
+      release dut.u_core_reset_data.stage1;
+      splits_forced++;
+    end
+
+    // Last report still due on the edge after the synchronized reset
+    @(posedge core_clk);
+    #(2 * CORE_HALF - 1);
+    if (dut.u_fifo.report_step && dut.u_fifo.report_end && dut.u_fifo.tool_ready) begin
+      pulses_on_report[variant]++;
+    end
+
+    // Counters of the frame's queue after the port is back
+    wait_port_ready(label);
+    base = PREG_COUNTERS + REG_ADDR_W'(32 * queue);
+    read_register(base + 12'h000, value);
+    if (value != 32'd0) begin
+      fail($sformatf("%s: TX_PACKETS of queue %0d is %0d, expected 0", label, queue, value));
+    end
+    read_register(base + 12'h004, value);
+    if (value != 32'd0) begin
+      fail($sformatf("%s: TX_BYTES_LO of queue %0d is %0d, expected 0", label, queue, value));
+    end
+
+    // A stray count is reported once, so the totals are cleared ahead of
+    // the recovery checkpoint
+    checkpoint(label);
+    if (errors != errors_start) begin
+      clear_totals();
+    end
+    split_verdict(label, errors_start);
   endtask
 
   // ------------------------------------------------------------------
@@ -1061,6 +1182,21 @@ module tool_port_tb;
     end
     split_verdict("split at a tool edge, beat_valid", errors_before);
     close_allowed = 1'b0;
+
+    // Short core resets after a frame, plain and with core_rst_data_n
+    // catching the fall one edge late
+    for (int step = 0; step < 9; step++) begin
+      short_core_reset_after_frame(PULSE_PLAIN, step);
+    end
+    for (int step = 1; step <= 3; step++) begin
+      short_core_reset_after_frame(PULSE_COPY_MISSED, step);
+    end
+    close_allowed = 1'b0;
+    $display("short core pulses with the last report due after the synchronized reset: plain %0d of 9, split %0d of 3",
+             pulses_on_report[PULSE_PLAIN], pulses_on_report[PULSE_COPY_MISSED]);
+    if (pulses_on_report[PULSE_PLAIN] == 0 || pulses_on_report[PULSE_COPY_MISSED] == 0) begin
+      fail("no short core pulse left the last report due after the synchronized reset");
+    end
 
     $display("frames delivered %0d, lost %0d, closing beats %0d, request cycles waiting for a cell %0d",
              frames_delivered, frames_lost, closing_beats, starved_cycles);
