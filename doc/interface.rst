@@ -395,8 +395,11 @@ the bytes of its cells not wholly accepted count in ``DROP_BYTES``.
 Acceptance reaches the counters through the crossing FIFO's read pointer,
 so a cell whose last beat is accepted within three core cycles before a
 tool reset asserts can be counted as dropped instead of transmitted, with
-its frame when it is the frame's last cell. A counter read in the cycle of
-an update returns the value from before that update.
+its frame when it is the frame's last cell. A core reset clears every
+counter, and a cell or frame whose last beat was accepted before
+``core_rst_n`` fell is not counted after the reset, also when the pulse
+spans no ``core_clk`` edge. A counter read in the cycle of an update
+returns the value from before that update.
 
 ``txp_tuser`` is 0 on every beat without ``txp_tlast``.
 

@@ -332,7 +332,14 @@ These registers read a copy that follows the synchronized reset through
 two more flops (``reset_data``) and so asserts on an edge: the crossing
 FIFO's realignment request, ready flag and report pointer on the core
 side, its run enable and close on the tool side, and the APB bridge's
-start, response, failure flag and request toggle. The bridge releases its
+start, response, failure flag and request toggle. The copy falls one or
+two edges after the synchronized reset, so what reads the FIFO's report
+state could still report a word from before the reset into the counters
+that the reset has just cleared. The FIFO's frame events, the ready seen
+by the scheduler, the status register and the gearbox, and the hold on
+input-buffer discards are therefore held by a second synchronizer behind
+the synchronized reset, which stays low until two edges after it rises
+and so covers every edge of the copy. The bridge releases its
 core side through a three-stage synchronizer chain from ``core_rst_n``,
 two ``apb_clk`` edges after the last edge on which the copy clears the
 request toggle. The effect of each reset alone is given in the interface
