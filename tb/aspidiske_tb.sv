@@ -271,8 +271,11 @@ module aspidiske_tb;
     end
   endfunction
 
+  realtime     core_edge_time = 0;
+
   always @(posedge core_clk) begin
     cycle++;
+    core_edge_time = $realtime;
     if (checks_on) begin
       if (!core_rst_n) begin
         assert (!ing_ready)
@@ -1472,8 +1475,80 @@ module aspidiske_tb;
         model.check_closed(p);
       end
     end
+
+    // Pulses that span no core edge, up to three core cycles after a
+    // frame's last beat on an idle port
+    foreach (FRAME_END_DELAYS[k]) begin
+      wait_quiet(100);
+      frame_end_reset(FRAME_END_DELAYS[k]);
+    end
+
     random_traffic(30, 5, locals);
     drain_and_check();
+  endtask
+
+  // Core cycles from the tool edge that accepts the frame's last beat to
+  // the fall of core_rst_n
+  localparam real FRAME_END_DELAYS [10] = '{0.1, 0.4, 0.7, 1.0, 1.3, 1.6, 1.9, 2.2, 2.5, 2.8};
+  localparam int  FRAME_END_QUEUE      = 2 * QUEUES_PER_PORT + 6;
+
+  // One 90-byte frame leaves queue 22, and core_rst_n pulses between two
+  // core edges, delay_cycles after the frame's last beat. Its acceptance
+  // can reach the counters after the pulse, and every counter word of the
+  // queue must still read 0.
+  task automatic frame_end_reset(real delay_cycles);
+    localparam string COUNTER_NAMES [6] = '{"TX_PACKETS", "TX_BYTES_LO", "TX_BYTES_HI",
+                                            "DROP_PACKETS", "DROP_BYTES_LO", "DROP_BYTES_HI"};
+    int          p = FRAME_END_QUEUE / QUEUES_PER_PORT;
+    asp_packet   packet;
+    bit          presented [PORTS];
+    realtime     end_time;
+    realtime     gap;
+    longint      fall_cycle;
+    logic [31:0] data;
+
+    packet = send(FRAME_END_QUEUE, 3, 26);
+
+    // Outputs change after the edge, so these are the values it samples
+    do begin
+      @(posedge tool_clk[p]);
+    end while (!(tx_tvalid[p] && tx_tready[p] && tx_tlast[p]));
+    end_time = $realtime;
+
+    // Fall, then rise halfway to the next core edge
+    #(delay_cycles * core_period);
+    foreach (presented[i]) begin
+      presented[i] = tx_tvalid[i];
+    end
+    fall_cycle = cycle;
+    gap        = core_edge_time + core_period - $realtime;
+    core_rst_n = 0;
+    model.core_reset(presented);
+    #(gap / 2.0);
+    core_rst_n = 1;
+    if (cycle != fall_cycle || gap < 0.01) begin
+      fail($sformatf("core reset %0.1f core cycles after a frame end did not fall and rise between two core edges",
+                     delay_cycles));
+    end
+    if (packet.last_beat_time != end_time) begin
+      fail($sformatf("%s did not end on the tool edge before the core reset", packet.describe()));
+    end
+
+    // First accesses that the bridge takes after the release
+    repeat (APB_FAIL_CYCLES - 1) @(posedge apb_clk);
+    foreach (COUNTER_NAMES[w]) begin
+      apb_read(queue_counter(FRAME_END_QUEUE, w), data);
+      if (data !== 32'h0) begin
+        fail($sformatf("queue %0d %s reads %0d after a core reset %0.1f core cycles after its frame's last beat, expected 0",
+                       FRAME_END_QUEUE, COUNTER_NAMES[w], data, delay_cycles));
+      end
+    end
+
+    wait_core_ready();
+    repeat (60) @(posedge core_clk);
+    for (int i = 0; i < PORTS; i++) begin
+      model.check_closed(i);
+    end
   endtask
 
   // A MIN_FREE read set up in the given apb_clk cycle after core_rst_n
