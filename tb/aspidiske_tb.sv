@@ -1253,10 +1253,56 @@ module aspidiske_tb;
       fail($sformatf("port 3 took %0.1f ns for 80 beats after the lone packet", span));
     end
 
+    lone_queue_deficit(2 * QUEUES_PER_PORT + 6);
+
     check_idle_state();
     foreach (used_queue[q]) begin
       if (used_queue[q]) begin
         check_queue_counters(q);
+      end
+    end
+  endtask
+
+  // A lone queue on an idle, unshaped port sends three packets on the
+  // reset quantum and empties with most of it left. The deficit must be
+  // cleared then, so with a quantum of 0 the queue is stopped and six more
+  // packets wait. The reset quantum then lets them go.
+  task automatic lone_queue_deficit(int q);
+    int          p = q / QUEUES_PER_PORT;
+    asp_packet   offered[$];
+    int          sent = 0;
+
+    apb_write(port_address(p, int'(PREG_CONTROL)), 0);
+    for (int i = 0; i < 3; i++) begin
+      void'(send(q, 2));
+    end
+    wait_quiet(100);
+
+    apb_write(queue_register(q, 0), 0);
+    repeat (4) @(posedge core_clk);
+    for (int i = 0; i < 6; i++) begin
+      offered.push_back(send(q, 1));
+    end
+    wait_sent();
+    repeat (600) @(posedge core_clk);
+    foreach (offered[i]) begin
+      if (offered[i].first_beat_time > 0) begin
+        sent++;
+      end
+    end
+    if (sent > 0) begin
+      fail($sformatf("queue %0d sent %0d of six packets with a quantum of 0 after it emptied with credit left",
+                     q, sent));
+    end
+    check_read(queue_register(q, 3), {4'h0, 12'(model.queued[q].size()), 4'h0, 12'(model.queue_length(q))},
+               $sformatf("Q_PENDING %0d with a quantum of 0", q));
+
+    apb_write(queue_register(q, 0), 32'(QUANTUM_RESET));
+    wait_quiet(100);
+    model.settle();
+    foreach (offered[i]) begin
+      if (offered[i].last_beat_time == 0) begin
+        fail($sformatf("%s not sent after the quantum of queue %0d was restored", offered[i].describe(), q));
       end
     end
   endtask
