@@ -271,8 +271,11 @@ module aspidiske_tb;
     end
   endfunction
 
+  realtime     core_edge_time = 0;
+
   always @(posedge core_clk) begin
     cycle++;
+    core_edge_time = $realtime;
     if (checks_on) begin
       if (!core_rst_n) begin
         assert (!ing_ready)
@@ -1250,10 +1253,56 @@ module aspidiske_tb;
       fail($sformatf("port 3 took %0.1f ns for 80 beats after the lone packet", span));
     end
 
+    lone_queue_deficit(2 * QUEUES_PER_PORT + 6);
+
     check_idle_state();
     foreach (used_queue[q]) begin
       if (used_queue[q]) begin
         check_queue_counters(q);
+      end
+    end
+  endtask
+
+  // A lone queue on an idle, unshaped port sends three packets on the
+  // reset quantum and empties with most of it left. The deficit must be
+  // cleared then, so with a quantum of 0 the queue is stopped and six more
+  // packets wait. The reset quantum then lets them go.
+  task automatic lone_queue_deficit(int q);
+    int          p = q / QUEUES_PER_PORT;
+    asp_packet   offered[$];
+    int          sent = 0;
+
+    apb_write(port_address(p, int'(PREG_CONTROL)), 0);
+    for (int i = 0; i < 3; i++) begin
+      void'(send(q, 2));
+    end
+    wait_quiet(100);
+
+    apb_write(queue_register(q, 0), 0);
+    repeat (4) @(posedge core_clk);
+    for (int i = 0; i < 6; i++) begin
+      offered.push_back(send(q, 1));
+    end
+    wait_sent();
+    repeat (600) @(posedge core_clk);
+    foreach (offered[i]) begin
+      if (offered[i].first_beat_time > 0) begin
+        sent++;
+      end
+    end
+    if (sent > 0) begin
+      fail($sformatf("queue %0d sent %0d of six packets with a quantum of 0 after it emptied with credit left",
+                     q, sent));
+    end
+    check_read(queue_register(q, 3), {4'h0, 12'(model.queued[q].size()), 4'h0, 12'(model.queue_length(q))},
+               $sformatf("Q_PENDING %0d with a quantum of 0", q));
+
+    apb_write(queue_register(q, 0), 32'(QUANTUM_RESET));
+    wait_quiet(100);
+    model.settle();
+    foreach (offered[i]) begin
+      if (offered[i].last_beat_time == 0) begin
+        fail($sformatf("%s not sent after the quantum of queue %0d was restored", offered[i].describe(), q));
       end
     end
   endtask
@@ -1472,8 +1521,80 @@ module aspidiske_tb;
         model.check_closed(p);
       end
     end
+
+    // Pulses that span no core edge, up to three core cycles after a
+    // frame's last beat on an idle port
+    foreach (FRAME_END_DELAYS[k]) begin
+      wait_quiet(100);
+      frame_end_reset(FRAME_END_DELAYS[k]);
+    end
+
     random_traffic(30, 5, locals);
     drain_and_check();
+  endtask
+
+  // Core cycles from the tool edge that accepts the frame's last beat to
+  // the fall of core_rst_n
+  localparam real FRAME_END_DELAYS [10] = '{0.1, 0.4, 0.7, 1.0, 1.3, 1.6, 1.9, 2.2, 2.5, 2.8};
+  localparam int  FRAME_END_QUEUE      = 2 * QUEUES_PER_PORT + 6;
+
+  // One 90-byte frame leaves queue 22, and core_rst_n pulses between two
+  // core edges, delay_cycles after the frame's last beat. Its acceptance
+  // can reach the counters after the pulse, and every counter word of the
+  // queue must still read 0.
+  task automatic frame_end_reset(real delay_cycles);
+    localparam string COUNTER_NAMES [6] = '{"TX_PACKETS", "TX_BYTES_LO", "TX_BYTES_HI",
+                                            "DROP_PACKETS", "DROP_BYTES_LO", "DROP_BYTES_HI"};
+    int          p = FRAME_END_QUEUE / QUEUES_PER_PORT;
+    asp_packet   packet;
+    bit          presented [PORTS];
+    realtime     end_time;
+    realtime     gap;
+    longint      fall_cycle;
+    logic [31:0] data;
+
+    packet = send(FRAME_END_QUEUE, 3, 26);
+
+    // Outputs change after the edge, so these are the values it samples
+    do begin
+      @(posedge tool_clk[p]);
+    end while (!(tx_tvalid[p] && tx_tready[p] && tx_tlast[p]));
+    end_time = $realtime;
+
+    // Fall, then rise halfway to the next core edge
+    #(delay_cycles * core_period);
+    foreach (presented[i]) begin
+      presented[i] = tx_tvalid[i];
+    end
+    fall_cycle = cycle;
+    gap        = core_edge_time + core_period - $realtime;
+    core_rst_n = 0;
+    model.core_reset(presented);
+    #(gap / 2.0);
+    core_rst_n = 1;
+    if (cycle != fall_cycle || gap < 0.01) begin
+      fail($sformatf("core reset %0.1f core cycles after a frame end did not fall and rise between two core edges",
+                     delay_cycles));
+    end
+    if (packet.last_beat_time != end_time) begin
+      fail($sformatf("%s did not end on the tool edge before the core reset", packet.describe()));
+    end
+
+    // First accesses that the bridge takes after the release
+    repeat (APB_FAIL_CYCLES - 1) @(posedge apb_clk);
+    foreach (COUNTER_NAMES[w]) begin
+      apb_read(queue_counter(FRAME_END_QUEUE, w), data);
+      if (data !== 32'h0) begin
+        fail($sformatf("queue %0d %s reads %0d after a core reset %0.1f core cycles after its frame's last beat, expected 0",
+                       FRAME_END_QUEUE, COUNTER_NAMES[w], data, delay_cycles));
+      end
+    end
+
+    wait_core_ready();
+    repeat (60) @(posedge core_clk);
+    for (int i = 0; i < PORTS; i++) begin
+      model.check_closed(i);
+    end
   endtask
 
   // A MIN_FREE read set up in the given apb_clk cycle after core_rst_n
