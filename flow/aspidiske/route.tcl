@@ -41,6 +41,19 @@ if {$stage eq "groute"} {
 
     repair_timing -setup -setup_margin $setup_margin {*}[hook global_route_setup_options]
     repair_hold $hold_margin $hold_buffer_percent
+
+    # Hold repair sizes its cells for delay alone, and can leave a weak one
+    # on a long net to macro pins (HB1xp67 on three free-list write-data
+    # pins read 363 ps of slew against 320). Electrical repair runs again
+    # with the delay cells free, so that such a cell is sized up within its
+    # own family and keeps most of its delay.
+    set delay_cells [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+    unset_dont_use $delay_cells
+    unset_case_analysis [get_ports scan_mode]
+    repair_design
+    set_case_analysis 0 [get_ports scan_mode]
+    set_dont_use $delay_cells
+
     detailed_placement
     global_route -end_incremental -congestion_report_file $folder/congestion_after_repair.rpt
     estimate_parasitics -global_routing
