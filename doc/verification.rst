@@ -856,35 +856,52 @@ the record runs' make (``runs/release-3.0.rst``, section 3).
 13 Reset Repairs
 ================
 
-The repairs of the reset handling, the tool-reset flush and the DRR
-deficit (``runs/reset-repairs.rst``) add the checks below. Each was run
-on the repaired RTL, where it passes, and on the RTL of ``701cf4e``.
+The repairs of the reset handling, the tool-reset flush, the DRR deficit
+and the count after a short core reset (``runs/reset-repairs.rst``) add
+the checks below. Each passes on the repaired RTL of ``d7b4f05``. The
+column on the right gives the result on the RTL before the repair that
+the check covers: ``701cf4e`` for the first five faults and ``376cbe3``
+for the count after a short core reset.
 
 ============================ ================================================ =====================================
-Check                        Drives and requires                              At ``701cf4e``
+Check                        Drives and requires                              Before the repair
 ============================ ================================================ =====================================
-``core_reset``               ``core_rst_n`` pulses that span no ``core_clk``  fails: ``ing_ready`` high on the
-                             edge, a first cell offered at the first edge     first edge after the rise
+``core_reset``               ``core_rst_n`` pulses that span no ``core_clk``  fails at ``701cf4e``: ``ing_ready``
+                             edge, a first cell offered at the first edge     high on the first edge after the rise
                              after the rise; ``ing_ready`` low until the
                              seventh edge
-``tool_release``             ``tool_rst_n1`` pulses that span no              fails: ``tvalid`` high on the first
-                             ``tool_clk1`` edge inside a frame; ``tvalid``    edge after the pulse
+``core_reset``               one 90-byte frame from queue 22 on an idle       fails at ``376cbe3``: ``TX_PACKETS``
+                             port, then a pulse that spans no core edge 0.1   reads 1 and ``TX_BYTES_LO`` 26 for
+                             to 2.8 core cycles after its last beat; the six  delays of 0.4 to 1.9 cycles
+                             counter words of the queue read 0 from the
+                             first access that the bridge takes
+``drr_shaping``              queue 22 alone on port 2 empties with credit     fails at ``701cf4e``: "queue 22 sent
+                             left, its quantum is written 0 and six packets   6 of six packets with a quantum of
+                             are offered; none leaves in 600 core cycles,     0"
+                             and all six leave once the quantum is restored
+``tool_release``             ``tool_rst_n1`` pulses that span no              fails at ``701cf4e``: ``tvalid`` high
+                             ``tool_clk1`` edge inside a frame; ``tvalid``    on the first edge after the pulse
                              low until the restart, which starts at a packet
-``tool_reset``               a held tool reset on port 1 in traffic; the      fails: 76 words of lost frames
-                             words lost exceed the FIFO's 64 only by the      beyond the largest
+``tool_reset``               a held tool reset on port 1 in traffic; the      fails at ``701cf4e``: 76 words of
+                             words lost exceed the FIFO's 64 only by the      lost frames beyond the largest
                              frame in progress
-``asp_apb_tb``               ``core_rst_n`` falling 0.1 to 4.9 ns before the  not run there; fails at ``8002305``,
-                             end of an unmapped read and of a register read;  whose bridge saw the reset late and
-                             the first fails, the second fails with data 0    whose ``reg_err`` was cleared by it
+``asp_apb_tb``               ``core_rst_n`` falling 0.1 to 4.9 ns before the  fails at ``8002305``, whose bridge
+                             end of an unmapped read and of a register read;  saw the reset late and whose
+                             the first fails, the second fails with data 0    ``reg_err`` was cleared by it
                              or returns the register
+``tool_port_tb``             nine pulses 8 to 2,376 ps after a frame's last   fails at ``376cbe3`` in four cases;
+                             beat, and three in the capture window of the     with the events cleared by
+                             first to third core edge with the first flop of  ``core_rst_data_n`` alone, fails in
+                             ``core_rst_data_n`` forced to its missed value;  the split case at the second edge
+                             ``TX_PACKETS`` and ``TX_BYTES_LO`` read 0
 ============================ ================================================ =====================================
 
 After a core reset the model accepts up to three data beats, of the
 current frame or of one waiting in the FIFO, before the closing beat.
-No bench check fails on the DRR fault of ``701cf4e`` (a lone queue that
-empties keeps its credit): ``drr_shaping`` passes there, and this is
-listed as open. The partition's mutants run in CI at ``010962f`` passed its
-bars with survivors in the new logic: the deficit clear's
-``settled`` term and ``deficit_nonzero`` (21, 26), the input buffer's
-``started`` flag (95) and the core-reset copy as the report pointer's
-condition (107).
+The short-pulse cases do not cover the drop counters after a walk of
+lost cells, a pulse with traffic on other queues or mid-frame, or the
+reset synchronizer itself resolving late. The partition's mutants run in
+CI at ``010962f`` passed its bars with survivors in the new logic: the
+deficit clear's ``settled`` term and ``deficit_nonzero`` (21, 26), the
+input buffer's ``started`` flag (95) and the core-reset copy as the
+report pointer's condition (107).
