@@ -1561,8 +1561,13 @@ module aspidiske_tb;
     end while (!(tx_tvalid[p] && tx_tready[p] && tx_tlast[p]));
     end_time = $realtime;
 
-    // Fall, then rise halfway to the next core edge
+    // Fall, then rise halfway to the next core edge. A fall within a tenth
+    // of a cycle of an edge races it, so it moves a quarter cycle later.
     #(delay_cycles * core_period);
+    gap = core_edge_time + core_period - $realtime;
+    if (gap < 0.1 * core_period || gap > 0.9 * core_period) begin
+      #(0.25 * core_period);
+    end
     foreach (presented[i]) begin
       presented[i] = tx_tvalid[i];
     end
