@@ -69,6 +69,9 @@ aspidiske    final     3.1        0.0      10.4      n/r          n/r   6,038.7 
 aspidiske    trim      -8.9       n/r      n/r       n/r          n/r   n/r         ``release-3.0.rst``
 tool_port    final     15.5       0.0      6.9       n/r          0     3,296.2     ``release-3.0.rst``
 aspidiske    final     12.6       0.0      10.2      n/r          0     5,894.0     ``release-3.0.rst``
+tool_port    final     20.6       0.0      8.6       1 (adjusted) 0     3,295.3     ``reset-repairs.rst``
+aspidiske    final     11.4       0.0      8.7       8 (adjusted) 0     6,096.4     ``reset-repairs.rst``
+aspidiske    final     10.2       0.0      8.7       8 (adjusted) 0     6,096.4     ``reset-repairs.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -99,4 +102,8 @@ the router's last pass, again with none short of real tracks. The rows marked
 ``release-3.0.rst`` are release 3.0's builds 1 to 12 in the order of
 that record, timed against the 1.2 GHz constraints; the trim rows give
 the worst setup after the top's trim, and "n/r" is a figure that was not
-read off that build. The last two are the release layouts.
+read off that build. The two after them are release 3.0's layouts. The
+rows marked ``reset-repairs.rst`` are the layouts at the repaired RTL,
+timed against the 1.2 GHz constraints: the partition, the top whose hold
+cell broke the slew limit, and the top rebuilt with the second electrical
+repair, which went to sign-off.

@@ -52,32 +52,32 @@ aspidiske_eco1,wire_length_um,999250
 tool_port,bench_read_gbps,288
 tool_port,bench_tool_min_gbps,25
 tool_port,bench_write_gbps,288
-tool_port,cell_area_um2,3296.23
+tool_port,cell_area_um2,3295.28
 tool_port,core_area_um2,6262.87
 tool_port,die_area_um2,6986.97
 tool_port,excepted_endpoints,121
 tool_port,exceptions,17
-tool_port,hold_slack_ns,0.006239
+tool_port,hold_slack_ns,0.007825
 tool_port,max_delays_ns,13.4488
 tool_port,period_ns,0.8888
-tool_port,power_mw,5.80465
-tool_port,setup_slack_ns,0.082514
-tool_port,synth_cells,17833
-tool_port,timed_endpoints,19406
-tool_port,wire_length_um,111250
+tool_port,power_mw,5.9517
+tool_port,setup_slack_ns,0.080643
+tool_port,synth_cells,17862
+tool_port,timed_endpoints,19428
+tool_port,wire_length_um,108988
 tool_port_1200,bench_read_gbps,288
 tool_port_1200,bench_tool_min_gbps,25
 tool_port_1200,bench_write_gbps,288
-tool_port_1200,cell_area_um2,3296.23
+tool_port_1200,cell_area_um2,3295.28
 tool_port_1200,core_area_um2,6262.87
 tool_port_1200,die_area_um2,6986.97
 tool_port_1200,excepted_endpoints,121
 tool_port_1200,exceptions,17
-tool_port_1200,hold_slack_ns,0.006239
+tool_port_1200,hold_slack_ns,0.007825
 tool_port_1200,max_delays_ns,13.3933
 tool_port_1200,period_ns,0.8333
-tool_port_1200,power_mw,5.91838
-tool_port_1200,setup_slack_ns,0.027014
-tool_port_1200,synth_cells,17833
-tool_port_1200,timed_endpoints,19406
-tool_port_1200,wire_length_um,111250
+tool_port_1200,power_mw,6.10025
+tool_port_1200,setup_slack_ns,0.025143
+tool_port_1200,synth_cells,17862
+tool_port_1200,timed_endpoints,19428
+tool_port_1200,wire_length_um,108988
