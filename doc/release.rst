@@ -2,16 +2,64 @@
 Aspidiske-TM Releases
 =======================
 
-Reset Repairs (not released)
-============================
+Release 3.1
+===========
 
-The RTL after release 3.0 repairs five faults in the reset handling, the
-tool-reset flush and the DRR deficit (``runs/reset-repairs.rst``,
-section 1). The interface document states the new behaviour in sections
-2.2 to 2.4, 4.3 and 6, and adds nine statements on flag clears, restart
-edges, bucket sizes, rates and quanta. The layouts were implemented
-again from RTL and checked in trial runs. No whole sign-off has been
-made, so these changes are not yet a release.
+1 Changes
+---------
+
+Release 3.1 repairs six faults of release 3.0 in the reset handling, the
+tool-reset flush and the DRR deficit, on release 3.0's outlines, pins and
+pin order, macros and their placement, power grid, constraints and
+limits. Both levels are implemented again from RTL, and no ECO or metal
+patch is applied.
+
+- A reset pulse that spans no clock edge lets no held beat, ingress cell
+  or counter update through: ``txp_tvalid`` and ``ing_ready`` are also
+  gated by their synchronized resets, and the crossing FIFO's frame
+  events and ready are held until its report state has taken the reset
+  (interface document, sections 4.4 and 6).
+- Registers that take a reset as data read a copy that asserts on an
+  edge (``reset_data``), in the crossing FIFO and in the APB bridge. The
+  bridge has a sticky failure flag, releases its core side through a
+  three-stage chain, and keeps its response error through a core reset
+  (interface document, section 2.4).
+- While ``tool_rst_np`` is held, the input buffer keeps the next packet
+  start that it has not begun to write, instead of discarding the open
+  requests' packets.
+- A queue whose turn ends with no packet and no open request loses its
+  DRR deficit, so a quantum of 0 stops it (interface document,
+  section 4.3).
+- The top's global-route stage runs electrical repair again after hold
+  repair, with the delay cells free.
+- The interface document states the flag clears, restart edges, bucket
+  sizes, rates and quanta, and the edge up to which an access in flight
+  at a core reset carries the core side's answer.
+
+2 Signed Off
+------------
+
+Not yet. ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` at
+``c0aa6a7`` printed SIGNOFF PASS for ``tool_port`` and
+``tool_port_1200`` (28 checks each, power 5.952 / 6.100 mW, setup at SS
++80.6 / +25.1 ps, hold at FF +7.8 ps). The top's two runs had passed 24
+checks each, ``slack``, ``electrical``, ``power`` and ``mutants`` among
+them, and had not ended when the work landed (``runs/reset-repairs.rst``,
+section 6). Release 3.0 stays the last signed-off release.
+
+3 Open Items
+------------
+
+- The top's whole sign-off at both grades, and a release run from a
+  fresh clone.
+- ``ports_ingress_window``: the ingress port registers arrive 322.4 to
+  346.7 ps at SS, up to 6.9 ps past the integration notes' window at
+  every corner (``signoff/pending``).
+- ``trim_partition_offset``: ``u_port2`` lies 6.5 ps early against the
+  top's own sinks, against the trim's 5 ps aim (``signoff/pending``).
+- The top's hand-off views have not been read back on the final top
+  layout.
+- The mutant survivors listed in the verification plan, section 13.
 
 Release 3.0
 ===========

@@ -900,8 +900,20 @@ After a core reset the model accepts up to three data beats, of the
 current frame or of one waiting in the FIFO, before the closing beat.
 The short-pulse cases do not cover the drop counters after a walk of
 lost cells, a pulse with traffic on other queues or mid-frame, or the
-reset synchronizer itself resolving late. The partition's mutants run in
-CI at ``010962f`` passed its bars with survivors in the new logic: the
-deficit clear's ``settled`` term and ``deficit_nonzero`` (21, 26), the
-input buffer's ``started`` flag (95) and the core-reset copy as the
-report pointer's condition (107).
+reset synchronizer itself resolving late.
+
+The record runs of release 3.1 (``runs/reset-repairs.rst``, section 6)
+measured mutants on the repaired RTL. The partition caught 27 of 30
+(90%, bar 85%) over all modules and 15 of 20 (75%, bar 70%) in control
+logic, with coverage of 379 of 379 lines and 164 of 164 branches. Its
+survivors have no directed case yet: a lane clock gate of the
+configuration registers clocked inverted (10), a deficit bit stuck in
+``deficit_nonzero`` (21), the deficit clear's ``settled`` term (26), the
+fetch pointer cleared by ``!running`` alone (94, answered in section 7),
+the input buffer's ``started`` flag (95), a drop counter's clock gate
+held open (96), the register request flop left out of reset (103, as
+section 7 answers for port 102) and the core-reset copy as the report
+pointer's condition (107). The top caught 29 of 30 and 18 of 20 at both grades, with survivors
+26 (a FIFO macro read enable held high, as top 25 in section 7), 90 (a
+free-list depth step, as top 90 in section 7) and 92 (a link store
+buffer flag), which has no directed case yet.

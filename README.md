@@ -14,112 +14,77 @@ serves two speed grades, 1.125 GHz and 1.2 GHz.
 
 ## Status
 
-**The reset repairs are implemented and not yet signed off.** Commits
-`8002305` and `9804c4d` repair five faults of release 3.0 in the reset
-handling, the tool-reset flush and the DRR deficit (interface document,
-sections 2, 4.3 and 6). The repairs were taken through a new
-implementation run of both levels from RTL, with no ECO or metal patch.
-A trial build of that run from an empty folder at `717c642` passed every
-sign-off check but the function checks in the partition's two
-configurations, and every check that could run in the top's, with setup
-at SS of +28.3 / +17.7 ps (partition / top, 1.2 GHz) and hold at FF of
-+9.3 / +7.4 ps ([runs/reset-repairs.rst](runs/reset-repairs.rst)). No
-whole sign-off, own checks or release run has been made at the repaired
-RTL, so the layouts and figures below remain release 3.0's, and the
-partition's workload power at 1.125 GHz on the trial layout, 6.108 mW,
-is 0.002 mW under its goal.
-
-**Release 3.0, a 1.2 GHz speed grade, is signed off** at commit
-`2b16a05`. One layout of each level is implemented against the 1.2 GHz
-constraints (833.3 ps, 307.2 Gb/s each way) and signed off at both
-grades. One `make signoff THREADS=14` in a fresh clone beside the
-checkout, with `build/` linked to an empty folder, rebuilt both levels
-from RTL with the record runs' DEF and GDS (`runs/release-3.0.sha256`)
-and printed SIGNOFF PASS for `tool_port`, `tool_port_1200` (29 checks
-each), `aspidiske` and `aspidiske_1200` (30 checks each), each with
-`lock` passed and `record` compared, and the own checks passed at both
-grades, in 3 h 51 min ([runs/release-3.0.rst](runs/release-3.0.rst),
-section 6). In that run the 1.125 GHz top counted each partition with
-the 1.2 GHz partition run's power (99.425 mW against the record's
-98.970 mW, within the record's 2% and under the goal), because its
-configuration did not name the partition run that it reads; the
-configuration now names it, and `signoff run signoff/aspidiske.toml
---only levels,power,goals` on the release build then read 98.970 mW,
-equal to the record. A whole run at the corrected configuration has
-not been made. What else stays open is
-listed in the run record, section 7, and the release notes;
-`signoff/pending` is empty.
-
-Release 2.1 was signed off at commit `f88d320`, at 1.125 GHz only. One
-`make signoff THREADS=14` in a fresh clone beside the checkout, with
-`build/` linked to an empty folder, rebuilt both levels from RTL with the
-record runs' DEF and GDS (`runs/release-2.1.sha256`) and printed SIGNOFF
-PASS for `tool_port` (29 checks) and `aspidiske` (30 checks), each with
-`lock` passed and `record` compared (18 of 18), and the own checks
-passed, in 1 h 25 min ([runs/release-2.1.rst](runs/release-2.1.rst),
-section 7).
+**Release 3.1 is not yet signed off.** It repairs release 3.0's reset
+handling, tool-reset flush and DRR deficit (interface document, sections
+2.4, 4.3, 4.4 and 6) on the same outlines, pins, macros, power grid,
+constraints and limits, with both levels implemented again from RTL and
+no ECO. `make signoff THREADS=14 SIGNOFF_FLAGS=--record` at `c0aa6a7`,
+in a clone beside the checkout whose `build/` folder the same make had
+filled from empty, printed SIGNOFF PASS for `tool_port` and
+`tool_port_1200` (28 checks each). The top's two runs had passed 24
+checks each, among them `bench`, `gatesim`, `mutants`, `crossings`,
+`drc`, `lvs`, `electrical`, `slack` and `power`, and had not ended when
+this state was committed, so the top has no verdict and its rows of
+`runs/signoff.csv` are still release 3.0's. The own checks miss two
+targets, which stand in `signoff/pending`: the ingress port registers
+arrive up to 6.9 ps past their windows at every corner, and the trim
+leaves one partition 6.5 ps from the top's own sinks
+([runs/reset-repairs.rst](runs/reset-repairs.rst), sections 6 and 7).
+Release 3.0 (`2b16a05`) stays the last signed-off release.
 
 ![Routed partition](doc/images/tool_port_routed.png)
 
-Each release stays buildable at its own commit: release 1.0
+Each earlier release stays buildable at its own commit: release 1.0
 (`812c668`), 1.1 (`94a1251`), 2.0 (`5409b04`), 2.1 (`f88d320`) and 3.0
-(`2b16a05`). To rebuild one, clone
-the repository beside this checkout, check out the release commit, link
-`build/` to an empty folder and run `make signoff THREADS=N`; the run
-rebuilds both levels from RTL and compares the layout and figures with
-that commit's records (release 1.1's ECO flow, `make final-aspidiske_eco1`,
-and `make check-release-1.0` stand at `94a1251`). Sign-off's `lock`
-compares the checkout with the lock that stands beside it, which now
-holds release 2.1's constraints and benches and the 1.2 GHz grade's
-limits, and no longer the RTL. At `812c668` and `94a1251` that one check
-fails against the later lock, and at `5409b04` and `f88d320` it was not
-run against the lock of release 3.0; their records
-([runs/release-1.0.rst](runs/release-1.0.rst),
-[runs/release-1.1.rst](runs/release-1.1.rst),
-[runs/release-2.0.rst](runs/release-2.0.rst)) stand at those commits, and
-their figures are in the release notes.
+(`2b16a05`). To rebuild one, clone the repository beside this checkout,
+check out the release commit, link `build/` to an empty folder and run
+`make signoff THREADS=N`; the run rebuilds both levels from RTL and
+compares the layout and figures with that commit's records (release
+1.1's ECO flow, `make final-aspidiske_eco1`, and `make
+check-release-1.0` stand at `94a1251`). Sign-off's `lock` compares the
+checkout with the lock that stands beside it, so at the older commits
+that one check can fail against a later lock. The release notes
+([doc/release.rst](doc/release.rst)) give each release's figures.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of the layout it
-was made from. Sign-off figures come from the record runs of
-[runs/release-3.0.rst](runs/release-3.0.rst) (section 3), made by
-`make signoff THREADS=14 SIGNOFF_FLAGS=--record` at `a923054`, whose
-layouts the flow built from the files of `10bd3d4`; the own-check
-figures come from the `make own-checks` of the same make. "1.125" and
-"1.2" are the grades, with `core_clk` at 888.8 and 833.3 ps. The release run at
-`2b16a05` ([runs/release-3.0.rst](runs/release-3.0.rst), section 6)
-gave the same figures, except the 1.125 GHz top power named in the
-status above.
+Each figure names the run that made it. Sign-off figures come from the
+record runs of [runs/reset-repairs.rst](runs/reset-repairs.rst)
+(section 6), made by `make signoff THREADS=14 SIGNOFF_FLAGS=--record` at
+`c0aa6a7` on the layouts that the flow built from the files of
+`245bae6`; the own-check figures come from `make own-checks` on the same
+layouts. "1.125" and "1.2" are the grades, with `core_clk` at 888.8 and
+833.3 ps. Misses are in bold and stand in `signoff/pending`.
 
-| Target | Limit or goal | Measured | Run | Commit |
-|---|---|---|---|---|
-| Whole sign-off, 1.125 GHz: `tool_port` / `aspidiske` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs | `a923054` |
-| Whole sign-off, 1.2 GHz: `tool_port_1200` / `aspidiske_1200` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs | `a923054` |
-| Release run, all four, `lock` and `record` | SIGNOFF PASS | SIGNOFF PASS, 29 / 29 / 30 / 30 checks; DEF and GDS equal to the record runs' | `make signoff` from a fresh clone | `2b16a05` |
-| Power, top, workload at TT, 1.125 / 1.2 | goals 103.9 / 106.6 mW | 98.97 / 99.84 mW | record runs, `power`, `goals` | `a923054` |
-| Power, partition, workload at TT, 1.125 / 1.2 | goals 6.11 / 6.42 mW | 5.80 / 5.92 mW | record runs, `power`, `goals` | `a923054` |
-| Throughput each way, bench / grade formula | 288 Gb/s / 307.2 Gb/s at 1.2 | 288 / 307.2 Gb/s; slowest tool port 25 Gb/s | record runs, `bench`, `goals` | `a923054` |
-| `tool_port` setup at SS, 1.125 / 1.2 | met | +82.5 / +27.0 ps | record runs, `slack` | `a923054` |
-| `aspidiske` setup at SS, 1.125 / 1.2 | met | +80.2 / +24.7 ps | record runs, `slack` | `a923054` |
-| Hold at FF, partition / top, all four | goals +4.5 / +5 ps | +6.2 / +10.1 ps | record runs, `slack`, `goals` | `a923054` |
-| Flat setup at SS, top, 888.8 / 833.3 ps | met | +75.3 / +19.8 ps | `make own-checks` (flat) | `a923054` |
-| Flat setup at SS, partition, 888.8 / 833.3 ps | met | +76.9 / +17.7 ps | `make own-checks` (flat) | `a923054` |
-| Flat hold at FF, partition / top, both modes | goals +4.5 / +5 ps | +6.9 / +10.2 ps | `make own-checks` (flat) | `a923054` |
-| Die area, top / partition | 118,500 / 7,300 um2 | 116,332 / 6,987 um2 (release 1.1's outlines) | record runs, `goals` | `a923054` |
-| Channel between partitions | at most 12 um | 4.10 um (both pairs) | `make own-checks` (targets) | `a923054` |
-| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 56.8% / 52.8% | `make own-checks` (targets) | `a923054` |
-| SLVT share, partition / top | at most 28% | 13.7% / 24.2% | `make own-checks` (targets) | `a923054` |
-| Hold cells, partition / top, every corner and mode | limits 8% / 10%, goals 2.6% / 6.0% | 0.86% / 3.74% | `make own-checks` (targets) | `a923054` |
-| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 400.9 ps / 54.3 ps | `make own-checks` (flat) | `a923054` |
-| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 143.4 ps / 17.7 ps (worst copy) | `make own-checks` (flat) | `a923054` |
-| Scheduled offsets against their 833.3 ps targets | within 15 ps | within 4.2 ps flat, 2.6 ps against the top's own sinks | `make own-checks` | `a923054` |
-| Partitions against the top's own sinks | within 5 ps | within 2.9 ps | trim stage report | `a923054` |
-| Port register clock arrival, every interface and corner | windows of the integration notes | inside every window (ingress 312.1 to 334.2 ps at SS) | `make own-checks` (targets) | `a923054` |
-| Memory clock pins behind a gate | every pin | 32 of 32 / 2 of 2 | `make own-checks` (targets) | `a923054` |
-| Flops behind a clock gate, top / partition | 6,682 / 3,980 | 6,682 / 3,980 | `make own-checks` (targets) | `a923054` |
-| Scan shift through every chain / X after reset | pass | pass, ten chains | `make own-checks` | `a923054` |
-| Hand-off views read back, func 1.125 / 1.2, setup at SS | met | partition +83.2 / +27.7 ps, top +99.9 / +44.4 ps | `make handoff` | `ce60b26` |
+| Target | Limit or goal | Measured | Run |
+|---|---|---|---|
+| Whole sign-off, 1.125 GHz: `tool_port` / `aspidiske` | SIGNOFF PASS | SIGNOFF PASS, 28 checks / **no verdict**, 24 checks passed, run not ended | record runs |
+| Whole sign-off, 1.2 GHz: `tool_port_1200` / `aspidiske_1200` | SIGNOFF PASS | SIGNOFF PASS, 28 checks / **no verdict**, 24 checks passed, run not ended | record runs |
+| Power, top, workload at TT, 1.125 / 1.2 | goals 103.9 / 106.6 mW | `power` passed at both grades; the figures come with the run's end | record runs, `power`, `goals` |
+| Power, partition, workload at TT, 1.125 / 1.2 | goals 6.11 / 6.42 mW | 5.95 / 6.10 mW | record runs, `power`, `goals` |
+| Throughput each way, bench / grade formula | 288 Gb/s / 307.2 Gb/s at 1.2 | 288 / 307.2 Gb/s; slowest tool port 25 Gb/s | record runs, `bench`, `goals` |
+| `tool_port` setup at SS, 1.125 / 1.2 | met | +80.6 / +25.1 ps | record runs, `slack` |
+| `aspidiske` setup at SS, 1.125 / 1.2 | met | `slack` passed at both grades; the figures come with the run's end | record runs, `slack` |
+| Hold at FF, partition / top, all four | goals +4.5 / +5 ps | +7.8 ps / `slack` passed, figure not read | record runs, `slack`, `goals` |
+| Mutants, partition, all / control | at least 85% / 70% | 90% (27 of 30) / 75% (15 of 20) | record runs, `mutants` |
+| Mutants, top, all / control | at least 85% / 70% | 97% (29 of 30) / 90% (18 of 20), at both grades | record runs, `mutants` |
+| Flat setup at SS, top, 888.8 / 833.3 ps | met | +66.2 / +10.7 ps | `make own-checks` (flat) |
+| Flat setup at SS, partition, 888.8 / 833.3 ps | met | +76.4 / +20.9 ps | `make own-checks` (flat) |
+| Flat hold at FF, partition / top, both modes | goals +4.5 / +5 ps | +8.6 / +8.7 ps | `make own-checks` (flat) |
+| Die area, top / partition | 118,500 / 7,300 um2 | 116,332 / 6,987 um2 (release 1.1's outlines) | record runs, `goals` |
+| Channel between partitions | at most 12 um | 4.10 um (both pairs) | `make own-checks` (targets) |
+| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 56.8% / 52.9% | `make own-checks` (targets) |
+| SLVT share, partition / top | at most 28% | 18.6% / 22.0% | `make own-checks` (targets) |
+| Hold cells, partition / top, every corner and mode | limits 8% / 10%, goals 2.6% / 6.0% | 0.83% / 5.63% | `make own-checks` (targets) |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 410.5 ps / 66.6 ps | `make own-checks` (flat) |
+| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 144.2 ps / 24.7 ps (worst copy) | `make own-checks` (flat) |
+| Scheduled offsets against their targets | within 15 ps | within 11.7 ps flat, 5.7 ps against the top's own sinks | `make own-checks` |
+| Partitions against the top's own sinks | within 5 ps | **6.5 ps early (`u_port2`)**, the others within 2.3 ps | trim stage report |
+| Port register clock arrival, every interface and corner | windows of the integration notes | **ingress 322.4 to 346.7 ps at SS (window 285 to 340), up to 6.9 ps late at every corner**; the stream and APB ports inside | `make own-checks` (targets) |
+| Memory clock pins behind a gate | every pin | 32 of 32 / 2 of 2 | `make own-checks` (targets) |
+| Flops behind a clock gate, top / partition | 6,682 / 3,980 | 6,682 / 3,980 | `make own-checks` (targets) |
+| Scan shift through every chain / X after reset | pass | pass, ten chains | `make own-checks` |
+| Hand-off views read back, partition, func 1.125 / 1.2, setup at SS | met | +89.9 / +34.4 ps | `make handoff` |
 
 ## Using the repository
 
