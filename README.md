@@ -99,7 +99,7 @@ bench, mutant and coverage checks of both levels. The three parts run
 side by side on 15 threads, and each prints its output in one piece when
 it ends. The function part also runs `lock`, `design` and `bench` of
 the 1.2 GHz configurations. On a clean clone with an empty home folder,
-`.ci/run` passed on a clean clone at `010962f` in about 16 min.
+`.ci/run` passed on a clean clone at `e94cf87` in 18 min 26 s.
 
 The other entry points are listed below.
 
