@@ -192,6 +192,12 @@ set partition_tap_reach    600
 # each of its units outside the trim window resized the same way.
 set trim_group_window      7.5
 
+# A trim size that leaves more slew than this at the pins it drives, in
+# ps at SS with derates lifted, is passed over. The tree and the
+# partition buffers left at most 58.4 ps at a core_clk sink on the
+# release 3.1 top.
+set trim_slew_limit        60.0
+
 # Every buffer size and flavour, so that neighbouring delays lie closer
 # than the window. With the six skew cells alone, one partition had
 # 12.5 ps between its two nearest choices.

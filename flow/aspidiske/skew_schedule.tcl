@@ -10,6 +10,8 @@ set skew_schedule {
     {free_lists   60 {u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk}}
     {bank_choice -30 {u_llm.u_free_lists.best_bank*/CLK}}
     {flow_flag    40 {u_ingress.i1_flag*/CLK}}
+    {ingress_ctl -20 {u_ingress.i0_valid*/CLK u_ingress.i0_eop*/CLK u_ingress.i0_queue*/CLK
+                      u_ingress.expect_first*/CLK u_ingress.ready_q*/CLK u_core_reset.stage2*/CLK}}
 }
 
 # Groups whose slack is reported beside the schedule and that stay on

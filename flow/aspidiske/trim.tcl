@@ -145,14 +145,30 @@ lappend lines "" [format "%-11s %-48s %-22s %-22s %9s %9s %9s" group unit buffer
 # ----------------------------------------------------------------------
 # Skew buffer sizes
 # ----------------------------------------------------------------------
-# A partition outside the window tries every trim size for the buffer
-# that drives its pin, on the routed parasitics, and keeps the nearest.
-# Each unit outside the window in a group outside the group window does
-# the same for each skew buffer of its own, from the tree down: the
-# buffer after a memory's clock gate drives one pin nearby and moved
-# the free lists by 2 ps at most, so the branch in front of the gate is
-# sized too. Other units stay as they are, so that the routed top
-# changes no more than it must.
+# A partition outside the window tries every trim size for the tap that
+# feeds its buffer and then for the buffer that drives its pin, on the
+# routed parasitics, and keeps the nearest of each. The buffer's sizes
+# lie up to 15 ps apart at the slow end, and the slowest can still leave
+# a partition early, while the tap's sizes move it by about 45 ps in
+# steps of a few ps. Each unit outside the window in a group outside the
+# group window does the same for each skew buffer of its own, from the
+# tree down: the buffer after a memory's clock gate drives one pin
+# nearby and moved the free lists by 2 ps at most, so the branch in
+# front of the gate is sized too. A size that leaves more than
+# trim_slew_limit at the pins it drives is passed over. Other units stay
+# as they are, so that the routed top changes no more than it must.
+
+# Worst slew at the input pins that a cell drives
+proc load_slew {cell} {
+    set worst 0.0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew ne "INF" && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
 
 set locations {}
 foreach inst [[block] getInsts] {
@@ -166,7 +182,7 @@ foreach unit $units {
     set after $before
     set trim [expr {abs($before - $target) > $trim_window}]
     if {$group ne "partition" && abs([dict get $errors $group]) <= $trim_group_window} { set trim 0 }
-    set chain [expr {$trim && $group ne "partition" ? [unit_chain $buffer] : [list $buffer]}]
+    set chain [expr {$trim ? [unit_chain $buffer] : [list $buffer]}]
     foreach member $chain {
         set start_cell [get_property $member ref_name]
         set best_cell $start_cell
@@ -174,6 +190,7 @@ foreach unit $units {
             unset_dont_touch $member
             foreach cell $trim_cells {
                 replace_cell $member $cell
+                if {[load_slew $member] > $trim_slew_limit} continue
                 set offset [unit_offset $pins $mean]
                 if {abs($offset - $target) < abs($after - $target)} {
                     set after $offset
