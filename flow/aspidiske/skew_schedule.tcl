@@ -12,6 +12,7 @@ set skew_schedule {
     {flow_flag    40 {u_ingress.i1_flag*/CLK}}
     {ingress_ctl -20 {u_ingress.i0_valid*/CLK u_ingress.i0_eop*/CLK u_ingress.i0_queue*/CLK
                       u_ingress.expect_first*/CLK u_ingress.ready_q*/CLK u_core_reset.stage2*/CLK}}
+    {ingress_hdr -20 {u_ingress.i0_hash*/CLK u_ingress.i0_bytes*/CLK}}
 }
 
 # Groups whose slack is reported beside the schedule and that stay on
