@@ -133,6 +133,7 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
                     if {$time ne ""} { lappend all $time }
                 }
                 set sides {in {} out {}}
+                set arrivals {}
                 foreach {instance side_pin} $found {
                     lassign $side_pin side pin
                     set time [edge_arrival $pin $clock $corner]
@@ -141,6 +142,14 @@ if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
                         continue
                     }
                     dict lappend sides $side $time
+                    lappend arrivals [list $instance $time]
+                }
+                # the latest and earliest registers, to trace a miss by
+                set order [lsort -real -index 1 $arrivals]
+                foreach {label part} [list latest [lreverse [lrange $order end-2 end]] earliest [lrange $order 0 2]] {
+                    note ports/$interface/$corner/$label [join [lmap entry $part {
+                        format "%s %.1f" {*}$entry
+                    }] ", "]
                 }
                 set times [concat [dict get $sides in] [dict get $sides out]]
                 if {![llength $times]} continue
