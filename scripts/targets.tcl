@@ -398,6 +398,8 @@ proc write_schedule_document {file schedule figures group_holds top_netlist part
         free_lists  "I3 bank choice to ``raddr_in``"
         bank_choice "best bank to the write pointer and free-list update"
         flow_flag   "I1 hash lookup to the flow flag"
+        ingress_ctl "none; the ingress port window"
+        ingress_hdr "none; the ingress port window"
     }
     set commit [exec git rev-parse --short HEAD]
     set top_date [clock format [file mtime $top_netlist] -format "%Y-%m-%d %H:%M" -gmt 1]
@@ -492,8 +494,8 @@ memory, with any delay buffers between the gate and the memory. Every
 partition ``core_clk`` pin has a buffer of its own, fed over a net of its
 own by a tap buffer on a tree net, and aimed at the mean arrival of the
 top's own unscheduled sinks less the delay of the partition's own tree.
-Once the top is routed, a trim stage resizes that buffer until the
-partition registers lie within 5 ps of the top's own sinks, and resizes
+Once the top is routed, a trim stage resizes that tap and buffer until
+the partition registers lie within 5 ps of the top's own sinks, and resizes
 the skew buffers of a group more than 7.5 ps off its target. Register
 groups with an offset get a chain of buffers on their leaf nets. Every
 skew buffer is named ``skew_<group>`` and is held against later
@@ -553,6 +555,17 @@ free_lists   +50      -30.8      +62.5      moved to +60
 bank_choice  -30      -21.7      see below  kept
 flow_flag    +40      +105.1     +580.5     kept
 ============ ======== ========== ========== ===========================
+
+Release 3.1 adds two groups that serve no path of the block's own. The
+ingress port registers must lie within the windows of the integration
+notes, section 2.1, whose ceilings stood about 6 ps above the mean
+register arrival at each corner on the release 3.1 top. On the balanced
+tree the control registers (``i0_valid``, ``i0_eop``, ``i0_queue``,
+``expect_first``, ``ready_q`` and the core reset synchronizer's second
+stage) sat up to 6.9 ps past the ceilings, and with those scheduled the
+header registers (``i0_hash``, ``i0_bytes``) sat 1.0 ps past the ceiling
+at FF. Each group runs at -20 ps, which keeps it inside its window at
+the trim's 7.5 ps group window.
 
 3 Schedule
 ==========
