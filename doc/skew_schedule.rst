@@ -25,8 +25,8 @@ memory, with any delay buffers between the gate and the memory. Every
 partition ``core_clk`` pin has a buffer of its own, fed over a net of its
 own by a tap buffer on a tree net, and aimed at the mean arrival of the
 top's own unscheduled sinks less the delay of the partition's own tree.
-Once the top is routed, a trim stage resizes that buffer until the
-partition registers lie within 5 ps of the top's own sinks, and resizes
+Once the top is routed, a trim stage resizes that tap and buffer until
+the partition registers lie within 5 ps of the top's own sinks, and resizes
 the skew buffers of a group more than 7.5 ps off its target. Register
 groups with an offset get a chain of buffers on their leaf nets. Every
 skew buffer is named ``skew_<group>`` and is held against later
@@ -87,27 +87,40 @@ bank_choice  -30      -21.7      see below  kept
 flow_flag    +40      +105.1     +580.5     kept
 ============ ======== ========== ========== ===========================
 
+Release 3.1 adds two groups that serve no path of the block's own. The
+ingress port registers must lie within the windows of the integration
+notes, section 2.1, whose ceilings stood about 6 ps above the mean
+register arrival at each corner on the release 3.1 top. On the balanced
+tree the control registers (``i0_valid``, ``i0_eop``, ``i0_queue``,
+``expect_first``, ``ready_q`` and the core reset synchronizer's second
+stage) sat up to 6.9 ps past the ceilings, and with those scheduled the
+header registers (``i0_hash``, ``i0_bytes``) sat 1.0 ps past the ceiling
+at FF. Each group runs at -20 ps, which keeps it inside its window at
+the trim's 7.5 ps group window.
+
 3 Schedule
 ==========
 
 The routed schedule is listed below. The figures come from the final
-netlists and SPEF of the top (written 2026-12-22 07:35 UTC) and of the
-partition (2026-12-22 07:30 UTC), read flat with the SS, TT and FF
+netlists and SPEF of the top (written 2026-12-24 01:57 UTC) and of the
+partition (2026-12-24 01:06 UTC), read flat with the SS, TT and FF
 libraries by the run ``make skew-schedule-doc`` at commit
-``5b36476``. Offsets are nominal at SS, and Pins counts the clock pins
+``35cc3e8``. Offsets are nominal at SS, and Pins counts the clock pins
 of each group. Each lies within 15 ps of its target. The own target check reads the same offsets
 against the mean of the top's own unscheduled sinks (``make
 check-targets-aspidiske``), where the partition registers do not count.
 
-=========== ======================================================= ==== =========== =============== ========== ===================================================
-Group       Sinks                                                   Pins Target (ps) Routed, SS (ps) Error (ps) Path served
-=========== ======================================================= ==== =========== =============== ========== ===================================================
-banks       ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``            8    -60.0       -55.8           4.2        R3 bank read to R4, and hold at ``wd_in``
-links       ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro/?clk``  8    +35.0       +36.3           1.3        pointer chase: link write in and link read out
-free_lists  ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk`` 4    +60.0       +64.2           4.2        I3 bank choice to ``raddr_in``
-bank_choice ``u_llm.u_free_lists.best_bank*/CLK``                   3    -30.0       -28.7           1.3        best bank to the write pointer and free-list update
-flow_flag   ``u_ingress.i1_flag*/CLK``                              1    +40.0       +40.8           0.8        I1 hash lookup to the flow flag
-=========== ======================================================= ==== =========== =============== ========== ===================================================
+=========== ============================================================================================================================================================================== ==== =========== =============== ========== ===================================================
+Group       Sinks                                                                                                                                                                          Pins Target (ps) Routed, SS (ps) Error (ps) Path served
+=========== ============================================================================================================================================================================== ==== =========== =============== ========== ===================================================
+banks       ``u_cell_buffer.g_bank*.u_bank.u_macro/clk``                                                                                                                                   8    -60.0       -48.8           11.2       R3 bank read to R4, and hold at ``wd_in``
+links       ``u_llm.u_link_store.g_bank*.u_link_ram.u_macro/?clk``                                                                                                                         8    +35.0       +43.4           8.4        pointer chase: link write in and link read out
+free_lists  ``u_llm.u_free_lists.g_macro*.u_free_ram.u_macro/?clk``                                                                                                                        4    +60.0       +71.7           11.7       I3 bank choice to ``raddr_in``
+bank_choice ``u_llm.u_free_lists.best_bank*/CLK``                                                                                                                                          3    -30.0       -29.2           0.8        best bank to the write pointer and free-list update
+flow_flag   ``u_ingress.i1_flag*/CLK``                                                                                                                                                     1    +40.0       +46.5           6.5        I1 hash lookup to the flow flag
+ingress_ctl ``u_ingress.i0_valid*/CLK``, ``u_ingress.i0_eop*/CLK``, ``u_ingress.i0_queue*/CLK``, ``u_ingress.expect_first*/CLK``, ``u_ingress.ready_q*/CLK``, ``u_core_reset.stage2*/CLK`` 10   -20.0       -13.5           6.5        none; the ingress port window
+ingress_hdr ``u_ingress.i0_hash*/CLK``, ``u_ingress.i0_bytes*/CLK``                                                                                                                        16   -20.0       -14.8           5.2        none; the ingress port window
+=========== ============================================================================================================================================================================== ==== =========== =============== ========== ===================================================
 
 4 Tree
 ======
@@ -115,17 +128,17 @@ flow_flag   ``u_ingress.i1_flag*/CLK``                              1    +40.0  
 The routed tree figures of the same run are listed below. Insertion
 is the latest sink and skew the spread of the unscheduled sinks, both
 nominal at SS and flat, partition registers included. The ``core_clk``
-insertion is 400.9 ps against 595 ps, and its skew outside the
-scheduled sinks 54.3 ps against 100 ps.
+insertion is 417.3 ps against 595 ps, and its skew outside the
+scheduled sinks 75.1 ps against 100 ps.
 
 ============= ===== ============== ========= ===========
 Clock         Sinks Insertion (ps) Skew (ps) Limit (ps)
 ============= ===== ============== ========= ===========
-``core_clk``  25272 400.9          54.3      595 and 100
-``tool_clk0`` 196   142.5          17.7      350 and 80
-``tool_clk1`` 196   143.2          17.7      350 and 80
-``tool_clk2`` 196   132.1          17.4      350 and 80
-``tool_clk3`` 196   143.4          17.7      350 and 80
+``core_clk``  25292 417.3          75.1      595 and 100
+``tool_clk0`` 198   143.1          24.7      350 and 80
+``tool_clk1`` 198   144.6          24.7      350 and 80
+``tool_clk2`` 198   133.5          24.4      350 and 80
+``tool_clk3`` 198   143.8          24.7      350 and 80
 ============= ===== ============== ========= ===========
 
 5 Hold at FF
@@ -138,17 +151,21 @@ paths out of it and a late group on the paths into it. A path that ends
 at an ``SI`` pin is a scan shift path, whose hold check the functional
 constraints keep.
 
-=========== ====== ========== ================================================================ =================================================================
-Group       Side   Slack (ps) Startpoint                                                       Endpoint pin
-=========== ====== ========== ================================================================ =================================================================
-banks       into   +16.2      ``u_cell_buffer.bank_wdata[1159]$_DFF_P_``                       ``u_cell_buffer.g_bank[4].u_bank.u_macro/wd_in[135]``
-banks       out of +151.3     ``u_cell_buffer.g_bank[4].u_bank.u_macro``                       ``u_cell_buffer.data_r4[96]$_DFF_P_/D``
-links       into   +26.6      ``u_llm.u_link_store.g_bank[4].g_store[0].stored[16]$_DFFE_PP_`` ``u_llm.u_link_store.g_bank[4].u_link_ram.u_macro/wdata_in[16]``
-links       out of +209.5     ``u_llm.u_link_store.g_bank[4].u_link_ram.u_macro``              ``u_llm.u_link_store.g_bank[1].u_link_ram.u_macro/ren_in``
-free_lists  into   +36.4      ``u_llm.u_free_lists.g_bank[6].depth_reg[2]$_SDFFE_PP0P_``       ``u_llm.u_free_lists.g_macro[3].u_free_ram.u_macro/wmask_in[23]``
-free_lists  out of +275.6     ``u_llm.u_free_lists.g_macro[1].u_free_ram.u_macro``             ``u_llm.u_free_lists.g_bank[2].entry[1][3]$_DFFE_PP_/D``
-bank_choice into   +13.8      ``u_llm.u_free_lists.best_bank[1]$_SDFF_PP0_``                   ``u_llm.u_free_lists.best_bank[0]$_SDFF_PP0_/SI``
-bank_choice out of +13.8      ``u_llm.u_free_lists.best_bank[1]$_SDFF_PP0_``                   ``u_llm.u_free_lists.best_bank[0]$_SDFF_PP0_/SI``
-flow_flag   into   +24.4      ``u_ingress.i0_data[110]$_DFF_P_``                               ``u_ingress.i1_flag$_DFF_P_/SI``
-flow_flag   out of +53.0      ``u_ingress.i1_flag$_DFF_P_``                                    ``u_ingress.i1_hash[9]$_DFF_P_/SI``
-=========== ====== ========== ================================================================ =================================================================
+=========== ====== ========== ======================================================== =================================================================
+Group       Side   Slack (ps) Startpoint                                               Endpoint pin
+=========== ====== ========== ======================================================== =================================================================
+banks       into   +23.9      ``u_cell_buffer.bank_wdata[1546]$_DFF_P_``               ``u_cell_buffer.g_bank[6].u_bank.u_macro/wd_in[10]``
+banks       out of +162.5     ``u_cell_buffer.g_bank[4].u_bank.u_macro``               ``u_cell_buffer.data_r4[89]$_DFF_P_/D``
+links       into   +25.6      ``u_llm.u_link_store.g_bank[5].buffer_valid$_SDFF_PP0_`` ``u_llm.u_link_store.g_bank[5].u_link_ram.u_macro/wen_in``
+links       out of +213.5     ``u_llm.u_link_store.g_bank[4].u_link_ram.u_macro``      ``u_llm.u_link_store.g_bank[4].u_link_ram.u_macro/wen_in``
+free_lists  into   +36.8      ``u_llm.release_ptr[1][6]$_DFF_P_``                      ``u_llm.u_free_lists.g_macro[1].u_free_ram.u_macro/wdata_in[54]``
+free_lists  out of +289.4     ``u_llm.u_free_lists.g_macro[2].u_free_ram.u_macro``     ``u_llm.u_free_lists.g_bank[4].entry[1][2]$_DFFE_PP_/D``
+bank_choice into   +16.9      ``u_llm.u_free_lists.best_bank[0]$_SDFF_PP0_``           ``u_llm.u_free_lists.best_bank[2]$_SDFF_PP0_/SI``
+bank_choice out of +16.9      ``u_llm.u_free_lists.best_bank[0]$_SDFF_PP0_``           ``u_llm.u_free_lists.best_bank[2]$_SDFF_PP0_/SI``
+flow_flag   into   +38.5      ``u_ingress.adm_data[161]$_DFF_P_``                      ``u_ingress.i1_flag$_DFF_P_/SI``
+flow_flag   out of +32.7      ``u_ingress.i1_flag$_DFF_P_``                            ``u_ingress.u_flow_table.g_row[5].row_flags[27]$_SDFFE_PP0P_/SI``
+ingress_ctl into   +10.7      ``ing_queue[4]``                                         ``u_ingress.i0_queue[4]$_DFFE_PP_/D``
+ingress_ctl out of +18.2      ``u_ingress.i0_queue[2]$_DFFE_PP_``                      ``u_ingress.i0_queue[1]$_DFFE_PP_/SI``
+ingress_hdr into   +12.4      ``u_ingress.i0_hash[6]$_DFFE_PP_``                       ``u_ingress.i0_hash[7]$_DFFE_PP_/SI``
+ingress_hdr out of +12.4      ``u_ingress.i0_hash[6]$_DFFE_PP_``                       ``u_ingress.i0_hash[7]$_DFFE_PP_/SI``
+=========== ====== ========== ======================================================== =================================================================

@@ -488,10 +488,23 @@ free-list macros    +60 ps    43 and 180                   bank choice to the fr
 =================== ========= ============================ ==========================================
 
 The targets in force are -60 ps for the banks, +35 ps for the link
-macros, +60 ps for the free-list macros, -30 ps for ``best_bank`` and
-+40 ps for ``i1_flag``. Release 3.0 moved the free lists from +50 ps,
+macros, +60 ps for the free-list macros, -30 ps for ``best_bank``,
++40 ps for ``i1_flag`` and -20 ps for each of the two groups of ingress
+port registers. Release 3.0 moved the free lists from +50 ps,
 because at 833.3 ps the paths into them were the worst class and the
 paths out kept 62.5 ps (``runs/release-3.0.rst``, section 1).
+
+The two ingress groups serve no path of the block's own. They keep the
+ingress port registers within their windows in the integration notes,
+section 2.1, whose ceilings lay about 6 ps above the mean register
+arrival at each corner on the release 3.1 top. One group holds the
+control registers (``i0_valid``, ``i0_eop``, ``i0_queue``,
+``expect_first``, ``ready_q`` and the second stage of the core reset
+synchronizer, which drives ``ing_ready``), the other the header
+registers (``i0_hash`` and ``i0_bytes``). Left on the balanced tree, the
+control registers sat up to 6.9 ps past the ceilings; with them
+scheduled, the header registers sat 1.0 ps past the ceiling at FF. The
+256 data registers stay on the balanced tree, within their windows.
 
 The link macros and the queue state balance within 12 ps and get no
 offset. An early macro clock eases hold at the macro's inputs and tightens
@@ -528,8 +541,10 @@ partitions and the scheduled groups are aimed at the mean of the top's
 own unscheduled sinks, a partition's registers counting at its pin
 arrival plus 167 ps for its own tree. Once the top is routed, a trim
 stage reads every partition and group on the extracted parasitics at SS
-and resizes the buffer that drives a partition pin, in three passes,
-until each partition lies within 5 ps of that mean. A scheduled group
+and resizes the tap and then the buffer that drives a partition pin, in
+three passes, until each partition lies within 5 ps of that mean; a
+size that leaves more than 60 ps of slew at the pins it drives is
+passed over. A scheduled group
 more than 7.5 ps from its target has the skew buffers of its units
 resized the same way. After each pass both corners are timed again and
 hold is repaired where needed.
