@@ -558,8 +558,8 @@ flow_flag    +40      +105.1     +580.5     kept
 
 Release 3.1 adds two groups that serve no path of the block's own. The
 ingress port registers must lie within the windows of the integration
-notes, section 2.1, whose ceilings stood about 6 ps above the mean
-register arrival at each corner on the release 3.1 top. On the balanced
+notes, section 2.1, whose ceilings stood 6 to 11 ps above the mean
+register arrival at each corner on the release 3.1 tops. On the balanced
 tree the control registers (``i0_valid``, ``i0_eop``, ``i0_queue``,
 ``expect_first``, ``ready_q`` and the core reset synchronizer's second
 stage) sat up to 6.9 ps past the ceilings, and with those scheduled the
