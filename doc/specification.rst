@@ -496,8 +496,8 @@ paths out kept 62.5 ps (``runs/release-3.0.rst``, section 1).
 
 The two ingress groups serve no path of the block's own. They keep the
 ingress port registers within their windows in the integration notes,
-section 2.1, whose ceilings lay about 6 ps above the mean register
-arrival at each corner on the release 3.1 top. One group holds the
+section 2.1, whose ceilings lay 6 to 11 ps above the mean register
+arrival at each corner on the release 3.1 tops. One group holds the
 control registers (``i0_valid``, ``i0_eop``, ``i0_queue``,
 ``expect_first``, ``ready_q`` and the second stage of the core reset
 synchronizer, which drives ``ing_ready``), the other the header
