@@ -89,8 +89,8 @@ flow_flag    +40      +105.1     +580.5     kept
 
 Release 3.1 adds two groups that serve no path of the block's own. The
 ingress port registers must lie within the windows of the integration
-notes, section 2.1, whose ceilings stood about 6 ps above the mean
-register arrival at each corner on the release 3.1 top. On the balanced
+notes, section 2.1, whose ceilings stood 6 to 11 ps above the mean
+register arrival at each corner on the release 3.1 tops. On the balanced
 tree the control registers (``i0_valid``, ``i0_eop``, ``i0_queue``,
 ``expect_first``, ``ready_q`` and the core reset synchronizer's second
 stage) sat up to 6.9 ps past the ceilings, and with those scheduled the
@@ -105,7 +105,7 @@ The routed schedule is listed below. The figures come from the final
 netlists and SPEF of the top (written 2026-12-24 01:57 UTC) and of the
 partition (2026-12-24 01:06 UTC), read flat with the SS, TT and FF
 libraries by the run ``make skew-schedule-doc`` at commit
-``35cc3e8``. Offsets are nominal at SS, and Pins counts the clock pins
+``600ffde``. Offsets are nominal at SS, and Pins counts the clock pins
 of each group. Each lies within 15 ps of its target. The own target check reads the same offsets
 against the mean of the top's own unscheduled sinks (``make
 check-targets-aspidiske``), where the partition registers do not count.
