@@ -72,6 +72,9 @@ aspidiske    final     12.6       0.0      10.2      n/r          0     5,894.0 
 tool_port    final     20.6       0.0      8.6       1 (adjusted) 0     3,295.3     ``reset-repairs.rst``
 aspidiske    final     11.4       0.0      8.7       8 (adjusted) 0     6,096.4     ``reset-repairs.rst``
 aspidiske    final     10.2       0.0      8.7       8 (adjusted) 0     6,096.4     ``reset-repairs.rst``
+aspidiske    trim      10.3       0.0      8.7       n/r          n/r   6,096.2     ``release-3.1.rst``
+aspidiske    final     10.8       0.0      6.3       6 (adjusted) 0     6,089.5     ``release-3.1.rst``
+aspidiske    final     10.0       0.0      7.8       6 (adjusted) 0     6,106.7     ``release-3.1.rst``
 ============ ========= ========== ======== ========= ============ ===== =========== ========================
 
 The first clock run stopped in hold repair at its buffer cap. The first
@@ -106,4 +109,6 @@ read off that build. The two after them are release 3.0's layouts. The
 rows marked ``reset-repairs.rst`` are the layouts at the repaired RTL,
 timed against the 1.2 GHz constraints: the partition, the top whose hold
 cell broke the slew limit, and the top rebuilt with the second electrical
-repair, which went to sign-off.
+repair. The rows marked ``release-3.1.rst`` are one pass of the new trim
+on that top's routed database, and the tops of the first and second
+mend of the ingress window; the last went to sign-off.

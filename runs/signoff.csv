@@ -2,37 +2,37 @@ name,figure,value
 aspidiske,bench_read_gbps,288
 aspidiske,bench_tool_min_gbps,25
 aspidiske,bench_write_gbps,288
-aspidiske,cell_area_um2,5894.01
+aspidiske,cell_area_um2,6106.69
 aspidiske,core_area_um2,113098
 aspidiske,die_area_um2,116332
-aspidiske,excepted_endpoints,1316
+aspidiske,excepted_endpoints,1264
 aspidiske,exceptions,19
-aspidiske,hold_slack_ns,0.010143
+aspidiske,hold_slack_ns,0.006866
 aspidiske,max_delays_ns,13.4488
 aspidiske,period_ns,0.8888
-aspidiske,power_mw,98.9702
-aspidiske,setup_slack_ns,0.080183
-aspidiske,synth_cells,28660
-aspidiske,timed_endpoints,40837
-aspidiske,wire_length_um,1.00744e+06
+aspidiske,power_mw,99.7589
+aspidiske,setup_slack_ns,0.072187
+aspidiske,synth_cells,28484
+aspidiske,timed_endpoints,40865
+aspidiske,wire_length_um,1.01763e+06
 aspidiske_1200,bench_read_gbps,288
 aspidiske_1200,bench_tool_min_gbps,25
 aspidiske_1200,bench_write_gbps,288
-aspidiske_1200,cell_area_um2,5894.01
+aspidiske_1200,cell_area_um2,6106.69
 aspidiske_1200,core_area_um2,113098
 aspidiske_1200,die_area_um2,116332
-aspidiske_1200,excepted_endpoints,1316
+aspidiske_1200,excepted_endpoints,1264
 aspidiske_1200,exceptions,19
 aspidiske_1200,grade_read_gbps,307.2
 aspidiske_1200,grade_write_gbps,307.2
-aspidiske_1200,hold_slack_ns,0.010143
+aspidiske_1200,hold_slack_ns,0.006866
 aspidiske_1200,max_delays_ns,13.3933
 aspidiske_1200,period_ns,0.8333
-aspidiske_1200,power_mw,99.8394
-aspidiske_1200,setup_slack_ns,0.024683
-aspidiske_1200,synth_cells,28660
-aspidiske_1200,timed_endpoints,40837
-aspidiske_1200,wire_length_um,1.00744e+06
+aspidiske_1200,power_mw,100.693
+aspidiske_1200,setup_slack_ns,0.016687
+aspidiske_1200,synth_cells,28484
+aspidiske_1200,timed_endpoints,40865
+aspidiske_1200,wire_length_um,1.01763e+06
 aspidiske_eco1,bench_read_gbps,288
 aspidiske_eco1,bench_tool_min_gbps,25
 aspidiske_eco1,bench_write_gbps,288
