@@ -32,6 +32,12 @@ patch is applied.
   section 4.3).
 - The top's global-route stage runs electrical repair again after hold
   repair, with the delay cells free.
+- Skew schedule: the ingress control registers and the ingress header
+  registers run at -20 ps each, so that the ingress port registers stay
+  within their windows (specification, section 8.2).
+- The trim sizes each partition's tap and then its buffer, and passes
+  over a size that leaves more than 60 ps of slew at the pins it drives
+  (specification, section 8.3).
 - The interface document states the flag clears, restart edges, bucket
   sizes, rates and quanta, and the edge up to which an access in flight
   at a core reset carries the core side's answer.
@@ -39,27 +45,34 @@ patch is applied.
 2 Signed Off
 ------------
 
-Not yet. ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` at
-``c0aa6a7`` printed SIGNOFF PASS for ``tool_port`` and
-``tool_port_1200`` (28 checks each, power 5.952 / 6.100 mW, setup at SS
-+80.6 / +25.1 ps, hold at FF +7.8 ps). The top's two runs had passed 24
-checks each, ``slack``, ``electrical``, ``power`` and ``mutants`` among
-them, and had not ended when the work landed (``runs/reset-repairs.rst``,
-section 6). Release 3.0 stays the last signed-off release.
+Yes. The design, constraints and flow are those of ``4239231``, and the
+release commit is the one that adds the record runs' figures to
+``runs/signoff.csv``. The sign-off command printed SIGNOFF PASS for all
+four configurations in record runs (``runs/release-3.1.rst``, section
+4): ``tool_port`` and ``tool_port_1200`` at ``21dafc1``, whose partition
+files are those of ``4239231`` (28 checks each, power 5.952 / 6.100 mW,
+setup at SS +80.6 / +25.1 ps, hold at FF +7.8 ps), and ``aspidiske`` and
+``aspidiske_1200`` at ``4239231`` (29 checks each, power 99.759 /
+100.693 mW against goals of 103.9 / 106.6 mW, setup at SS +72.2 / +16.7
+ps, hold at FF +6.9 ps). The own checks pass on the same layouts: the
+ingress port registers lie at 319.5 to 328.4 ps at SS and 214.8 to
+226.4 ps at FF, inside their windows, and every partition within 2.4 ps
+of the top's own sinks. The hand-off views read back +99.3 / +43.8 ps at
+the top and +89.9 / +34.4 ps in the partition (setup at SS). The final
+DEF and GDS hashes stand in ``runs/release-3.1.sha256``; a fresh clone
+of ``4239231`` with an empty build folder rebuilt both levels to those
+hashes.
 
 3 Open Items
 ------------
 
-- The top's whole sign-off at both grades, and a release run from a
-  fresh clone.
-- ``ports_ingress_window``: the ingress port registers arrive 322.4 to
-  346.7 ps at SS, up to 6.9 ps past the integration notes' window at
-  every corner (``signoff/pending``).
-- ``trim_partition_offset``: ``u_port2`` lies 6.5 ps early against the
-  top's own sinks, against the trim's 5 ps aim (``signoff/pending``).
-- The top's hand-off views have not been read back on the final top
-  layout.
-- The mutant survivors listed in the verification plan, section 13.
+- The release run from the fresh clone built the layouts only; its
+  four sign-off runs and the own checks were not run.
+- The mutant survivors listed in the verification plan, section 13,
+  have no directed cases yet.
+- The top's flat ``core_clk`` tree reads 417.3 ps insertion and 75.1 ps
+  skew, against release 3.0's 400.9 and 54.3 ps; the growth was not
+  traced, and both stay within their limits.
 
 Release 3.0
 ===========

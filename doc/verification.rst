@@ -902,8 +902,9 @@ The short-pulse cases do not cover the drop counters after a walk of
 lost cells, a pulse with traffic on other queues or mid-frame, or the
 reset synchronizer itself resolving late.
 
-The record runs of release 3.1 (``runs/reset-repairs.rst``, section 6)
-measured mutants on the repaired RTL. The partition caught 27 of 30
+The record runs of release 3.1 (``runs/reset-repairs.rst``, section 6,
+and ``runs/release-3.1.rst``, section 4) measured mutants on the
+repaired RTL, with the same figures and survivors in both. The partition caught 27 of 30
 (90%, bar 85%) over all modules and 15 of 20 (75%, bar 70%) in control
 logic, with coverage of 379 of 379 lines and 164 of 164 branches. Its
 survivors have no directed case yet: a lane clock gate of the

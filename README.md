@@ -14,23 +14,24 @@ serves two speed grades, 1.125 GHz and 1.2 GHz.
 
 ## Status
 
-**Release 3.1 is not yet signed off.** It repairs release 3.0's reset
-handling, tool-reset flush and DRR deficit (interface document, sections
-2.4, 4.3, 4.4 and 6) on the same outlines, pins, macros, power grid,
-constraints and limits, with both levels implemented again from RTL and
-no ECO. `make signoff THREADS=14 SIGNOFF_FLAGS=--record` at `c0aa6a7`,
-in a clone beside the checkout whose `build/` folder the same make had
-filled from empty, printed SIGNOFF PASS for `tool_port` and
-`tool_port_1200` (28 checks each). The top's two runs had passed 24
-checks each, among them `bench`, `gatesim`, `mutants`, `crossings`,
-`drc`, `lvs`, `electrical`, `slack` and `power`, and had not ended when
-this state was committed, so the top has no verdict and its rows of
-`runs/signoff.csv` are still release 3.0's. The own checks miss two
-targets, which stand in `signoff/pending`: the ingress port registers
-arrive up to 6.9 ps past their windows at every corner, and the trim
-leaves one partition 6.5 ps from the top's own sinks
-([runs/reset-repairs.rst](runs/reset-repairs.rst), sections 6 and 7).
-Release 3.0 (`2b16a05`) stays the last signed-off release.
+**Release 3.1 is signed off.** It repairs release 3.0's
+reset handling, tool-reset flush and DRR deficit (interface document,
+sections 2.4, 4.3, 4.4 and 6) on the same outlines, pins, macros, power
+grid, constraints and limits, with both levels implemented again from
+RTL and no ECO. The sign-off command printed SIGNOFF PASS for all four
+configurations in record runs: `tool_port` and `tool_port_1200` at
+`21dafc1` (28 checks each), whose partition files are those of
+`4239231`, and `aspidiske` and `aspidiske_1200` at `4239231` (29 checks
+each). The own checks pass on the same layouts, the ingress port
+registers inside their windows and every partition within 2.4 ps of the
+top's own sinks. A fresh clone of `4239231` with an empty build folder
+rebuilt both levels from RTL byte for byte (`runs/release-3.1.sha256`);
+its own sign-off runs were not made
+([runs/release-3.1.rst](runs/release-3.1.rst), sections 4 to 7). The
+release commit is the one that adds these runs' figures to
+`runs/signoff.csv`, since `make signoff` compares with the records of
+its commit; its design, constraints and flow files are those of
+`4239231`.
 
 ![Routed partition](doc/images/tool_port_routed.png)
 
@@ -49,42 +50,44 @@ that one check can fail against a later lock. The release notes
 ## Targets and results
 
 Each figure names the run that made it. Sign-off figures come from the
-record runs of [runs/reset-repairs.rst](runs/reset-repairs.rst)
-(section 6), made by `make signoff THREADS=14 SIGNOFF_FLAGS=--record` at
-`c0aa6a7` on the layouts that the flow built from the files of
-`245bae6`; the own-check figures come from `make own-checks` on the same
-layouts. "1.125" and "1.2" are the grades, with `core_clk` at 888.8 and
-833.3 ps. Misses are in bold and stand in `signoff/pending`.
+record runs of [runs/release-3.1.rst](runs/release-3.1.rst) (section 4):
+the partition's at `21dafc1` and the top's at `4239231`, each by
+`signoff run ... --record` as `make signoff THREADS=14
+SIGNOFF_FLAGS=--record` runs them, on the layouts whose hashes stand in
+`runs/release-3.1.sha256`. The own-check figures come from `make
+own-checks` on the same layouts at `4239231`. "1.125" and "1.2" are the
+grades, with `core_clk` at 888.8 and 833.3 ps. Misses are in bold and
+stand in `signoff/pending`.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, 1.125 GHz: `tool_port` / `aspidiske` | SIGNOFF PASS | SIGNOFF PASS, 28 checks / **no verdict**, 24 checks passed, run not ended | record runs |
-| Whole sign-off, 1.2 GHz: `tool_port_1200` / `aspidiske_1200` | SIGNOFF PASS | SIGNOFF PASS, 28 checks / **no verdict**, 24 checks passed, run not ended | record runs |
-| Power, top, workload at TT, 1.125 / 1.2 | goals 103.9 / 106.6 mW | `power` passed at both grades; the figures come with the run's end | record runs, `power`, `goals` |
+| Whole sign-off, 1.125 GHz: `tool_port` / `aspidiske` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs |
+| Whole sign-off, 1.2 GHz: `tool_port_1200` / `aspidiske_1200` | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | record runs |
+| Power, top, workload at TT, 1.125 / 1.2 | goals 103.9 / 106.6 mW | 99.76 / 100.69 mW | record runs, `power`, `goals` |
 | Power, partition, workload at TT, 1.125 / 1.2 | goals 6.11 / 6.42 mW | 5.95 / 6.10 mW | record runs, `power`, `goals` |
 | Throughput each way, bench / grade formula | 288 Gb/s / 307.2 Gb/s at 1.2 | 288 / 307.2 Gb/s; slowest tool port 25 Gb/s | record runs, `bench`, `goals` |
 | `tool_port` setup at SS, 1.125 / 1.2 | met | +80.6 / +25.1 ps | record runs, `slack` |
-| `aspidiske` setup at SS, 1.125 / 1.2 | met | `slack` passed at both grades; the figures come with the run's end | record runs, `slack` |
-| Hold at FF, partition / top, all four | goals +4.5 / +5 ps | +7.8 ps / `slack` passed, figure not read | record runs, `slack`, `goals` |
+| `aspidiske` setup at SS, 1.125 / 1.2 | met | +72.2 / +16.7 ps | record runs, `slack` |
+| Hold at FF, partition / top, all four | goals +4.5 / +5 ps | +7.8 / +6.9 ps | record runs, `slack`, `goals` |
 | Mutants, partition, all / control | at least 85% / 70% | 90% (27 of 30) / 75% (15 of 20) | record runs, `mutants` |
 | Mutants, top, all / control | at least 85% / 70% | 97% (29 of 30) / 90% (18 of 20), at both grades | record runs, `mutants` |
-| Flat setup at SS, top, 888.8 / 833.3 ps | met | +66.2 / +10.7 ps | `make own-checks` (flat) |
-| Flat setup at SS, partition, 888.8 / 833.3 ps | met | +76.4 / +20.9 ps | `make own-checks` (flat) |
-| Flat hold at FF, partition / top, both modes | goals +4.5 / +5 ps | +8.6 / +8.7 ps | `make own-checks` (flat) |
 | Die area, top / partition | 118,500 / 7,300 um2 | 116,332 / 6,987 um2 (release 1.1's outlines) | record runs, `goals` |
+| Flat setup at SS, top, 888.8 / 833.3 ps | met | +71.1 / +15.6 ps | `make own-checks` (flat) |
+| Flat setup at SS, partition, 888.8 / 833.3 ps | met | +76.4 / +20.9 ps | `make own-checks` (flat) |
+| Flat hold at FF, partition / top, both modes | goals +4.5 / +5 ps | +8.6 / +7.8 ps | `make own-checks` (flat) |
 | Channel between partitions | at most 12 um | 4.10 um (both pairs) | `make own-checks` (targets) |
-| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 56.8% / 52.9% | `make own-checks` (targets) |
-| SLVT share, partition / top | at most 28% | 18.6% / 22.0% | `make own-checks` (targets) |
-| Hold cells, partition / top, every corner and mode | limits 8% / 10%, goals 2.6% / 6.0% | 0.83% / 5.63% | `make own-checks` (targets) |
-| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 410.5 ps / 66.6 ps | `make own-checks` (flat) |
-| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 144.2 ps / 24.7 ps (worst copy) | `make own-checks` (flat) |
-| Scheduled offsets against their targets | within 15 ps | within 11.7 ps flat, 5.7 ps against the top's own sinks | `make own-checks` |
-| Partitions against the top's own sinks | within 5 ps | **6.5 ps early (`u_port2`)**, the others within 2.3 ps | trim stage report |
-| Port register clock arrival, every interface and corner | windows of the integration notes | **ingress 322.4 to 346.7 ps at SS (window 285 to 340), up to 6.9 ps late at every corner**; the stream and APB ports inside | `make own-checks` (targets) |
+| Utilization, partition / top (routed) | 55% / 52%, band 2.5 | 56.8% / 53.0% | `make own-checks` (targets) |
+| SLVT share, partition / top | at most 28% | 18.6% / 22.2% | `make own-checks` (targets) |
+| Hold cells, partition / top, every corner and mode | limits 8% / 10%, goals 2.6% / 6.0% | 0.83% / 5.72% | `make own-checks` (targets) |
+| `core_clk` insertion / skew, flat | 595 ps / 100 ps | 417.3 ps / 75.1 ps | `make own-checks` (flat) |
+| `tool_clk` insertion / skew, flat | 350 ps / 80 ps | 144.6 ps / 24.7 ps (worst copy) | `make own-checks` (flat) |
+| Scheduled offsets against their targets | within 15 ps | within 11.7 ps flat, 5.5 ps against the top's own sinks | `make own-checks` |
+| Partitions against the top's own sinks | within 5 ps | within 2.4 ps | trim stage report |
+| Port register clock arrival, every interface and corner | windows of the integration notes | inside every window; ingress 319.5 to 328.4 ps at SS (285 to 340) and 214.8 to 226.4 ps at FF (185 to 230) | `make own-checks` (targets) |
 | Memory clock pins behind a gate | every pin | 32 of 32 / 2 of 2 | `make own-checks` (targets) |
 | Flops behind a clock gate, top / partition | 6,682 / 3,980 | 6,682 / 3,980 | `make own-checks` (targets) |
 | Scan shift through every chain / X after reset | pass | pass, ten chains | `make own-checks` |
-| Hand-off views read back, partition, func 1.125 / 1.2, setup at SS | met | +89.9 / +34.4 ps | `make handoff` |
+| Hand-off views read back, func 1.125 / 1.2, setup at SS, top / partition | met | +99.3 / +43.8 ps / +89.9 / +34.4 ps, hold at FF +7.6 / +7.9 ps | `make handoff` |
 
 ## Using the repository
 
@@ -99,7 +102,7 @@ bench, mutant and coverage checks of both levels. The three parts run
 side by side on 15 threads, and each prints its output in one piece when
 it ends. The function part also runs `lock`, `design` and `bench` of
 the 1.2 GHz configurations. On a clean clone with an empty home folder,
-`.ci/run` passed on a clean clone at `e94cf87` in 18 min 26 s.
+`.ci/run` passed on a clean clone at `a54e577` in 16 min 13 s.
 
 The other entry points are listed below.
 
@@ -139,6 +142,6 @@ are OpenROAD (pictures), KLayout (GDS merge), Verilator, Yosys and rumur.
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutant and coverage figures |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | every scheduled clock offset with its target and routed value |
-| [doc/release.rst](doc/release.rst) | releases 3.0, 2.1, 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
+| [doc/release.rst](doc/release.rst) | releases 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0: what each adds, what is signed off, what stays open |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, port timing reference, resets, scan, power |
 | [runs/README.rst](runs/README.rst) | the run table and the run records |
