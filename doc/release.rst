@@ -45,9 +45,9 @@ patch is applied.
 2 Signed Off
 ------------
 
-Yes. The design, constraints and flow are those of ``4239231``, and the
-release commit is the one that adds the record runs' figures to
-``runs/signoff.csv``. The sign-off command printed SIGNOFF PASS for all
+Yes. The release commit is ``956d8e7``, which adds the record runs'
+figures to ``runs/signoff.csv``; its design, constraints and flow are
+those of ``4239231``. The sign-off command printed SIGNOFF PASS for all
 four configurations in record runs (``runs/release-3.1.rst``, section
 4): ``tool_port`` and ``tool_port_1200`` at ``21dafc1``, whose partition
 files are those of ``4239231`` (28 checks each, power 5.952 / 6.100 mW,

@@ -28,7 +28,7 @@ top's own sinks. A fresh clone of `4239231` with an empty build folder
 rebuilt both levels from RTL byte for byte (`runs/release-3.1.sha256`);
 its own sign-off runs were not made
 ([runs/release-3.1.rst](runs/release-3.1.rst), sections 4 to 7). The
-release commit is the one that adds these runs' figures to
+release commit is `956d8e7`, which adds these runs' figures to
 `runs/signoff.csv`, since `make signoff` compares with the records of
 its commit; its design, constraints and flow files are those of
 `4239231`.
@@ -36,8 +36,8 @@ its commit; its design, constraints and flow files are those of
 ![Routed partition](doc/images/tool_port_routed.png)
 
 Each earlier release stays buildable at its own commit: release 1.0
-(`812c668`), 1.1 (`94a1251`), 2.0 (`5409b04`), 2.1 (`f88d320`) and 3.0
-(`2b16a05`). To rebuild one, clone the repository beside this checkout,
+(`812c668`), 1.1 (`94a1251`), 2.0 (`5409b04`), 2.1 (`f88d320`), 3.0
+(`2b16a05`) and 3.1 (`956d8e7`). To rebuild one, clone the repository beside this checkout,
 check out the release commit, link `build/` to an empty folder and run
 `make signoff THREADS=N`; the run rebuilds both levels from RTL and
 compares the layout and figures with that commit's records (release
