@@ -60,14 +60,15 @@ ingress port registers lie at 319.5 to 328.4 ps at SS and 214.8 to
 of the top's own sinks. The hand-off views read back +99.3 / +43.8 ps at
 the top and +89.9 / +34.4 ps in the partition (setup at SS). The final
 DEF and GDS hashes stand in ``runs/release-3.1.sha256``; a fresh clone
-of ``4239231`` with an empty build folder rebuilt both levels to those
-hashes.
+with an empty build folder rebuilt both levels to those hashes and, at
+``956d8e7``, passed the partition's two sign-off runs against the
+records and the own checks.
 
 3 Open Items
 ------------
 
-- The release run from the fresh clone built the layouts only; its
-  four sign-off runs and the own checks were not run.
+- The release run in the fresh clone did not make the top's two
+  sign-off runs.
 - The mutant survivors listed in the verification plan, section 13,
   have no directed cases yet.
 - The top's flat ``core_clk`` tree reads 417.3 ps insertion and 75.1 ps

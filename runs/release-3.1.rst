@@ -214,8 +214,20 @@ fresh beside the checkout with ``build/`` linked to an empty folder, and
 from RTL in 1,190 s, from 04:07 to 04:27 UTC. Both levels' final DEF and
 GDS equal the signed-off layouts byte for byte
 (``runs/release-3.1.sha256``), although the signed-off top was built on
-6 threads and this one on 14. The sign-off runs and own checks of that
-clone were not run (section 7).
+6 threads and this one on 14. Once the records were committed, the clone
+was moved to the release commit ``956d8e7``, where make found both
+layouts current, and the partition's two runs were made there as
+``make signoff`` makes them, without ``--record``, from 05:05 to 05:54
+UTC, beside CI and the clone's own checks::
+
+    SIGNOFF PASS tool_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tool_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Their ``record`` check compared the figures with the committed records
+and passed (18 of 18 items at each grade). ``make own-checks THREADS=14``
+in the same clone, from 05:33 to 05:59 UTC, passed all 497 items with
+the same lines as in section 5. The top's two runs of the release run were
+not made (section 7).
 
 5 Own Checks
 ============
@@ -267,12 +279,10 @@ top; it was not signed off.
 7 Not Run
 =========
 
-- The release run from a fresh clone at ``4239231`` ran its layouts
-  only (section 4). Its four sign-off runs and the own checks would take
-  about four hours after them, which did not fit before this record was
-  committed; the record runs above ran the same checks on layouts that
-  equal its own byte for byte, the partition's at ``21dafc1``, whose
-  partition files are those of ``4239231``.
+- The release run in the fresh clone made its layouts, the partition's
+  two runs and the own checks (section 4), but not the top's two runs,
+  which take about 2 h 40 min; the record runs above ran those on a top
+  layout equal to the clone's byte for byte.
 - The partition's mutant survivors (10, 21, 26, 94, 95, 96, 103 and
   107) and the top's survivor 92 have no directed cases yet
   (verification plan, section 13).

@@ -24,10 +24,12 @@ configurations in record runs: `tool_port` and `tool_port_1200` at
 `4239231`, and `aspidiske` and `aspidiske_1200` at `4239231` (29 checks
 each). The own checks pass on the same layouts, the ingress port
 registers inside their windows and every partition within 2.4 ps of the
-top's own sinks. A fresh clone of `4239231` with an empty build folder
-rebuilt both levels from RTL byte for byte (`runs/release-3.1.sha256`);
-its own sign-off runs were not made
-([runs/release-3.1.rst](runs/release-3.1.rst), sections 4 to 7). The
+top's own sinks. A fresh clone with an empty build folder rebuilt both
+levels from RTL byte for byte (`runs/release-3.1.sha256`) and, at the
+release commit, passed the partition's two sign-off runs against the
+records and the own checks; the top's two runs of that release run
+were not made ([runs/release-3.1.rst](runs/release-3.1.rst), sections 4
+to 7). The
 release commit is `956d8e7`, which adds these runs' figures to
 `runs/signoff.csv`, since `make signoff` compares with the records of
 its commit; its design, constraints and flow files are those of
@@ -102,7 +104,7 @@ bench, mutant and coverage checks of both levels. The three parts run
 side by side on 15 threads, and each prints its output in one piece when
 it ends. The function part also runs `lock`, `design` and `bench` of
 the 1.2 GHz configurations. On a clean clone with an empty home folder,
-`.ci/run` passed on a clean clone at `a54e577` in 16 min 13 s.
+`.ci/run` passed on a clean clone at `c0e71fd` in 25 min 36 s, beside two sign-off runs.
 
 The other entry points are listed below.
 
